@@ -1,0 +1,663 @@
+Bowenite-TWA specification
+==========================
+
+Bowenite-TWA is the tape and write acceleration proxy of the SAN extension
+switch chip. Each of the chip's four instances serves two 64GFC ports ahead of
+the FCIP tunnel engine. Over a long link, the block answers FCP writes locally.
+It returns a transfer-ready at once, buffers the data, and sends it when the
+remote target asks for it. For tape it also returns good status before the
+remote drive does and keeps each tape stream in order, turning a remote error
+into a deferred error on the host's next command.
+
+The block is one flat level, ``twa_top``, in ASAP7 at 1.0 GHz, with about 50,000
+placed cells and seven SRAM macros. What you can observe at its ports and
+registers is specified in the interface document, which the testbench follows.
+This document gives the structure behind it, the clocks and resets, the
+specification's limits, and the floorplan.
+
+
+Traffic and rates
+-----------------
+
+Each direction carries one 128-bit beat per core cycle. Two ports at 51.2 Gb/s
+need 102.4 Gb/s, or 800 MHz at 128 bits. The core clock of 1.0 GHz adds 25% for
+delimiters and for the frames that the block inserts. Both FC ports share one
+stream in each direction, and a sideband bit names the port.
+
+On the WAN side a segment of four 128-bit lanes moves every div4 cycle (4 ns),
+which is again 128 bits per core cycle. Frames are packed into lanes back to
+back, and each lane carries its own flags, port bit and word count, so a short
+frame wastes no segment bandwidth.
+
+The exchange engine takes one event per div2 cycle. Every frame in either
+direction is one event, so the engine keeps up with both directions at line
+rate as long as the frames in the two directions together average at least
+four beats. Shorter frames are back-pressured through ``fc_rx_ready`` and
+``wan_rx_ready``.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 10 50
+
+   * - Unit
+     - Module
+     - Clock
+     - Work
+   * - FC receive
+     - ``twa_fc_rx``
+     - core
+     - Input registers, FC and FCP header parse, CRC check at 128 bits per
+       cycle, an engine event per frame, and the write of every east frame
+       into the data buffer
+   * - Data buffer
+     - ``twa_data_buffer``
+     - core
+     - 16 KB in four 256x128 SRAMs used as 256 rows of 512 bits, with the free
+       list, row links and the write and read staging
+   * - East scheduler
+     - ``twa_east_sched``
+     - core
+     - Sends frames from the buffer, pass-through frames at once and proxied
+       data after the remote transfer-ready. Rewrites OX_ID, RX_ID and the
+       sequence fields and regenerates the CRC
+   * - WAN gearbox
+     - ``twa_wan_gearbox``
+     - core, div4
+     - 128-bit beats to 512-bit segments and back, with the div4 port registers
+       for all 1,024 data bits
+   * - WAN receive
+     - ``twa_wan_rx``
+     - core
+     - Parses west frames, checks their CRC, raises engine events, and holds
+       FCP_XFER_RDY and FCP_RSP frames until the engine forwards or absorbs them
+   * - FC transmit
+     - ``twa_fc_tx``
+     - core
+     - Merges forwarded frames with the frames that the block builds, restores
+       the host's OX_ID and generates the CRC of every frame it builds or
+       changes
+   * - Exchange and tape-stream engine
+     - ``twa_engine``
+     - div2, core
+     - Event queues, exchange table, login table, stream windows, grants and
+       decisions
+   * - Register ring node
+     - ``twa_ring_node``
+     - ring, core
+     - Ring node, the two Gray-pointer FIFOs and the register file
+   * - Clocks and resets
+     - ``twa_clock_gen``, ``twa_reset_sync``
+     - all
+     - Dividers, divider phasing from ``div_sync``, scan clock selection and
+       the reset synchronizers
+
+SRAMs, clock gates, clock buffers, clock multiplexers and synchronizers appear
+only inside their wrappers (``twa_sram_256x128``, ``twa_sram_128x64``,
+``twa_clock_gate``, ``twa_clock_buffer``, ``twa_clock_mux``, ``twa_sync_cell``).
+One parallel CRC-32 module, ``twa_crc32``, serves four instances (east check, west
+check, west generation and east regeneration). Its derivation follows the
+parallel CRC chapter of "Implementation and Research of the MAC Layer Protocol
+of a Network Processor".
+
+
+Data path
+---------
+
+East frames are written into the data buffer as they arrive, one row of four
+beats at a time, and each frame starts a new row. Its rows are linked, and
+frames of one proxied write that wait for the remote are chained from the
+frame's first row. The engine decides each frame after its CRC word and tells
+the east scheduler to send it, drop it, or hold it on its exchange's chain. The
+scheduler reads rows, rewrites the header where the engine says so, and passes
+beats to the gearbox. A row returns to the free list when the scheduler has
+read it.
+
+The data buffer has a write slot and a read slot on alternate core cycles. Each
+slot reaches all four banks, so each side has 512 bits every two cycles, twice
+the line rate.
+
+West segments are split into beats by the gearbox and parsed by WAN receive.
+Frames that only need their OX_ID restored are decided after their header and
+stream through. FCP_XFER_RDY, FCP_RSP, BA_ACC and BA_RJT are held in WAN
+receive until their CRC is known, because the engine may absorb them. FC
+transmit takes one decision per west frame in frame order, and inserts the
+frames that the engine asks it to build.
+
+
+Exchange and tape-stream engine
+-------------------------------
+
+Events come from FC receive, WAN receive, the scheduler (release completions)
+and the register file (login writes). Each source has its own queue in the core
+domain, and the engine takes the next event from the queues in turn at every
+div2 edge. Decisions return to the core units through queues of their own.
+
+The pipeline runs in div2 cycles:
+
+=====  ========================================================================
+Stage  Work
+=====  ========================================================================
+E0     Take one event and hash its key. Both exchange ways and the login table
+       are read at the core edge in the middle of E0.
+E1     Register the read data. Compare tags, select the way, check the login,
+       look up the stream window, compute the new state and the decision.
+WB     Hold the new entry in a write-back register and write it at the next
+       core edge that is also a div2 edge.
+=====  ========================================================================
+
+The SRAMs run on the core clock, so they serve a read in the middle of each div2
+cycle and a write at its edge. The write of one event lands after the reads of
+the next two events. E1 therefore takes its entry from the write-back register,
+or from the one before it, whenever either of those events wrote the same set.
+No event ever acts on an entry older than the last one written for its key, and
+the update stays at exactly one div2 cycle with no stall.
+
+The exchange table has 256 sets of two ways, one 256x128 SRAM per way, so it
+holds 512 exchanges. An entry holds the host OX_ID, the login index (which
+gives the local S_ID, the remote D_ID and the FC port), the generation, the
+remote RX_ID, the host-open and proxied flags, the stream, the write's length,
+the bytes received and the end of the remote burst (16 bits each, in 4-byte
+words), the first and last held frames and their count, and the next SEQ_CNT.
+The proxy OX_ID and the proxy RX_ID are both formed from index and generation,
+so they need no storage. Host frames find their entry by hashing (port, S_ID,
+OX_ID) to a set and match only entries whose host side is open. West frames
+find it directly from the proxy OX_ID.
+
+The login table is one 128x64 SRAM, direct mapped by a hash of the remote and
+local port IDs and tagged with both. Software writes it through the register
+ring, and each write is an engine event, so it is ordered with the traffic.
+
+The valid bits of all 512 exchanges and 128 logins are flip-flops with a
+synchronous reset beside the SRAMs. The tables are therefore empty after
+every core reset, whatever the SRAMs hold.
+
+
+Proxied writes and grants
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A proxied write is granted chunk by chunk with local transfer-readies, and its
+data waits in the buffer until the remote transfer-ready opens a remote burst.
+The data of each remote burst then leaves as one sequence, with End_Sequence
+and Sequence Initiative on its last frame only.
+
+Grants never promise buffer space twice. They are counted in stored rows, each
+expected frame is charged its header, CRC and row rounding at the login's frame
+size, rows promised to earlier grants are subtracted until their data arrives,
+and two reserves of one full-size frame each stay free. The first is for
+pass-through frames. The second is for writes whose remote burst is open, and
+such writes are served first and may take a partial chunk. Without the second
+reserve, two writes to one remote target could fill the buffer with the held
+data of the one that the target does not serve yet.
+
+Entries are 4-byte granular, so a write is proxied only when its length fits
+16 bits of words and is a multiple of 4 bytes. Other writes of an accelerated
+login become plain table exchanges.
+
+
+Tape streams
+~~~~~~~~~~~~
+
+A tape stream is a (login, LUN) pair taken from a pool of ``TAPE_STREAMS``
+streams at its first proxied tape write and returned when its window is empty
+and it is not deferred. Each stream has a window in flip-flops of up to
+``WINDOW_DEPTH`` = 8 commands in arrival order.
+
+Only the window's oldest command is released to the remote. The next one is
+released after the oldest has its remote status, which must be good when the
+host has already had early status. The host gets early good
+status for each tape write when its data is complete, so it keeps streaming
+while the remote works through the window one command at a time. Because
+younger commands never reach the drive before the older ones have succeeded, a
+remote error cannot be followed by writes that the drive still performs. On an
+error the younger commands and their data are dropped from the buffer, the
+stream is deferred, and it stays deferred, even with an empty window, until
+the host's next command on it has received the deferred CHECK CONDITION. Each
+remote error gives exactly one deferred error.
+
+Commands other than proxied writes that arrive for an active stream join the
+window too, so filemarks and other tape commands keep their order, but their
+remote status is forwarded instead of answered early.
+
+
+Frames with a bad CRC
+~~~~~~~~~~~~~~~~~~~~~
+
+The CRC result of a frame arrives with its event, and a frame with a bad CRC
+changes no state. East frames that would act on a table exchange are dropped
+and counted, so they are never counted as received and never earn a good
+status. West frames that FC transmit rewrites get a new CRC, and when the
+incoming CRC failed the new one is inverted. Regeneration therefore never turns
+a corrupted frame into a valid one. Other frames keep their own CRC.
+
+The five cases of the second review (C1 to C5 in the design review) are fixed
+by the deferred state that outlasts an empty window, the release of only the
+oldest command, the handling of bad frames above, the reserve for open remote
+bursts, and the 4-byte granular entry.
+
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+``make model`` runs a Murphi model of the tape stream messages with rumur, at the
+smallest size at which requests collide. It has two streams, a window of three
+commands, two sets of two ways, two generations, two data frames per write and
+five buffer rows with one row in each reserve, and allows one remote error and
+one host abort. A host, the proxy and a remote drive exchange frames through
+queues, and a frame that a state does not expect is an error. The model checks
+that every command gets exactly one status, that no write reaches the drive
+after a failed one, that blocks reach the drive in order, and that nothing
+deadlocks. It leaves out CRC errors, the register ring, login changes, frame
+sizes other than one row, and the cycle timing of the engine pipeline.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 10 46
+
+   * - Instance
+     - Macro
+     - Clock
+     - Use
+   * - ``u_dbuf_bank0`` to ``u_dbuf_bank3``
+     - fakeram_256x128
+     - core
+     - Data buffer. Bank k holds beat k of each 512-bit row.
+   * - ``u_xtab_way0``, ``u_xtab_way1``
+     - fakeram_256x128
+     - core
+     - Exchange table, read in the middle of each div2 cycle and written at
+       its edge
+   * - ``u_login``
+     - fakeram7_128x64
+     - core
+     - Login table, read with the exchange table
+
+An SRAM output is valid only after an edge with ``ce_in`` high and undefined after
+an edge with it low, so read data is captured at the next core or div2 edge and
+never used later. The kit has no simulation model for fakeram7_128x64, and the
+project supplies one for the testbench. The SRAM timing views are typical only,
+so every timing figure that involves an SRAM is an estimate.
+
+For the IR analysis each SRAM carries at least the specification's estimate:
+3 mW per data-buffer bank, 1.5 mW per exchange way and 0.8 mW for the login
+table. The sign-off adds a per-macro power to the Liberty figure by macro name.
+It is set from the first power run so that the least-loaded data-buffer bank
+and the login table reach their estimates. The exchange ways share the data
+buffer's macro and are then overstated, which only makes the IR target
+harder.
+
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 10 52
+
+   * - Clock
+     - Source
+     - Period
+     - Relation
+   * - ``clk_core``
+     - port ``clk_core``
+     - 1.0 ns
+     - Root
+   * - ``clk_div2``
+     - clock gate in ``u_clocks``
+     - 2.0 ns
+     - Generated from ``clk_core``, one high phase in two cycles. Exchange
+       engine.
+   * - ``clk_div4``
+     - clock gate in ``u_clocks``
+     - 4.0 ns
+     - Generated from ``clk_core``, one high phase in four cycles. WAN port
+       registers and gearbox.
+   * - ``clk_ring``
+     - port ``clk_ring``
+     - 10 ns
+     - Asynchronous to the others
+   * - ``clk_scan``
+     - port ``scan_clk``
+     - 10 ns
+     - Shift mode only, replaces all four
+
+The dividers are integrated clock gates, not toggling flip-flops. A two-bit
+phase counter on ``clk_core`` enables one gate for div2 and one for div4, and the
+core tree starts at a clock buffer beside them. Every divided edge is thus a
+core edge, in silicon and in zero-delay simulation, so paths between core and
+the divided clocks are ordinary single-cycle paths. Core, div2 and div4 are
+timed together with no false path or clock group among them. Only the ring is
+asynchronous. Its crossing uses two Gray-pointer FIFOs of four entries, as in
+the asynchronous FIFO section of the stream-processor interconnect thesis of
+the National University of Defense Technology graduate school, with a maximum
+delay of one core period on pointers and data and no hold check.
+
+``div_sync`` is registered once and makes the next phase 0. The tunnel engine's
+divider takes the same pulse, so both divide in fixed phase. A pulse against
+the running phase stretches the current div2 and div4 cycles by up to three
+core cycles and never shortens them. The buffer slots and the gearbox lane
+counter use the same counter. During a stretched cycle the east scheduler and
+the west lane reader stall, so no lane is written or read twice and no word is
+lost. The counter has no reset, so the divided clocks never stop or run fast
+during reset. Its input register has no reset either, which lets the chip phase
+the dividers while the core is held in reset. The interface document gives the
+edge-by-edge rule.
+
+The modes are ``func`` and ``shift``. In ``shift`` both ``test_mode`` and ``scan_en`` are 1.
+A clock multiplexer at each root (``clk_core``, ``clk_ring``) selects ``scan_clk``,
+and the div2 and div4 gates pass every edge because their test enable is
+``test_mode``. Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. No chain
+mixes clock domains, so no lockup latch is needed. ASAP7 scan flip-flops have
+no asynchronous reset, so every functional flip-flop has a synchronous reset
+or none. Only the reset synchronizer flip-flops are asynchronous, and they are
+not on a chain.
+
+There are two reset pins, each asynchronous and active low:
+
+* ``rst_core_n`` resets the core, div2 and div4 domains. One synchronizer on the
+  core clock releases all three together at a div4 edge. While it is low,
+  ``fc_rx_ready`` and ``wan_rx_ready`` are low and ``fc_tx_valid`` and
+  ``wan_tx_valid`` are low. The tables, windows, grants, queues, registers and
+  counters are cleared. The ring node keeps forwarding and answers requests for
+  this node with error responses.
+* ``rst_ring_n`` resets the ring node alone. While it is low, the node sends no
+  flits. Traffic, tables and registers carry on.
+
+A reset of either side also resets the other side of both ring FIFOs through a
+synchronized copy, so their pointers never disagree. No port accepts a
+transfer while the logic behind it is in reset. The interface document gives
+what a request in flight sees at each reset.
+
+
+Latency of a local transfer-ready
+---------------------------------
+
+The specification's limit is 20 core cycles from the command's last word to the
+first word of its local transfer-ready, with FC transmit idle. The planned path
+takes 12 to 16 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Core cycles
+   * - Input register and CRC result
+     - 3
+   * - Wait for the next div2 edge
+     - 0 to 2
+   * - E0 and E1
+     - 4
+   * - Decision back to the core domain
+     - 1
+   * - Build the frame and register its first beat
+     - 4
+   * - Event and decision queue registers
+     - 0 to 2
+   * - Total
+     - 12 to 16
+
+The figure is measured by the latency run and printed as
+``xfer_rdy_latency_cycles``.
+
+
+The specification's limits
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Limit
+   * - Clock periods
+     - core 1.0 ns, div2 2.0 ns, div4 4.0 ns, ring 10 ns, scan 10 ns
+   * - Clock uncertainty
+     - Setup 3% of the capturing period, hold 10 ps
+   * - Corners
+     - Setup at SS, 0.63 V, 100 C, hold at SS and FF, 5% OCV, both modes
+   * - Insertion delay
+     - At most 350 ps on core, 420 ps on div2 and div4, from the ``clk_core``
+       port
+   * - Skew
+     - At most 80 ps within each clock and across the registers of each
+       core-div2 and core-div4 crossing
+   * - SLVT share
+     - At most 32% of cells
+   * - Static IR drop
+     - At most 3% per rail
+   * - Signal layers
+     - M1 to M7
+   * - Cells
+     - Planned about 50,000 placed, ceiling 100,000 in the synthesized netlist
+   * - Throughput
+     - At least 126 bits per core cycle in each direction
+   * - Engine rate
+     - At least one event per div2 cycle
+   * - Transfer-ready latency
+     - At most 20 core cycles
+   * - Tape streams
+     - ``TAPE_STREAMS`` from 8 to 24, planned 16, window depth 8
+   * - Proxied writes
+     - At most 262,140 bytes and a multiple of 4 bytes, fewer than 32 open
+       at a time
+
+The cell ceiling is twice the planned size because every cell figure here is
+an estimate and synthesis settings alone move the count by about half.
+The planned size is reached through ``TAPE_STREAMS``, which moves the size most,
+and is tracked as placed cells against 50,000. The interface document lists the
+limits on the block's function.
+
+
+Floorplan
+---------
+
+The block is a rectangle with its SRAMs in one row along the south edge, the
+logic band above them, and the WAN strip along the east edge.
+
+.. code-block:: text
+
+                    north: clocks, sync, resets, test, scan, ring
+      +-------------------------------------------------------------+
+      | FC rx/tx   engine (div2)   clock gen    ring node     | WAN  |
+      | logic      windows,        east         registers,    | strip|
+      |            queues [login]  scheduler    WAN receive   | div4 |
+      |-------------------------------------------------------| regs,|
+      | [X0 |ch| X1]  [D0 |ch| D1]  [D2 |ch| D3]              | gear-|
+      |  SRAM row on the south edge, pins facing the channels | box  |
+      |                                                       +------+
+      |                                                       | keep-|
+      +-------------------------------------------------------+-out--+
+    west: fc_rx_*, fc_tx_* (above the row)       east: wan_* (above keep-out)
+
+
+Areas and utilization
+~~~~~~~~~~~~~~~~~~~~~
+
+Utilization is the area of standard cells and macros over the core area less
+the keep-out. This is the figure that OpenROAD reports, less the keep-out,
+which can hold nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Item
+     - Size
+     - Area (um2)
+   * - fakeram_256x128, six
+     - 16.72 x 84.0 um
+     - 8,427
+   * - fakeram7_128x64, one
+     - 16.72 x 21.6 um
+     - 361
+   * - Macros
+     -
+     - 8,788
+   * - Standard cells, about 50,000 (estimate)
+     -
+     - 7,000
+   * - Core less the keep-out, at 53%
+     - (7,000 + 8,788) / 0.53
+     - 29,790
+   * - Keep-out
+     - 30 x 30 um
+     - 900
+   * - Core
+     -
+     - 30,690
+
+A core of about 170 x 180 um gives 30,600 um2 and fits the macro row. Its aspect
+ratio of 1.06 lies inside the required 1.0 to 1.3. The standard-cell area is an
+estimate until the first synthesis.
+
+The row of SRAMs sets the width. The six 84 um SRAMs stand as three
+face-to-face pairs with a channel of about 12 um inside each pair, so the row
+is 6 x 16.72 + 3 x 12 = 136 um long. The keep-out needs 30 um beside it, and
+with a few microns of halo on either side the die is at least about 170 um
+wide. The keep-out then takes a sixth of the 180 um east edge rather than the
+fifth first estimated from the cell figures alone, because six
+84 um SRAMs, the keep-out and the east pin strip cannot share a 150 um tall die
+at 53%.
+
+.. list-table:: Sizes from the first synthesis
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Placed standard cells
+     - Set from the first synthesis
+   * - ``TAPE_STREAMS``
+     - Set from the first synthesis (planned 16)
+   * - Die and core outline
+     - Set from the first synthesis (planned about 170 x 180 um)
+   * - Fraction of the east edge taken by the keep-out
+     - Set from the first synthesis (planned a sixth)
+
+
+Macros
+~~~~~~
+
+The fakeram macros have all their signal pins on M4 along one long side and
+block M1 to M4 over their whole area. Each pair therefore stands face to face,
+one of the two mirrored, so that both sets of pins open into the 12 um channel
+between them. The data-buffer staging registers stand in the data pairs'
+channels, and every SRAM input has room there for up to five hold buffers. The
+row stands flush with the south edge with the exchange pair at its west end,
+below the engine. The login SRAM stands in the logic band above the exchange
+pair's channel, inside the engine's area. Signals cross the row on M5 to M7.
+
+
+Keep-out
+~~~~~~~~
+
+The south-east corner holds a 30 x 30 um keep-out for the chip's process
+monitor. It carries a placement blockage and a routing blockage on M1 to M4,
+so nothing is placed there and nothing is routed there below M5. The SRAM row
+ends at least one halo short of it, and the WAN strip stops above it.
+
+
+Pins
+~~~~
+
+Pins are placed by edge from the data flow. On the east and west edges they use
+the horizontal layers M4 and M6, on the north edge the vertical layers M5 and
+M7.
+
+============  ======  ===========================================================
+Edge          Pins    Placement
+============  ======  ===========================================================
+East          1,076   ``wan_tx_*`` and ``wan_rx_*`` over the 150 um above the
+                      keep-out, split between M4 and M6, about 0.28 um per pin
+                      on each layer (M4 pitch 0.048 um, M6 pitch 0.064 um)
+West          274     ``fc_rx_*`` and ``fc_tx_*`` over about 90 um above the SRAM
+                      row, about 0.33 um per pin on M4
+North         60      Clocks, ``div_sync``, resets, test controls, scan and ring,
+                      with ``clk_core`` near the centre above the clock gates
+============  ======  ===========================================================
+
+The WAN strip along the east edge holds the div4 port registers and the core
+side of the gearbox, so the 1,024 crossing bits stay short. The FC port
+registers stand along the west edge above the row.
+
+
+Power grid
+~~~~~~~~~~
+
+The standard cells get M1 and M2 rails on every row (0.27 um row height). M5
+and M6 straps run over the whole core, and an M8 and M9 mesh on top forms the
+block's supply pins. The SRAMs connect to the grid through their own pins and
+the straps above them. In the IR analysis the mesh is fed at points on the
+chip's bump pitch, not along whole straps, because that is how the chip feeds
+it. The strap pitches are set in the power grid script and checked by the first
+power run.
+
+
+Clock trees
+~~~~~~~~~~~
+
+``clk_core``, ``clk_div2``, ``clk_div4`` and ``clk_ring`` each get their own tree. The
+three gates stand together beside the ``clk_core`` entry near the top centre.
+After the trees are built, a scripted step adds delay at the roots of the
+earlier trees until the mean arrivals of core, div2 and div4 agree within
+20 ps. That leaves most of the 80 ps skew limit for the spread within each
+tree. Insertion is counted from the ``clk_core`` port, and the project's own
+script reports insertion, skew per clock and skew per crossing at each corner.
+
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget is taken against the mean clock arrival at the port registers.
+Every input drives a register and every output comes from one. Drivers are
+BUFx2, and loads are 4 fF, or 8 fF on the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 14 16 30
+
+   * - Ports
+     - Clock
+     - Outside
+     - Inside (setup)
+     - Where
+   * - ``fc_rx_*``, ``fc_tx_*``
+     - core
+     - 400 ps
+     - 570 ps
+     - West edge
+   * - ``div_sync``
+     - core
+     - 450 ps
+     - 520 ps
+     - North, beside the clock gates
+   * - ``wan_rx_*``, ``wan_tx_*``
+     - div4
+     - 1.8 ns
+     - 2.08 ns
+     - East strip
+   * - ``ring_in_*``, ``ring_out_*``
+     - ring
+     - 5 ns
+     - 4.7 ns
+     - North
+   * - Scan ports (``shift``)
+     - scan
+     - 2 ns
+     - 7.7 ns
+     - North
+
+The inside figure is the period less the outside delay and the setup
+uncertainty, and covers the wire, any buffers, and the setup or clock-to-output
+time of the port register. The port registers sit at their edge, so the
+budgets hold with a wide margin. Hold at the inputs needs the input wire to
+exceed the spread of the port registers' clock arrivals around their mean plus
+10 ps, which a few hold buffers cover where needed.

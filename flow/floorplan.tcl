@@ -1,0 +1,94 @@
+# Floorplan
+
+source flow/open.tcl
+
+# Read the netlist
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_verilog $flow_dir/1_synth.v
+link_design twa_top
+read_sdc $func_sdc
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Strip the buffers of synthesis, which repair_design sizes again after
+# placement. The clock multiplexers, root buffer and gates stay.
+set_dont_touch [get_cells u_clocks.*.u_*]
+remove_buffers
+
+# Sum the cell and macro area
+# Count each flop at its scan twin's area, since the scan stage swaps it
+# after the outline is fixed.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQN(x\d)_(.*)$} [$master getName] -> drive flavour]} {
+    set master [$db findMaster SDFH${drive}_$flavour]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "cell area %.0f um2 with scan flops, macro area %.0f um2" $cell_area $macro_area]
+
+# Size the core for the starting utilization
+# The keep-out holds nothing and is left out of the core area. The SRAM row
+# (three pairs of 16.72 um macros with a 12 um channel each) and the keep-out
+# beside it set the least width.
+set utilization 0.53
+set aspect_ratio 1.1
+set keepout 30.0
+set row_length [expr {3 * (2 * 16.72 + 12.0)}]
+set least_width [expr {$row_length + $keepout + 4.0}]
+set core_area [expr {($cell_area + $macro_area) / $utilization + $keepout * $keepout}]
+set width [expr {max(sqrt($core_area / $aspect_ratio), $least_width)}]
+set height [expr {max($core_area / $width, $width)}]
+
+# Round both sides up to whole pairs of rows and ten sites
+set grid 0.54
+set width [expr {ceil($width / $grid) * $grid}]
+set height [expr {ceil($height / $grid) * $grid}]
+puts [format "core %.2f x %.2f um, aspect %.3f" $width $height [expr {$height / $width}]]
+
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
+  -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+
+# Keep-out in the south-east corner
+# It holds no cells and no wiring below M5 for the chip's process monitor.
+set keepout_x [expr {$width - $keepout}]
+create_blockage -region [list $keepout_x 0 $width $keepout]
+set tech [$db getTech]
+set keepout_box [list [expr {round($keepout_x * $dbu)}] 0 [expr {round($width * $dbu)}] [expr {round($keepout * $dbu)}]]
+foreach layer {M1 M2 M3 M4} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout_box
+}
+
+# End the rows at the keep-out, so that no rail is drawn in it
+set keepout_left [lindex $keepout_box 0]
+set keepout_top [lindex $keepout_box 3]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $keepout_top} continue
+  set name [$row getName]
+  set site [$row getSite]
+  set origin [$row getOrigin]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set sites [expr {($keepout_left - [lindex $origin 0]) / $spacing}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing
+}
+
+report_stage 2_1_floorplan
+write_db $flow_dir/2_1_floorplan.odb

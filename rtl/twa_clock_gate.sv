@@ -1,0 +1,18 @@
+// Integrated clock gate
+module twa_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  // Instantiate the kit cell, because an RTL latch simulates and times
+  // differently from it.
+  ICGx1_ASAP7_75t_R u_cell (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(gclk)
+  );
+
+endmodule

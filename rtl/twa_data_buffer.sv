@@ -1,0 +1,273 @@
+// East data buffer
+module twa_data_buffer
+  import twa_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic [1:0] phase,
+  input  beat_t wr_beat,
+  input  logic wr_valid,
+  output logic wr_ready,
+  output logic [ROW_W-1:0] wr_head_row,
+  input  logic rd_req,
+  input  logic [ROW_W-1:0] rd_row,
+  input  logic rd_skip,
+  output logic rd_ack,
+  output logic rd_link_valid,
+  output logic [ROW_W-1:0] rd_next_row,
+  output logic [ROW_W-1:0] rd_next_frame,
+  output logic [9:0] rd_frame_words,
+  output logic rd_frame_port,
+  output logic rd_data_valid,
+  output logic [511:0] rd_data,
+  input  logic free_valid,
+  input  logic [ROW_W-1:0] free_row,
+  input  logic link_valid,
+  input  logic [ROW_W-1:0] link_from,
+  input  logic [ROW_W-1:0] link_to,
+  output logic [ROW_W:0] free_rows
+);
+
+  localparam int STAGE_W = ROW_W + 128;
+
+  // Row descriptors
+  logic [ROW_W-1:0] next_row [ROWS];
+  logic [ROW_W-1:0] next_frame [ROWS];
+  logic [9:0] frame_words [ROWS];
+  logic frame_port [ROWS];
+
+  // Free list
+  logic [ROW_W-1:0] list_head;
+  logic [ROW_W-1:0] list_tail;
+  logic [ROW_W:0] list_count;
+  logic [ROW_W:0] free_count;
+  logic init_busy;
+  logic [ROW_W-1:0] init_row;
+  logic list_push;
+  logic [ROW_W-1:0] push_row;
+  logic list_pop;
+
+  // Write side
+  logic [1:0] write_bank;
+  logic [ROW_W-1:0] write_row;
+  logic [ROW_W-1:0] frame_head;
+  logic frame_port_held;
+  logic [9:0] write_words;
+  logic [1:0] target_bank;
+  logic new_row;
+  logic [ROW_W-1:0] beat_row;
+  logic [ROW_W-1:0] beat_head;
+  logic beat_port;
+  logic [2:0] eof_words;
+  logic [9:0] frame_total;
+  logic accept;
+  logic write_slot;
+  logic read_slot;
+
+  // Bank staging and macro pins
+  logic [3:0] stage_push;
+  logic [3:0] stage_pop;
+  logic [3:0] stage_valid;
+  logic [3:0] stage_full;
+  logic [STAGE_W-1:0] stage_head [4];
+  logic [3:0] bank_ce;
+  logic [ROW_W-1:0] bank_addr [4];
+  logic [127:0] bank_rdata [4];
+
+  function automatic logic [2:0] mask_words(input logic [3:0] mask);
+    case (mask)
+      4'b1000: return 3'd1;
+      4'b1100: return 3'd2;
+      4'b1110: return 3'd3;
+      default: return 3'd4;
+    endcase
+  endfunction
+
+  // Slots alternate on phase[0]
+  assign write_slot = phase[0];
+  assign read_slot = !phase[0];
+
+  // Place the beat
+  assign target_bank = wr_beat.sof ? 2'd0 : write_bank;
+  assign new_row = (target_bank == 2'd0);
+  assign beat_row = new_row ? list_head : write_row;
+  assign beat_head = wr_beat.sof ? list_head : frame_head;
+  assign beat_port = wr_beat.sof ? wr_beat.port : frame_port_held;
+  assign eof_words = mask_words(wr_beat.mask);
+  assign frame_total = (wr_beat.sof ? 10'd0 : write_words) + 10'(eof_words);
+  assign wr_head_row = beat_head;
+
+  assign wr_ready = (!stage_full[target_bank] || write_slot) && (!new_row || list_count != '0);
+  assign accept = wr_valid && wr_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_bank <= 2'd0;
+    end else if (accept) begin
+      write_bank <= wr_beat.eof ? 2'd0 : target_bank + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      write_row <= beat_row;
+      write_words <= (wr_beat.sof ? 10'd0 : write_words) + 10'd4;
+      if (wr_beat.sof) begin
+        frame_head <= list_head;
+        frame_port_held <= wr_beat.port;
+      end
+    end
+  end
+
+  // Record the frame length at its head row
+  always_ff @(posedge clk) begin
+    if (accept && wr_beat.eof) begin
+      frame_words[beat_head] <= frame_total;
+      frame_port[beat_head] <= beat_port;
+    end
+  end
+
+  // Stage beats per bank
+  for (genvar k = 0; k < 4; k++) begin : gen_stage
+    localparam int DEPTH = (k == 0) ? 2 : 1;
+    logic [$clog2(DEPTH + 1)-1:0] count;
+
+    assign stage_push[k] = accept && (target_bank == 2'(k));
+    assign stage_pop[k] = write_slot && stage_valid[k];
+
+    // Bank 0 takes two beats in a row when a frame ends with a single-beat row
+    twa_shift_fifo #(
+      .DEPTH(DEPTH),
+      .WIDTH(STAGE_W)
+    ) u_stage (
+      .clk(clk),
+      .reset(reset),
+      .push(stage_push[k]),
+      .push_data({beat_row, wr_beat.data}),
+      .pop(stage_pop[k]),
+      .head_valid(stage_valid[k]),
+      .head_data(stage_head[k]),
+      .count(count)
+    );
+
+    assign stage_full[k] = count == $bits(count)'(DEPTH);
+
+    assign bank_ce[k] = write_slot ? stage_valid[k] : (rd_ack && !rd_skip);
+    assign bank_addr[k] = write_slot ? stage_head[k][STAGE_W-1 -: ROW_W] : rd_row;
+  end
+
+  // Free list and its initial fill
+  assign list_pop = accept && new_row;
+  assign list_push = init_busy || free_valid;
+  assign push_row = init_busy ? init_row : free_row;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      init_busy <= 1'b1;
+      init_row <= '0;
+    end else if (init_busy) begin
+      init_row <= init_row + 1'b1;
+      init_busy <= (init_row != ROW_W'(ROWS - 1));
+    end
+  end
+
+  // A push to an empty list also links the row popped last, which is the
+  // row a frame in progress continues from
+  always_ff @(posedge clk) begin
+    if (list_push) begin
+      next_row[list_tail] <= push_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      list_head <= '0;
+      list_tail <= '0;
+      list_count <= '0;
+      free_count <= (ROW_W + 1)'(ROWS);
+    end else begin
+      if (list_pop) begin
+        list_head <= (list_push && list_count == 1) ? push_row : next_row[list_head];
+      end else if (list_push && list_count == '0) begin
+        list_head <= push_row;
+      end
+      if (list_push) begin
+        list_tail <= push_row;
+      end
+      list_count <= list_count + (ROW_W + 1)'(list_push) - (ROW_W + 1)'(list_pop);
+      free_count <= free_count + (ROW_W + 1)'(free_valid) - (ROW_W + 1)'(list_pop);
+    end
+  end
+
+  assign free_rows = free_count;
+
+  // Frame links
+  always_ff @(posedge clk) begin
+    if (link_valid) begin
+      next_frame[link_from] <= link_to;
+    end
+  end
+
+  // Read requests
+  assign rd_ack = rd_req && read_slot && !init_busy;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rd_link_valid <= 1'b0;
+      rd_data_valid <= 1'b0;
+    end else begin
+      rd_link_valid <= rd_ack;
+      rd_data_valid <= rd_ack && !rd_skip;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_ack) begin
+      rd_next_row <= next_row[rd_row];
+      rd_next_frame <= next_frame[rd_row];
+      rd_frame_words <= frame_words[rd_row];
+      rd_frame_port <= frame_port[rd_row];
+    end
+  end
+
+  // Macro output is valid for one cycle only and is captured by the reader
+  assign rd_data = {bank_rdata[0], bank_rdata[1], bank_rdata[2], bank_rdata[3]};
+
+  // Banks
+  twa_sram_256x128 u_dbuf_bank0 (
+    .clk(clk),
+    .ce(bank_ce[0]),
+    .we(write_slot),
+    .addr(bank_addr[0]),
+    .wdata(stage_head[0][127:0]),
+    .rdata(bank_rdata[0])
+  );
+
+  twa_sram_256x128 u_dbuf_bank1 (
+    .clk(clk),
+    .ce(bank_ce[1]),
+    .we(write_slot),
+    .addr(bank_addr[1]),
+    .wdata(stage_head[1][127:0]),
+    .rdata(bank_rdata[1])
+  );
+
+  twa_sram_256x128 u_dbuf_bank2 (
+    .clk(clk),
+    .ce(bank_ce[2]),
+    .we(write_slot),
+    .addr(bank_addr[2]),
+    .wdata(stage_head[2][127:0]),
+    .rdata(bank_rdata[2])
+  );
+
+  twa_sram_256x128 u_dbuf_bank3 (
+    .clk(clk),
+    .ce(bank_ce[3]),
+    .we(write_slot),
+    .addr(bank_addr[3]),
+    .wdata(stage_head[3][127:0]),
+    .rdata(bank_rdata[3])
+  );
+
+endmodule

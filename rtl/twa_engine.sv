@@ -1,0 +1,247 @@
+// Exchange and tape-stream engine
+module twa_engine
+  import twa_pkg::*;
+  import twa_engine_pkg::*;
+#(
+  parameter int TAPE_STREAMS = 16,
+  parameter int WINDOW_DEPTH = 8
+) (
+  input  logic core_clk,
+  input  logic div2_clk,
+  input  logic core_reset,
+  input  logic [1:0] phase,
+  input  east_event_t east_data,
+  input  logic east_valid,
+  output logic east_ready,
+  input  west_event_t west_data,
+  input  logic west_valid,
+  output logic west_ready,
+  input  sched_done_t done_data,
+  input  logic done_valid,
+  output logic done_ready,
+  input  login_write_t login_data,
+  input  logic login_valid,
+  output logic login_ready,
+  output sched_cmd_t cmd_data,
+  output logic cmd_valid,
+  input  logic cmd_ready,
+  output west_decision_t decision_data,
+  output logic decision_valid,
+  input  logic decision_ready,
+  output proxy_frame_t proxy_data,
+  output logic proxy_valid,
+  input  logic proxy_ready,
+  input  logic [ROW_W:0] free_rows,
+  output engine_counts_t counts,
+  output logic [7:0] streams_in_use
+);
+
+  // Queue sizes
+  // Each limit leaves room for the decisions of every event already taken,
+  // so no decision is ever lost.
+  localparam int COMMAND_DEPTH = 12;
+  localparam int COMMAND_LIMIT = 4;
+  localparam int DECISION_DEPTH = 8;
+  localparam int DECISION_LIMIT = 4;
+  localparam int PROXY_DEPTH = 6;
+  localparam int PROXY_LIMIT = 2;
+
+  engine_event_t event_data;
+  logic event_valid;
+  logic command_space;
+  logic decision_space;
+  logic proxy_space;
+
+  logic grant_request;
+  logic [SLOT_W-1:0] grant_slot;
+  logic [XCHG_IDX_W-1:0] grant_xchg;
+  logic [LOGIN_W-1:0] grant_login;
+  logic grant_taken;
+  logic step_request;
+  logic [STREAM_W-1:0] step_stream;
+  logic [XCHG_IDX_W-1:0] step_xchg;
+  logic [2:0] step_gen;
+  logic [LOGIN_W-1:0] step_login;
+  logic step_taken;
+
+  // Arbitrate the event sources
+  twa_event_arbiter u_arbiter (
+    .clk(core_clk),
+    .reset(core_reset),
+    .div2_end(phase[0]),
+    .east_data(east_data),
+    .east_valid(east_valid),
+    .east_ready(east_ready),
+    .west_data(west_data),
+    .west_valid(west_valid),
+    .west_ready(west_ready),
+    .done_data(done_data),
+    .done_valid(done_valid),
+    .done_ready(done_ready),
+    .login_data(login_data),
+    .login_valid(login_valid),
+    .login_ready(login_ready),
+    .grant_request(grant_request),
+    .grant_slot(grant_slot),
+    .grant_xchg(grant_xchg),
+    .grant_login(grant_login),
+    .grant_taken(grant_taken),
+    .step_request(step_request),
+    .step_stream(step_stream),
+    .step_xchg(step_xchg),
+    .step_gen(step_gen),
+    .step_login(step_login),
+    .step_taken(step_taken),
+    .command_space(command_space),
+    .decision_space(decision_space),
+    .proxy_space(proxy_space),
+    .event_data(event_data),
+    .event_valid(event_valid)
+  );
+
+  // Exchange and login tables
+  logic way0_ce;
+  logic way0_we;
+  logic [7:0] way0_addr;
+  logic [127:0] way0_wdata;
+  logic [127:0] way0_rdata;
+  logic way1_ce;
+  logic way1_we;
+  logic [7:0] way1_addr;
+  logic [127:0] way1_wdata;
+  logic [127:0] way1_rdata;
+  logic login_ce;
+  logic login_we;
+  logic [LOGIN_W-1:0] login_addr;
+  logic [63:0] login_wdata;
+  logic [63:0] login_rdata;
+
+  twa_sram_256x128 u_xtab_way0 (
+    .clk(core_clk),
+    .ce(way0_ce),
+    .we(way0_we),
+    .addr(way0_addr),
+    .wdata(way0_wdata),
+    .rdata(way0_rdata)
+  );
+
+  twa_sram_256x128 u_xtab_way1 (
+    .clk(core_clk),
+    .ce(way1_ce),
+    .we(way1_we),
+    .addr(way1_addr),
+    .wdata(way1_wdata),
+    .rdata(way1_rdata)
+  );
+
+  twa_sram_128x64 u_login (
+    .clk(core_clk),
+    .ce(login_ce),
+    .we(login_we),
+    .addr(login_addr),
+    .wdata(login_wdata),
+    .rdata(login_rdata)
+  );
+
+  // State update and decisions
+  sched_cmd_t command_push_data;
+  logic command_push;
+  west_decision_t decision_push_data;
+  logic decision_push;
+  proxy_frame_t proxy_push_data;
+  logic proxy_push;
+
+  twa_engine_pipeline #(
+    .TAPE_STREAMS(TAPE_STREAMS),
+    .WINDOW_DEPTH(WINDOW_DEPTH)
+  ) u_pipeline (
+    .core_clk(core_clk),
+    .div2_clk(div2_clk),
+    .core_reset(core_reset),
+    .div2_end(phase[0]),
+    .event_data(event_data),
+    .event_valid(event_valid),
+    .way0_ce(way0_ce),
+    .way0_we(way0_we),
+    .way0_addr(way0_addr),
+    .way0_wdata(way0_wdata),
+    .way0_rdata(way0_rdata),
+    .way1_ce(way1_ce),
+    .way1_we(way1_we),
+    .way1_addr(way1_addr),
+    .way1_wdata(way1_wdata),
+    .way1_rdata(way1_rdata),
+    .login_ce(login_ce),
+    .login_we(login_we),
+    .login_addr(login_addr),
+    .login_wdata(login_wdata),
+    .login_rdata(login_rdata),
+    .free_rows(free_rows),
+    .command_data(command_push_data),
+    .command_push(command_push),
+    .decision_data(decision_push_data),
+    .decision_push(decision_push),
+    .proxy_data(proxy_push_data),
+    .proxy_push(proxy_push),
+    .counts(counts),
+    .grant_request(grant_request),
+    .grant_slot(grant_slot),
+    .grant_xchg(grant_xchg),
+    .grant_login(grant_login),
+    .grant_taken(grant_taken),
+    .step_request(step_request),
+    .step_stream(step_stream),
+    .step_xchg(step_xchg),
+    .step_gen(step_gen),
+    .step_login(step_login),
+    .step_taken(step_taken),
+    .streams_in_use(streams_in_use)
+  );
+
+  // Decision queues toward the core domain
+  twa_engine_fifo #(
+    .WIDTH($bits(sched_cmd_t)),
+    .DEPTH(COMMAND_DEPTH),
+    .LIMIT(COMMAND_LIMIT)
+  ) u_command_queue (
+    .clk(core_clk),
+    .reset(core_reset),
+    .write_data(command_push_data),
+    .write_valid(command_push),
+    .read_data(cmd_data),
+    .read_valid(cmd_valid),
+    .read_ready(cmd_ready),
+    .space(command_space)
+  );
+
+  twa_engine_fifo #(
+    .WIDTH($bits(west_decision_t)),
+    .DEPTH(DECISION_DEPTH),
+    .LIMIT(DECISION_LIMIT)
+  ) u_decision_queue (
+    .clk(core_clk),
+    .reset(core_reset),
+    .write_data(decision_push_data),
+    .write_valid(decision_push),
+    .read_data(decision_data),
+    .read_valid(decision_valid),
+    .read_ready(decision_ready),
+    .space(decision_space)
+  );
+
+  twa_engine_fifo #(
+    .WIDTH($bits(proxy_frame_t)),
+    .DEPTH(PROXY_DEPTH),
+    .LIMIT(PROXY_LIMIT)
+  ) u_proxy_queue (
+    .clk(core_clk),
+    .reset(core_reset),
+    .write_data(proxy_push_data),
+    .write_valid(proxy_push),
+    .read_data(proxy_data),
+    .read_valid(proxy_valid),
+    .read_ready(proxy_ready),
+    .space(proxy_space)
+  );
+
+endmodule

@@ -1,0 +1,988 @@
+// Exchange engine pipeline
+module twa_engine_pipeline
+  import twa_pkg::*;
+  import twa_engine_pkg::*;
+#(
+  parameter int TAPE_STREAMS = 16,
+  parameter int WINDOW_DEPTH = 8
+) (
+  input  logic core_clk,
+  input  logic div2_clk,
+  input  logic core_reset,
+  input  logic div2_end,
+
+  input  engine_event_t event_data,
+  input  logic event_valid,
+
+  output logic way0_ce,
+  output logic way0_we,
+  output logic [7:0] way0_addr,
+  output logic [127:0] way0_wdata,
+  input  logic [127:0] way0_rdata,
+  output logic way1_ce,
+  output logic way1_we,
+  output logic [7:0] way1_addr,
+  output logic [127:0] way1_wdata,
+  input  logic [127:0] way1_rdata,
+  output logic login_ce,
+  output logic login_we,
+  output logic [LOGIN_W-1:0] login_addr,
+  output logic [63:0] login_wdata,
+  input  logic [63:0] login_rdata,
+
+  input  logic [ROW_W:0] free_rows,
+
+  output sched_cmd_t command_data,
+  output logic command_push,
+  output west_decision_t decision_data,
+  output logic decision_push,
+  output proxy_frame_t proxy_data,
+  output logic proxy_push,
+  output engine_counts_t counts,
+
+  output logic grant_request,
+  output logic [SLOT_W-1:0] grant_slot,
+  output logic [XCHG_IDX_W-1:0] grant_xchg,
+  output logic [LOGIN_W-1:0] grant_login,
+  input  logic grant_taken,
+  output logic step_request,
+  output logic [STREAM_W-1:0] step_stream,
+  output logic [XCHG_IDX_W-1:0] step_xchg,
+  output logic [2:0] step_gen,
+  output logic [LOGIN_W-1:0] step_login,
+  input  logic step_taken,
+
+  output logic [7:0] streams_in_use
+);
+
+  typedef struct packed {
+    logic active;
+    logic [7:0] set;
+    logic way;
+    xchg_entry_t entry;
+    logic valid;
+  } exchange_write_t;
+
+  typedef struct packed {
+    logic active;
+    logic [LOGIN_W-1:0] index;
+    login_entry_t entry;
+    logic valid;
+  } login_write_record_t;
+
+  localparam logic [7:0] STATUS_GOOD = 8'h00;
+  localparam logic [7:0] STATUS_CHECK = 8'h02;
+  localparam logic [7:0] STATUS_BUSY = 8'h08;
+
+  // Valid bits beside the SRAMs
+  logic [XCHG_SETS-1:0] exchange_valid [2];
+  logic [LOGINS-1:0] login_valid;
+
+  // Write-back records
+  exchange_write_t wb_exchange;
+  login_write_record_t wb_login;
+  logic previous_exchange_active;
+  logic previous_exchange_way;
+  xchg_entry_t previous_exchange_entry;
+  logic previous_login_active;
+  login_entry_t previous_login_entry;
+
+  // E0 stage
+
+  engine_event_t e0_event;
+  logic e0_valid;
+  logic [7:0] e0_set;
+  logic [LOGIN_W-1:0] e0_login;
+  logic e0_read_exchange;
+  logic e0_read_login;
+
+  always_ff @(posedge div2_clk) begin
+    e0_event <= event_data;
+    if (core_reset) begin
+      e0_valid <= 1'b0;
+    end else begin
+      e0_valid <= event_valid;
+    end
+  end
+
+  // Hash the keys
+  always_comb begin
+    e0_set = e0_event.ox_id[7:0];
+    e0_login = e0_event.login;
+    case (e0_event.kind)
+      KIND_EAST: begin
+        e0_set = set_hash(e0_event.s_id, e0_event.ox_id, e0_event.port);
+        e0_login = login_hash(e0_event.d_id, e0_event.s_id);
+      end
+      KIND_WEST: begin
+        e0_login = login_hash(e0_event.s_id, e0_event.d_id);
+      end
+      KIND_LOGIN: begin
+        e0_login = login_hash(e0_event.d_id, e0_event.s_id);
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign e0_read_exchange = e0_valid && e0_event.kind != KIND_LOGIN;
+  assign e0_read_login = e0_valid && e0_event.kind != KIND_DONE;
+
+  // Drive the SRAM ports
+  // Each SRAM reads in the first half of a div2 cycle and writes on the div2
+  // edge, so a write lands after the reads of the next two events.
+  logic read_slot;
+  logic write_slot;
+
+  assign read_slot = !div2_end;
+  assign write_slot = div2_end;
+
+  assign way0_ce = (read_slot && e0_read_exchange) || (write_slot && wb_exchange.active && !wb_exchange.way);
+  assign way0_we = write_slot && wb_exchange.active && !wb_exchange.way;
+  assign way0_addr = write_slot ? wb_exchange.set : e0_set;
+  assign way0_wdata = wb_exchange.entry;
+  assign way1_ce = (read_slot && e0_read_exchange) || (write_slot && wb_exchange.active && wb_exchange.way);
+  assign way1_we = write_slot && wb_exchange.active && wb_exchange.way;
+  assign way1_addr = write_slot ? wb_exchange.set : e0_set;
+  assign way1_wdata = wb_exchange.entry;
+  assign login_ce = (read_slot && e0_read_login) || (write_slot && wb_login.active);
+  assign login_we = write_slot && wb_login.active;
+  assign login_addr = write_slot ? wb_login.index : e0_login;
+  assign login_wdata = wb_login.entry;
+
+  // E1 stage
+
+  engine_event_t e1_event;
+  logic e1_valid;
+  logic [7:0] e1_set;
+  logic [LOGIN_W-1:0] e1_login;
+  xchg_entry_t e1_way_data [2];
+  login_entry_t e1_login_data;
+  logic e1_way_valid [2];
+  logic e1_login_valid;
+  logic e1_match_wb;
+  logic e1_match_previous;
+  logic e1_login_match_wb;
+  logic e1_login_match_previous;
+
+  // Capture the read data at the div2 edge right after the read
+  always_ff @(posedge div2_clk) begin
+    e1_event <= e0_event;
+    e1_set <= e0_set;
+    e1_login <= e0_login;
+    e1_way_data[0] <= way0_rdata;
+    e1_way_data[1] <= way1_rdata;
+    e1_login_data <= login_rdata;
+    e1_way_valid[0] <= exchange_valid[0][e0_set];
+    e1_way_valid[1] <= exchange_valid[1][e0_set];
+    e1_login_valid <= login_valid[e0_login];
+    e1_match_wb <= e1_valid && e1_set == e0_set;
+    e1_match_previous <= wb_exchange.active && wb_exchange.set == e0_set;
+    e1_login_match_wb <= e1_valid && e1_login == e0_login;
+    e1_login_match_previous <= wb_login.active && wb_login.index == e0_login;
+    if (core_reset) begin
+      e1_valid <= 1'b0;
+    end else begin
+      e1_valid <= e0_valid;
+    end
+  end
+
+  // Bypass the two writes that land after the read
+  xchg_entry_t way_entry [2];
+  logic way_live [2];
+  login_entry_t login_entry;
+  logic login_live;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      if (e1_match_wb && wb_exchange.active && wb_exchange.way == w[0]) begin
+        way_entry[w] = wb_exchange.entry;
+        way_live[w] = wb_exchange.valid;
+      end else if (e1_match_previous && previous_exchange_active && previous_exchange_way == w[0]) begin
+        way_entry[w] = previous_exchange_entry;
+        way_live[w] = e1_way_valid[w];
+      end else begin
+        way_entry[w] = e1_way_data[w];
+        way_live[w] = e1_way_valid[w];
+      end
+    end
+
+    if (e1_login_match_wb && wb_login.active) begin
+      login_entry = wb_login.entry;
+      login_live = wb_login.valid;
+    end else if (e1_login_match_previous && previous_login_active) begin
+      login_entry = previous_login_entry;
+      login_live = e1_login_valid;
+    end else begin
+      login_entry = e1_login_data;
+      login_live = e1_login_valid;
+    end
+  end
+
+  // Classify the frame
+  logic is_fcp;
+  logic is_command;
+  logic is_data;
+  logic is_transfer;
+  logic is_response;
+  logic is_abort;
+  logic is_abort_answer;
+  logic crc_bad;
+
+  assign is_fcp = e1_event.type_code == TYPE_FCP;
+  assign is_command = is_fcp && e1_event.r_ctl == RCTL_FCP_CMND;
+  assign is_data = is_fcp && e1_event.r_ctl == RCTL_FCP_DATA;
+  assign is_transfer = is_fcp && e1_event.r_ctl == RCTL_FCP_XFER_RDY;
+  assign is_response = is_fcp && e1_event.r_ctl == RCTL_FCP_RSP;
+  assign is_abort = e1_event.type_code == TYPE_BLS && e1_event.r_ctl == RCTL_ABTS;
+  assign is_abort_answer = e1_event.type_code == TYPE_BLS
+                           && (e1_event.r_ctl == RCTL_BA_ACC || e1_event.r_ctl == RCTL_BA_RJT);
+  assign crc_bad = !e1_event.crc_ok;
+
+  // Check the login
+  logic east_kind;
+  logic west_kind;
+  logic [23:0] remote_id;
+  logic [23:0] local_id;
+  logic login_hit;
+  logic accelerated;
+  logic tape_login;
+
+  assign east_kind = e1_event.kind == KIND_EAST;
+  assign west_kind = e1_event.kind == KIND_WEST;
+  assign remote_id = west_kind ? e1_event.s_id : e1_event.d_id;
+  assign local_id = west_kind ? e1_event.d_id : e1_event.s_id;
+  assign login_hit = login_live && login_entry.remote_did == remote_id && login_entry.local_sid == local_id;
+  assign accelerated = login_hit && (login_entry.write_accel || login_entry.tape);
+  assign tape_login = login_hit && login_entry.tape;
+
+  // Compare tags and pick the way
+  logic [1:0] key_match;
+  logic east_hit;
+  logic set_full;
+  logic target_way;
+  xchg_entry_t entry;
+  logic live;
+
+  xchg_entry_t way0_entry;
+  xchg_entry_t way1_entry;
+
+  assign way0_entry = way_entry[0];
+  assign way1_entry = way_entry[1];
+  assign key_match[0] = way_live[0] && way0_entry.host_open && way0_entry.host_oxid == e1_event.ox_id
+                        && way0_entry.login == e1_login;
+  assign key_match[1] = way_live[1] && way1_entry.host_open && way1_entry.host_oxid == e1_event.ox_id
+                        && way1_entry.login == e1_login;
+
+  assign east_hit = key_match != 2'b00;
+  assign set_full = way_live[0] && way_live[1];
+  always_comb begin
+    if (!east_kind) begin
+      target_way = e1_event.ox_id[8];
+    end else if (east_hit) begin
+      target_way = !key_match[0];
+    end else begin
+      target_way = way_live[0];
+    end
+  end
+  assign entry = target_way ? way1_entry : way0_entry;
+  assign live = way_live[target_way];
+
+  // Stream and slot lookups
+  logic stream_key_match;
+  logic [STREAM_W-1:0] stream_key;
+  logic stream_deferred;
+  logic [3:0] stream_sense_key;
+  logic stream_empty;
+  logic stream_full;
+  logic pool_free;
+  logic [STREAM_W-1:0] free_stream;
+  logic oldest_match;
+  logic [STREAM_W-1:0] oldest_stream;
+  logic oldest_younger;
+  window_entry_t head_entry;
+  logic head_ready;
+  stream_op_t stream_op;
+
+  twa_stream_table #(
+    .TAPE_STREAMS(TAPE_STREAMS),
+    .WINDOW_DEPTH(WINDOW_DEPTH)
+  ) u_streams (
+    .clk(div2_clk),
+    .reset(core_reset),
+    .key_login(e1_login),
+    .key_lun(e1_event.lun),
+    .key_match(stream_key_match),
+    .key_stream(stream_key),
+    .key_deferred(stream_deferred),
+    .key_sense_key(stream_sense_key),
+    .key_empty(stream_empty),
+    .key_full(stream_full),
+    .pool_free(pool_free),
+    .free_stream(free_stream),
+    .oldest_xchg({e1_event.ox_id[8], e1_set}),
+    .oldest_gen(e1_event.ox_id[11:9]),
+    .oldest_match(oldest_match),
+    .oldest_stream(oldest_stream),
+    .oldest_younger(oldest_younger),
+    .step_stream(e1_event.unit),
+    .step_head(head_entry),
+    .step_ready(head_ready),
+    .op(stream_op),
+    .step_taken(step_taken),
+    .step_done(e1_valid && e1_event.kind == KIND_STEP),
+    .step_request(step_request),
+    .step_request_stream(step_stream),
+    .step_request_xchg(step_xchg),
+    .step_request_gen(step_gen),
+    .step_request_login(step_login),
+    .streams_in_use(streams_in_use)
+  );
+
+  slot_view_t way_slot [2];
+  slot_view_t slot;
+  logic slot_available;
+  logic [SLOT_W-1:0] free_slot;
+  logic [15:0] grant_remaining;
+  logic grant_open;
+  logic grant_fits;
+  logic [15:0] grant_words;
+  logic [8:0] grant_rows;
+  logic queue_empty;
+  logic [SLOT_W-1:0] queue_head;
+  slot_op_t slot_op;
+  logic reserve_hit;
+
+  twa_grant_control u_grants (
+    .clk(div2_clk),
+    .reset(core_reset),
+    .free_rows(free_rows),
+    .lookup_set(e0_set),
+    .way0_slot(way_slot[0]),
+    .way1_slot(way_slot[1]),
+    .slot_available(slot_available),
+    .free_slot(free_slot),
+    .grant_remaining(grant_remaining),
+    .grant_frame_words(login_entry.frame_words),
+    .grant_burst_open(grant_open),
+    .grant_fits(grant_fits),
+    .grant_words(grant_words),
+    .grant_rows(grant_rows),
+    .queue_empty(queue_empty),
+    .queue_head(queue_head),
+    .op(slot_op),
+    .retry_taken(grant_taken),
+    .retry_done(e1_valid && e1_event.kind == KIND_GRANT),
+    .retry_request(grant_request),
+    .retry_slot(grant_slot),
+    .retry_xchg(grant_xchg),
+    .retry_login(grant_login),
+    .reserve_hit(reserve_hit)
+  );
+
+  assign slot = way_slot[target_way];
+
+  // Decide what a command does
+  logic [15:0] dl_words;
+  logic dl_ok;
+  logic proxiable;
+  logic take_stream;
+  logic joins;
+  logic parks;
+  logic [STREAM_W-1:0] join_stream;
+  logic command_path;
+  logic busy_reply;
+  logic deferred_reply;
+  logic allocate;
+  logic first_grant;
+
+  assign dl_words = e1_event.length[17:2];
+  assign dl_ok = e1_event.length[1:0] == 2'b00 && e1_event.length[31:18] == '0 && dl_words != '0;
+  assign proxiable = e1_event.wrdata && login_hit && login_entry.write_accel && dl_ok && slot_available;
+  assign take_stream = tape_login && !stream_key_match && proxiable && pool_free;
+  assign joins = (tape_login && stream_key_match) || take_stream;
+  assign parks = tape_login && stream_key_match && !stream_empty;
+  assign join_stream = take_stream ? free_stream : stream_key;
+  assign command_path = e1_valid && east_kind && !crc_bad && accelerated && is_command && !east_hit;
+  assign busy_reply = command_path && (set_full || (tape_login && stream_key_match && !stream_deferred && stream_full));
+  assign deferred_reply = command_path && !set_full && tape_login && stream_key_match && stream_deferred;
+  assign allocate = command_path && !busy_reply && !deferred_reply;
+  assign first_grant = allocate && proxiable;
+
+  // Decide what a data frame does
+  logic data_path;
+  logic in_order;
+  logic [15:0] received;
+  logic chunk_end;
+  logic data_complete;
+  logic next_grant;
+  logic retry_path;
+
+  assign data_path = e1_valid && east_kind && !crc_bad && accelerated && is_data && east_hit && entry.proxied;
+  assign in_order = e1_event.param[1:0] == 2'b00 && e1_event.param[31:18] == '0
+                    && e1_event.param[17:2] == entry.rcvd_words;
+  assign received = entry.rcvd_words + {6'b0, e1_event.words};
+  assign chunk_end = data_path && in_order && slot.hit && !slot.slot.waiting
+                     && {6'b0, e1_event.words} >= {4'b0, slot.slot.chunk_left};
+  assign data_complete = chunk_end && slot.slot.after == '0;
+  assign next_grant = chunk_end && slot.slot.after != '0;
+  assign retry_path = e1_valid && e1_event.kind == KIND_GRANT && slot.hit && slot.index == e1_event.unit
+                      && slot.slot.waiting && !queue_empty && queue_head == e1_event.unit;
+
+  // Ask for a chunk grant
+  logic grant_wanted;
+  logic grant_now;
+  logic [15:0] grant_start;
+
+  assign grant_wanted = first_grant || next_grant || retry_path;
+  assign grant_remaining = first_grant ? dl_words : slot.slot.after;
+  always_comb begin
+    if (first_grant) begin
+      grant_open = 1'b0;
+      grant_start = '0;
+    end else if (retry_path) begin
+      grant_open = slot.slot.burst_open;
+      grant_start = entry.rcvd_words;
+    end else begin
+      grant_open = entry.burst_end_words > received;
+      grant_start = received;
+    end
+  end
+  assign grant_now = grant_wanted && grant_fits && (retry_path || queue_empty);
+
+  // Proxy OX_ID and frame rows
+  logic [2:0] gen;
+  logic [15:0] proxy_ox;
+  logic [8:0] frame_rows;
+  logic [8:0] promise_drop;
+
+  assign gen = allocate ? entry.gen + 3'd1 : entry.gen;
+  assign proxy_ox = {4'b0, gen, target_way, e1_set};
+  assign frame_rows = 9'(({1'b0, e1_event.words} + 11'd22) >> 4);
+  assign promise_drop = (slot.slot.promise_rows < frame_rows) ? slot.slot.promise_rows : frame_rows;
+
+  // Split the parked frames
+  // A chained release owns the oldest parked frames until the scheduler reports.
+  // Frames parked meanwhile form a list of their own, linked on at the report.
+  logic releasing;
+  logic [6:0] release_frames;
+  logic [6:0] waiting_frames;
+  logic [6:0] behind_frames;
+  logic [6:0] frames_sent;
+  logic [6:0] frames_left;
+  logic slot_complete;
+
+  assign releasing = slot.hit && slot.slot.releasing;
+  assign release_frames = releasing ? slot.slot.release_frames : entry.parked;
+  assign behind_frames = entry.parked - release_frames;
+  assign waiting_frames = releasing ? behind_frames : entry.parked;
+  assign frames_sent = (e1_event.words[6:0] < release_frames) ? e1_event.words[6:0] : release_frames;
+  assign frames_left = release_frames - frames_sent;
+  assign slot_complete = slot.slot.after == '0 && slot.slot.chunk_left == '0 && !slot.slot.waiting;
+
+  // Host side of locally built frames
+  logic host_port;
+  logic [23:0] host_id;
+  logic [23:0] target_id;
+  logic [15:0] host_ox;
+
+  assign host_port = east_kind ? e1_event.port : login_entry.port;
+  assign host_id = east_kind ? e1_event.s_id : login_entry.local_sid;
+  assign target_id = east_kind ? e1_event.d_id : login_entry.remote_did;
+  assign host_ox = east_kind ? e1_event.ox_id : entry.host_oxid;
+
+  // New state and decisions
+  xchg_entry_t new_entry;
+  logic new_valid;
+  logic touch;
+  sched_cmd_t command0;
+  sched_cmd_t command1;
+  logic command0_valid;
+  logic command1_valid;
+  west_decision_t decision;
+  logic decision_valid;
+  proxy_frame_t proxy;
+  logic proxy_valid;
+  engine_counts_t event_counts;
+  slot_t slot_next;
+  login_write_record_t login_next;
+  logic [15:0] burst_end;
+  logic [15:0] release_end;
+  logic [15:0] release_rxid;
+
+  assign burst_end = e1_event.param[17:2] + e1_event.length[17:2];
+
+  always_comb begin
+    new_entry = entry;
+    new_valid = live;
+    touch = 1'b0;
+    command0 = '0;
+    command1 = '0;
+    command0_valid = 1'b0;
+    command1_valid = 1'b0;
+    decision = '0;
+    decision_valid = 1'b0;
+    proxy = '0;
+    proxy_valid = 1'b0;
+    event_counts = '0;
+    stream_op = '0;
+    slot_op = '0;
+    slot_next = slot.slot;
+    login_next = '0;
+    release_end = entry.burst_end_words;
+    release_rxid = entry.remote_rxid;
+
+    // Fill the command templates
+    command0.op = SCHED_SEND;
+    command0.head_row = e1_event.row;
+    command0.frames = 7'd1;
+    command0.xchg = {target_way, e1_set};
+    command0.ox_id = proxy_ox;
+    command1.op = SCHED_DROP;
+    command1.chain = 1'b1;
+    command1.head_row = entry.head;
+    command1.frames = waiting_frames;
+    command1.xchg = {target_way, e1_set};
+
+    // Fill the local frame template
+    proxy.port = host_port;
+    proxy.d_id = host_id;
+    proxy.s_id = target_id;
+    proxy.ox_id = host_ox;
+    proxy.rx_id = proxy_ox;
+
+    case (e1_event.kind)
+      KIND_EAST: begin
+        command0_valid = 1'b1;
+        if (crc_bad) begin
+          event_counts.east_crc_error = 1'b1;
+          if (east_hit || (accelerated && is_command)) begin
+            command0.op = SCHED_DROP;
+          end
+        end else if (accelerated && is_command && east_hit) begin
+          event_counts.duplicate_command = 1'b1;
+        end else if (busy_reply) begin
+          command0.op = SCHED_DROP;
+          proxy_valid = 1'b1;
+          proxy.kind = PROXY_STATUS;
+          proxy.rx_id = 16'hFFFF;
+          proxy.scsi_status = STATUS_BUSY;
+          event_counts.busy_sent = 1'b1;
+        end else if (deferred_reply) begin
+          command0.op = SCHED_DROP;
+          proxy_valid = 1'b1;
+          proxy.kind = PROXY_DEFERRED;
+          proxy.rx_id = 16'hFFFF;
+          proxy.scsi_status = STATUS_CHECK;
+          proxy.sense_key = stream_sense_key;
+          event_counts.deferred_sent = 1'b1;
+          stream_op.action = STREAM_CLEAR_DEFERRED;
+          stream_op.stream = stream_key;
+        end else if (allocate) begin
+          touch = 1'b1;
+          new_valid = 1'b1;
+          new_entry = '0;
+          new_entry.host_oxid = e1_event.ox_id;
+          new_entry.login = e1_login;
+          new_entry.gen = gen;
+          new_entry.remote_rxid = 16'hFFFF;
+          new_entry.host_open = 1'b1;
+          new_entry.proxied = proxiable;
+          new_entry.stream = joins ? join_stream : NO_STREAM;
+          new_entry.dl_words = dl_words;
+          command0.rewrite_ox = 1'b1;
+          command0_valid = !parks;
+
+          // Join the ordering window
+          if (joins) begin
+            stream_op.action = STREAM_JOIN;
+            stream_op.stream = join_stream;
+            stream_op.allocate = take_stream;
+            stream_op.login = e1_login;
+            stream_op.lun = e1_event.lun;
+            stream_op.entry.xchg = {target_way, e1_set};
+            stream_op.entry.gen = gen;
+            stream_op.entry.command_row = e1_event.row;
+            stream_op.released = !parks;
+          end
+
+          // Take a grant slot
+          if (proxiable) begin
+            event_counts.proxied_write = 1'b1;
+            slot_op.write = 1'b1;
+            slot_op.index = free_slot;
+            slot_next = '0;
+            slot_next.xchg = {target_way, e1_set};
+            slot_next.login = e1_login;
+          end
+        end else if (accelerated && east_hit && is_abort) begin
+          touch = 1'b1;
+          new_entry.host_open = 1'b0;
+          new_entry.parked = '0;
+          command0.rewrite_ox = 1'b1;
+          command0.rewrite_rx = entry.proxied;
+          command0.rx_id = entry.remote_rxid;
+          command1_valid = command1.frames != '0;
+          if (slot.hit) begin
+            slot_op.write = 1'b1;
+            slot_op.free = 1'b1;
+            slot_op.index = slot.index;
+            slot_op.release_rows = slot.slot.promise_rows;
+            slot_op.arm = 1'b1;
+          end
+        end else if (data_path && !in_order) begin
+          command0.op = SCHED_DROP;
+          event_counts.out_of_order = 1'b1;
+        end else if (data_path) begin
+          touch = 1'b1;
+          new_entry.rcvd_words = received;
+
+          // Send or park the frame
+          if (waiting_frames == '0 && entry.rcvd_words < entry.burst_end_words) begin
+            command0.rewrite_ox = 1'b1;
+            command0.rewrite_rx = 1'b1;
+            command0.reseq = 1'b1;
+            command0.seq_cnt = {8'h0, entry.seq_cnt};
+            new_entry.seq_cnt = entry.seq_cnt + 8'd1;
+          end else if (waiting_frames == '0) begin
+            command0_valid = 1'b0;
+            new_entry.head = e1_event.row;
+            new_entry.tail = e1_event.row;
+            new_entry.parked = entry.parked + 7'd1;
+          end else begin
+            command0.op = SCHED_LINK;
+            command0.head_row = entry.tail;
+            command0.link_row = e1_event.row;
+            new_entry.tail = e1_event.row;
+            new_entry.parked = entry.parked + 7'd1;
+          end
+
+          // Count the frame against its chunk
+          if (slot.hit) begin
+            slot_op.write = 1'b1;
+            slot_op.index = slot.index;
+            slot_op.release_rows = promise_drop;
+            slot_next.promise_rows = slot.slot.promise_rows - promise_drop;
+            slot_next.burst_open = entry.burst_end_words > received;
+            if (chunk_end) begin
+              slot_next.chunk_left = '0;
+            end else if (!slot.slot.waiting) begin
+              slot_next.chunk_left = slot.slot.chunk_left - 12'(e1_event.words);
+            end
+            if (data_complete && !releasing) begin
+              slot_op.free = 1'b1;
+              slot_op.release_rows = slot.slot.promise_rows;
+              slot_op.arm = 1'b1;
+            end
+            if (data_complete) begin
+              if (entry.stream != NO_STREAM) begin
+                proxy_valid = 1'b1;
+                proxy.kind = PROXY_STATUS;
+                proxy.scsi_status = STATUS_GOOD;
+                new_entry.host_open = 1'b0;
+              end
+            end
+          end
+        end else if (accelerated && east_hit && is_fcp) begin
+          command0.rewrite_ox = 1'b1;
+        end
+      end
+
+      KIND_WEST: begin
+        decision_valid = 1'b1;
+        decision.action = WEST_FORWARD;
+        decision.ox_id = entry.host_oxid;
+        decision.rx_id = proxy_ox;
+        if (crc_bad) begin
+          event_counts.west_crc_error = 1'b1;
+        end
+        if (e1_event.ox_id[15:12] == 4'h0 && live && entry.gen == e1_event.ox_id[11:9]
+            && entry.login == e1_login && login_hit) begin
+          decision.action = WEST_RESTORE;
+          if (crc_bad) begin
+            if ((is_transfer || is_response) && entry.proxied) begin
+              decision.action = WEST_DROP;
+            end
+          end else if (is_transfer && entry.proxied) begin
+            decision.action = WEST_DROP;
+            touch = 1'b1;
+            new_entry.remote_rxid = e1_event.rx_id;
+            new_entry.burst_end_words = burst_end;
+            new_entry.seq_cnt = {1'b0, entry.parked};
+            release_end = burst_end;
+            release_rxid = e1_event.rx_id;
+
+            // Release the parked frames up to the burst end
+            if (entry.parked != '0) begin
+              command0_valid = 1'b1;
+              command0.chain = 1'b1;
+              command0.head_row = entry.head;
+              command0.frames = entry.parked;
+              command0.rewrite_ox = 1'b1;
+              command0.rewrite_rx = 1'b1;
+              command0.reseq = 1'b1;
+            end
+            if (slot.hit) begin
+              slot_op.write = 1'b1;
+              slot_op.index = slot.index;
+              slot_next.burst_open = burst_end > entry.rcvd_words;
+              slot_next.releasing = entry.parked != '0;
+              slot_next.release_tail = entry.tail;
+              slot_next.release_frames = entry.parked;
+              slot_op.arm = 1'b1;
+            end
+          end else if (is_response || is_abort_answer) begin
+            if (is_response && !entry.host_open) begin
+              decision.action = WEST_DROP;
+            end
+            decision.restore_rx = is_response && entry.proxied;
+            touch = 1'b1;
+            new_valid = 1'b0;
+            command0.op = SCHED_DROP;
+            command0.chain = 1'b1;
+            command0.head_row = entry.head;
+            command0.frames = command1.frames;
+            command0_valid = command1.frames != '0;
+            if (slot.hit) begin
+              slot_op.write = 1'b1;
+              slot_op.free = 1'b1;
+              slot_op.index = slot.index;
+              slot_op.release_rows = slot.slot.promise_rows;
+              slot_op.arm = 1'b1;
+            end
+
+            // Retire the oldest window entry
+            if (oldest_match) begin
+              stream_op.action = STREAM_RETIRE;
+              stream_op.stream = oldest_stream;
+              stream_op.defer = is_response && e1_event.scsi_status != STATUS_GOOD
+                                && (!entry.host_open || oldest_younger);
+              stream_op.sense_key = (e1_event.sense_key != 4'h0) ? e1_event.sense_key : DEFAULT_SENSE_KEY;
+            end
+          end
+        end
+      end
+
+      KIND_DONE: begin
+        if (live && entry.proxied) begin
+          touch = 1'b1;
+          new_entry.parked = frames_left + behind_frames;
+
+          // Relink the frames left behind
+          if (frames_left != '0) begin
+            new_entry.head = e1_event.row;
+            new_entry.seq_cnt = {1'b0, frames_sent};
+            command0_valid = behind_frames != '0;
+            command0.op = SCHED_LINK;
+            command0.head_row = slot.slot.release_tail;
+            command0.link_row = entry.head;
+            if (behind_frames == '0) begin
+              new_entry.tail = releasing ? slot.slot.release_tail : entry.tail;
+            end
+          end
+          if (releasing) begin
+            slot_op.write = 1'b1;
+            slot_op.index = slot.index;
+            slot_next.releasing = 1'b0;
+            if (slot_complete) begin
+              slot_op.free = 1'b1;
+              slot_op.release_rows = slot.slot.promise_rows;
+              slot_op.arm = 1'b1;
+            end
+          end
+        end
+      end
+
+      KIND_LOGIN: begin
+        login_next.active = 1'b1;
+        login_next.index = e1_login;
+        login_next.entry.remote_did = e1_event.d_id;
+        login_next.entry.local_sid = e1_event.s_id;
+        login_next.entry.port = e1_event.port;
+        login_next.entry.write_accel = e1_event.write_accel;
+        login_next.entry.tape = e1_event.tape;
+        login_next.entry.frame_words = e1_event.words;
+        login_next.valid = !e1_event.invalidate;
+      end
+
+      KIND_GRANT: begin
+        if (!retry_path && !queue_empty && queue_head == e1_event.unit) begin
+          slot_op.pop = 1'b1;
+        end
+      end
+
+      KIND_STEP: begin
+        if (head_ready && head_entry.xchg == {target_way, e1_set} && head_entry.gen == e1_event.ox_id[11:9]) begin
+          command0_valid = 1'b1;
+          command0.head_row = head_entry.command_row;
+          stream_op.stream = e1_event.unit;
+          if (head_entry.aborted) begin
+            command0.op = SCHED_DROP;
+            stream_op.action = STREAM_RETIRE;
+            if (live && entry.gen == head_entry.gen && entry.stream == e1_event.unit) begin
+              touch = 1'b1;
+              new_valid = 1'b0;
+              command1_valid = command1.frames != '0;
+              if (slot.hit) begin
+                slot_op.write = 1'b1;
+                slot_op.free = 1'b1;
+                slot_op.index = slot.index;
+                slot_op.release_rows = slot.slot.promise_rows;
+                slot_op.arm = 1'b1;
+              end
+            end
+          end else if (!live || entry.gen != head_entry.gen || entry.stream != e1_event.unit
+                       || (!entry.host_open && !(entry.proxied && entry.rcvd_words == entry.dl_words))) begin
+            command0.op = SCHED_DROP;
+            stream_op.action = STREAM_RETIRE;
+          end else begin
+            command0.rewrite_ox = 1'b1;
+            stream_op.action = STREAM_RELEASE_HEAD;
+          end
+        end
+      end
+
+      default: begin
+      end
+    endcase
+
+    // Release fields
+    command0.rx_id = command0.rewrite_rx ? release_rxid : 16'h0;
+    command0.seq_id = release_end[7:0] ^ release_end[15:8];
+    command0.burst_end_words = release_end;
+
+    // Grant or queue the chunk
+    if (grant_wanted) begin
+      if (grant_now) begin
+        proxy_valid = 1'b1;
+        proxy.kind = PROXY_XFER_RDY;
+        proxy.ro = {14'b0, grant_start, 2'b00};
+        proxy.burst_len = {14'b0, grant_words, 2'b00};
+        slot_next.chunk_left = grant_words[11:0];
+        slot_next.after = grant_remaining - grant_words;
+        slot_next.promise_rows = slot_next.promise_rows + grant_rows;
+        slot_next.waiting = 1'b0;
+        slot_op.grant_rows = grant_rows;
+        slot_op.write = 1'b1;
+        slot_op.pop = retry_path;
+      end else if (!retry_path) begin
+        slot_next.waiting = 1'b1;
+        slot_next.chunk_left = '0;
+        slot_next.after = grant_remaining;
+        slot_op.push = 1'b1;
+      end
+    end
+    if (retry_path) begin
+      slot_op.index = slot.index;
+    end
+    slot_op.slot = slot_next;
+
+    // Empty stage
+    if (!e1_valid) begin
+      touch = 1'b0;
+      command0_valid = 1'b0;
+      command1_valid = 1'b0;
+      decision_valid = 1'b0;
+      proxy_valid = 1'b0;
+      event_counts = '0;
+      stream_op.action = STREAM_NONE;
+      slot_op = '0;
+      login_next.active = 1'b0;
+    end
+  end
+
+  // Write-back stage
+
+  sched_cmd_t wb_command0;
+  sched_cmd_t wb_command1;
+  logic wb_command0_valid;
+  logic wb_command1_valid;
+  west_decision_t wb_decision;
+  logic wb_decision_valid;
+  proxy_frame_t wb_proxy;
+  logic wb_proxy_valid;
+  engine_counts_t wb_counts;
+
+  always_ff @(posedge div2_clk) begin
+    wb_exchange.set <= e1_set;
+    wb_exchange.way <= target_way;
+    wb_exchange.entry <= new_entry;
+    wb_exchange.valid <= new_valid;
+    wb_login.index <= login_next.index;
+    wb_login.entry <= login_next.entry;
+    wb_login.valid <= login_next.valid;
+    previous_exchange_way <= wb_exchange.way;
+    previous_exchange_entry <= wb_exchange.entry;
+    previous_login_entry <= wb_login.entry;
+    wb_command0 <= command0;
+    wb_command1 <= command1;
+    wb_decision <= decision;
+    wb_proxy <= proxy;
+    if (core_reset) begin
+      wb_exchange.active <= 1'b0;
+      wb_login.active <= 1'b0;
+      previous_exchange_active <= 1'b0;
+      previous_login_active <= 1'b0;
+      wb_command0_valid <= 1'b0;
+      wb_command1_valid <= 1'b0;
+      wb_decision_valid <= 1'b0;
+      wb_proxy_valid <= 1'b0;
+      wb_counts <= '0;
+    end else begin
+      wb_exchange.active <= touch;
+      wb_login.active <= login_next.active;
+      previous_exchange_active <= wb_exchange.active;
+      previous_login_active <= wb_login.active;
+      wb_command0_valid <= command0_valid;
+      wb_command1_valid <= command1_valid;
+      wb_decision_valid <= decision_valid;
+      wb_proxy_valid <= proxy_valid;
+      wb_counts <= event_counts;
+    end
+  end
+
+  // Update the valid bits
+  always_ff @(posedge div2_clk) begin
+    if (core_reset) begin
+      exchange_valid[0] <= '0;
+      exchange_valid[1] <= '0;
+      login_valid <= '0;
+    end else begin
+      if (touch) begin
+        exchange_valid[target_way][e1_set] <= new_valid;
+      end
+      if (login_next.active) begin
+        login_valid[login_next.index] <= login_next.valid;
+      end
+    end
+  end
+
+  // Push decisions into the core-domain queues once per div2 cycle
+  logic previous_odd;
+  logic first_half;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      previous_odd <= 1'b1;
+      counts <= '0;
+    end else begin
+      previous_odd <= div2_end;
+      if (first_half) begin
+        counts <= wb_counts;
+        counts.reserve_hit <= reserve_hit;
+      end else begin
+        counts <= '0;
+      end
+    end
+  end
+
+  // Push in the first even core cycle only, because a stretched div2 cycle has two
+  assign first_half = !div2_end && previous_odd;
+  assign command_push = (first_half && wb_command0_valid) || (div2_end && wb_command1_valid);
+  assign command_data = div2_end ? wb_command1 : wb_command0;
+  assign decision_push = first_half && wb_decision_valid;
+  assign decision_data = wb_decision;
+  assign proxy_push = first_half && wb_proxy_valid;
+  assign proxy_data = wb_proxy;
+
+endmodule
