@@ -124,8 +124,9 @@ set_max_delay -ignore_clock_latency 1000 -from $response_words -to [get_clocks c
 set_false_path -hold -from $response_words -to [get_clocks clk_ring]
 
 # Reset copies across the ring crossing
-# Each domain's reset reaches the other side through a reset synchronizer, so
-# it keeps the same bound as the pointers.
-set reset_copies [get_pins {u_clocks.u_core_reset_ring_sync.first_stage*/D u_clocks.u_ring_reset_core_sync.first_stage*/D}]
+# Each domain's reset state reaches the other side through a reset
+# synchronizer, so it keeps the same bound as the pointers.
+set reset_copies [get_pins {u_clocks.u_core_reset_ring_sync.first_stage*/D
+  u_clocks.u_ring_reset_core_sync.first_stage*/D u_clocks.u_core_reset_echo_sync.first_stage*/D}]
 set_max_delay -ignore_clock_latency 1000 -to $reset_copies
 set_false_path -hold -to $reset_copies

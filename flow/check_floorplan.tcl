@@ -23,20 +23,20 @@ proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
 
-# Keep-out: 30 x 30 um in the south-east corner of the block
+# Locate the keep-out: 30 x 30 um in the south-east corner of the block
 set keepout [list [expr {[$die xMax] - 30 * $dbu}] [$die yMin] [$die xMax] [expr {[$die yMin] + 30 * $dbu}]]
 proc in_keepout {box} {
   lassign $::keepout x0 y0 x1 y1
   return [expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}]
 }
 
-# Outline
+# Check the outline
 set width [um [$die dx]]
 set height [um [$die dy]]
 set aspect [expr {$height / $width}]
 verdict [expr {$aspect >= 1.0 && $aspect <= 1.3}] outline [format "%.2f x %.2f um, height %.3f times the width" $width $height $aspect]
 
-# Utilization: cells and macros over the core less the keep-out
+# Check the utilization: cells and macros over the core less the keep-out
 # The start is 53%, and placement adds port, repair and tap cells.
 set used 0.0
 foreach inst [$block getInsts] {
@@ -48,7 +48,8 @@ set utilization [expr {$used / $free}]
 verdict [expr {$utilization >= 0.50 && $utilization <= 0.60}] utilization \
   [format "%.1f%% (50%% to 60%% after placement)" [expr {100 * $utilization}]]
 
-# Keep-out: a hard placement blockage, routing blockages on M1 to M4, and no cell
+# Check the keep-out: a hard placement blockage, routing blockages on M1 to M4,
+# and no cell
 set blocked 0
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft] && [in_keepout [$blockage getBBox]]} {
@@ -74,7 +75,7 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {![llength $intruders]}] "keep-out clear" "[llength $intruders] instances inside [lrange $intruders 0 4]"
 
-# SRAMs: inside the core, clear of the keep-out, placed and locked
+# Check that the SRAMs lie inside the core, clear of the keep-out, and locked
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -89,7 +90,8 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {[llength $srams] == 7}] "macro count" "[llength $srams] SRAMs"
 
-# SRAM row: six tall SRAMs flush with the south edge, in face-to-face pairs
+# Check the SRAM row: six tall SRAMs flush with the south edge, in
+# face-to-face pairs
 # The west SRAM of a pair is turned by 180 degrees and the east one mirrored,
 # so both have their pins in the channel of about 12 um between them.
 set row {}
@@ -114,7 +116,7 @@ foreach {west east} $row {
     [$east getName] [$east getOrient] $channel]
 }
 
-# Login SRAM: above the channel of the exchange pair
+# Check that the login SRAM stands above the channel of the exchange pair
 foreach inst $srams {
   if {[[$inst getMaster] getName] ne "fakeram7_128x64"} continue
   lassign [lrange $row 0 1] way0 way1
@@ -126,8 +128,9 @@ foreach inst $srams {
     [um [$box xMin]] [um [$box yMin]] [$way0 getName] [$way1 getName]]
 }
 
-# Pins: FC on the west edge, WAN on the east edge above the keep-out, the
-# rest on the north edge, clk_core within 5% of the width from the middle
+# Check the pin sides: FC on the west edge, WAN on the east edge above the
+# keep-out, the rest on the north edge, clk_core within 5% of the width from
+# the middle
 set misplaced {}
 foreach port [$block getBTerms] {
   set name [$port getName]
@@ -152,12 +155,12 @@ foreach port [$block getBTerms] {
 }
 verdict [expr {![llength $misplaced]}] "pin sides" "[llength $misplaced] misplaced [lrange $misplaced 0 4]"
 
-# Routing layers of the flow: signals on M1 to M7
+# Check the flow's routing layers: signals on M1 to M7
 set stack {M1 M2 M3 M4 M5 M6 M7}
 verdict [expr {$::env(MIN_ROUTING_LAYER) in $stack && $::env(MAX_ROUTING_LAYER) in $stack}] "routing layers" \
   "signals from $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
 
-# Scan chains
+# Trace the scan chains
 # Each scan_out is traced back through buffers and flops to its scan_in. A
 # chain stays in one clock domain, does not end on a synchronizer's first
 # stage, and every scan flop is on a chain.

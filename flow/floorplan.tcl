@@ -64,7 +64,7 @@ initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $w
   -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 
-# Keep-out in the south-east corner
+# Block the keep-out in the south-east corner
 # It holds no cells and no wiring below M5 for the chip's process monitor.
 set keepout_x [expr {$width - $keepout}]
 create_blockage -region [list $keepout_x 0 $width $keepout]

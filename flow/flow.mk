@@ -28,7 +28,7 @@ floorplan: $(FLOW_DIR)/2_4_pdn.odb
 place: $(FLOW_DIR)/3_place.odb
 
 # Synthesis
-$(FLOW_DIR)/1_synth.v: $(RTL_FILES) flow/config.mk $(FUNC_SDC)
+$(FLOW_DIR)/1_synth.v: $(RTL_FILES) flow/config.mk
 	@echo "== synthesis of twa_top"
 	rm -rf $(ORFS_DIR)/results $(ORFS_DIR)/logs $(ORFS_DIR)/reports
 	mkdir -p $(FLOW_DIR)/reports

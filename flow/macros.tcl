@@ -19,7 +19,7 @@ proc find_sram {pattern} {
   return [lindex $found 0]
 }
 
-# Pairs of the south row, west to east
+# Pair the SRAMs of the south row, west to east
 # The exchange pair sits under the engine, and the data pairs lie toward the
 # WAN strip on the east edge.
 set pairs [list \

@@ -1,6 +1,6 @@
 # Stage setup and reports
 
-# Platform settings and libraries
+# Read the platform settings and libraries
 source $::env(FLOW_VARS)
 source $::env(PLATFORM_TCL)
 set flow_dir $::env(FLOW_DIR)
@@ -28,8 +28,8 @@ proc open_stage {odb} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# Utilization as the specification counts it: cells and macros over the core
-# less the keep-out, which is the only hard placement blockage
+# Measure utilization as the specification counts it: cells and macros over
+# the core less the keep-out, which is the only hard placement blockage
 proc utilization {} {
   set block [ord::get_db_block]
   set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]

@@ -9,7 +9,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails, straps and the supply mesh
+# Draw the rails, straps and supply mesh
 # M1 and M2 rails follow the rows, M5 and M6 straps carry them up, M7 straps
 # join M6 to the M8 and M9 mesh, which forms the block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
@@ -31,7 +31,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAMs
+# Connect the SRAMs
 # Their supply pins are M4 bars across the macro, which the M5 straps cross.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_128x64} \
   -halo {2.0 2.0 2.0 2.0}

@@ -22,7 +22,7 @@ foreach blockage [$block getBlockages] {
 }
 puts [format "SRAM row top %.2f um, keep-out top %.2f um" $row_top $keepout_top]
 
-# Pins are snapped to tracks, which is reported once a pin
+# Silence the note on each pin snapped to a track
 suppress_message PPL 70
 
 # Place ports in name order, evenly spaced along one edge between two offsets
@@ -41,19 +41,19 @@ proc spread_pins {patterns edge from to} {
   puts [format "%-5s %4d pins from %.1f to %.1f um: %s" $edge [llength $names] $from $to $patterns]
 }
 
-# FC streams on the west edge, above the SRAM row
+# Put the FC streams on the west edge, above the SRAM row
 # Receive above transmit, each in bit order from the bottom up.
 set margin 2.0
 set fc_middle [expr {($row_top + $top) / 2}]
 spread_pins {fc_tx_*} west [expr {$row_top + $margin}] $fc_middle
 spread_pins {fc_rx_*} west $fc_middle [expr {$top - $margin}]
 
-# WAN segments on the east edge, above the keep-out
+# Put the WAN segments on the east edge, above the keep-out
 set wan_middle [expr {($keepout_top + $top) / 2}]
 spread_pins {wan_rx_*} east [expr {$keepout_top + $margin}] $wan_middle
 spread_pins {wan_tx_*} east $wan_middle [expr {$top - $margin}]
 
-# Ring, clocks, resets, sync, test and scan on the north edge
+# Put the ring, clocks, resets, sync, test and scan on the north edge
 # clk_core stands at the middle, where the clock gates and the core root
 # buffer sit. The ring takes the west part and scan the east part.
 set middle [expr {$right / 2}]

@@ -345,13 +345,17 @@ module twa_east_sched
 
   // Fill the slots
   for (genvar h = 0; h < 2; h++) begin : gen_slot
+    row_info_t info;
+    logic [511:0] data;
     logic [31:0] offset;
     logic borrow;
     logic [17:0] gap;
 
     // Offset against the burst end, ready before the head is sent
-    assign offset = slot_data[h][351:320];
-    assign {borrow, gap} = {1'b0, slot_info[h].rewrite.burst_end} - {1'b0, offset[17:0]};
+    assign info = slot_info[h];
+    assign data = slot_data[h];
+    assign offset = data[351:320];
+    assign {borrow, gap} = {1'b0, info.rewrite.burst_end} - {1'b0, offset[17:0]};
 
     always_ff @(posedge clk) begin
       if (reset) begin

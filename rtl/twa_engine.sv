@@ -37,17 +37,21 @@ module twa_engine
 );
 
   // Queue sizes
-  // Each limit leaves room for the decisions of every event already taken,
-  // so no decision is ever lost.
-  localparam int COMMAND_DEPTH = 12;
-  localparam int COMMAND_LIMIT = 4;
-  localparam int DECISION_DEPTH = 8;
-  localparam int DECISION_LIMIT = 4;
-  localparam int PROXY_DEPTH = 6;
-  localparam int PROXY_LIMIT = 2;
+  // Room is sampled in the first core cycle of a take. By then three events
+  // (the one taken and the two before it) have not pushed, with up to two
+  // commands each, and the second command of a fourth lands later in that cycle.
+  localparam int COMMAND_LIMIT = 1;
+  localparam int COMMAND_DEPTH = COMMAND_LIMIT + 7;
+  localparam int DECISION_LIMIT = 1;
+  localparam int DECISION_DEPTH = DECISION_LIMIT + 3;
+  localparam int PROXY_LIMIT = 1;
+  localparam int PROXY_DEPTH = PROXY_LIMIT + 3;
+  localparam int RELEASE_DEPTH = COMMAND_DEPTH + 2;
 
   engine_event_t event_data;
   logic event_valid;
+  logic [9:0] release_head;
+  logic release_valid;
   logic command_space;
   logic decision_space;
   logic proxy_space;
@@ -76,8 +80,10 @@ module twa_engine
     .west_valid(west_valid),
     .west_ready(west_ready),
     .done_data(done_data),
-    .done_valid(done_valid),
+    .done_valid(done_valid && release_valid),
     .done_ready(done_ready),
+    .release_gen(release_head[9:7]),
+    .release_frames(release_head[6:0]),
     .login_data(login_data),
     .login_valid(login_valid),
     .login_ready(login_ready),
@@ -144,11 +150,13 @@ module twa_engine
   );
 
   // State update and decisions
-  sched_cmd_t command_push_data;
+  queued_command_t command_push_data;
+  queued_command_t command_head;
   logic command_push;
   west_decision_t decision_push_data;
   logic decision_push;
-  proxy_frame_t proxy_push_data;
+  queued_proxy_t proxy_push_data;
+  queued_proxy_t proxy_head;
   logic proxy_push;
 
   twa_engine_pipeline #(
@@ -198,9 +206,34 @@ module twa_engine
     .streams_in_use(streams_in_use)
   );
 
-  // Decision queues toward the core domain
+  // Remember the frame count of every chained release
+  // The scheduler reports chained releases in command order, so the report
+  // takes the oldest count.
+  logic release_push;
+
+  assign release_push = command_push && command_push_data.op == SCHED_SEND && command_push_data.chain;
+
   twa_engine_fifo #(
-    .WIDTH($bits(sched_cmd_t)),
+    .WIDTH(10),
+    .DEPTH(RELEASE_DEPTH),
+    .LIMIT(RELEASE_DEPTH)
+  ) u_release_queue (
+    .clk(core_clk),
+    .reset(core_reset),
+    .write_data({command_push_data.proxy_ox[11:9], command_push_data.frames}),
+    .write_valid(release_push),
+    .read_data(release_head),
+    .read_valid(release_valid),
+    .read_ready(done_ready),
+    .space()
+  );
+
+  // Decision queues toward the core domain
+  assign cmd_data = unpack_command(command_head);
+  assign proxy_data = unpack_proxy(proxy_head);
+
+  twa_engine_fifo #(
+    .WIDTH($bits(queued_command_t)),
     .DEPTH(COMMAND_DEPTH),
     .LIMIT(COMMAND_LIMIT)
   ) u_command_queue (
@@ -208,7 +241,7 @@ module twa_engine
     .reset(core_reset),
     .write_data(command_push_data),
     .write_valid(command_push),
-    .read_data(cmd_data),
+    .read_data(command_head),
     .read_valid(cmd_valid),
     .read_ready(cmd_ready),
     .space(command_space)
@@ -230,7 +263,7 @@ module twa_engine
   );
 
   twa_engine_fifo #(
-    .WIDTH($bits(proxy_frame_t)),
+    .WIDTH($bits(queued_proxy_t)),
     .DEPTH(PROXY_DEPTH),
     .LIMIT(PROXY_LIMIT)
   ) u_proxy_queue (
@@ -238,7 +271,7 @@ module twa_engine
     .reset(core_reset),
     .write_data(proxy_push_data),
     .write_valid(proxy_push),
-    .read_data(proxy_data),
+    .read_data(proxy_head),
     .read_valid(proxy_valid),
     .read_ready(proxy_ready),
     .space(proxy_space)

@@ -32,11 +32,11 @@ module twa_engine_pipeline
 
   input  logic [ROW_W:0] free_rows,
 
-  output sched_cmd_t command_data,
+  output queued_command_t command_data,
   output logic command_push,
   output west_decision_t decision_data,
   output logic decision_push,
-  output proxy_frame_t proxy_data,
+  output queued_proxy_t proxy_data,
   output logic proxy_push,
   output engine_counts_t counts,
 
@@ -71,8 +71,6 @@ module twa_engine_pipeline
   } login_write_record_t;
 
   localparam logic [7:0] STATUS_GOOD = 8'h00;
-  localparam logic [7:0] STATUS_CHECK = 8'h02;
-  localparam logic [7:0] STATUS_BUSY = 8'h08;
 
   // Valid bits beside the SRAMs
   logic [XCHG_SETS-1:0] exchange_valid [2];
@@ -84,8 +82,6 @@ module twa_engine_pipeline
   logic previous_exchange_active;
   logic previous_exchange_way;
   xchg_entry_t previous_exchange_entry;
-  logic previous_login_active;
-  login_entry_t previous_login_entry;
 
   // E0 stage
 
@@ -162,8 +158,6 @@ module twa_engine_pipeline
   logic e1_login_valid;
   logic e1_match_wb;
   logic e1_match_previous;
-  logic e1_login_match_wb;
-  logic e1_login_match_previous;
 
   // Capture the read data at the div2 edge right after the read
   always_ff @(posedge div2_clk) begin
@@ -178,8 +172,6 @@ module twa_engine_pipeline
     e1_login_valid <= login_valid[e0_login];
     e1_match_wb <= e1_valid && e1_set == e0_set;
     e1_match_previous <= wb_exchange.active && wb_exchange.set == e0_set;
-    e1_login_match_wb <= e1_valid && e1_login == e0_login;
-    e1_login_match_previous <= wb_login.active && wb_login.index == e0_login;
     if (core_reset) begin
       e1_valid <= 1'b0;
     end else begin
@@ -193,6 +185,11 @@ module twa_engine_pipeline
   login_entry_t login_entry;
   logic login_live;
 
+  // The arbiter holds events for two div2 cycles after a login write, so the
+  // login word needs no bypass.
+  assign login_entry = e1_login_data;
+  assign login_live = e1_login_valid;
+
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       if (e1_match_wb && wb_exchange.active && wb_exchange.way == w[0]) begin
@@ -205,17 +202,6 @@ module twa_engine_pipeline
         way_entry[w] = e1_way_data[w];
         way_live[w] = e1_way_valid[w];
       end
-    end
-
-    if (e1_login_match_wb && wb_login.active) begin
-      login_entry = wb_login.entry;
-      login_live = wb_login.valid;
-    end else if (e1_login_match_previous && previous_login_active) begin
-      login_entry = previous_login_entry;
-      login_live = e1_login_valid;
-    end else begin
-      login_entry = e1_login_data;
-      login_live = e1_login_valid;
     end
   end
 
@@ -247,6 +233,7 @@ module twa_engine_pipeline
   logic login_hit;
   logic accelerated;
   logic tape_login;
+  logic east_managed;
 
   assign east_kind = e1_event.kind == KIND_EAST;
   assign west_kind = e1_event.kind == KIND_WEST;
@@ -255,6 +242,7 @@ module twa_engine_pipeline
   assign login_hit = login_live && login_entry.remote_did == remote_id && login_entry.local_sid == local_id;
   assign accelerated = login_hit && (login_entry.write_accel || login_entry.tape);
   assign tape_login = login_hit && login_entry.tape;
+  assign east_managed = east_kind && !e1_event.foreign && accelerated;
 
   // Compare tags and pick the way
   logic [1:0] key_match;
@@ -288,6 +276,16 @@ module twa_engine_pipeline
   assign entry = target_way ? way1_entry : way0_entry;
   assign live = way_live[target_way];
 
+  // Closed host sides
+  // A tape write with early status is closed after all its data. Any other
+  // closed host side was closed by a forwarded ABTS, whose answer is awaited.
+  logic early_status;
+  logic abort_pending;
+
+  assign early_status = entry.proxied && entry.stream != NO_STREAM && !entry.host_open
+                        && entry.rcvd_words == entry.dl_words;
+  assign abort_pending = !entry.host_open && !early_status;
+
   // Stream and slot lookups
   logic stream_key_match;
   logic [STREAM_W-1:0] stream_key;
@@ -300,8 +298,15 @@ module twa_engine_pipeline
   logic oldest_match;
   logic [STREAM_W-1:0] oldest_stream;
   logic oldest_younger;
+  logic command_released;
+  logic stream_unwinding;
+  logic member_unwinding;
+  logic member_deferred;
+  logic [3:0] member_sense_key;
   window_entry_t head_entry;
   logic head_ready;
+  logic head_deferred;
+  logic [3:0] head_sense_key;
   stream_op_t stream_op;
 
   twa_stream_table #(
@@ -318,6 +323,7 @@ module twa_engine_pipeline
     .key_sense_key(stream_sense_key),
     .key_empty(stream_empty),
     .key_full(stream_full),
+    .key_unwinding(stream_unwinding),
     .pool_free(pool_free),
     .free_stream(free_stream),
     .oldest_xchg({e1_event.ox_id[8], e1_set}),
@@ -325,9 +331,18 @@ module twa_engine_pipeline
     .oldest_match(oldest_match),
     .oldest_stream(oldest_stream),
     .oldest_younger(oldest_younger),
-    .step_stream(e1_event.unit),
+    .member_stream(entry.stream),
+    .member_xchg({target_way, e1_set}),
+    .member_gen(entry.gen),
+    .member_released(command_released),
+    .member_unwinding(member_unwinding),
+    .member_deferred(member_deferred),
+    .member_sense_key(member_sense_key),
+    .step_stream(STREAM_W'(e1_event.unit)),
     .step_head(head_entry),
     .step_ready(head_ready),
+    .step_deferred(head_deferred),
+    .step_sense_key(head_sense_key),
     .op(stream_op),
     .step_taken(step_taken),
     .step_done(e1_valid && e1_event.kind == KIND_STEP),
@@ -339,7 +354,6 @@ module twa_engine_pipeline
     .streams_in_use(streams_in_use)
   );
 
-  slot_view_t way_slot [2];
   slot_view_t slot;
   logic slot_available;
   logic [SLOT_W-1:0] free_slot;
@@ -347,9 +361,10 @@ module twa_engine_pipeline
   logic grant_open;
   logic grant_fits;
   logic [15:0] grant_words;
+  logic [15:0] grant_after;
   logic [8:0] grant_rows;
-  logic queue_empty;
-  logic [SLOT_W-1:0] queue_head;
+  logic any_waiting;
+  logic open_waiting;
   slot_op_t slot_op;
   logic reserve_hit;
 
@@ -358,8 +373,8 @@ module twa_engine_pipeline
     .reset(core_reset),
     .free_rows(free_rows),
     .lookup_set(e0_set),
-    .way0_slot(way_slot[0]),
-    .way1_slot(way_slot[1]),
+    .lookup_way(target_way),
+    .slot(slot),
     .slot_available(slot_available),
     .free_slot(free_slot),
     .grant_remaining(grant_remaining),
@@ -367,9 +382,10 @@ module twa_engine_pipeline
     .grant_burst_open(grant_open),
     .grant_fits(grant_fits),
     .grant_words(grant_words),
+    .grant_after(grant_after),
     .grant_rows(grant_rows),
-    .queue_empty(queue_empty),
-    .queue_head(queue_head),
+    .any_waiting(any_waiting),
+    .open_waiting(open_waiting),
     .op(slot_op),
     .retry_taken(grant_taken),
     .retry_done(e1_valid && e1_event.kind == KIND_GRANT),
@@ -379,8 +395,6 @@ module twa_engine_pipeline
     .retry_login(grant_login),
     .reserve_hit(reserve_hit)
   );
-
-  assign slot = way_slot[target_way];
 
   // Decide what a command does
   logic [15:0] dl_words;
@@ -403,14 +417,16 @@ module twa_engine_pipeline
   assign joins = (tape_login && stream_key_match) || take_stream;
   assign parks = tape_login && stream_key_match && !stream_empty;
   assign join_stream = take_stream ? free_stream : stream_key;
-  assign command_path = e1_valid && east_kind && !crc_bad && accelerated && is_command && !east_hit;
-  assign busy_reply = command_path && (set_full || (tape_login && stream_key_match && !stream_deferred && stream_full));
-  assign deferred_reply = command_path && !set_full && tape_login && stream_key_match && stream_deferred;
+  assign command_path = e1_valid && east_managed && !crc_bad && is_command && !east_hit;
+  assign deferred_reply = command_path && tape_login && stream_key_match && stream_deferred;
+  assign busy_reply = command_path && !deferred_reply
+                      && (set_full || (tape_login && stream_key_match && (stream_full || stream_unwinding)));
   assign allocate = command_path && !busy_reply && !deferred_reply;
   assign first_grant = allocate && proxiable;
 
   // Decide what a data frame does
   logic data_path;
+  logic aborted_data;
   logic in_order;
   logic [15:0] received;
   logic chunk_end;
@@ -418,7 +434,9 @@ module twa_engine_pipeline
   logic next_grant;
   logic retry_path;
 
-  assign data_path = e1_valid && east_kind && !crc_bad && accelerated && is_data && east_hit && entry.proxied;
+  assign data_path = e1_valid && east_managed && !crc_bad && is_data && east_hit && entry.proxied
+                     && !aborted_data;
+  assign aborted_data = entry.stream != NO_STREAM && member_unwinding;
   assign in_order = e1_event.param[1:0] == 2'b00 && e1_event.param[31:18] == '0
                     && e1_event.param[17:2] == entry.rcvd_words;
   assign received = entry.rcvd_words + {6'b0, e1_event.words};
@@ -426,21 +444,23 @@ module twa_engine_pipeline
                      && {6'b0, e1_event.words} >= {4'b0, slot.slot.chunk_left};
   assign data_complete = chunk_end && slot.slot.after == '0;
   assign next_grant = chunk_end && slot.slot.after != '0;
-  assign retry_path = e1_valid && e1_event.kind == KIND_GRANT && slot.hit && slot.index == e1_event.unit
-                      && slot.slot.waiting && !queue_empty && queue_head == e1_event.unit;
+  assign retry_path = e1_valid && e1_event.kind == KIND_GRANT && slot.hit && slot.index == SLOT_W'(e1_event.unit)
+                      && slot.slot.waiting && (slot.slot.burst_open || !open_waiting);
 
   // Ask for a chunk grant
+  // A new command waits behind every waiting exchange, and an exchange with
+  // an open remote burst only behind others with an open burst.
   logic grant_wanted;
   logic grant_now;
   logic [15:0] grant_start;
 
   assign grant_wanted = first_grant || next_grant || retry_path;
-  assign grant_remaining = first_grant ? dl_words : slot.slot.after;
+  assign grant_remaining = is_command ? dl_words : slot.slot.after;
   always_comb begin
-    if (first_grant) begin
+    if (is_command) begin
       grant_open = 1'b0;
       grant_start = '0;
-    end else if (retry_path) begin
+    end else if (e1_event.kind == KIND_GRANT) begin
       grant_open = slot.slot.burst_open;
       grant_start = entry.rcvd_words;
     end else begin
@@ -448,7 +468,7 @@ module twa_engine_pipeline
       grant_start = received;
     end
   end
-  assign grant_now = grant_wanted && grant_fits && (retry_path || queue_empty);
+  assign grant_now = grant_wanted && grant_fits && (retry_path || (grant_open ? !open_waiting : !any_waiting));
 
   // Proxy OX_ID and frame rows
   logic [2:0] gen;
@@ -461,23 +481,21 @@ module twa_engine_pipeline
   assign frame_rows = 9'(({1'b0, e1_event.words} + 11'd22) >> 4);
   assign promise_drop = (slot.slot.promise_rows < frame_rows) ? slot.slot.promise_rows : frame_rows;
 
-  // Split the parked frames
-  // A chained release owns the oldest parked frames until the scheduler reports.
-  // Frames parked meanwhile form a list of their own, linked on at the report.
+  // Split a release at its report
+  // A chained release takes every parked frame. Frames parked meanwhile are
+  // linked on at the report, and frames left by an ended exchange are dropped.
   logic releasing;
-  logic [6:0] release_frames;
-  logic [6:0] waiting_frames;
-  logic [6:0] behind_frames;
+  logic [6:0] release_count;
   logic [6:0] frames_sent;
   logic [6:0] frames_left;
+  logic release_owned;
   logic slot_complete;
 
   assign releasing = slot.hit && slot.slot.releasing;
-  assign release_frames = releasing ? slot.slot.release_frames : entry.parked;
-  assign behind_frames = entry.parked - release_frames;
-  assign waiting_frames = releasing ? behind_frames : entry.parked;
-  assign frames_sent = (e1_event.words[6:0] < release_frames) ? e1_event.words[6:0] : release_frames;
-  assign frames_left = release_frames - frames_sent;
+  assign release_count = e1_event.length[6:0];
+  assign frames_sent = (e1_event.words[6:0] < release_count) ? e1_event.words[6:0] : release_count;
+  assign frames_left = release_count - frames_sent;
+  assign release_owned = live && entry.proxied && entry.gen == e1_event.ox_id[11:9] && !abort_pending;
   assign slot_complete = slot.slot.after == '0 && slot.slot.chunk_left == '0 && !slot.slot.waiting;
 
   // Host side of locally built frames
@@ -495,13 +513,15 @@ module twa_engine_pipeline
   xchg_entry_t new_entry;
   logic new_valid;
   logic touch;
+  logic close_host;
+  logic close_exchange;
   sched_cmd_t command0;
-  sched_cmd_t command1;
+  drop_command_t command1;
   logic command0_valid;
   logic command1_valid;
   west_decision_t decision;
   logic decision_valid;
-  proxy_frame_t proxy;
+  queued_proxy_t proxy;
   logic proxy_valid;
   engine_counts_t event_counts;
   slot_t slot_next;
@@ -509,15 +529,23 @@ module twa_engine_pipeline
   logic [15:0] burst_end;
   logic [15:0] release_end;
   logic [15:0] release_rxid;
+  logic [3:0] remote_sense_key;
 
   assign burst_end = e1_event.param[17:2] + e1_event.length[17:2];
+
+  // Drop the parked frames as a second command
+  assign command1.head_row = entry.head;
+  assign command1.frames = entry.parked;
+  assign command1.xchg = {target_way, e1_set};
+  assign remote_sense_key = (crc_bad || e1_event.sense_key == 4'h0) ? DEFAULT_SENSE_KEY : e1_event.sense_key;
 
   always_comb begin
     new_entry = entry;
     new_valid = live;
     touch = 1'b0;
+    close_host = 1'b0;
+    close_exchange = 1'b0;
     command0 = '0;
-    command1 = '0;
     command0_valid = 1'b0;
     command1_valid = 1'b0;
     decision = '0;
@@ -532,17 +560,12 @@ module twa_engine_pipeline
     release_end = entry.burst_end_words;
     release_rxid = entry.remote_rxid;
 
-    // Fill the command templates
+    // Fill the command template
     command0.op = SCHED_SEND;
     command0.head_row = e1_event.row;
     command0.frames = 7'd1;
     command0.xchg = {target_way, e1_set};
     command0.ox_id = proxy_ox;
-    command1.op = SCHED_DROP;
-    command1.chain = 1'b1;
-    command1.head_row = entry.head;
-    command1.frames = waiting_frames;
-    command1.xchg = {target_way, e1_set};
 
     // Fill the local frame template
     proxy.port = host_port;
@@ -551,139 +574,175 @@ module twa_engine_pipeline
     proxy.ox_id = host_ox;
     proxy.rx_id = proxy_ox;
 
+    // Fill the retire template
+    stream_op.stream = oldest_stream;
+    stream_op.sense_key = remote_sense_key;
+
     case (e1_event.kind)
       KIND_EAST: begin
         command0_valid = 1'b1;
         if (crc_bad) begin
           event_counts.east_crc_error = 1'b1;
-          if (east_hit || (accelerated && is_command)) begin
+          if (east_managed && (is_command || is_data || is_abort)) begin
             command0.op = SCHED_DROP;
           end
-        end else if (accelerated && is_command && east_hit) begin
-          event_counts.duplicate_command = 1'b1;
-        end else if (busy_reply) begin
-          command0.op = SCHED_DROP;
-          proxy_valid = 1'b1;
-          proxy.kind = PROXY_STATUS;
-          proxy.rx_id = 16'hFFFF;
-          proxy.scsi_status = STATUS_BUSY;
-          event_counts.busy_sent = 1'b1;
-        end else if (deferred_reply) begin
-          command0.op = SCHED_DROP;
-          proxy_valid = 1'b1;
-          proxy.kind = PROXY_DEFERRED;
-          proxy.rx_id = 16'hFFFF;
-          proxy.scsi_status = STATUS_CHECK;
-          proxy.sense_key = stream_sense_key;
-          event_counts.deferred_sent = 1'b1;
-          stream_op.action = STREAM_CLEAR_DEFERRED;
-          stream_op.stream = stream_key;
-        end else if (allocate) begin
-          touch = 1'b1;
-          new_valid = 1'b1;
-          new_entry = '0;
-          new_entry.host_oxid = e1_event.ox_id;
-          new_entry.login = e1_login;
-          new_entry.gen = gen;
-          new_entry.remote_rxid = 16'hFFFF;
-          new_entry.host_open = 1'b1;
-          new_entry.proxied = proxiable;
-          new_entry.stream = joins ? join_stream : NO_STREAM;
-          new_entry.dl_words = dl_words;
-          command0.rewrite_ox = 1'b1;
-          command0_valid = !parks;
-
-          // Join the ordering window
-          if (joins) begin
-            stream_op.action = STREAM_JOIN;
-            stream_op.stream = join_stream;
-            stream_op.allocate = take_stream;
-            stream_op.login = e1_login;
-            stream_op.lun = e1_event.lun;
-            stream_op.entry.xchg = {target_way, e1_set};
-            stream_op.entry.gen = gen;
-            stream_op.entry.command_row = e1_event.row;
-            stream_op.released = !parks;
-          end
-
-          // Take a grant slot
-          if (proxiable) begin
-            event_counts.proxied_write = 1'b1;
-            slot_op.write = 1'b1;
-            slot_op.index = free_slot;
-            slot_next = '0;
-            slot_next.xchg = {target_way, e1_set};
-            slot_next.login = e1_login;
-          end
-        end else if (accelerated && east_hit && is_abort) begin
-          touch = 1'b1;
-          new_entry.host_open = 1'b0;
-          new_entry.parked = '0;
-          command0.rewrite_ox = 1'b1;
-          command0.rewrite_rx = entry.proxied;
-          command0.rx_id = entry.remote_rxid;
-          command1_valid = command1.frames != '0;
-          if (slot.hit) begin
-            slot_op.write = 1'b1;
-            slot_op.free = 1'b1;
-            slot_op.index = slot.index;
-            slot_op.release_rows = slot.slot.promise_rows;
-            slot_op.arm = 1'b1;
-          end
-        end else if (data_path && !in_order) begin
-          command0.op = SCHED_DROP;
-          event_counts.out_of_order = 1'b1;
-        end else if (data_path) begin
-          touch = 1'b1;
-          new_entry.rcvd_words = received;
-
-          // Send or park the frame
-          if (waiting_frames == '0 && entry.rcvd_words < entry.burst_end_words) begin
-            command0.rewrite_ox = 1'b1;
-            command0.rewrite_rx = 1'b1;
-            command0.reseq = 1'b1;
-            command0.seq_cnt = {8'h0, entry.seq_cnt};
-            new_entry.seq_cnt = entry.seq_cnt + 8'd1;
-          end else if (waiting_frames == '0) begin
-            command0_valid = 1'b0;
-            new_entry.head = e1_event.row;
-            new_entry.tail = e1_event.row;
-            new_entry.parked = entry.parked + 7'd1;
+        end else if (!east_managed) begin
+          command0.op = SCHED_SEND;
+        end else if (is_command) begin
+          if (east_hit) begin
+            event_counts.duplicate_command = 1'b1;
+          end else if (deferred_reply) begin
+            command0.op = SCHED_DROP;
+            proxy_valid = 1'b1;
+            proxy.kind = PROXY_DEFERRED;
+            proxy.rx_id = 16'hFFFF;
+            proxy.sense_key = stream_sense_key;
+            event_counts.deferred_sent = 1'b1;
+            stream_op.action = STREAM_CLEAR_DEFERRED;
+            stream_op.stream = stream_key;
+          end else if (busy_reply) begin
+            command0.op = SCHED_DROP;
+            proxy_valid = 1'b1;
+            proxy.kind = PROXY_STATUS;
+            proxy.rx_id = 16'hFFFF;
+            proxy.busy = 1'b1;
+            event_counts.busy_sent = 1'b1;
           end else begin
-            command0.op = SCHED_LINK;
-            command0.head_row = entry.tail;
-            command0.link_row = e1_event.row;
-            new_entry.tail = e1_event.row;
-            new_entry.parked = entry.parked + 7'd1;
-          end
+            touch = 1'b1;
+            new_valid = 1'b1;
+            new_entry = '0;
+            new_entry.host_oxid = e1_event.ox_id;
+            new_entry.login = e1_login;
+            new_entry.gen = gen;
+            new_entry.remote_rxid = 16'hFFFF;
+            new_entry.host_open = 1'b1;
+            new_entry.proxied = proxiable;
+            new_entry.stream = joins ? join_stream : NO_STREAM;
+            new_entry.dl_words = dl_words;
+            command0.rewrite_ox = 1'b1;
+            command0_valid = !parks;
 
-          // Count the frame against its chunk
-          if (slot.hit) begin
-            slot_op.write = 1'b1;
-            slot_op.index = slot.index;
-            slot_op.release_rows = promise_drop;
-            slot_next.promise_rows = slot.slot.promise_rows - promise_drop;
-            slot_next.burst_open = entry.burst_end_words > received;
-            if (chunk_end) begin
-              slot_next.chunk_left = '0;
-            end else if (!slot.slot.waiting) begin
-              slot_next.chunk_left = slot.slot.chunk_left - 12'(e1_event.words);
+            // Join the ordering window
+            if (joins) begin
+              stream_op.action = STREAM_JOIN;
+              stream_op.stream = join_stream;
+              stream_op.allocate = take_stream;
+              stream_op.login = e1_login;
+              stream_op.lun = e1_event.lun;
+              stream_op.entry.xchg = {target_way, e1_set};
+              stream_op.entry.gen = gen;
+              stream_op.entry.command_row = e1_event.row;
+              stream_op.released = !parks;
             end
-            if (data_complete && !releasing) begin
-              slot_op.free = 1'b1;
-              slot_op.release_rows = slot.slot.promise_rows;
-              slot_op.arm = 1'b1;
+
+            // Take a grant slot
+            if (proxiable) begin
+              event_counts.proxied_write = 1'b1;
+              slot_op.write = 1'b1;
+              slot_op.index = free_slot;
+              slot_next = '0;
+              slot_next.xchg = {target_way, e1_set};
+              slot_next.login = e1_login;
             end
-            if (data_complete) begin
-              if (entry.stream != NO_STREAM) begin
+          end
+        end else if (is_data) begin
+          if (!east_hit) begin
+            command0.op = SCHED_DROP;
+            event_counts.out_of_order = 1'b1;
+          end else if (!entry.proxied) begin
+            command0.rewrite_ox = 1'b1;
+          end else if (aborted_data) begin
+            command0.op = SCHED_DROP;
+            event_counts.out_of_order = 1'b1;
+            touch = 1'b1;
+            new_entry.host_open = 1'b0;
+            new_entry.parked = '0;
+            close_host = 1'b1;
+
+            // Answer the host of an aborted write at once
+            proxy_valid = 1'b1;
+            if (member_deferred) begin
+              proxy.kind = PROXY_DEFERRED;
+              proxy.sense_key = member_sense_key;
+              event_counts.deferred_sent = 1'b1;
+              stream_op.action = STREAM_CLEAR_DEFERRED;
+              stream_op.stream = entry.stream;
+            end else begin
+              proxy.kind = PROXY_STATUS;
+              proxy.busy = 1'b1;
+              event_counts.busy_sent = 1'b1;
+            end
+          end else if (!in_order) begin
+            command0.op = SCHED_DROP;
+            event_counts.out_of_order = 1'b1;
+          end else begin
+            touch = 1'b1;
+            new_entry.rcvd_words = received;
+
+            // Send or park the frame
+            if (entry.parked == '0 && entry.rcvd_words < entry.burst_end_words) begin
+              command0.rewrite_ox = 1'b1;
+              command0.rewrite_rx = 1'b1;
+              command0.reseq = 1'b1;
+              command0.seq_cnt = {8'h0, entry.seq_cnt};
+              new_entry.seq_cnt = entry.seq_cnt + 8'd1;
+            end else if (entry.parked == '0) begin
+              command0_valid = 1'b0;
+              new_entry.head = e1_event.row;
+              new_entry.tail = e1_event.row;
+              new_entry.parked = 7'd1;
+            end else begin
+              command0.op = SCHED_LINK;
+              command0.head_row = entry.tail;
+              command0.link_row = e1_event.row;
+              new_entry.tail = e1_event.row;
+              new_entry.parked = entry.parked + 7'd1;
+            end
+
+            // Count the frame against its chunk
+            if (slot.hit) begin
+              slot_op.write = 1'b1;
+              slot_op.index = slot.index;
+              slot_op.release_rows = promise_drop;
+              slot_next.promise_rows = slot.slot.promise_rows - promise_drop;
+              slot_next.burst_open = entry.burst_end_words > received;
+              if (chunk_end) begin
+                slot_next.chunk_left = '0;
+              end else if (!slot.slot.waiting) begin
+                slot_next.chunk_left = slot.slot.chunk_left - 12'(e1_event.words);
+              end
+              if (data_complete && !releasing) begin
+                slot_op.free = 1'b1;
+                slot_op.release_rows = slot.slot.promise_rows;
+                slot_op.arm = 1'b1;
+              end
+              if (data_complete && entry.stream != NO_STREAM) begin
                 proxy_valid = 1'b1;
                 proxy.kind = PROXY_STATUS;
-                proxy.scsi_status = STATUS_GOOD;
                 new_entry.host_open = 1'b0;
               end
             end
           end
-        end else if (accelerated && east_hit && is_fcp) begin
+        end else if (is_abort) begin
+          command0.op = SCHED_DROP;
+          proxy_valid = 1'b1;
+          if (!east_hit) begin
+            proxy.kind = PROXY_BA_RJT;
+            proxy.rx_id = 16'hFFFF;
+          end else if (entry.stream != NO_STREAM && !command_released) begin
+            proxy.kind = PROXY_BA_ACC;
+            close_exchange = 1'b1;
+          end else begin
+            proxy_valid = 1'b0;
+            command0.op = SCHED_SEND;
+            command0.rewrite_ox = 1'b1;
+            command0.rewrite_rx = entry.proxied;
+            touch = 1'b1;
+            new_entry.host_open = 1'b0;
+            new_entry.parked = '0;
+            close_host = 1'b1;
+          end
+        end else if (east_hit && is_fcp) begin
           command0.rewrite_ox = 1'b1;
         end
       end
@@ -693,16 +752,15 @@ module twa_engine_pipeline
         decision.action = WEST_FORWARD;
         decision.ox_id = entry.host_oxid;
         decision.rx_id = proxy_ox;
+        decision.restore_rx = entry.proxied;
         if (crc_bad) begin
           event_counts.west_crc_error = 1'b1;
         end
-        if (e1_event.ox_id[15:12] == 4'h0 && live && entry.gen == e1_event.ox_id[11:9]
+        if (!e1_event.foreign && e1_event.ox_id[15:12] == 4'h0 && live && entry.gen == e1_event.ox_id[11:9]
             && entry.login == e1_login && login_hit) begin
           decision.action = WEST_RESTORE;
-          if (crc_bad) begin
-            if ((is_transfer || is_response) && entry.proxied) begin
-              decision.action = WEST_DROP;
-            end
+          if (is_transfer && crc_bad) begin
+            decision.action = WEST_DROP;
           end else if (is_transfer && entry.proxied) begin
             decision.action = WEST_DROP;
             touch = 1'b1;
@@ -721,6 +779,7 @@ module twa_engine_pipeline
               command0.rewrite_ox = 1'b1;
               command0.rewrite_rx = 1'b1;
               command0.reseq = 1'b1;
+              new_entry.parked = '0;
             end
             if (slot.hit) begin
               slot_op.write = 1'b1;
@@ -728,57 +787,45 @@ module twa_engine_pipeline
               slot_next.burst_open = burst_end > entry.rcvd_words;
               slot_next.releasing = entry.parked != '0;
               slot_next.release_tail = entry.tail;
-              slot_next.release_frames = entry.parked;
               slot_op.arm = 1'b1;
             end
-          end else if (is_response || is_abort_answer) begin
-            if (is_response && !entry.host_open) begin
-              decision.action = WEST_DROP;
-            end
-            decision.restore_rx = is_response && entry.proxied;
-            touch = 1'b1;
-            new_valid = 1'b0;
-            command0.op = SCHED_DROP;
-            command0.chain = 1'b1;
-            command0.head_row = entry.head;
-            command0.frames = command1.frames;
-            command0_valid = command1.frames != '0;
-            if (slot.hit) begin
-              slot_op.write = 1'b1;
-              slot_op.free = 1'b1;
-              slot_op.index = slot.index;
-              slot_op.release_rows = slot.slot.promise_rows;
-              slot_op.arm = 1'b1;
-            end
-
-            // Retire the oldest window entry
+          end else if (is_response && early_status) begin
+            decision.action = WEST_DROP;
+            close_exchange = 1'b1;
             if (oldest_match) begin
               stream_op.action = STREAM_RETIRE;
-              stream_op.stream = oldest_stream;
-              stream_op.defer = is_response && e1_event.scsi_status != STATUS_GOOD
-                                && (!entry.host_open || oldest_younger);
-              stream_op.sense_key = (e1_event.sense_key != 4'h0) ? e1_event.sense_key : DEFAULT_SENSE_KEY;
+            end
+            stream_op.defer = crc_bad || e1_event.scsi_status != STATUS_GOOD;
+          end else if (is_response && crc_bad) begin
+            decision.action = WEST_DROP;
+          end else if (is_response) begin
+            close_exchange = !abort_pending;
+            if (oldest_match) begin
+              stream_op.action = STREAM_RETIRE;
+            end
+            stream_op.defer = entry.proxied && e1_event.scsi_status != STATUS_GOOD && oldest_younger;
+          end else if (is_abort_answer) begin
+            close_exchange = 1'b1;
+            if (oldest_match) begin
+              stream_op.action = STREAM_RETIRE;
             end
           end
         end
       end
 
       KIND_DONE: begin
-        if (live && entry.proxied) begin
+        if (release_owned) begin
           touch = 1'b1;
-          new_entry.parked = frames_left + behind_frames;
+          new_entry.parked = frames_left + entry.parked;
 
-          // Relink the frames left behind
+          // Put the frames left behind in front of those parked meanwhile
           if (frames_left != '0) begin
             new_entry.head = e1_event.row;
             new_entry.seq_cnt = {1'b0, frames_sent};
-            command0_valid = behind_frames != '0;
+            command0_valid = entry.parked != '0;
             command0.op = SCHED_LINK;
             command0.head_row = slot.slot.release_tail;
             command0.link_row = entry.head;
-            if (behind_frames == '0) begin
-              new_entry.tail = releasing ? slot.slot.release_tail : entry.tail;
-            end
           end
           if (releasing) begin
             slot_op.write = 1'b1;
@@ -790,6 +837,11 @@ module twa_engine_pipeline
               slot_op.arm = 1'b1;
             end
           end
+        end else begin
+          command0_valid = frames_left != '0;
+          command0.op = SCHED_DROP;
+          command0.chain = 1'b1;
+          command0.frames = frames_left;
         end
       end
 
@@ -806,35 +858,38 @@ module twa_engine_pipeline
       end
 
       KIND_GRANT: begin
-        if (!retry_path && !queue_empty && queue_head == e1_event.unit) begin
-          slot_op.pop = 1'b1;
-        end
+        slot_op.arm = !retry_path;
       end
 
       KIND_STEP: begin
         if (head_ready && head_entry.xchg == {target_way, e1_set} && head_entry.gen == e1_event.ox_id[11:9]) begin
           command0_valid = 1'b1;
           command0.head_row = head_entry.command_row;
-          stream_op.stream = e1_event.unit;
-          if (head_entry.aborted) begin
+          stream_op.stream = STREAM_W'(e1_event.unit);
+          if (!live || entry.gen != head_entry.gen || entry.stream != STREAM_W'(e1_event.unit)) begin
             command0.op = SCHED_DROP;
             stream_op.action = STREAM_RETIRE;
-            if (live && entry.gen == head_entry.gen && entry.stream == e1_event.unit) begin
-              touch = 1'b1;
-              new_valid = 1'b0;
-              command1_valid = command1.frames != '0;
-              if (slot.hit) begin
-                slot_op.write = 1'b1;
-                slot_op.free = 1'b1;
-                slot_op.index = slot.index;
-                slot_op.release_rows = slot.slot.promise_rows;
-                slot_op.arm = 1'b1;
+          end else if (head_entry.aborted || abort_pending) begin
+            command0.op = SCHED_DROP;
+            stream_op.action = STREAM_RETIRE;
+            close_exchange = 1'b1;
+
+            // Answer a host that still waits for its status
+            // The first such answer is the stream's deferred error, and any
+            // further aborted command is told to retry.
+            if (entry.host_open) begin
+              proxy_valid = 1'b1;
+              if (head_deferred) begin
+                proxy.kind = PROXY_DEFERRED;
+                proxy.sense_key = head_sense_key;
+                event_counts.deferred_sent = 1'b1;
+                stream_op.clear = 1'b1;
+              end else begin
+                proxy.kind = PROXY_STATUS;
+                proxy.busy = 1'b1;
+                event_counts.busy_sent = 1'b1;
               end
             end
-          end else if (!live || entry.gen != head_entry.gen || entry.stream != e1_event.unit
-                       || (!entry.host_open && !(entry.proxied && entry.rcvd_words == entry.dl_words))) begin
-            command0.op = SCHED_DROP;
-            stream_op.action = STREAM_RETIRE;
           end else begin
             command0.rewrite_ox = 1'b1;
             stream_op.action = STREAM_RELEASE_HEAD;
@@ -846,6 +901,23 @@ module twa_engine_pipeline
       end
     endcase
 
+    // End the host side or the whole exchange
+    // Parked frames are dropped and the rows promised to the exchange are returned.
+    if (close_exchange) begin
+      touch = 1'b1;
+      new_valid = 1'b0;
+    end
+    if (close_host || close_exchange) begin
+      command1_valid = entry.parked != '0;
+      if (slot.hit) begin
+        slot_op.write = 1'b1;
+        slot_op.free = 1'b1;
+        slot_op.index = slot.index;
+        slot_op.release_rows = slot.slot.promise_rows;
+        slot_op.arm = 1'b1;
+      end
+    end
+
     // Release fields
     command0.rx_id = command0.rewrite_rx ? release_rxid : 16'h0;
     command0.seq_id = release_end[7:0] ^ release_end[15:8];
@@ -856,15 +928,14 @@ module twa_engine_pipeline
       if (grant_now) begin
         proxy_valid = 1'b1;
         proxy.kind = PROXY_XFER_RDY;
-        proxy.ro = {14'b0, grant_start, 2'b00};
-        proxy.burst_len = {14'b0, grant_words, 2'b00};
+        proxy.ro_words = grant_start;
+        proxy.length_words = grant_words;
         slot_next.chunk_left = grant_words[11:0];
-        slot_next.after = grant_remaining - grant_words;
+        slot_next.after = grant_after;
         slot_next.promise_rows = slot_next.promise_rows + grant_rows;
         slot_next.waiting = 1'b0;
         slot_op.grant_rows = grant_rows;
         slot_op.write = 1'b1;
-        slot_op.pop = retry_path;
       end else if (!retry_path) begin
         slot_next.waiting = 1'b1;
         slot_next.chunk_left = '0;
@@ -893,13 +964,13 @@ module twa_engine_pipeline
 
   // Write-back stage
 
-  sched_cmd_t wb_command0;
-  sched_cmd_t wb_command1;
+  queued_command_t wb_command0;
+  drop_command_t wb_command1;
   logic wb_command0_valid;
   logic wb_command1_valid;
   west_decision_t wb_decision;
   logic wb_decision_valid;
-  proxy_frame_t wb_proxy;
+  queued_proxy_t wb_proxy;
   logic wb_proxy_valid;
   engine_counts_t wb_counts;
 
@@ -913,8 +984,7 @@ module twa_engine_pipeline
     wb_login.valid <= login_next.valid;
     previous_exchange_way <= wb_exchange.way;
     previous_exchange_entry <= wb_exchange.entry;
-    previous_login_entry <= wb_login.entry;
-    wb_command0 <= command0;
+    wb_command0 <= pack_command(command0);
     wb_command1 <= command1;
     wb_decision <= decision;
     wb_proxy <= proxy;
@@ -922,7 +992,6 @@ module twa_engine_pipeline
       wb_exchange.active <= 1'b0;
       wb_login.active <= 1'b0;
       previous_exchange_active <= 1'b0;
-      previous_login_active <= 1'b0;
       wb_command0_valid <= 1'b0;
       wb_command1_valid <= 1'b0;
       wb_decision_valid <= 1'b0;
@@ -932,7 +1001,6 @@ module twa_engine_pipeline
       wb_exchange.active <= touch;
       wb_login.active <= login_next.active;
       previous_exchange_active <= wb_exchange.active;
-      previous_login_active <= wb_login.active;
       wb_command0_valid <= command0_valid;
       wb_command1_valid <= command1_valid;
       wb_decision_valid <= decision_valid;
@@ -979,7 +1047,7 @@ module twa_engine_pipeline
   // Push in the first even core cycle only, because a stretched div2 cycle has two
   assign first_half = !div2_end && previous_odd;
   assign command_push = (first_half && wb_command0_valid) || (div2_end && wb_command1_valid);
-  assign command_data = div2_end ? wb_command1 : wb_command0;
+  assign command_data = div2_end ? expand_drop(wb_command1) : wb_command0;
   assign decision_push = first_half && wb_decision_valid;
   assign decision_data = wb_decision;
   assign proxy_push = first_half && wb_proxy_valid;

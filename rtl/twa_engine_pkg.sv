@@ -5,10 +5,10 @@ package twa_engine_pkg;
 
   // Sizes
   localparam int SLOTS = MAX_PROXIED;
-  localparam int SLOT_W = 5;
-  localparam int GRANT_QUEUE_DEPTH = 32;
+  localparam int SLOT_W = $clog2(SLOTS);
   localparam int STREAM_W = 5;
   localparam logic [STREAM_W-1:0] NO_STREAM = 5'd31;
+  localparam int UNIT_W = (SLOT_W > STREAM_W) ? SLOT_W : STREAM_W;
   localparam logic [3:0] DEFAULT_SENSE_KEY = 4'h4;
 
   // Event sources
@@ -23,9 +23,11 @@ package twa_engine_pkg;
 
   // Engine event
   // Scheduler reports, grant retries and window steps carry the exchange index
-  // in ox_id, laid out as a proxy OX_ID.
+  // in ox_id, laid out as a proxy OX_ID. A scheduler report carries the frame
+  // count of its release in length.
   typedef struct packed {
     event_kind_e kind;
+    logic foreign;
     logic port;
     logic [7:0] r_ctl;
     logic [7:0] type_code;
@@ -43,7 +45,7 @@ package twa_engine_pkg;
     logic [7:0] scsi_status;
     logic [3:0] sense_key;
     logic [LOGIN_W-1:0] login;
-    logic [SLOT_W-1:0] unit;
+    logic [UNIT_W-1:0] unit;
     logic invalidate;
     logic write_accel;
     logic tape;
@@ -74,6 +76,7 @@ package twa_engine_pkg;
     window_entry_t entry;
     logic released;
     logic defer;
+    logic clear;
     logic [3:0] sense_key;
   } stream_op_t;
 
@@ -88,7 +91,6 @@ package twa_engine_pkg;
     logic waiting;
     logic releasing;
     logic [ROW_W-1:0] release_tail;
-    logic [6:0] release_frames;
   } slot_t;
 
   typedef struct packed {
@@ -103,11 +105,115 @@ package twa_engine_pkg;
     logic [SLOT_W-1:0] index;
     slot_t slot;
     logic push;
-    logic pop;
     logic [8:0] grant_rows;
     logic [8:0] release_rows;
     logic arm;
   } slot_op_t;
+
+  // Scheduler command as queued
+  // The exchange index and SEQ_ID follow from the proxy OX_ID and the burst end.
+  typedef struct packed {
+    sched_op_e op;
+    logic chain;
+    logic [ROW_W-1:0] head_row;
+    logic [ROW_W-1:0] link_row;
+    logic [6:0] frames;
+    logic rewrite_ox;
+    logic [11:0] proxy_ox;
+    logic rewrite_rx;
+    logic [15:0] rx_id;
+    logic reseq;
+    logic [7:0] seq_cnt;
+    logic [15:0] burst_end_words;
+  } queued_command_t;
+
+  // Second command of an event, always a chained drop
+  typedef struct packed {
+    logic [ROW_W-1:0] head_row;
+    logic [6:0] frames;
+    logic [XCHG_IDX_W-1:0] xchg;
+  } drop_command_t;
+
+  // Local frame as queued, with offsets and lengths in words
+  typedef struct packed {
+    proxy_kind_e kind;
+    logic port;
+    logic [23:0] d_id;
+    logic [23:0] s_id;
+    logic [15:0] ox_id;
+    logic [15:0] rx_id;
+    logic [15:0] ro_words;
+    logic [15:0] length_words;
+    logic busy;
+    logic [3:0] sense_key;
+  } queued_proxy_t;
+
+  function automatic queued_command_t pack_command(input sched_cmd_t command);
+    queued_command_t packed_command;
+    packed_command.op = command.op;
+    packed_command.chain = command.chain;
+    packed_command.head_row = command.head_row;
+    packed_command.link_row = command.link_row;
+    packed_command.frames = command.frames;
+    packed_command.rewrite_ox = command.rewrite_ox;
+    packed_command.proxy_ox = command.ox_id[11:0];
+    packed_command.rewrite_rx = command.rewrite_rx;
+    packed_command.rx_id = command.rx_id;
+    packed_command.reseq = command.reseq;
+    packed_command.seq_cnt = command.seq_cnt[7:0];
+    packed_command.burst_end_words = command.burst_end_words;
+    return packed_command;
+  endfunction
+
+  function automatic sched_cmd_t unpack_command(input queued_command_t packed_command);
+    sched_cmd_t command;
+    command.op = packed_command.op;
+    command.chain = packed_command.chain;
+    command.head_row = packed_command.head_row;
+    command.link_row = packed_command.link_row;
+    command.frames = packed_command.frames;
+    command.xchg = packed_command.proxy_ox[8:0];
+    command.rewrite_ox = packed_command.rewrite_ox;
+    command.ox_id = {4'b0, packed_command.proxy_ox};
+    command.rewrite_rx = packed_command.rewrite_rx;
+    command.rx_id = packed_command.rx_id;
+    command.reseq = packed_command.reseq;
+    command.seq_id = packed_command.burst_end_words[7:0] ^ packed_command.burst_end_words[15:8];
+    command.seq_cnt = {8'b0, packed_command.seq_cnt};
+    command.burst_end_words = packed_command.burst_end_words;
+    return command;
+  endfunction
+
+  function automatic queued_command_t expand_drop(input drop_command_t drop);
+    queued_command_t packed_command;
+    packed_command = '0;
+    packed_command.op = SCHED_DROP;
+    packed_command.chain = 1'b1;
+    packed_command.head_row = drop.head_row;
+    packed_command.frames = drop.frames;
+    packed_command.proxy_ox = {3'b0, drop.xchg};
+    return packed_command;
+  endfunction
+
+  function automatic proxy_frame_t unpack_proxy(input queued_proxy_t packed_proxy);
+    proxy_frame_t proxy;
+    proxy.kind = packed_proxy.kind;
+    proxy.port = packed_proxy.port;
+    proxy.d_id = packed_proxy.d_id;
+    proxy.s_id = packed_proxy.s_id;
+    proxy.ox_id = packed_proxy.ox_id;
+    proxy.rx_id = packed_proxy.rx_id;
+    proxy.ro = {14'b0, packed_proxy.ro_words, 2'b00};
+    proxy.burst_len = {14'b0, packed_proxy.length_words, 2'b00};
+    proxy.scsi_status = 8'h00;
+    if (packed_proxy.kind == PROXY_DEFERRED) begin
+      proxy.scsi_status = 8'h02;
+    end else if (packed_proxy.busy) begin
+      proxy.scsi_status = 8'h08;
+    end
+    proxy.sense_key = packed_proxy.sense_key;
+    return proxy;
+  endfunction
 
   // Set and login hashes
   function automatic logic [7:0] set_hash(input logic [23:0] s_id, input logic [15:0] ox_id, input logic port);

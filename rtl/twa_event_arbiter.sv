@@ -16,6 +16,8 @@ module twa_event_arbiter
   input  sched_done_t done_data,
   input  logic done_valid,
   output logic done_ready,
+  input  logic [2:0] release_gen,
+  input  logic [6:0] release_frames,
   input  login_write_t login_data,
   input  logic login_valid,
   output logic login_ready,
@@ -55,15 +57,29 @@ module twa_event_arbiter
   logic take;
 
   // Take events only at the end of a div2 cycle
-  assign take = div2_end;
+  // After a login write, hold two div2 cycles so that no event reads the
+  // login table before the write lands.
+  logic [1:0] login_hold;
+
+  assign take = div2_end && login_hold == 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      login_hold <= 2'd0;
+    end else if (take && winner[LOGIN]) begin
+      login_hold <= 2'd2;
+    end else if (div2_end && login_hold != 2'd0) begin
+      login_hold <= login_hold - 2'd1;
+    end
+  end
 
   // Hold back events without queue room
   assign request[EAST] = east_valid && command_space && proxy_space;
   assign request[WEST] = west_valid && command_space && decision_space;
-  assign request[DONE] = done_valid;
+  assign request[DONE] = done_valid && command_space;
   assign request[LOGIN] = login_valid;
   assign request[GRANT] = grant_request && proxy_space;
-  assign request[STEP] = step_request && command_space;
+  assign request[STEP] = step_request && command_space && proxy_space;
 
   // Rotate priority past the last winner
   always_comb begin
@@ -102,6 +118,7 @@ module twa_event_arbiter
     case (1'b1)
       winner[EAST]: begin
         event_data.kind = KIND_EAST;
+        event_data.foreign = east_data.f_ctl[23];
         event_data.port = east_data.port;
         event_data.r_ctl = east_data.r_ctl;
         event_data.type_code = east_data.type_code;
@@ -119,6 +136,7 @@ module twa_event_arbiter
       end
       winner[WEST]: begin
         event_data.kind = KIND_WEST;
+        event_data.foreign = !west_data.responder;
         event_data.port = west_data.port;
         event_data.r_ctl = west_data.r_ctl;
         event_data.type_code = west_data.type_code;
@@ -134,7 +152,8 @@ module twa_event_arbiter
       end
       winner[DONE]: begin
         event_data.kind = KIND_DONE;
-        event_data.ox_id = {7'b0, done_data.xchg};
+        event_data.ox_id = {4'b0, release_gen, done_data.xchg};
+        event_data.length = {25'b0, release_frames};
         event_data.row = done_data.next_head;
         event_data.words = {3'b0, done_data.frames_sent};
         event_data.crc_ok = 1'b1;
@@ -154,14 +173,14 @@ module twa_event_arbiter
         event_data.kind = KIND_GRANT;
         event_data.ox_id = {7'b0, grant_xchg};
         event_data.login = grant_login;
-        event_data.unit = grant_slot;
+        event_data.unit = UNIT_W'(grant_slot);
         event_data.crc_ok = 1'b1;
       end
       winner[STEP]: begin
         event_data.kind = KIND_STEP;
         event_data.ox_id = {4'b0, step_gen, step_xchg};
         event_data.login = step_login;
-        event_data.unit = step_stream;
+        event_data.unit = UNIT_W'(step_stream);
         event_data.crc_ok = 1'b1;
       end
       default: begin

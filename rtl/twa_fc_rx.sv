@@ -56,6 +56,8 @@ module twa_fc_rx
   logic [1:0] event_count;
 
   // CRC check pipeline
+  logic [127:0] beat_data;
+  logic [3:0] beat_mask;
   logic [127:0] check_data;
   logic [31:0] data_term;
   logic term_valid;
@@ -219,8 +221,11 @@ module twa_fc_rx
   end
 
   // Fold each beat's data into a term, padding words as zeros
+  assign beat_data = wr_beat.data;
+  assign beat_mask = wr_beat.eof ? wr_beat.mask : 4'b1111;
+
   for (genvar w = 0; w < 4; w++) begin : gen_check_word
-    assign check_data[127 - 32*w -: 32] = (!wr_beat.eof || wr_beat.mask[3 - w]) ? wr_beat.data[127 - 32*w -: 32] : 32'd0;
+    assign check_data[127 - 32*w -: 32] = beat_mask[3 - w] ? beat_data[127 - 32*w -: 32] : 32'd0;
   end
 
   twa_crc32 u_check_term (

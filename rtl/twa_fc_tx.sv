@@ -82,30 +82,72 @@ module twa_fc_tx
     end
   end
 
-  // Proxied frame fields
+  // Proxied frame fields by kind
   logic proxy_xfer_rdy;
   logic proxy_deferred;
+  logic proxy_basic;
   logic [7:0] proxy_r_ctl;
+  logic [7:0] proxy_type;
   logic [23:0] proxy_f_ctl;
   logic [7:0] proxy_seq_id;
   logic [7:0] proxy_status;
   logic [7:0] proxy_flags;
   logic [31:0] proxy_sense_length;
-  logic [31:0] proxy_offset;
-  logic [31:0] proxy_burst;
+  logic [31:0] proxy_word6;
+  logic [31:0] proxy_word7;
+  logic [31:0] proxy_word8;
   logic [2:0] proxy_last;
+  logic [3:0] proxy_last_mask;
 
   assign proxy_xfer_rdy = (proxy_hold.kind == PROXY_XFER_RDY);
   assign proxy_deferred = (proxy_hold.kind == PROXY_DEFERRED);
-  assign proxy_r_ctl = proxy_xfer_rdy ? RCTL_FCP_XFER_RDY : RCTL_FCP_RSP;
-  assign proxy_f_ctl = proxy_xfer_rdy ? 24'h890000 : 24'h990000;
+  assign proxy_basic = (proxy_hold.kind == PROXY_BA_ACC) || (proxy_hold.kind == PROXY_BA_RJT);
+  assign proxy_type = proxy_basic ? TYPE_BLS : TYPE_FCP;
   assign proxy_seq_id = proxy_xfer_rdy ? 8'h01 : 8'h02;
   assign proxy_status = proxy_deferred ? 8'h02 : proxy_hold.scsi_status;
   assign proxy_flags = proxy_deferred ? 8'h02 : 8'h00;
   assign proxy_sense_length = proxy_deferred ? 32'd20 : 32'd0;
-  assign proxy_offset = proxy_xfer_rdy ? proxy_hold.ro : 32'h0;
-  assign proxy_burst = proxy_xfer_rdy ? proxy_hold.burst_len : 32'h0;
-  assign proxy_last = proxy_xfer_rdy ? 3'd2 : (proxy_deferred ? 3'd4 : 3'd3);
+
+  always_comb begin
+    proxy_r_ctl = RCTL_FCP_RSP;
+    proxy_f_ctl = 24'h990000;
+    proxy_word6 = 32'h0;
+    proxy_word7 = 32'h0;
+    proxy_word8 = 32'h0;
+    proxy_last = 3'd3;
+    proxy_last_mask = 4'b1000;
+    case (proxy_hold.kind)
+      PROXY_XFER_RDY: begin
+        proxy_r_ctl = RCTL_FCP_XFER_RDY;
+        proxy_f_ctl = 24'h890000;
+        proxy_word6 = proxy_hold.ro;
+        proxy_word7 = proxy_hold.burst_len;
+        proxy_last = 3'd2;
+        proxy_last_mask = 4'b1100;
+      end
+      PROXY_DEFERRED: begin
+        proxy_last = 3'd4;
+        proxy_last_mask = 4'b1100;
+      end
+      PROXY_BA_ACC: begin
+        proxy_r_ctl = RCTL_BA_ACC;
+        proxy_f_ctl = 24'h980000;
+        proxy_word7 = {proxy_hold.ox_id, proxy_hold.rx_id};
+        proxy_word8 = 32'h0000FFFF;
+        proxy_last = 3'd2;
+        proxy_last_mask = 4'b1100;
+      end
+      PROXY_BA_RJT: begin
+        proxy_r_ctl = RCTL_BA_RJT;
+        proxy_f_ctl = 24'h980000;
+        proxy_word6 = 32'h00090300;
+        proxy_last = 3'd1;
+        proxy_last_mask = 4'b1111;
+      end
+      default: begin
+      end
+    endcase
+  end
 
   logic [127:0] proxy_beat;
   logic proxy_eof;
@@ -115,17 +157,19 @@ module twa_fc_tx
   always_comb begin
     proxy_beat = 128'h0;
     proxy_eof = (beat_index == proxy_last);
-    proxy_mask = 4'b1111;
+    proxy_mask = proxy_eof ? proxy_last_mask : 4'b1111;
     case (beat_index)
       3'd0: begin
         proxy_beat = {proxy_r_ctl, proxy_hold.d_id, 8'h00, proxy_hold.s_id,
-                      TYPE_FCP, proxy_f_ctl, proxy_seq_id, 8'h00, 16'h0000};
+                      proxy_type, proxy_f_ctl, proxy_seq_id, 8'h00, 16'h0000};
       end
       3'd1: begin
-        proxy_beat = {proxy_hold.ox_id, proxy_hold.rx_id, 32'h0, proxy_offset, proxy_burst};
+        proxy_beat = {proxy_hold.ox_id, proxy_hold.rx_id, 32'h0, proxy_word6, proxy_word7};
       end
       3'd2: begin
-        if (!proxy_xfer_rdy) begin
+        if (proxy_basic) begin
+          proxy_beat = {proxy_word8, 96'h0};
+        end else if (!proxy_xfer_rdy) begin
           proxy_beat = {16'h0, proxy_flags, proxy_status, 32'h0, proxy_sense_length, 32'h0};
         end
       end
@@ -137,9 +181,6 @@ module twa_fc_tx
       default: begin
       end
     endcase
-    if (proxy_eof) begin
-      proxy_mask = (proxy_hold.kind == PROXY_STATUS) ? 4'b1000 : 4'b1100;
-    end
   end
 
   logic [127:0] west_data;

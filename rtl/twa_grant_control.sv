@@ -8,8 +8,8 @@ module twa_grant_control
   input  logic [ROW_W:0] free_rows,
 
   input  logic [7:0] lookup_set,
-  output slot_view_t way0_slot,
-  output slot_view_t way1_slot,
+  input  logic lookup_way,
+  output slot_view_t slot,
 
   output logic slot_available,
   output logic [SLOT_W-1:0] free_slot,
@@ -19,9 +19,10 @@ module twa_grant_control
   input  logic grant_burst_open,
   output logic grant_fits,
   output logic [15:0] grant_words,
+  output logic [15:0] grant_after,
   output logic [8:0] grant_rows,
-  output logic queue_empty,
-  output logic [SLOT_W-1:0] queue_head,
+  output logic any_waiting,
+  output logic open_waiting,
 
   input  slot_op_t op,
 
@@ -35,55 +36,47 @@ module twa_grant_control
   output logic reserve_hit
 );
 
-  localparam int QUEUE_W = $clog2(GRANT_QUEUE_DEPTH);
   localparam logic [ROW_W:0] RESERVE = (ROW_W + 1)'(RESERVE_ROWS);
 
-  logic slot_busy [SLOTS];
+  logic [SLOTS-1:0] slot_busy;
   slot_t slots [SLOTS];
   logic [9:0] promised_rows;
   logic [ROW_W:0] free_rows_sample;
 
-  logic [SLOT_W-1:0] queue [GRANT_QUEUE_DEPTH];
-  logic [QUEUE_W-1:0] queue_read;
-  logic [QUEUE_W-1:0] queue_write;
-  logic [QUEUE_W:0] queue_count;
+  // Row ahead[i][j], for i < j only, is set when slot i started to wait before slot j
+  logic [SLOTS-1:0] ahead [SLOTS];
 
   logic armed;
   logic retry_in_flight;
 
-  slot_view_t found [2];
-  slot_view_t registered [2];
+  // Match the set in E0
+  logic [SLOTS-1:0] set_match;
+  logic [SLOTS-1:0] hit_way0;
+  logic [SLOTS-1:0] hit_way1;
   logic [7:0] e1_set;
   logic last_write;
   logic last_free;
   logic [SLOT_W-1:0] last_index;
-  slot_t last_slot;
+  logic [XCHG_IDX_W-1:0] last_xchg;
 
-  // Search both ways of the set
+  logic [SLOTS-1:0] slot_way;
+
   always_comb begin
-    for (int w = 0; w < 2; w++) begin
-      slot_view_t view;
-      view = '0;
-      for (int i = 0; i < SLOTS; i++) begin
-        slot_t candidate;
-        candidate = slots[i];
-        if (slot_busy[i] && candidate.xchg == {w[0], lookup_set}) begin
-          view.hit = 1'b1;
-          view.index = SLOT_W'(i);
-          view.slot = candidate;
-        end
-      end
-      found[w] = view;
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_t candidate;
+      candidate = slots[i];
+      set_match[i] = slot_busy[i] && candidate.xchg[7:0] == lookup_set;
+      slot_way[i] = candidate.xchg[8];
     end
   end
 
   always_ff @(posedge clk) begin
-    registered[0] <= found[0];
-    registered[1] <= found[1];
+    hit_way0 <= set_match & ~slot_way;
+    hit_way1 <= set_match & slot_way;
     e1_set <= lookup_set;
     last_free <= op.free;
     last_index <= op.index;
-    last_slot <= op.slot;
+    last_xchg <= op.slot.xchg;
     if (reset) begin
       last_write <= 1'b0;
     end else begin
@@ -91,23 +84,32 @@ module twa_grant_control
     end
   end
 
-  // Forward the last update
-  // Slot updates land at the end of E1, after the next event has searched,
-  // so that event takes the update from here.
+  // Read the slot of each way in E1
+  // Slot contents are current in E1. Only the hit vectors come from E0, so the
+  // one slot that the previous event wrote is matched again here.
+  slot_view_t way_view [2];
+
   always_comb begin
-    way0_slot = registered[0];
-    way1_slot = registered[1];
-    if (last_write && last_slot.xchg == {1'b0, e1_set}) begin
-      way0_slot.hit = !last_free;
-      way0_slot.index = last_index;
-      way0_slot.slot = last_slot;
-    end
-    if (last_write && last_slot.xchg == {1'b1, e1_set}) begin
-      way1_slot.hit = !last_free;
-      way1_slot.index = last_index;
-      way1_slot.slot = last_slot;
+    for (int w = 0; w < 2; w++) begin
+      logic [SLOTS-1:0] hits;
+      slot_view_t view;
+      hits = w[0] ? hit_way1 : hit_way0;
+      if (last_write) begin
+        hits[last_index] = !last_free && last_xchg == {w[0], e1_set};
+      end
+      view = '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        if (hits[i]) begin
+          view.hit = 1'b1;
+          view.index = view.index | SLOT_W'(i);
+          view.slot = view.slot | slots[i];
+        end
+      end
+      way_view[w] = view;
     end
   end
+
+  assign slot = lookup_way ? way_view[1] : way_view[0];
 
   // Find a free slot
   always_comb begin
@@ -126,25 +128,107 @@ module twa_grant_control
   logic [11:0] chunk_words;
   logic [8:0] short_rows;
   logic full_chunk;
-  logic [11:0] rows_needed;
+  logic [8:0] chunk_rows;
+  logic [10:0] base_rows;
+  logic [11:0] closed_need;
+  logic [11:0] open_need;
+  logic chunk_fits;
 
   assign rows_per_frame = 7'(({1'b0, grant_frame_words} + 11'd22) >> 4);
   assign chunk_words = 12'(grant_frame_words * CHUNK_FRAMES);
   assign full_chunk = grant_remaining >= {4'b0, chunk_words};
-  assign grant_words = full_chunk ? {4'b0, chunk_words} : grant_remaining;
 
   // A short chunk is charged its words plus 22 for each of at most four
   // frames (header, CRC and row rounding), which needs no frame count.
   assign short_rows = 9'(({1'b0, grant_remaining} + 17'(22 * CHUNK_FRAMES)) >> 4);
-  assign grant_rows = full_chunk ? 9'(rows_per_frame * CHUNK_FRAMES) : short_rows;
+  assign chunk_rows = full_chunk ? 9'(rows_per_frame * CHUNK_FRAMES) : short_rows;
 
   // Check the rows against the promises and the reserves
-  assign rows_needed = {2'b0, promised_rows} + {3'b0, grant_rows} + {3'b0, RESERVE}
-                       + (grant_burst_open ? 12'd0 : {3'b0, RESERVE});
-  assign grant_fits = rows_needed <= {3'b0, free_rows_sample};
+  // Exchanges with an open remote burst may use the second reserve.
+  assign base_rows = {1'b0, promised_rows} + {2'b0, RESERVE};
+  assign open_need = {1'b0, base_rows} + {3'b0, chunk_rows};
+  assign closed_need = open_need + {3'b0, RESERVE};
+  assign chunk_fits = grant_burst_open ? open_need <= {3'b0, free_rows_sample}
+                                       : closed_need <= {3'b0, free_rows_sample};
 
-  assign queue_empty = queue_count == '0;
-  assign queue_head = queue[queue_read];
+  // Fit whole frames when an open burst cannot take its chunk
+  logic [11:0] frame_need [3];
+  logic [11:0] part_words [3];
+  logic [15:0] part_after [3];
+  logic [1:0] part_frames;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      logic [11:0] words;
+      frame_need[k] = {1'b0, base_rows} + 12'(rows_per_frame * (k + 1));
+      words = 12'(grant_frame_words * (k + 1));
+      if ({4'b0, words} < grant_remaining) begin
+        part_words[k] = words;
+        part_after[k] = grant_remaining - {4'b0, words};
+      end else begin
+        part_words[k] = grant_remaining[11:0];
+        part_after[k] = '0;
+      end
+    end
+    part_frames = 2'd0;
+    for (int k = 0; k < 3; k++) begin
+      if (frame_need[k] <= {3'b0, free_rows_sample}) begin
+        part_frames = 2'(k + 1);
+      end
+    end
+  end
+
+  assign grant_fits = chunk_fits || (grant_burst_open && part_frames != 2'd0);
+
+  always_comb begin
+    if (chunk_fits || part_frames == 2'd0) begin
+      grant_words = full_chunk ? {4'b0, chunk_words} : grant_remaining;
+      grant_after = full_chunk ? grant_remaining - {4'b0, chunk_words} : 16'd0;
+      grant_rows = chunk_rows;
+    end else begin
+      grant_words = {4'b0, part_words[part_frames - 2'd1]};
+      grant_after = part_after[part_frames - 2'd1];
+      grant_rows = 9'(rows_per_frame * part_frames);
+    end
+  end
+
+  // Pick the oldest waiting slot, open bursts first
+  logic [SLOTS-1:0] waiting;
+  logic [SLOTS-1:0] waiting_open;
+  logic [SLOTS-1:0] candidates;
+  logic [SLOTS-1:0] chosen;
+  logic [SLOT_W-1:0] chosen_index;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_t candidate;
+      candidate = slots[i];
+      waiting[i] = slot_busy[i] && candidate.waiting;
+      waiting_open[i] = waiting[i] && candidate.burst_open;
+    end
+  end
+
+  assign any_waiting = waiting != '0;
+  assign open_waiting = waiting_open != '0;
+  assign candidates = open_waiting ? waiting_open : waiting;
+
+  always_comb begin
+    chosen_index = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      chosen[i] = candidates[i];
+      for (int j = 0; j < SLOTS; j++) begin
+        if (j < i && candidates[j] && ahead[j][i]) begin
+          chosen[i] = 1'b0;
+        end
+        if (j > i && candidates[j] && !ahead[i][j]) begin
+          chosen[i] = 1'b0;
+        end
+      end
+      if (chosen[i]) begin
+        chosen_index = chosen_index | SLOT_W'(i);
+      end
+    end
+  end
 
   // Apply the update of one event
   logic [10:0] promised_sum;
@@ -153,37 +237,41 @@ module twa_grant_control
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int i = 0; i < SLOTS; i++) begin
-        slot_busy[i] <= 1'b0;
-      end
+      slot_busy <= '0;
       promised_rows <= '0;
-      queue_read <= '0;
-      queue_write <= '0;
-      queue_count <= '0;
     end else begin
       if (op.write) begin
         slot_busy[op.index] <= !op.free;
-        slots[op.index] <= op.slot;
       end
-
       if (promised_sum > {2'b0, op.release_rows}) begin
         promised_rows <= 10'(promised_sum - {2'b0, op.release_rows});
       end else begin
         promised_rows <= '0;
       end
-
-      if (op.push) begin
-        queue[queue_write] <= op.index;
-        queue_write <= queue_write + 1'b1;
-      end
-      if (op.pop) begin
-        queue_read <= queue_read + 1'b1;
-      end
-      queue_count <= queue_count + {{QUEUE_W{1'b0}}, op.push} - {{QUEUE_W{1'b0}}, op.pop};
     end
   end
 
-  // Retry the queue head when rows free
+  always_ff @(posedge clk) begin
+    if (op.write) begin
+      slots[op.index] <= op.slot;
+    end
+  end
+
+  // Queue a slot behind every slot already waiting
+  always_ff @(posedge clk) begin
+    if (op.push) begin
+      for (int j = 0; j < SLOTS; j++) begin
+        if (j < int'(op.index)) begin
+          ahead[j][op.index] <= waiting[j];
+        end
+        if (j > int'(op.index)) begin
+          ahead[op.index][j] <= !waiting[j];
+        end
+      end
+    end
+  end
+
+  // Retry the chosen slot when rows free
   always_ff @(posedge clk) begin
     free_rows_sample <= free_rows;
     if (reset) begin
@@ -194,19 +282,19 @@ module twa_grant_control
     end else begin
       armed <= (armed && !retry_taken) || op.arm || free_rows > free_rows_sample;
       retry_in_flight <= (retry_in_flight || retry_taken) && !retry_done;
-      retry_request <= armed && !retry_taken && !retry_in_flight && !queue_empty;
+      retry_request <= armed && !retry_taken && !retry_in_flight && any_waiting;
       reserve_hit <= free_rows < RESERVE && free_rows_sample >= RESERVE;
     end
   end
 
-  slot_t head_slot;
+  slot_t chosen_slot;
 
-  assign head_slot = slots[queue_head];
+  assign chosen_slot = slots[chosen_index];
 
   always_ff @(posedge clk) begin
-    retry_slot <= queue_head;
-    retry_xchg <= head_slot.xchg;
-    retry_login <= head_slot.login;
+    retry_slot <= chosen_index;
+    retry_xchg <= chosen_slot.xchg;
+    retry_login <= chosen_slot.login;
   end
 
 endmodule

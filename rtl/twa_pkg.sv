@@ -10,7 +10,7 @@ package twa_pkg;
   localparam int LOGIN_W = 7;
   localparam int RESERVE_ROWS = 34;
   localparam int CHUNK_FRAMES = 4;
-  localparam int MAX_PROXIED = 32;
+  localparam int MAX_PROXIED = 16;
 
   // Frame codes
   localparam logic [7:0] RCTL_FCP_DATA = 8'h01;
@@ -60,6 +60,7 @@ package twa_pkg;
     logic [23:0] d_id;
     logic [23:0] s_id;
     logic [7:0] type_code;
+    logic responder;
     logic [15:0] ox_id;
     logic [15:0] rx_id;
     logic [31:0] param;
@@ -116,10 +117,12 @@ package twa_pkg;
   } west_decision_t;
 
   // Frame built by fc_tx for the host
-  typedef enum logic [1:0] {
-    PROXY_XFER_RDY = 2'd0,
-    PROXY_STATUS = 2'd1,
-    PROXY_DEFERRED = 2'd2
+  typedef enum logic [2:0] {
+    PROXY_XFER_RDY = 3'd0,
+    PROXY_STATUS = 3'd1,
+    PROXY_DEFERRED = 3'd2,
+    PROXY_BA_ACC = 3'd3,
+    PROXY_BA_RJT = 3'd4
   } proxy_kind_e;
 
   typedef struct packed {

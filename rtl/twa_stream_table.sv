@@ -17,6 +17,7 @@ module twa_stream_table
   output logic [3:0] key_sense_key,
   output logic key_empty,
   output logic key_full,
+  output logic key_unwinding,
   output logic pool_free,
   output logic [STREAM_W-1:0] free_stream,
 
@@ -26,9 +27,19 @@ module twa_stream_table
   output logic [STREAM_W-1:0] oldest_stream,
   output logic oldest_younger,
 
+  input  logic [STREAM_W-1:0] member_stream,
+  input  logic [XCHG_IDX_W-1:0] member_xchg,
+  input  logic [2:0] member_gen,
+  output logic member_released,
+  output logic member_unwinding,
+  output logic member_deferred,
+  output logic [3:0] member_sense_key,
+
   input  logic [STREAM_W-1:0] step_stream,
   output window_entry_t step_head,
   output logic step_ready,
+  output logic step_deferred,
+  output logic [3:0] step_sense_key,
 
   input  stream_op_t op,
 
@@ -63,6 +74,7 @@ module twa_stream_table
   logic [XCHG_IDX_W-1:0] head_xchg [TAPE_STREAMS];
   logic [2:0] head_gen [TAPE_STREAMS];
   logic step_pending [TAPE_STREAMS];
+  logic unwinding [TAPE_STREAMS];
   logic step_in_flight;
 
   function automatic logic [POSITION_W-1:0] advance(input logic [POSITION_W-1:0] position);
@@ -89,6 +101,7 @@ module twa_stream_table
       head_xchg[s] = head.xchg;
       head_gen[s] = head.gen;
       step_pending[s] = stream_valid[s] && window_count[s] != '0 && !head_released[s];
+      unwinding[s] = window_count[s] != '0 && head.aborted;
     end
   end
 
@@ -100,6 +113,7 @@ module twa_stream_table
     key_sense_key = '0;
     key_empty = 1'b1;
     key_full = 1'b0;
+    key_unwinding = 1'b0;
     for (int s = 0; s < TAPE_STREAMS; s++) begin
       if (stream_valid[s] && stream_login[s] == key_login && stream_lun[s] == key_lun) begin
         key_match = 1'b1;
@@ -108,6 +122,7 @@ module twa_stream_table
         key_sense_key = stream_sense_key[s];
         key_empty = window_count[s] == '0;
         key_full = window_count[s] == FULL_COUNT;
+        key_unwinding = unwinding[s];
       end
     end
   end
@@ -139,14 +154,37 @@ module twa_stream_table
     end
   end
 
+  // Look up the stream of an exchange
+  // While aborted entries lead the window, every host-open entry of the
+  // stream is one of them, because commands do not join meanwhile.
+  always_comb begin
+    member_released = 1'b0;
+    member_unwinding = 1'b0;
+    member_deferred = 1'b0;
+    member_sense_key = '0;
+    for (int s = 0; s < TAPE_STREAMS; s++) begin
+      if (member_stream == STREAM_W'(s)) begin
+        member_released = head_released[s] && window_count[s] != '0 && head_xchg[s] == member_xchg
+                          && head_gen[s] == member_gen;
+        member_unwinding = unwinding[s];
+        member_deferred = stream_deferred[s];
+        member_sense_key = stream_sense_key[s];
+      end
+    end
+  end
+
   // Read the head for a window step
   always_comb begin
     step_head = '0;
     step_ready = 1'b0;
+    step_deferred = 1'b0;
+    step_sense_key = '0;
     for (int s = 0; s < TAPE_STREAMS; s++) begin
       if (step_stream == STREAM_W'(s)) begin
         step_head = head_entry[s];
         step_ready = step_pending[s];
+        step_deferred = stream_deferred[s];
+        step_sense_key = stream_sense_key[s];
       end
     end
   end
@@ -203,8 +241,13 @@ module twa_stream_table
                 for (int p = 0; p < WINDOW_DEPTH; p++) begin
                   window_aborted[s][p] <= 1'b1;
                 end
-              end else if (window_count[s] == COUNT_W'(1) && !stream_deferred[s]) begin
-                stream_valid[s] <= 1'b0;
+              end else begin
+                if (op.clear) begin
+                  stream_deferred[s] <= 1'b0;
+                end
+                if (window_count[s] == COUNT_W'(1) && (!stream_deferred[s] || op.clear)) begin
+                  stream_valid[s] <= 1'b0;
+                end
               end
             end
 

@@ -2,7 +2,7 @@
 module twa_top
   import twa_pkg::*;
 #(
-  parameter int TAPE_STREAMS = 16
+  parameter int TAPE_STREAMS = 8
 ) (
   input  logic clk_core,
   input  logic clk_ring,

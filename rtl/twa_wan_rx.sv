@@ -2,8 +2,8 @@
 module twa_wan_rx
   import twa_pkg::*;
 #(
-  parameter int FIFO_DEPTH = 64,
-  parameter int EVENT_DEPTH = 12
+  parameter int FIFO_DEPTH = 40,
+  parameter int EVENT_DEPTH = 8
 ) (
   input  logic clk,
   input  logic reset,
@@ -21,25 +21,55 @@ module twa_wan_rx
 
   localparam int FIFO_W = $clog2(FIFO_DEPTH);
 
+  // The gearbox samples in_room one div4 cycle before the segment it admits, so
+  // the rest of the segment being read and the next two segments, 10 beats in all,
+  // can still arrive after the beats counted here. Raised events are at least two
+  // beats apart.
+  localparam int ROOM_BEATS = 10;
+  localparam int EVENT_ROOM = ROOM_BEATS / 2;
+
   // A frame that reports at its eof but is still running after LONG_BEATS beats
   // raises its event early as a CRC failure. Its decision can then drain the FIFO,
-  // which would otherwise fill before the eof arrives.
-  localparam int LONG_BEATS = 32;
+  // which would otherwise fill before the eof arrives. It must stay below the
+  // beats that in_room lets in.
+  localparam int LONG_BEATS = 24;
 
-  // The gearbox samples in_room one div4 cycle before the segment it admits and
-  // reads lanes over the next, so up to 13 beats can still arrive after in_room
-  // falls. Every frame that raises an event has at least two beats.
-  localparam int ROOM_BEATS = 16;
-  localparam int EVENT_ROOM = ROOM_BEATS / 2 + 1;
+  // Beat as stored, keeping only what FC transmit reads
+  typedef struct packed {
+    logic [127:0] data;
+    logic eof;
+    logic port;
+    logic [1:0] words;
+    logic crc_bad;
+  } fifo_entry_t;
 
   // The last beat is folded at full width with its unused words zeroed, so a
   // good frame leaves the residue advanced by one zero-word step per unused word
-  function automatic logic [31:0] residue(input logic [3:0] mask);
-    case (mask)
-      4'b1000: return 32'h552D22C8;
-      4'b1100: return 32'h099C5421;
-      4'b1110: return 32'h6904BB59;
+  function automatic logic [31:0] residue(input logic [1:0] words);
+    case (words)
+      2'd1: return 32'h552D22C8;
+      2'd2: return 32'h099C5421;
+      2'd3: return 32'h6904BB59;
       default: return 32'hC704DD7B;
+    endcase
+  endfunction
+
+  // Word count of a last beat, 0 meaning four words
+  function automatic logic [1:0] mask_to_words(input logic [3:0] mask);
+    case (mask)
+      4'b1000: return 2'd1;
+      4'b1100: return 2'd2;
+      4'b1110: return 2'd3;
+      default: return 2'd0;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] words_to_mask(input logic [1:0] words);
+    case (words)
+      2'd1: return 4'b1000;
+      2'd2: return 4'b1100;
+      2'd3: return 4'b1110;
+      default: return 4'b1111;
     endcase
   endfunction
 
@@ -52,6 +82,11 @@ module twa_wan_rx
   assign word1 = in_beat.data[95:64];
   assign word2 = in_beat.data[63:32];
   assign word3 = in_beat.data[31:0];
+
+  // Frames are delimited by eof alone, so sof is rebuilt at the FIFO output
+  logic unused_sof;
+
+  assign unused_sof = in_beat.sof;
 
   // Frame position
   logic [5:0] beat_index;
@@ -89,6 +124,7 @@ module twa_wan_rx
         fields_next.d_id = word0[23:0];
         fields_next.s_id = word1[23:0];
         fields_next.type_code = word2[31:24];
+        fields_next.responder = word2[23];
         fields_next.at_eof = first_at_eof;
         fields_next.crc_ok = 1'b1;
         rsp_flags_next = 8'h00;
@@ -190,7 +226,7 @@ module twa_wan_rx
   );
 
   logic fold_valid;
-  beat_t fold_beat;
+  fifo_entry_t fold_beat;
   logic [31:0] fold_part;
   logic fold_long;
 
@@ -205,7 +241,11 @@ module twa_wan_rx
   end
 
   always_ff @(posedge clk) begin
-    fold_beat <= in_beat;
+    fold_beat.data <= in_beat.data;
+    fold_beat.eof <= in_beat.eof;
+    fold_beat.port <= in_beat.port;
+    fold_beat.words <= in_beat.eof ? mask_to_words(in_beat.mask) : 2'd0;
+    fold_beat.crc_bad <= 1'b0;
     fold_part <= data_part;
   end
 
@@ -233,7 +273,7 @@ module twa_wan_rx
   end
 
   logic final_valid;
-  beat_t final_beat;
+  fifo_entry_t final_beat;
   logic [31:0] final_crc;
   logic final_long;
   logic final_ok;
@@ -255,15 +295,10 @@ module twa_wan_rx
   end
 
   // Compare with the residue for the words of the last beat
-  assign final_ok = (final_crc == residue(final_beat.mask)) && !final_long;
+  assign final_ok = (final_crc == residue(final_beat.words)) && !final_long;
   assign final_crc_bad = final_beat.eof && !final_ok;
 
   // Beat FIFO
-  typedef struct packed {
-    beat_t beat;
-    logic crc_bad;
-  } fifo_entry_t;
-
   fifo_entry_t fifo_storage [FIFO_DEPTH];
   logic [FIFO_W-1:0] fifo_write;
   logic [FIFO_DEPTH-1:0] fifo_read;
@@ -273,8 +308,11 @@ module twa_wan_rx
   fifo_entry_t write_entry;
 
   assign head_load = (fifo_stored != '0) && (!fifo_valid || fifo_ready);
-  assign write_entry.beat = final_beat;
-  assign write_entry.crc_bad = final_crc_bad;
+
+  always_comb begin
+    write_entry = final_beat;
+    write_entry.crc_bad = final_crc_bad;
+  end
 
   always_ff @(posedge clk) begin
     if (final_valid) begin
@@ -315,9 +353,24 @@ module twa_wan_rx
     end
   end
 
+  // Rebuild sof from the eof of the beat before
+  logic head_sof;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_sof <= 1'b1;
+    end else if (head_load) begin
+      head_sof <= read_entry.eof;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (head_load) begin
-      fifo_beat <= read_entry.beat;
+      fifo_beat.data <= read_entry.data;
+      fifo_beat.sof <= head_sof;
+      fifo_beat.eof <= read_entry.eof;
+      fifo_beat.port <= read_entry.port;
+      fifo_beat.mask <= words_to_mask(read_entry.words);
       fifo_crc_bad <= read_entry.crc_bad;
     end
   end
@@ -382,8 +435,10 @@ module twa_wan_rx
   logic [FIFO_W:0] fifo_claimed;
   logic [EVENT_W:0] event_claimed;
 
-  assign fifo_claimed = fifo_stored + (FIFO_W + 1)'(final_valid);
-  assign event_claimed = event_stored + (EVENT_W + 1)'(event_valid) + (EVENT_W + 1)'(event_push);
+  assign fifo_claimed = fifo_stored + (FIFO_W + 1)'(final_valid) + (FIFO_W + 1)'(fold_valid)
+    + (FIFO_W + 1)'(in_valid);
+  assign event_claimed = event_stored + (EVENT_W + 1)'(event_valid) + (EVENT_W + 1)'(event_push)
+    + (EVENT_W + 1)'(event_stage[0]) + (EVENT_W + 1)'(raise_header || raise_eof || raise_long);
 
   always_ff @(posedge clk) begin
     if (reset) begin
