@@ -98,12 +98,12 @@ set_max_delay -ignore_clock_latency 1000 -from $resets
 set_false_path -hold -from $resets
 
 # Scan ports
-# The chains are read only in shift mode: scan_in reaches only scan inputs,
-# which scan_en deselects here, and scan_out is not used by the chip. The
-# scan clock input only feeds the deselected side of the clock multiplexers.
-set_input_delay 0 -clock clk_core [get_ports {scan_in* scan_clk}]
+# The chains are used only in shift mode. The chip holds scan_in low outside
+# test, scan_out is not read, and scan_clk only feeds the deselected side of
+# the clock multiplexers.
+set_case_analysis 0 [get_ports scan_in*]
+set_input_delay 0 -clock clk_core [get_ports scan_clk]
 set_output_delay 0 -clock clk_core [get_ports scan_out*]
-set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 
 # Ring crossing

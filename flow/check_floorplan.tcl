@@ -43,7 +43,10 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set free [expr {[um [$core dx]] * [um [$core dy]] - 900.0}]
+lassign $keepout x0 y0 x1 y1
+set keepout_in_core [expr {[um [expr {max(0, min($x1, [$core xMax]) - max($x0, [$core xMin]))}]]
+  * [um [expr {max(0, min($y1, [$core yMax]) - max($y0, [$core yMin]))}]]}]
+set free [expr {[um [$core dx]] * [um [$core dy]] - $keepout_in_core}]
 set utilization [expr {$used / $free}]
 verdict [expr {$utilization >= 0.50 && $utilization <= 0.60}] utilization \
   [format "%.1f%% (50%% to 60%% after placement)" [expr {100 * $utilization}]]

@@ -15,9 +15,12 @@ source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Strip the buffers of synthesis, which repair_design sizes again after
-# placement. The clock multiplexers, root buffer and gates stay.
-set_dont_touch [get_cells u_clocks.*.u_*]
+# placement. The clock multiplexers, root buffer and gates stay, and are
+# released afterwards so that their nets can still be buffered.
+set clock_cells [get_cells u_clocks.*.u_*]
+set_dont_touch $clock_cells
 remove_buffers
+unset_dont_touch $clock_cells
 
 # Sum the cell and macro area
 # Count each flop at its scan twin's area, since the scan stage swaps it
@@ -42,15 +45,18 @@ foreach inst [$block getInsts] {
 puts [format "cell area %.0f um2 with scan flops, macro area %.0f um2" $cell_area $macro_area]
 
 # Size the core for the starting utilization
-# The keep-out holds nothing and is left out of the core area. The SRAM row
-# (three pairs of 16.72 um macros with a 12 um channel each) and the keep-out
-# beside it set the least width.
+# The core stands two rows inside the block's edge, so that its outer rails
+# keep their vias. The keep-out holds nothing and is left out of the core
+# area. The SRAM row (three pairs of 16.72 um macros with a 12 um channel
+# each) and the keep-out beside it set the least width.
 set utilization 0.53
 set aspect_ratio 1.1
+set margin 0.54
 set keepout 30.0
+set keepout_in_core [expr {$keepout - $margin}]
 set row_length [expr {3 * (2 * 16.72 + 12.0)}]
-set least_width [expr {$row_length + $keepout + 4.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization + $keepout * $keepout}]
+set least_width [expr {$row_length + $keepout_in_core + 4.0}]
+set core_area [expr {($cell_area + $macro_area) / $utilization + $keepout_in_core * $keepout_in_core}]
 set width [expr {max(sqrt($core_area / $aspect_ratio), $least_width)}]
 set height [expr {max($core_area / $width, $width)}]
 
@@ -60,16 +66,19 @@ set width [expr {ceil($width / $grid) * $grid}]
 set height [expr {ceil($height / $grid) * $grid}]
 puts [format "core %.2f x %.2f um, aspect %.3f" $width $height [expr {$height / $width}]]
 
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
+set die_width [expr {$width + 2 * $margin}]
+set die_height [expr {$height + 2 * $margin}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]] \
   -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 
 # Block the keep-out in the south-east corner
 # It holds no cells and no wiring below M5 for the chip's process monitor.
-set keepout_x [expr {$width - $keepout}]
-create_blockage -region [list $keepout_x 0 $width $keepout]
+set keepout_x [expr {$die_width - $keepout}]
+create_blockage -region [list $keepout_x 0 $die_width $keepout]
 set tech [$db getTech]
-set keepout_box [list [expr {round($keepout_x * $dbu)}] 0 [expr {round($width * $dbu)}] [expr {round($keepout * $dbu)}]]
+set keepout_box [list [expr {round($keepout_x * $dbu)}] 0 [expr {round($die_width * $dbu)}] [expr {round($keepout * $dbu)}]]
 foreach layer {M1 M2 M3 M4} {
   odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout_box
 }

@@ -18,11 +18,20 @@ foreach lib $::env(FAST_LIB_FILES) {
 proc open_stage {odb} {
   puts "== reading $odb"
   read_db $::flow_dir/$odb
+
+  # Stop on a constraint that names nothing
+  utl::redirectStringBegin
   read_sdc $::func_sdc
+  set messages [utl::redirectStringEnd]
+  puts -nonewline $messages
+  if {[regexp {STA-0363|STA-0473|not found} $messages]} {
+    error "$::func_sdc names objects that the design does not have"
+  }
 
   # Leave scan_en free, so that the scan inputs are timed too and the shift
-  # paths get hold repair in the same run.
+  # paths get hold repair in the same run
   unset_case_analysis [get_ports scan_en]
+  set_input_delay 0 -clock clk_core [get_ports scan_en]
 
   source $::env(SET_RC_TCL)
   set_dont_use $::env(DONT_USE_CELLS)
@@ -43,7 +52,11 @@ proc utilization {} {
   foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} continue
     set box [$blockage getBBox]
-    set free [expr {$free - [$box getDX] * [$box getDY] * $to_um * $to_um}]
+    set dx [expr {min([$box xMax], [$core xMax]) - max([$box xMin], [$core xMin])}]
+    set dy [expr {min([$box yMax], [$core yMax]) - max([$box yMin], [$core yMin])}]
+    if {$dx > 0 && $dy > 0} {
+      set free [expr {$free - $dx * $dy * $to_um * $to_um}]
+    }
   }
   return [expr {$used / $free}]
 }

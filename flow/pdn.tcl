@@ -39,5 +39,9 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# Stop on a supply island
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 report_stage 2_4_pdn
 write_db $flow_dir/2_4_pdn.odb

@@ -5,8 +5,9 @@ open_stage 2_2_macros.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set top [expr {double([$core yMax]) / $dbu}]
-set right [expr {double([$core xMax]) / $dbu}]
+set die [$block getDieArea]
+set top [expr {double([$die yMax]) / $dbu}]
+set right [expr {double([$die xMax]) / $dbu}]
 
 # Find the top of the SRAM row and of the keep-out
 set row_top 0.0

@@ -16,10 +16,25 @@ insert_buffer -net [get_nets test_mode] -buffer_cell BUFx2_ASAP7_75t_R -buffer_n
 
 # Repair slew, capacitance and fanout
 repair_design
+report_worst_slack -max
+
+# Repair setup at the slow corner, leaving hold to the clock tree stage
+repair_timing -setup -skip_last_gasp
 
 # Legalize
 detailed_placement
 check_placement -verbose
+
+# Stop on an unconnected supply or an unconstrained endpoint
+check_power_grid -net VDD
+check_power_grid -net VSS
+utl::redirectStringBegin
+check_setup -verbose
+set problems [utl::redirectStringEnd]
+if {$problems ne ""} {
+  puts $problems
+  error "the constraints leave endpoints or inputs untimed"
+}
 
 estimate_parasitics -placement
 report_stage 3_place

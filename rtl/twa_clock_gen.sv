@@ -13,6 +13,7 @@ module twa_clock_gen (
   output logic ring_clk,
   output logic [1:0] phase,
   output logic core_reset,
+  output logic port_hold,
   output logic ring_reset,
   output logic core_reset_ring,
   output logic ring_reset_core
@@ -21,6 +22,7 @@ module twa_clock_gen (
   logic core_source;
   logic div_sync_q;
   logic core_sync_n;
+  logic reset_request;
   logic ring_sync_n;
   logic core_running;
   logic ring_running;
@@ -76,7 +78,9 @@ module twa_clock_gen (
     end
   end
 
-  // Release the core reset on a div4 edge
+  // Enter and leave the core reset on a div4 edge
+  // Both edges of core_reset fall on a div4 edge, so the div4 port registers
+  // never see a transfer while the core side is already in reset.
   twa_reset_sync u_core_reset_sync (
     .clk(core_clk),
     .reset_n(rst_core_n),
@@ -84,13 +88,24 @@ module twa_clock_gen (
     .q(core_sync_n)
   );
 
+  // Remember a reset request until the next div4 edge
+  // A reset pulse shorter than a div4 cycle would otherwise be missed.
   always_ff @(posedge core_clk) begin
     if (!core_sync_n) begin
-      core_reset <= 1'b1;
+      reset_request <= 1'b1;
     end else if (phase == 2'd3) begin
-      core_reset <= 1'b0;
+      reset_request <= 1'b0;
     end
   end
+
+  always_ff @(posedge core_clk) begin
+    if (phase == 2'd3) begin
+      core_reset <= reset_request || !core_sync_n;
+    end
+  end
+
+  // Close the input ports from the first edge of a reset request
+  assign port_hold = core_reset || reset_request || !core_sync_n;
 
   // Synchronize the ring reset
   twa_reset_sync u_ring_reset_sync (

@@ -11,7 +11,7 @@ module twa_crc32_tree #(
 
   import twa_pkg::*;
 
-  localparam int WORDS = MASK[3] + MASK[2] + MASK[1] + MASK[0];
+  localparam int WORDS = $countones(MASK);
   localparam logic [5119:0] COLUMNS = crc32_columns(WORDS);
 
   // Fold each output bit as a balanced XOR over its row

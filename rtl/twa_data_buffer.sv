@@ -11,6 +11,7 @@ module twa_data_buffer
   output logic [ROW_W-1:0] wr_head_row,
   input  logic rd_req,
   input  logic [ROW_W-1:0] rd_row,
+  input  logic [ROWS-1:0] rd_select,
   input  logic rd_skip,
   output logic rd_ack,
   output logic rd_link_valid,
@@ -40,6 +41,9 @@ module twa_data_buffer
   logic [ROW_W-1:0] list_head;
   logic [ROW_W-1:0] list_tail;
   logic [ROW_W:0] list_count;
+  logic [ROW_W:0] list_count_next;
+  logic list_empty;
+  logic list_single;
   logic [ROW_W:0] free_count;
   logic init_busy;
   logic [ROW_W-1:0] init_row;
@@ -61,8 +65,18 @@ module twa_data_buffer
   logic [2:0] eof_words;
   logic [9:0] frame_total;
   logic accept;
+  logic record_valid;
+  logic [ROW_W-1:0] record_row;
+  logic [9:0] record_words;
+  logic record_port;
   logic write_slot;
   logic read_slot;
+
+  // Descriptor read
+  logic [ROW_W-1:0] link_next_row;
+  logic [ROW_W-1:0] link_next_frame;
+  logic [9:0] link_frame_words;
+  logic link_frame_port;
 
   // Bank staging and macro pins
   logic [3:0] stage_push;
@@ -83,7 +97,9 @@ module twa_data_buffer
     endcase
   endfunction
 
-  // Slots alternate on phase[0]
+  // Write the banks at the end of a cycle with phase[0] high and read them at
+  // the end of one with phase[0] low. A division sync can repeat a read slot
+  // but never a write slot.
   assign write_slot = phase[0];
   assign read_slot = !phase[0];
 
@@ -97,7 +113,7 @@ module twa_data_buffer
   assign frame_total = (wr_beat.sof ? 10'd0 : write_words) + 10'(eof_words);
   assign wr_head_row = beat_head;
 
-  assign wr_ready = (!stage_full[target_bank] || write_slot) && (!new_row || list_count != '0);
+  assign wr_ready = (!stage_full[target_bank] || write_slot) && (!new_row || !list_empty);
   assign accept = wr_valid && wr_ready;
 
   always_ff @(posedge clk) begin
@@ -119,11 +135,28 @@ module twa_data_buffer
     end
   end
 
-  // Record the frame length at its head row
+  // Record the frame length at its head row a cycle later, which keeps the
+  // accept fanout off the descriptor enables
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      record_valid <= 1'b0;
+    end else begin
+      record_valid <= accept && wr_beat.eof;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (accept && wr_beat.eof) begin
-      frame_words[beat_head] <= frame_total;
-      frame_port[beat_head] <= beat_port;
+      record_row <= beat_head;
+      record_words <= frame_total;
+      record_port <= beat_port;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_valid) begin
+      frame_words[record_row] <= record_words;
+      frame_port[record_row] <= record_port;
     end
   end
 
@@ -171,6 +204,8 @@ module twa_data_buffer
     end
   end
 
+  assign list_count_next = list_count + (ROW_W + 1)'(list_push) - (ROW_W + 1)'(list_pop);
+
   // A push to an empty list also links the row popped last, which is the
   // row a frame in progress continues from
   always_ff @(posedge clk) begin
@@ -184,17 +219,21 @@ module twa_data_buffer
       list_head <= '0;
       list_tail <= '0;
       list_count <= '0;
+      list_empty <= 1'b1;
+      list_single <= 1'b0;
       free_count <= (ROW_W + 1)'(ROWS);
     end else begin
       if (list_pop) begin
-        list_head <= (list_push && list_count == 1) ? push_row : next_row[list_head];
-      end else if (list_push && list_count == '0) begin
+        list_head <= (list_push && list_single) ? push_row : next_row[list_head];
+      end else if (list_push && list_empty) begin
         list_head <= push_row;
       end
       if (list_push) begin
         list_tail <= push_row;
       end
-      list_count <= list_count + (ROW_W + 1)'(list_push) - (ROW_W + 1)'(list_pop);
+      list_count <= list_count_next;
+      list_empty <= list_count_next == '0;
+      list_single <= list_count_next == (ROW_W + 1)'(1);
       free_count <= free_count + (ROW_W + 1)'(free_valid) - (ROW_W + 1)'(list_pop);
     end
   end
@@ -221,12 +260,27 @@ module twa_data_buffer
     end
   end
 
+  // Read the descriptors through the one-hot row select, which keeps the
+  // address fanout off this path
+  always_comb begin
+    link_next_row = '0;
+    link_next_frame = '0;
+    link_frame_words = '0;
+    link_frame_port = 1'b0;
+    for (int r = 0; r < ROWS; r++) begin
+      link_next_row = link_next_row | (next_row[r] & {ROW_W{rd_select[r]}});
+      link_next_frame = link_next_frame | (next_frame[r] & {ROW_W{rd_select[r]}});
+      link_frame_words = link_frame_words | (frame_words[r] & {10{rd_select[r]}});
+      link_frame_port = link_frame_port | (frame_port[r] & rd_select[r]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rd_ack) begin
-      rd_next_row <= next_row[rd_row];
-      rd_next_frame <= next_frame[rd_row];
-      rd_frame_words <= frame_words[rd_row];
-      rd_frame_port <= frame_port[rd_row];
+      rd_next_row <= link_next_row;
+      rd_next_frame <= link_next_frame;
+      rd_frame_words <= link_frame_words;
+      rd_frame_port <= link_frame_port;
     end
   end
 

@@ -12,6 +12,7 @@ module twa_east_sched
   input  logic done_ready,
   output logic rd_req,
   output logic [ROW_W-1:0] rd_row,
+  output logic [ROWS-1:0] rd_select,
   output logic rd_skip,
   input  logic rd_ack,
   input  logic rd_link_valid,
@@ -121,7 +122,7 @@ module twa_east_sched
   // Slots
   slot_state_e slot_state [2];
   logic [511:0] slot_data [2];
-  row_info_t slot_info [2];
+  row_info_t [1:0] slot_info;
   logic [1:0] slot_armed;
   logic [1:0] slot_beyond;
   logic [17:0] slot_gap [2];
@@ -253,6 +254,7 @@ module twa_east_sched
   always_ff @(posedge clk) begin
     if (issue) begin
       rd_row <= candidate_row;
+      rd_select <= ROWS'(1) << candidate_row;
       rd_skip <= candidate_skip;
       req_head <= candidate_head;
       req_target <= reserve_slot;
@@ -345,17 +347,13 @@ module twa_east_sched
 
   // Fill the slots
   for (genvar h = 0; h < 2; h++) begin : gen_slot
-    row_info_t info;
-    logic [511:0] data;
     logic [31:0] offset;
     logic borrow;
     logic [17:0] gap;
 
     // Offset against the burst end, ready before the head is sent
-    assign info = slot_info[h];
-    assign data = slot_data[h];
-    assign offset = data[351:320];
-    assign {borrow, gap} = {1'b0, info.rewrite.burst_end} - {1'b0, offset[17:0]};
+    assign offset = slot_data[h][351:320];
+    assign {borrow, gap} = {1'b0, slot_info[h].rewrite.burst_end} - {1'b0, offset[17:0]};
 
     always_ff @(posedge clk) begin
       if (reset) begin

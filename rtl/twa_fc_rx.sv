@@ -4,6 +4,7 @@ module twa_fc_rx
 (
   input  logic clk,
   input  logic reset,
+  input  logic port_hold,
   input  logic [127:0] fc_rx_data,
   input  logic fc_rx_valid,
   input  logic fc_rx_sof,
@@ -52,6 +53,7 @@ module twa_fc_rx
   logic [EVENT_W-2:0] pending;
   logic pending_valid;
   logic pending_long_enough;
+  logic pending_load;
   logic event_push;
   logic [1:0] event_count;
 
@@ -131,7 +133,7 @@ module twa_fc_rx
   assign skid_count_next = skid_count + 2'(input_valid) - 2'(skid_pop);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || port_hold) begin
       fc_rx_ready <= 1'b0;
     end else begin
       fc_rx_ready <= (3'(skid_count_next) + 3'(fc_rx_ready) + 3'd1) <= 3'(SKID_DEPTH);
@@ -213,10 +215,26 @@ module twa_fc_rx
     end
   end
 
+  // Copy the fields a cycle after the last beat to keep the transfer fanout
+  // off these registers. A first beat right behind it changes the capture
+  // register only at that same edge, so the copy is still whole.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_load <= 1'b0;
+    end else begin
+      pending_load <= transfer && wr_beat.eof;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (transfer && wr_beat.eof) begin
-      pending <= capture_next[EVENT_W-1:1];
       pending_long_enough <= frame_words >= 10'd7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending_load) begin
+      pending <= capture[EVENT_W-1:1];
     end
   end
 

@@ -4,6 +4,7 @@ module twa_fc_tx
 (
   input  logic clk,
   input  logic reset,
+  input  logic port_hold,
   input  beat_t west_beat,
   input  logic west_crc_bad,
   input  logic west_valid,
@@ -476,7 +477,9 @@ module twa_fc_tx
       fc_tx_mask <= 4'b0000;
       skid_valid <= 1'b0;
     end else begin
-      if (output_load) begin
+      if (port_hold) begin
+        fc_tx_valid <= 1'b0;
+      end else if (output_load) begin
         fc_tx_valid <= skid_valid || fold_valid;
       end
       if (output_load && (skid_valid || fold_valid)) begin

@@ -61,6 +61,7 @@ module twa_top
   logic ring_clk;
   logic [1:0] phase;
   logic core_reset;
+  logic port_hold;
   logic ring_reset;
   logic core_reset_ring;
   logic ring_reset_core;
@@ -72,6 +73,7 @@ module twa_top
 
   logic read_request;
   logic [ROW_W-1:0] read_row;
+  logic [ROWS-1:0] read_select;
   logic read_skip;
   logic read_ack;
   logic read_link_valid;
@@ -125,6 +127,7 @@ module twa_top
   logic login_valid;
   logic login_ready;
   engine_counts_t counts;
+  engine_counts_t register_counts;
   logic [7:0] streams_in_use;
 
   assign scan_out = '0;
@@ -144,6 +147,7 @@ module twa_top
     .ring_clk(ring_clk),
     .phase(phase),
     .core_reset(core_reset),
+    .port_hold(port_hold),
     .ring_reset(ring_reset),
     .core_reset_ring(core_reset_ring),
     .ring_reset_core(ring_reset_core)
@@ -153,6 +157,7 @@ module twa_top
   twa_fc_rx u_fc_rx (
     .clk(core_clk),
     .reset(core_reset),
+    .port_hold(port_hold),
     .fc_rx_data(fc_rx_data),
     .fc_rx_valid(fc_rx_valid),
     .fc_rx_sof(fc_rx_sof),
@@ -179,6 +184,7 @@ module twa_top
     .wr_head_row(write_head_row),
     .rd_req(read_request),
     .rd_row(read_row),
+    .rd_select(read_select),
     .rd_skip(read_skip),
     .rd_ack(read_ack),
     .rd_link_valid(read_link_valid),
@@ -207,6 +213,7 @@ module twa_top
     .done_ready(sched_done_ready),
     .rd_req(read_request),
     .rd_row(read_row),
+    .rd_select(read_select),
     .rd_skip(read_skip),
     .rd_ack(read_ack),
     .rd_link_valid(read_link_valid),
@@ -231,6 +238,7 @@ module twa_top
     .core_clk(core_clk),
     .div4_clk(div4_clk),
     .core_reset(core_reset),
+    .port_hold(port_hold),
     .phase(phase),
     .east_beat(east_beat),
     .east_valid(east_beat_valid),
@@ -275,6 +283,7 @@ module twa_top
   twa_fc_tx u_fc_tx (
     .clk(core_clk),
     .reset(core_reset),
+    .port_hold(port_hold),
     .west_beat(west_fifo_beat),
     .west_crc_bad(west_fifo_crc_bad),
     .west_valid(west_fifo_valid),
@@ -345,8 +354,16 @@ module twa_top
     .login_data(login_write),
     .login_valid(login_valid),
     .login_ready(login_ready),
-    .counts(counts),
+    .counts(register_counts),
     .streams_in_use(streams_in_use)
   );
+
+  // Count west CRC errors as frames leave the west FIFO
+  // The engine decides most west frames at their header, before the CRC word,
+  // so every bad frame is counted here once instead.
+  always_comb begin
+    register_counts = counts;
+    register_counts.west_crc_error = west_fifo_valid && west_fifo_ready && west_fifo_beat.eof && west_fifo_crc_bad;
+  end
 
 endmodule

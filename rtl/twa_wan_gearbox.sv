@@ -5,6 +5,7 @@ module twa_wan_gearbox
   input  logic core_clk,
   input  logic div4_clk,
   input  logic core_reset,
+  input  logic port_hold,
   input  logic [1:0] phase,
   input  beat_t east_beat,
   input  logic east_valid,
@@ -151,7 +152,7 @@ module twa_wan_gearbox
   assign tx_load = !wan_tx_valid || wan_tx_ready;
 
   always_ff @(posedge div4_clk) begin
-    if (core_reset) begin
+    if (port_hold) begin
       wan_tx_valid <= 1'b0;
       wan_tx_lane_valid <= 4'b0000;
       wan_tx_sof <= 4'b0000;
@@ -195,7 +196,7 @@ module twa_wan_gearbox
       rx_port <= 4'b0000;
       rx_count <= 8'd0;
     end else begin
-      wan_rx_ready <= west_room;
+      wan_rx_ready <= west_room && !port_hold;
       rx_lane_valid <= (wan_rx_valid && wan_rx_ready) ? wan_rx_lane_valid : 4'b0000;
       rx_sof <= wan_rx_sof;
       rx_eof <= wan_rx_eof;
