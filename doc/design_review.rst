@@ -3,9 +3,11 @@ Bowenite-TWA design review
 
 The specification was reviewed before design work by readers who took no part
 in writing it, and the exchange engine was reviewed a second time after its
-first fixes. Each row gives a case that failed on the reviewed
-design, its fix or the reason for none, and the run that covers it. Rows R1 to
-R13 come from the first review and C1 to C5 from the second.
+first fixes. The tape protocol and the engine pipeline were then model-checked
+before their RTL was final. Each row gives a case that failed on the design as
+it stood, its fix or the reason for none, and the runs that cover it. Rows R1
+to R13 come from the first review, C1 to C5 from the second, and M1 to M7 from
+the two protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +27,11 @@ R13 come from the first review and C1 to C5 from the second.
      - Every FCP exchange of an accelerated login gets a table entry and a
        proxy OX_ID made of index and generation. West frames find the entry
        by it, and the host's OX_ID is restored toward the host. A full set
-       answers BUSY.
+       answers BUSY, so a host that reuses one OX_ID has at most two writes
+       in flight.
      - ``+test=tape`` (20 writes on one OX_ID, 5,000 cycles of remote
-       latency), ``make model``
+       latency, BUSY answered by a retry), ``+test=limits`` (third command in
+       a full set), ``make model``
    * - R2
      - A 40-byte remote transfer-ready ends in a lane with two valid words.
        With only valid and frame flags per lane, the CRC word, the last-beat
@@ -42,9 +46,10 @@ R13 come from the first review and C1 to C5 from the second.
        asks for 64 KB or for 8 KB bursts. The remote gets Sequence Initiative
        too early, or waits for an End_Sequence that never comes.
      - high
-     - Released data is re-sequenced per remote burst with a new SEQ_ID,
-       continuous SEQ_CNT, and End_Sequence with Sequence Initiative on the
-       burst's last frame only.
+     - Released data is re-sequenced per remote burst. SEQ_ID is the burst's
+       end in words folded to 8 bits, SEQ_CNT counts from 0 in each burst,
+       and End_Sequence with Sequence Initiative is set only on the frame that
+       reaches the burst's end.
      - ``+test=disk`` (64 KB bursts, then 8 KB bursts, F_CTL, SEQ_ID and
        SEQ_CNT checked on ``wan_tx``)
    * - R4
@@ -54,12 +59,12 @@ R13 come from the first review and C1 to C5 from the second.
        round trip.
      - high
      - Grants are counted in rows at the login's frame size, promised rows
-       are subtracted until their data arrives, and one full-size frame stays
-       reserved. Smaller host frames can still reach the reserve, which is a
-       stated limit with a counter.
-     - ``+test=limits`` (two 14 KB writes with the remote transfer-ready
-       20,000 cycles late, then a 2,112-byte pass-through frame accepted at
-       once)
+       are subtracted until their data arrives, and 34 rows stay reserved for
+       pass-through frames. Host frames smaller than the login's frame size
+       can still fill the buffer, a stated limit counted in RESERVE_HITS.
+     - ``+test=disk`` (two 14 KB writes with the remote transfer-ready
+       20,000 cycles late, then a 2,112-byte pass-through frame taken without
+       a stall), ``+test=limits`` (buffer filled by 32-byte frames)
    * - R5
      - Streams were taken per login. Writes to two LUNs behind one remote port
        share a window, the second LUN completes first, and a false deferred
@@ -76,8 +81,8 @@ R13 come from the first review and C1 to C5 from the second.
      - high
      - The valid bits of all exchanges and logins are flip-flops with a
        synchronous reset.
-     - ``+test=resets`` (an in-flight OX_ID reused in the first cycle after a
-       core reset), gate simulation from all ones, four-state run
+     - ``+test=resets`` (an in-flight OX_ID reused first after a core
+       reset), four-state simulation after reset
    * - R7
      - An out-of-phase ``div_sync`` resets the lane counter with two lanes
        filled. East-bound words are lost and west-bound lanes are read twice.
@@ -91,16 +96,18 @@ R13 come from the first review and C1 to C5 from the second.
        raise a second deferred error and abort a later, healthy write.
      - high
      - Superseded by C2. Younger writes never reach the remote, so no status
-       of theirs can come back. One remote error gives exactly one deferred
-       error.
-     - ``+test=errors``, ``make model``
+       of theirs can come back. One remote error gives one deferred error, and
+       any other aborted write that still waits gets BUSY.
+     - ``+test=tape`` (W1 to W4 with W1 failing, W5 deferred, W6 proxied),
+       ``make model``
    * - R9
      - The divider counter had a synchronous reset. Held enables stop or speed
        up the divided clocks, and ``fc_rx_ready`` rises while the WAN port
        registers are still in reset.
      - high
-     - The counter runs through reset, and core, div2 and div4 leave reset
-       together from one synchronizer aligned to a div4 edge.
+     - The counter runs through reset. The FC ports close at the first core
+       edge of a reset, and the WAN ports and all three domains enter and
+       leave reset together at div4 edges.
      - ``+test=resets`` (release at each phase, both inputs driven in the
        first ready cycle), ``+test=sync``
    * - R10
@@ -115,18 +122,22 @@ R13 come from the first review and C1 to C5 from the second.
      - A keep-out that takes a fifth of the east edge, as first estimated,
        needs a 150 um edge, while the planned die is about 180 um tall.
      - high
-     - None. Six 84 um SRAMs, the keep-out and the east pin strip cannot share
-       a 150 um die at 53%. The fifth was an estimate from early cell figures, and the
-       first synthesis sets the outline.
-     - ``flow/check_floorplan.tcl``, outline row of the first synthesis
+     - None. The fifth was an estimate from early cell figures. The
+       synthesized area sets an outline whose east edge is far longer, and the
+       first placement fixes it.
+     - ``flow/check_floorplan.tcl``, outline of the first placement
    * - R12
      - The cell ceiling of 100,000 lets the netlist reach twice the planned
-       50,000 cells.
+       50,000 cells. As built, the synthesized netlist has about 150,000
+       cells (29,000 um2) at ``TAPE_STREAMS`` = 8, three times the plan and
+       above the ceiling.
      - high
-     - None. Every cell figure is an estimate and synthesis settings move the
-       count by about half. The size is set through ``TAPE_STREAMS`` and
-       tracked as placed cells.
-     - Placed-cell count of each synthesis in ``runs/``
+     - None within the function. ``TAPE_STREAMS`` is set to 8, the bottom of
+       the accepted range. The excess lies in the four 128-bit CRC paths, the
+       40-beat west FIFO and the per-row buffer descriptors in flip-flops, and
+       the engine's windows, grant slots and queues, which the plan did not
+       count. The specification's cell limit is missed.
+     - Cell count of each synthesis in ``runs/``, the sign-off size check
    * - R13
      - A fixed 3 mW per fakeram_256x128 overstates the exchange ways and the
        banks against the specification's 15.8 mW of SRAM power.
@@ -141,29 +152,37 @@ R13 come from the first review and C1 to C5 from the second.
      - high
      - The stream stays deferred and allocated until its deferred CHECK
        CONDITION has been sent.
-     - ``+test=errors``, ``make model``
+     - ``+test=tape`` (single failing write, then WRITE FILEMARKS with the
+       deferred error), ``make model``
    * - C2
      - After one tape write fails at the remote, the younger writes already
        forwarded are still written by the drive behind the failed block.
      - high
-     - Only the window's oldest command is released, the next after its good
-       remote status. An error drops the held commands and their data.
-     - ``+test=errors``, ``+test=tape``, ``make model``
+     - Only the window's oldest command is released, the next after its
+       remote status. An error aborts the younger commands and drops them with
+       their data.
+     - ``+test=tape`` (W2 to W4 never reach the remote), ``make model``
    * - C3
      - A corrupted frame whose header is rewritten gets a freshly generated
        CRC and arrives as a valid frame.
      - high
-     - Bad east frames of table exchanges are dropped and counted, never
-       counted as received or given good status. West frames rewritten after a
-       failed CRC leave with the new CRC inverted.
-     - ``+test=errors`` (bad CRC injected in every frame kind both ways)
+     - Bad east commands, data and ABTS of accelerated logins are dropped and
+       counted, never counted as received or given good status. A bad west
+       transfer-ready or status is dropped, except the absorbed status of a
+       tape write with early status, which defers the stream. West frames
+       rewritten after a failed CRC leave with the new CRC inverted.
+     - ``+test=errors`` (bad CRC on tape and disk data, read data and
+       pass-through frames both ways)
    * - C4
      - Two writes to one remote target hold all grantable rows, and the
        target waits for the data of the write that cannot be granted.
      - high
-     - A second reserve of one full-size frame serves writes whose remote
-       burst is open. They are granted first and may take a partial chunk.
-     - ``+test=limits``, ``make model``
+     - A second reserve of 34 rows serves writes whose remote burst is open.
+       They are granted first, and when their chunk does not fit they get 1
+       to 3 whole frames against the second reserve.
+     - ``+test=disk`` (two writes to one target, the second answered only
+       after the first ends). The tape protocol model passed without the
+       second reserve at its size.
    * - C5
      - The entry could not hold a write's length and offsets exactly, nor the
        S_ID, nor a separate proxy RX_ID.
@@ -172,5 +191,66 @@ R13 come from the first review and C1 to C5 from the second.
        S_ID is matched through the login index, and the proxy RX_ID is formed
        from index and generation. Writes above 262,140 bytes or not a multiple
        of 4 bytes are not proxied, a stated limit.
-     - ``+test=limits`` (writes of 262,140, 262,142 and 262,144 bytes),
-       ``+test=disk``
+     - ``+test=disk`` (proxied writes of whole words). Lengths at and beyond
+       262,140 bytes: bench run pending.
+   * - M1
+     - A remote fails tape write W1 at once, before its transfer-ready, while
+       the host's ABTS for W1 is on the link. The ABTS, or a late FCP_DATA of
+       W1, matches no host-open exchange and was forwarded unchanged, with a
+       host OX_ID that can equal the proxy OX_ID of an exchange open at the
+       remote.
+     - high
+     - An FCP_DATA frame of an accelerated login with no host-open exchange is
+       dropped and counted, and such an ABTS gets a local BA_RJT.
+     - ``make model`` (tape protocol). ``+test=errors`` covers the local
+       BA_RJT for an ABTS of no exchange. The failing sequence itself: bench
+       run pending.
+   * - M2
+     - The remote's status for W1 crosses the host's forwarded ABTS on the
+       WAN. The exchange was freed at the status, so the remote's BA_RJT
+       found a free entry and reached the host with the proxy OX_ID.
+     - high
+     - An exchange with a forwarded ABTS stays until its BA_ACC or BA_RJT,
+       which frees it whatever came before.
+     - ``make model`` (tape protocol). Bench run pending.
+   * - M3
+     - An ABTS for a tape command still held behind the window's oldest was
+       forwarded to a remote that had never seen the exchange. When the
+       oldest then failed, the aborted entry was freed before the remote's
+       BA_RJT returned.
+     - high
+     - An ABTS for a window command that has not been released gets a local
+       BA_ACC, and its held frames are dropped and its entry freed at once.
+     - ``make model`` (tape protocol), ``+test=errors`` (ABTS of a held tape
+       command). The case with the older write failing afterwards: bench run
+       pending.
+   * - M4
+     - A remote error aborted and freed a younger window write whose host
+       side was still open. The host never got a status for it, and the model
+       deadlocked.
+     - high
+     - An aborted write whose host side is open is answered at its next data
+       frame or when it leaves the window, with the deferred CHECK CONDITION
+       while the stream is deferred and BUSY after that. Its later data frames
+       are dropped and counted.
+     - ``make model`` (tape protocol). Bench run pending.
+   * - M5
+     - On a remote error for a write with early status, the failed write's
+       own held data was not dropped, and its rows were never freed.
+     - medium
+     - The failed write's held data is dropped when its exchange closes.
+     - ``make model`` (tape protocol). Bench run pending.
+   * - M6
+     - Rows promised by a grant were returned only as data arrived. An
+       exchange that ended before its granted data arrived (remote error,
+       abort) kept them promised for ever.
+     - medium
+     - The rows still promised to an exchange are returned when it ends.
+     - ``make model`` (tape protocol). Bench run pending.
+   * - M7
+     - A login write is written at write-back and the login table has no
+       bypass. A command one or two div2 cycles behind it read the old login
+       word while the login valid bit was already new.
+     - high
+     - After a login write the engine takes no event for two div2 cycles.
+     - ``make model`` (engine pipeline). Bench run pending.

@@ -1,12 +1,13 @@
 Bowenite-TWA integration
 ========================
 
-Bowenite-TWA (``twa_top``) is a flat hard block of about 170 x 180 um with its
-FC ports on the west edge, its WAN ports on the east edge and its clocks,
+Bowenite-TWA (``twa_top``) is a flat hard block with its FC ports on the west edge, its WAN ports on the east edge and its clocks,
 resets, test controls and register ring on the north edge. The chip places
 four instances, each between the FC port logic of two ports and the FCIP tunnel
-engine. These notes give what you need to connect, time and check one
-instance. The interface document specifies its behaviour at the ports.
+engine. Its outline is set from the first placement and given in the
+specification's Size section. These notes give what you need to connect, time
+and check one instance. The interface document specifies its behaviour at the
+ports.
 
 
 Clocks
@@ -28,9 +29,10 @@ boundary thus carries the phase of div4 through ``div_sync`` rather than the
 clock itself.
 
 Drive ``div_sync`` as a one-cycle pulse on ``clk_core``, arriving at most 450 ps
-after the clock at the block's pin. Pulse it at least once while ``rst_core_n`` is
-low after power-up. The divider has no reset, and its phase is undefined until
-the first pulse.
+after the clock at the block's pin. The divider has no reset, and its phase is
+undefined until the first pulse, so you must pulse it once after power-up. Do
+it while ``rst_core_n`` is low, because the pulse also acts during reset and
+the block then leaves reset in phase with the tunnel engine.
 
 ``scan_clk`` replaces both clock inputs when ``test_mode`` is 1.
 
@@ -40,16 +42,36 @@ Resets
 
 ``rst_core_n`` resets the core, div2 and div4 domains and ``rst_ring_n`` resets the
 ring node. Both are active low and asynchronous at the pins, and the block
-synchronizes their release. You can assert and release them in any order and
-at any time. Hold each low for at least four cycles of its clock.
+synchronizes both edges. You can assert and release them in any order and at
+any time. A low pulse of one cycle of the pin's clock is enough.
 
-While ``rst_core_n`` is low the block accepts nothing on ``fc_rx`` or ``wan_rx``
-and sends nothing on ``fc_tx`` or ``wan_tx``. A frame that was being sent is cut
-without an eof, so the FC port logic and the tunnel engine must drop a frame
-that ends without one. After the release, software must rewrite the login table
-before traffic is accelerated again. While ``rst_ring_n`` alone is low, traffic
-carries on and the node sends no flits, so the next ring node sees an idle
-ring.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Event
+     - What the neighbours see
+   * - ``rst_core_n`` falls
+     - ``fc_rx_ready`` and ``fc_tx_valid`` are 0 from the first core edge after
+       the fall, and ``wan_rx_ready`` and ``wan_tx_valid`` from the first div4
+       edge after it. A frame that was being sent is cut without an eof, so the
+       FC port logic and the tunnel engine must drop a frame that ends without
+       one.
+   * - ``rst_core_n`` rises
+     - The block leaves reset at the second div4 edge after the second core
+       edge that follows the rise. The ready outputs rise a few cycles later.
+       Beats and lanes up to the next sof are ignored.
+   * - ``rst_ring_n`` falls
+     - ``ring_out_valid`` is 0 from the second ``clk_ring`` edge after the
+       fall, so the next ring node sees an idle ring. Traffic carries on.
+   * - ``rst_ring_n`` rises
+     - The node forwards again from the third ``clk_ring`` edge after the rise.
+
+While the core is in reset, the ring node keeps forwarding and answers requests
+for this block with error responses. After every core reset, software must
+write the login table again through the ring before traffic is accelerated
+again. Until then every frame passes through unchanged. The interface document
+gives the full timing.
 
 
 Ports by edge
@@ -164,14 +186,14 @@ netlist, against the specification's limit of 32%.
 IR drop
 -------
 
-The specification allows 3% static IR drop per rail, and in a hierarchy the
-drops of the levels add. The planned split gives the block 2% and the chip's
-grid from the bumps to the block's M8 and M9 supply pins 1%. The block's
-analysis feeds the M9 mesh at points on the chip's bump pitch, so you must
-place the bumps over the block at that pitch or closer, or take the difference
-out of the chip's share. The block's drop is reported with its sign-off, and
-the SRAMs are loaded in it with at least 3 mW per data-buffer bank, 1.5 mW per
-exchange way and 0.8 mW for the login table.
+The specification allows 3% static IR drop per rail. The block's grid is fed at
+the chip's bump points on its own M8 and M9 mesh, so the block's analysis
+covers the whole path from bump to cell and the 3% applies to it in full. No
+part of the limit is left for the chip's grid. You must place the bumps over
+the block at the pitch that the block's analysis assumes, or closer, and
+connect them straight to the block's M8 and M9 supply pins. The block's drop is
+reported with its sign-off, and the SRAMs are loaded in it with at least 3 mW
+per data-buffer bank, 1.5 mW per exchange way and 0.8 mW for the login table.
 
 
 Keep-out
@@ -181,5 +203,5 @@ The south-east corner of each instance is a 30 x 30 um keep-out for the chip's
 process monitor. The block places no cells there and routes nothing below M5.
 It may route signals on M5 to M7 and its power straps and mesh across the
 keep-out, so the monitor must connect on M5 or above only where the block
-leaves tracks free, or on M8 and M9 between the mesh straps. The keep-out
-takes about a sixth of the east edge, and the WAN pins stop above it.
+leaves tracks free, or on M8 and M9 between the mesh straps. The WAN pins stop
+above the keep-out.

@@ -9,8 +9,8 @@ register ring, the block answers FCP writes locally, holds their data until
 the remote target asks for it, and for tape logins returns good status before
 the remote drive does. Every other frame passes through unchanged.
 
-This page gives everything that you can observe at the ports and registers.
-The testbench checks the block against it.
+This page gives everything that you can observe at the ports and registers,
+and the testbench checks the block against it.
 
 
 Ports
@@ -212,10 +212,11 @@ w5    PARAMETER (relative offset of FCP_DATA)
 The payload (0 to 528 words) follows, and the CRC word is always the last
 word. The CRC is CRC-32/BZIP2, with polynomial 0x04C11DB7, initial value
 0xFFFFFFFF and no bit reflection. Bits are fed most significant first from
-w0[31] on, and the result is complemented. It covers header and payload. The check value of
-the ASCII string ``123456789`` is 0xFC891918. The parallel form used for 128
-bits per cycle follows the parallel CRC chapter of "Implementation and
-Research of the MAC Layer Protocol of a Network Processor".
+w0[31] on, and the result is complemented. It covers header and payload. The
+check value of the ASCII string ``123456789`` is 0xFC891918. The parallel form
+used for 128 bits per cycle follows the parallel CRC chapter of
+"Implementation and Research of the MAC Layer Protocol of a Network Processor".
+A frame of fewer than 7 words is treated as a frame with a bad CRC.
 
 The block recognises these frames:
 
@@ -226,31 +227,38 @@ FCP_CMND      0x06    0x08    p0[31:16] LUN, p2 bit 0 WRDATA, p7 FCP_DL
 FCP_DATA      0x01    0x08    none (length and w5 offset only)
 FCP_XFER_RDY  0x05    0x08    p0 relative offset, p1 burst length (bytes)
 FCP_RSP       0x07    0x08    p2[7:0] SCSI status, p2[9] SNS_LEN_VALID,
-                              p6[11:8] sense key when sense is present
+                              p2[8] RSP_LEN_VALID, p6[11:8] sense key
 ABTS          0x81    0x00    none
 BA_ACC        0x84    0x00    none
 BA_RJT        0x85    0x00    none
 ============  ======  ======  ===========================================
 
+The sense key of an FCP_RSP is taken only when SNS_LEN_VALID is set and
+RSP_LEN_VALID is clear.
+
 F_CTL bit 23 (Exchange Context) tells the originator's frames (0) from the
 responder's (1). Only originator frames are matched on ``fc_rx`` and only
-responder frames are matched on ``wan_rx``. The block therefore leaves alone
-every exchange in which a local port is the target.
+responder frames on ``wan_rx``. Frames of the other direction leave unchanged,
+and a bad CRC on them is only counted. The block therefore leaves alone every
+exchange in which a local port is the target.
 
 
 Logins and exchanges
 --------------------
 
 Software enables acceleration per login, a login being the pair of a remote
-port (D_ID of east frames) and a local port (S_ID of east frames) on one FC
-port. The login table has 128 entries, direct mapped, at index
+port (D_ID of east frames) and a local port (S_ID of east frames). The login
+table has 128 entries, direct mapped, at index
 ``x[6:0] ^ x[13:7] ^ x[20:14] ^ {4'b0, x[23:21]}`` with ``x = remote_did ^ local_sid``.
-An east frame hits a login when the entry at its index is valid and holds the
-frame's D_ID, S_ID and ``fc_rx_port``. A login is accelerated when its write
-acceleration flag is set. The tape flag has an effect only together with it.
+A frame hits a login when the entry at its index is valid and holds its remote
+and local port IDs. The FC port is not compared. It names the port of the
+frames that the block builds for a login. A login is accelerated when its
+write acceleration flag or its tape flag is set. Writes are proxied only with
+write acceleration, and tape streams need both flags.
 
-Every FCP_CMND of an accelerated login opens a table exchange. The block gives
-it a proxy OX_ID, ``{4'b0, generation[2:0], way, set[7:0]}``, where the set is
+Every FCP_CMND of an accelerated login opens a table exchange, unless one of
+the checks under East frames answers it first. The block gives the exchange a
+proxy OX_ID, ``{4'b0, generation[2:0], way, set[7:0]}``, where the set is
 ``S_ID[7:0] ^ S_ID[15:8] ^ S_ID[23:16] ^ OX_ID[7:0] ^ OX_ID[15:8] ^ {7'b0, port}``
 of the command and the generation advances by one each time the entry is
 reused. Toward the remote the exchange uses the proxy OX_ID. Toward the host it
@@ -259,28 +267,32 @@ equals the proxy OX_ID.
 
 An east originator frame belongs to a table exchange when the exchange's host
 side is open, its host OX_ID equals the frame's OX_ID and its login is the
-frame's login. A west responder frame belongs to a table exchange when
-OX_ID[15:12] is 0 and the entry that the OX_ID names is valid, has the same
-generation, and its login's remote and local port IDs equal the frame's S_ID
-and D_ID.
+frame's login. The host side of an exchange is open from its FCP_CMND until
+its status reaches the host, its ABTS is taken, or, for a tape write, its early
+status is sent. A west responder frame belongs to a table exchange when
+OX_ID[15:12] is 0, the entry that the OX_ID names is valid and has the same
+generation, and the frame hits the entry's login with its S_ID as remote and
+its D_ID as local port.
 
 A write (WRDATA set) of an accelerated login is proxied, which means answered
 locally, when all of these hold:
 
-* FCP_DL is a multiple of 4 and at most 262,140 bytes,
-* fewer than 32 proxied writes have their host side open.
+* the login has write acceleration,
+* FCP_DL is a multiple of 4 from 4 to 262,140 bytes,
+* fewer than 16 proxied writes still expect data from their hosts.
 
-Any other command of an accelerated login is a plain table exchange and is
-forwarded with the proxy OX_ID.
+Any other command of an accelerated login is a plain table exchange, which is
+forwarded with the proxy OX_ID and whose remote status is forwarded.
 
 
 East frames
 -----------
 
-Every frame that ``fc_rx`` accepts is decided once, after its CRC word. The first
-row of the table that applies gives the outcome. "Unchanged" means every word,
-CRC included, leaves as it arrived. "Proxy OX_ID" means w4[31:16] is rewritten
-and a new CRC is generated.
+Every frame that ``fc_rx`` accepts is decided once, after its CRC word, in the
+order in which the frames ended. The first row of the table that applies gives
+the outcome. "Unchanged" means every word, CRC included, leaves on ``wan_tx``
+as it arrived. "Proxy OX_ID" means w4[31:16] is rewritten and a new CRC is
+generated.
 
 .. list-table::
    :header-rows: 1
@@ -288,69 +300,77 @@ and a new CRC is generated.
 
    * - East frame
      - Outcome
-   * - Any frame whose login misses or is not accelerated, any responder
-       frame, and any frame other than FCP and ABTS
-     - Leaves on ``wan_tx`` unchanged, also with a bad CRC.
-   * - Bad CRC, FCP or ABTS frame of an accelerated login
-     - Dropped, counted in east CRC errors. It changes no state.
+   * - Responder frame, frame whose login misses or is not accelerated
+     - Unchanged, also with a bad CRC.
+   * - FCP_CMND, FCP_DATA or ABTS with a bad CRC
+     - Dropped. It changes no state.
    * - FCP_CMND whose key matches a host-open exchange
-     - Leaves unchanged. Counted in duplicate commands.
-   * - FCP_CMND whose login and LUN have a deferred tape stream
-     - Dropped. The host gets CHECK CONDITION with deferred-error sense. See
-       Tape streams.
-   * - FCP_CMND whose login and LUN have a tape stream with 8 commands in its
-       window
+     - Unchanged. Counted in DUPLICATE.
+   * - FCP_CMND whose (login, LUN) stream is deferred
+     - Dropped. The host gets the deferred CHECK CONDITION and the stream
+       returns to normal (see Tape streams).
+   * - FCP_CMND whose stream has aborted commands at the head of its window
+     - Dropped. The host gets BUSY.
+   * - FCP_CMND whose stream has 8 commands in its window
      - Dropped. The host gets BUSY.
    * - FCP_CMND whose set has both ways valid
      - Dropped. The host gets BUSY.
-   * - FCP_CMND, proxied write of a disk login, or of a tape login when no
-       stream is free
-     - Opens an exchange and leaves with the proxy OX_ID at once. The host
-       gets a local FCP_XFER_RDY for the first chunk when rows allow. Counted
-       in proxied writes.
-   * - FCP_CMND, proxied write of a tape login
-     - Opens an exchange and joins its stream's window. The command is held and
-       leaves with the proxy OX_ID when it is the window's oldest. The host
-       gets a local FCP_XFER_RDY as above. Counted in proxied writes.
-   * - Other FCP_CMND whose login and LUN have a tape stream
-     - Opens a table exchange and joins the window. It is held and leaves like
-       a tape write, but gets no early status.
+   * - FCP_CMND of a proxied write
+     - Opens an exchange and is counted in PROXIED. The host gets a local
+       FCP_XFER_RDY when rows allow (see Grants). The command leaves with the
+       proxy OX_ID at once, unless it joins a tape stream whose window is not
+       empty, in which case it is held until it is the oldest.
    * - Other FCP_CMND
-     - Opens a table exchange and leaves with the proxy OX_ID at once.
-   * - FCP_DATA of a proxied write, offset (w5) equal to the bytes received so
-       far and inside the granted burst
-     - Accepted. It is held until the remote asks for it and then leaves
-       re-sequenced (see Write data toward the remote). When the last byte of
-       a tape write arrives, the host gets a local GOOD status and the
-       exchange's host side closes.
-   * - FCP_DATA of a proxied write, any other offset or beyond the grant
-     - Dropped. Counted in out-of-order data.
-   * - FCP_DATA of a plain table exchange
+     - Opens a table exchange. It joins the window of its stream if the
+       (login, LUN) has one and is held like a tape write. Otherwise it
+       leaves with the proxy OX_ID at once.
+   * - FCP_DATA that matches no host-open exchange
+     - Dropped. Counted in OUT_OF_ORDER. Its OX_ID can equal the proxy OX_ID of
+       an exchange still open at the remote, so it is never forwarded.
+   * - FCP_DATA of a table exchange that is not proxied
      - Leaves with the proxy OX_ID.
-   * - FCP_DATA of an accelerated login that matches no host-open exchange
-     - Dropped. Counted in out-of-order data. Its OX_ID may name another
-       exchange that is still open at the remote, so it is never forwarded.
-   * - ABTS of an exchange whose command is still held
-     - Dropped with the held command and data. The host gets a local BA_ACC,
-       and the exchange is closed and leaves its window.
+   * - FCP_DATA of a proxied tape write that a remote error aborted
+     - Dropped with the write's held data, and counted in OUT_OF_ORDER. The
+       host gets the deferred CHECK CONDITION or BUSY (see Tape streams), and
+       the host side closes.
+   * - FCP_DATA of a proxied write whose offset (w5) is not the bytes received
+       so far
+     - Dropped. Counted in OUT_OF_ORDER.
+   * - Other FCP_DATA of a proxied write
+     - Accepted. It leaves re-sequenced at once when the remote burst covers
+       its offset and no frame of the write is held, and is held otherwise
+       (see Write data toward the remote). When the last byte of a tape
+       write arrives, the host gets a local GOOD status and the host side
+       closes.
+   * - ABTS that matches no host-open exchange
+     - Dropped. The host gets a local BA_RJT.
+   * - ABTS of a window command that has not been released to the remote
+     - Dropped with the held command and data. The host gets a local BA_ACC
+       and the exchange closes.
    * - ABTS of any other host-open exchange
      - Leaves with the proxy OX_ID, and for a proxied write with RX_ID set to
        the remote's (0xFFFF before the remote has sent one). Held data is
-       dropped and the host side closes. The exchange stays open until the
-       remote's BA_ACC or BA_RJT.
-   * - ABTS of an accelerated login that matches no host-open exchange
-     - Dropped. The host gets a local BA_RJT.
+       dropped, promised rows are returned and the host side closes. The
+       exchange stays until the remote's BA_ACC or BA_RJT.
+   * - Other FCP frame of a table exchange
+     - Leaves with the proxy OX_ID.
+   * - Any other frame
+     - Unchanged.
 
-The write's LUN, used for tape streams, is p0[31:16] of the FCP_CMND.
+The counters EAST_CRC and OUT_OF_ORDER and the others are listed under
+Registers. An ABTS answered locally is not counted. The block checks a proxied
+write's data only by its offset, so your host must not send more than its
+FCP_XFER_RDY offered.
 
 
 West frames
 -----------
 
-A west frame whose kind the engine must know before forwarding it (FCP_XFER_RDY,
-FCP_RSP, BA_ACC, BA_RJT) is decided after its CRC word. Other frames are decided
-after their header. "Host OX_ID" means w4[31:16] is restored to the host's value
-and a new CRC is generated.
+FCP_XFER_RDY, FCP_RSP, BA_ACC and BA_RJT are decided after their CRC word,
+because the block may absorb them. Other frames are decided after their
+header. "Host OX_ID" means that w4[31:16] is restored to the host's value and
+a new CRC is generated. For a proxied write, w4[15:0] is also set to the proxy
+RX_ID. The first row that applies gives the outcome.
 
 .. list-table::
    :header-rows: 1
@@ -360,45 +380,144 @@ and a new CRC is generated.
      - Outcome
    * - Frame that belongs to no table exchange (see Logins and exchanges)
      - Leaves on ``fc_tx`` unchanged.
+   * - FCP_RSP of a tape write that got early status
+     - Absorbed, also with a bad CRC, and the exchange closes. A good status
+       (0x00) retires the write from its window and releases the next
+       command. An error status or a bad CRC defers the stream.
+   * - FCP_XFER_RDY or FCP_RSP with a bad CRC
+     - Dropped. It changes no state.
    * - FCP_XFER_RDY of a proxied write
      - Absorbed. The remote's RX_ID is stored, the remote burst ends at
-       p0 + p1 bytes, and the held data up to that end leaves on ``wan_tx``.
-   * - FCP_RSP of a proxied disk write
-     - Leaves with the host OX_ID and RX_ID set to the proxy RX_ID. Held data is
-       dropped, an open grant is cancelled and the exchange closes.
-   * - FCP_RSP of a tape write that got early status
-     - Absorbed. A good status (0x00) retires the window's oldest command and
-       releases the next one. Any other status defers the stream (see Tape
-       streams).
-   * - FCP_RSP of a tape window command that got no early status
-     - Leaves with the host OX_ID (RX_ID set to the proxy RX_ID for a proxied
-       write). The command leaves the window, the next command is released, and
-       the exchange closes, unless it waits for a BA_ACC or BA_RJT.
-   * - FCP_RSP of a plain table exchange
-     - Leaves with the host OX_ID. The exchange closes.
-   * - BA_ACC or BA_RJT of an exchange that the host aborted
-     - Leaves with the host OX_ID. The exchange closes and leaves its window.
+       p0 + p1 bytes, and the held frames that start before that end leave
+       on ``wan_tx``.
+   * - Other FCP_RSP
+     - Leaves with the host OX_ID. Held data is dropped, promised rows are
+       returned and the exchange closes, unless the host's ABTS was forwarded,
+       in which case the exchange stays until the BA_ACC or BA_RJT. If the
+       exchange is the released oldest command of a window, it retires and
+       the next command is released. The stream defers when the status is
+       an error of a proxied write with younger commands in the window.
+   * - BA_ACC or BA_RJT
+     - Leaves with the host OX_ID, with the new CRC inverted after a bad CRC.
+       The exchange closes, whatever its state, and retires from its window
+       if it is the oldest.
    * - Any other frame of a table exchange, such as read data or the
        FCP_XFER_RDY of a write that is not proxied
-     - Leaves with the host OX_ID. RX_ID is unchanged.
+     - Leaves with the host OX_ID.
 
-An exchange whose ABTS was forwarded stays open after any status until its
-BA_ACC or BA_RJT arrives. A closed exchange frees its entry, and its held
-frames and promised rows are returned at once.
+A rewritten west frame that arrived with a bad CRC leaves with its new CRC
+inverted, so the host still sees a bad frame. A closed exchange frees its
+entry, its held frames and its promised rows at once.
 
 
-CRC errors
-----------
+Tape streams
+------------
 
-A frame with a bad CRC never changes the state of an exchange, a stream or the
-buffer accounting. It is never counted as received and never earns a good
-status. Both CRC error counters count every bad frame of their direction.
+A tape stream is a (login, LUN) pair with a window of up to 8 commands in
+arrival order. A proxied write of a login with both flags takes a stream from
+a pool of 8 (``TAPE_STREAMS``) when its pair has none. When the pool is empty,
+that write is proxied as a disk write. Every later command of the pair joins
+the window, whether it is a proxied write or not. A stream returns to the pool
+when its window is empty and it is not deferred. The STREAMS register gives
+the number in use.
 
-* East FCP and ABTS originator frames of an accelerated login are dropped. Other
-  east frames leave unchanged, with their bad CRC.
-* A west FCP_XFER_RDY or FCP_RSP that would be absorbed is dropped.
-* A west frame that ``fc_tx`` rewrites leaves with its new CRC inverted, so the
-  host still sees a bad frame. Unchanged west frames keep their bad CRC.
+Only the window's oldest command is released to the remote. It retires at its
+remote status, or at the BA_ACC or BA_RJT of its forwarded ABTS, and the next
+command is then released. Held commands and their data wait in the buffer. A
+proxied tape write gets its early GOOD status when all its data has arrived,
+whatever its position in the window. Its remote status is then absorbed. The
+remote status of any other window command is forwarded to the host.
+
+A remote error defers the stream when it is the status of a write with early
+status, or of a proxied write with younger commands in the window. A bad CRC on
+the absorbed status of a write with early status counts as an error. On
+deferral, these steps follow:
+
+* The failed write's held data is dropped and its exchange closes.
+* Every younger command in the window is aborted. Aborted commands leave the
+  window one at a time from its head. Each one's held command and data are
+  dropped, its rows and promised rows are returned, and its exchange closes.
+  None of them reaches the remote.
+* An aborted write whose host side is still open is answered at its next data
+  frame or when it leaves the window, whichever comes first. It gets the
+  deferred CHECK CONDITION if the stream is still deferred, and BUSY
+  otherwise. That data frame and all later ones are dropped and counted in
+  OUT_OF_ORDER.
+* While aborted commands lead the window, a new command on the stream gets
+  BUSY, unless the stream is still deferred.
+
+The stream stays deferred, and allocated, until one deferred CHECK CONDITION
+has been sent, to an aborted write as above or to the next FCP_CMND on the
+stream, even when its window is already empty. That command is dropped and the
+stream returns to normal. Each remote error therefore gives one deferred
+error, counted in DEFERRED. The sense key of the deferred error is the
+remote's when its status carried sense data with a key other than 0, and 0x4
+(HARDWARE ERROR) otherwise.
+
+
+Grants
+------
+
+The buffer holds 256 rows of 64 bytes. A frame takes ``ceil(beats / 4)`` rows,
+so a full-size frame (2,112-byte payload) takes 34 rows. A proxied write is
+granted in chunks of 4 frames of its login's frame size (``frame_words``, in
+payload words), counted from the next byte that the host owes. Its local
+FCP_XFER_RDY offers the chunk, or the rest of the write when that is shorter,
+as its burst length. The first chunk is asked for by the command and each
+further one by the data frame that completes the chunk before it.
+
+A full chunk costs ``4 * ceil((frame_words + 7) / 16)`` rows, and a shorter
+last chunk of ``w`` words costs ``floor((w + 88) / 16)`` rows. The chunk is
+granted when its cost fits in the grantable rows, which are the free rows less
+three amounts:
+
+* the rows promised to earlier grants whose data has not yet arrived,
+* 34 rows reserved for pass-through frames,
+* another 34 rows, unless the write's remote burst is open.
+
+A remote burst is open while the remote's last FCP_XFER_RDY for the write ends
+beyond the bytes received from the host. Each accepted data frame of
+``p`` payload words reduces the rows promised to its write by
+``ceil((p + 7) / 16)``, never below 0. The rows still promised to a write are
+returned when its data is complete or its exchange ends.
+
+A chunk that does not fit waits in a grant queue and is tried again whenever
+rows are freed. Chunks of writes whose remote burst is open are served first,
+oldest first, then the others in the order in which they began to wait. A new
+command never overtakes a waiting chunk, and a next chunk with an open remote
+burst overtakes only waiting chunks without one. When a chunk with an open
+remote burst does not fit, it is granted the largest number of 1 to 3 whole
+frames whose rows fit after the promised rows and the pass-through reserve,
+charged ``ceil((frame_words + 7) / 16)`` rows per frame. Without this rule two
+writes to one remote target could hold all rows while the target waits for
+the data of the other.
+
+The reserves bind grants only. ``fc_rx_ready`` falls when the buffer has no
+free row for the next row of a frame, or when the engine's east event queue is
+full. A host that sends frames smaller than its login's frame size uses more
+rows than it was charged for, so pass-through traffic can then wait for rows.
+RESERVE_HITS counts the times the free rows fall below 34.
+
+
+Write data toward the remote
+----------------------------
+
+Each remote FCP_XFER_RDY of a proxied write opens one remote burst. The data
+of the write leaves in offset order as one sequence per burst:
+
+* OX_ID is the proxy OX_ID and RX_ID the remote's RX_ID.
+* SEQ_ID is the burst's end, counted in 4-byte words, folded to 8 bits (the
+  low byte XOR the high byte).
+* SEQ_CNT is the frame's index in the burst, counting from 0, modulo 256.
+* F_CTL bits 19 (End_Sequence) and 16 (Sequence Initiative) are set only on
+  the frame whose offset plus payload reaches the burst's end. All other F_CTL
+  bits, DF_CTL and PARAMETER are kept.
+* A new CRC is generated.
+
+Frames are never split. A frame belongs to the burst in which it starts, so
+the remote burst should end on a frame boundary of the host's data. Data that
+arrives while a burst is open and nothing is held leaves at once. The command
+of an exchange leaves before its data.
 
 
 Frames built by the block
@@ -420,9 +539,9 @@ BA_RJT         unknown ABTS    0x85    0x980000  0x02            8
 =============  ==============  ======  ========  ======  ======  =====
 
 TYPE is 0x08 for FCP frames and 0x00 for BA_ACC and BA_RJT. D_ID is the
-command's S_ID, S_ID is the command's D_ID, OX_ID is the host's OX_ID, and RX_ID
-is the proxy RX_ID of the exchange, or 0xFFFF when the command got no exchange
-(BUSY, deferred error, BA_RJT).
+command's S_ID, S_ID is the command's D_ID, and OX_ID is the host's OX_ID.
+RX_ID is the proxy RX_ID of the exchange, or 0xFFFF for a BA_RJT and for BUSY
+or a deferred error that answers an FCP_CMND.
 
 Payload words, in order after w5:
 
@@ -440,120 +559,25 @@ Payload words, in order after w5:
    * - FCP_RSP, deferred error
      - 0, 0, 0x00000202, 0, 0x00000014, 0, 0x71000K00, 0x0000000A, 0, 0, 0
    * - BA_ACC
-     - 0x00000000, the ABTS's OX_ID [31:16] and RX_ID [15:0], 0x0000FFFF
+     - 0x00000000, the host's OX_ID [31:16] and the proxy RX_ID [15:0],
+       0x0000FFFF
    * - BA_RJT
      - 0x00090300 (unable to perform, invalid OX_ID-RX_ID combination)
 
 In the deferred-error status, 0x00000202 sets SNS_LEN_VALID and status CHECK
 CONDITION, 0x14 is the sense length (20 bytes), and the sense data is in fixed
 format for a deferred error (response code 0x71, additional length 0x0A). K is
-the sense key, which is the remote's key when its failing status carried sense
-data and 0xB (ABORTED COMMAND) otherwise.
-
-
-Write data toward the remote
-----------------------------
-
-Each remote FCP_XFER_RDY opens one remote burst. The held frames of the write
-leave in offset order as one sequence per burst:
-
-* OX_ID is the proxy OX_ID and RX_ID the remote's RX_ID.
-* SEQ_ID is new for each burst. All frames of a burst share it, and it
-  differs from the SEQ_ID of the write's previous burst. The block takes it
-  from one counter that advances at every burst, so its value is otherwise
-  free.
-* SEQ_CNT is 0 on the burst's first frame and rises by one per frame.
-* F_CTL bits 19 (End_Sequence) and 16 (Sequence Initiative) are set on the
-  burst's last frame and cleared on the others. All other F_CTL bits, DF_CTL
-  and PARAMETER are kept.
-* A new CRC is generated.
-
-Frames are never split. A frame belongs to the burst in which it starts, so
-the remote burst should end on a frame boundary of the host's data. Data that
-arrives while a burst is open and nothing is held leaves at once. A remote
-burst that starts at another offset than the next unsent byte is taken to
-continue from the next unsent byte.
-
-
-Grants and the buffer reserve
------------------------------
-
-The buffer holds 256 rows of 64 bytes. A frame takes ``ceil(beats / 4)`` rows,
-so a full-size frame (2,112-byte payload) takes 34 rows. A proxied write is
-granted in chunks of up to 4 frames of its login's frame size (``frame_words``
-of the login, in payload words), counted from the next byte that the host owes.
-The local FCP_XFER_RDY offers the chunk as its burst length, or the rest of the
-write when that is shorter. The chunk costs
-``frames * ceil((frame_words + 7) / 16)`` rows. The next chunk is granted when
-the host has sent the last byte of the current one.
-
-A chunk is granted when its cost fits in the grantable rows. These are the free
-rows less three amounts:
-
-* the rows promised to earlier grants whose data has not yet arrived,
-* 34 rows reserved for pass-through frames,
-* another 34 rows, unless the write's remote burst is open.
-
-A remote burst is open while the remote has asked for bytes beyond those sent
-to it. Each accepted data frame reduces the promised rows by its login's frame
-cost, never below 0.
-
-Chunks are granted in the order of a grant queue, which is tried again
-whenever rows are freed. Writes whose remote burst is open come first, and
-within each of the two groups chunks keep their order of arrival. The chunk at
-the head is granted as soon as it fits, and nothing behind it is granted
-before it. When the head's remote burst is open and its full chunk does not
-fit, it is granted the largest number of whole frames that fit, if at least
-one does. Without this rule, two writes to one remote target could hold all
-rows while the target waits for the data of the other.
-
-``fc_rx`` accepts the first beat of a frame only when at least 34 rows are free
-beyond those of frames already accepted. A write whose host sends frames
-smaller than the login's frame size uses more rows than it was charged for, so
-pass-through traffic can then meet this reserve. Each frame start at which
-``fc_rx_ready`` is held low for this reason is counted once in reserve hits.
-``fc_rx_ready`` is also low while the engine's east event queue is full.
-
-
-Tape streams
-------------
-
-A tape stream is a (login, LUN) pair with a window of up to 8 commands. The
-block allocates a stream at the first proxied write to a pair that has none,
-from a pool of ``TAPE_STREAMS`` (the specification gives the built value). When
-the pool is empty, that write is proxied as a disk write. A stream returns to
-the pool when its window is empty and it is not deferred. The STREAMS register
-gives the number in use.
-
-Only the window's oldest command is released to the remote. The next one is
-released when the oldest has its remote status (a good one, for a write with
-early status). Held commands and their data wait in the buffer. The host gets
-its early GOOD status when all data of a tape write has arrived, whatever the
-position of the write in the window.
-
-When the remote status of an early-status write is not GOOD, the stream becomes
-deferred. Every younger command in the window is dropped with its held data,
-and its exchange closes without any frame to the host, because none of them has
-reached the remote. A host whose write was still open recovers with its own
-ABTS, which gets a local BA_RJT. The next FCP_CMND on the stream gets CHECK
-CONDITION with deferred-error sense, is not forwarded, and returns the stream
-to normal. The stream stays deferred, and allocated, until that command
-arrives, even when its window is already empty. Each remote error therefore
-gives exactly one deferred error, counted in deferred errors sent.
-
-The remote status of a window command that got no early status (a command
-other than a proxied write, or a tape write whose host side was still open)
-is forwarded to the host as its own status and never defers the stream.
+the sense key given under Tape streams. The additional sense code is 0.
 
 
 Where requests meet
 -------------------
 
 The engine takes one event per div2 cycle. East frames, west frames, release
-completions and login writes wait in their own queues and are taken in turn,
-each queue in its own order. Every event sees the state that all earlier
-events left, also when events on one exchange follow each other in
-consecutive div2 cycles. Where the table below allows both orders, the
+reports, login writes, grant retries and window steps wait in their own queues
+and are taken in turn, each queue in its own order. Every event sees the state
+that all earlier events left, also when events on one exchange follow each
+other in consecutive div2 cycles. Where the table below allows both orders, the
 testbench must accept either outcome.
 
 .. list-table::
@@ -565,30 +589,43 @@ testbench must accept either outcome.
    * - Back-to-back events on one exchange (for example two data frames, or a
        data frame and the remote FCP_XFER_RDY)
      - Handled in the engine's order, each seeing the state left by the one
-       before. No event acts on an older state.
-   * - An FCP_CMND and a remote status of one stream in the same div2 cycle
-     - Either order. If an error status is taken first, the command gets the
-       deferred error. If the command is taken first, it joins the window, the
-       error drops it, and the host's next command on the stream gets the
-       deferred error. A good status retires the oldest command in both orders.
+       before. The frames on ``wan_tx`` are the same in either order.
+   * - An FCP_CMND and a remote error status of one stream
+     - Either order. If the error is taken first, the command gets the
+       deferred CHECK CONDITION. If the command is taken first, it joins the
+       window and is aborted, and the deferred CHECK CONDITION goes to the
+       first aborted write that is answered, or to the next command. A good
+       status retires the oldest command in both orders.
+   * - A data frame of a host-open tape write and a remote error of an older
+       write on its stream
+     - Either order. If the data frame is taken first, it is accepted and
+       the write's next data frame, or its removal from the window, gets the
+       answer. Nothing of the write reaches ``wan_tx`` in either order.
+   * - An ABTS of a held tape command and a remote error of an older write on
+       its stream
+     - Either order. The ABTS gets a local BA_ACC in both, and the deferred
+       CHECK CONDITION goes to another command.
+   * - An ABTS and the remote status of one exchange
+     - Either order. A status taken first closes the exchange and the ABTS gets
+       a local BA_RJT. An ABTS taken first is forwarded, the status that
+       follows leaves for the host, and the exchange closes at the BA_ACC or
+       BA_RJT.
    * - Two chunks that wait for rows
-     - Grant queue order, as in Grants and the buffer reserve.
+     - Grant queue order, as in Grants.
    * - A grant and the remote FCP_RSP of one proxied disk write
      - Either order. If the grant is first, its FCP_XFER_RDY leaves on ``fc_tx``
        before the forwarded status.
    * - A login write while a command of that login is on its way
      - A command whose FCP_CMND ends on ``fc_rx`` after the LOGIN_COMMAND write
-       response has left the node sees the new login. One that ends before the
-       write request reached the node sees the old one. In between, either.
-       Open exchanges keep their behaviour but need their login's port IDs to
-       match, so you must not invalidate a login with open exchanges, nor
-       replace it by another pair.
-   * - An ABTS and the remote status of one exchange
-     - Either order. A status taken first closes the exchange and the ABTS gets a
-       local BA_RJT. An ABTS taken first is forwarded, and the status that
-       follows leaves for the host before the basic link reply.
-   * - A proxied frame and a forwarded west frame on ``fc_tx``
-     - At a frame boundary the proxied frame goes first. Order between
+       response has left the node sees the new login. One that ends earlier
+       can see either. Open exchanges need their login to stay, so you must
+       not invalidate a login with open exchanges, nor replace it by another
+       pair.
+   * - Three writes from one host with one OX_ID
+     - They share one set of two ways, so at most two are in flight. The third
+       gets BUSY until one of them ends.
+   * - A built frame and a forwarded west frame on ``fc_tx``
+     - At a frame boundary the built frame goes first. Order between
        different exchanges is otherwise free.
    * - Pass-through and released frames on ``wan_tx``
      - Order between exchanges is free. Within an exchange, the command leaves
@@ -609,38 +646,47 @@ the cycle after E1, so the next div2 edges are E3 and E5 and the next div4 edge
 is E5. A pulse that agrees with the running phase changes nothing. Otherwise
 the current divided cycles are stretched, never shortened, and no beat or lane
 is lost or repeated. The counter has no reset and ``div_sync`` acts also during
-reset. You must pulse ``div_sync`` at least once while ``rst_core_n`` is low after
-power-up, because the phase is undefined until then.
+reset. You must pulse ``div_sync`` once after power-up, best while
+``rst_core_n`` is low, because the phase is undefined until then.
 
-Each reset pin is asynchronous and active low, and its release is synchronized
-in the block.
+Each reset pin is asynchronous and active low. The block synchronizes both
+edges.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
-   * - Reset
+   * - Event
      - Effect
-   * - ``rst_core_n`` low
-     - ``fc_rx_ready``, ``wan_rx_ready``, ``fc_tx_valid`` and ``wan_tx_valid``
-       are 0. Frames in flight are lost, and a frame cut on ``fc_tx`` or
-       ``wan_tx`` ends without eof. All exchanges, logins, streams, grants,
-       counters and registers are cleared. The ring node keeps forwarding and
-       answers every request for this node with an error response. Requests
-       that had already left the ring for the core may get no response.
-   * - ``rst_core_n`` released
-     - Core, div2 and div4 leave reset together at a div4 edge. The ready
-       outputs rise within 300 core cycles. ``fc_rx`` and ``wan_rx`` ignore beats
-       and lanes up to the next sof. You must write the login table again.
-   * - ``rst_ring_n`` low
-     - ``ring_out_valid`` is 0 and ring flits are ignored. Traffic and all
-       registers are unaffected. A request that has reached the core completes
-       (a login write takes effect), but its response is lost.
-   * - ``rst_ring_n`` released
-     - The node forwards flits again from the first ring cycle after the
-       release.
+   * - ``rst_core_n`` falls
+     - ``fc_rx_ready`` and ``fc_tx_valid`` are 0 from the first core edge
+       after the fall. ``wan_rx_ready`` and ``wan_tx_valid`` are 0 from the
+       first div4 edge after it, and the core, div2 and div4 logic enters reset
+       at that edge. A low pulse shorter than a div4 cycle still gives a full
+       reset. A frame cut on ``fc_tx`` or ``wan_tx`` ends without an eof.
+       Exchanges, logins, streams, grants, counters and registers are cleared.
+   * - ``rst_core_n`` rises
+     - The synchronizer releases at the second core edge after the rise, and
+       the logic leaves reset at the second div4 edge after that.
+       ``fc_rx_ready`` and ``wan_rx_ready`` rise a few cycles later, and the
+       first cycle with ready high can carry a transfer. The inputs ignore
+       beats and lanes up to the next sof. The buffer fills its free list in
+       256 core cycles, during which frames are accepted but none leaves. You
+       must write the login table again.
+   * - ``rst_ring_n`` falls
+     - The node enters reset at the first ``clk_ring`` edge after the fall,
+       and ``ring_out_valid`` is 0 from the second. Traffic and registers are
+       unaffected. A request that has reached the core completes (a login
+       write takes effect), but its response is lost.
+   * - ``rst_ring_n`` rises
+     - The node leaves reset at the third ``clk_ring`` edge after the rise.
+       Flits presented before that edge are dropped, and the one presented
+       at it is forwarded.
 
-No port accepts a transfer while the logic behind it is in reset.
+While the core is in reset, the ring node keeps forwarding and answers every
+request for this node with an error response. A request that was already
+inside the core when the core reset began gets no response. No port accepts a
+transfer while the logic behind it is in reset.
 
 
 Register ring
@@ -678,11 +724,11 @@ Responses and packets of other kinds pass unchanged, and so do empty slots
 while no response waits.
 
 A request for this node gets an error response in place (kind 12, hop 0, same
-tag and address, data 0) while the core domain is in reset, and when 4 requests
-already wait for the core. Keep at most 4 requests outstanding to the node.
-The ring crossing is the Gray-pointer FIFO of the asynchronous FIFO section of
-the stream-processor interconnect thesis of the National University of Defense
-Technology graduate school.
+tag and address, data 0) while the core domain is in reset, and when the
+four-entry request FIFO is full. Keep at most 4 requests outstanding to the
+node. The ring crossing is the Gray-pointer FIFO of the asynchronous FIFO
+section of the stream-processor interconnect thesis of the National University
+of Defense Technology graduate school.
 
 
 Registers
@@ -690,7 +736,8 @@ Registers
 
 Registers are 32 bits at byte addresses. Unknown and unaligned addresses read 0
 and ignore writes, and writes to read-only registers are ignored. Both get a
-normal response. Every register resets with the core domain.
+normal response. Every register resets with the core domain, and the counters
+wrap at 2^32.
 
 .. list-table::
    :header-rows: 1
@@ -725,12 +772,15 @@ normal response. Every register resets with the core domain.
      - LOGIN_FLAGS
      - RW
      - 0
-     - [0] write acceleration, [1] tape, [25:16] frame size in payload words
+     - [0] write acceleration, [1] tape, [25:16] frame size in payload
+       words, which must be from 1 to 528
    * - 0x001C
      - LOGIN_COMMAND
      - W
      -
-     - Reads 0. Writing 1 adds or replaces the login that the three registers above give, writing 2 invalidates it, and other values do nothing. The response returns after the engine has taken the change.
+     - Reads 0. Writing 1 adds or replaces the login that the three registers
+       above give, writing 2 invalidates it, and other values do nothing.
+       The response returns after the engine has taken the change.
    * - 0x0020
      - EAST_CRC
      - R
@@ -740,7 +790,8 @@ normal response. Every register resets with the core domain.
      - WEST_CRC
      - R
      - 0
-     - West frames with a bad CRC
+     - West frames with a bad CRC, each counted once as it leaves the west
+       FIFO, whether it is forwarded or dropped
    * - 0x0028
      - BUSY
      - R
@@ -750,17 +801,18 @@ normal response. Every register resets with the core domain.
      - DEFERRED
      - R
      - 0
-     - Deferred-error statuses sent
+     - Deferred CHECK CONDITION statuses sent
    * - 0x0030
      - RESERVE_HITS
      - R
      - 0
-     - Frame starts held back by the 34-row reserve
+     - Times the free buffer rows fell below 34
    * - 0x0034
      - OUT_OF_ORDER
      - R
      - 0
-     - East FCP_DATA frames dropped for their offset, their grant or a missing exchange
+     - East FCP_DATA frames dropped for their offset, for a missing host-open
+       exchange, or because their write was aborted
    * - 0x0038
      - DUPLICATE
      - R
@@ -777,9 +829,8 @@ normal response. Every register resets with the core domain.
      - 0
      - [7:0] tape streams in use
 
-The counters wrap at 2^32. A login added at an index that holds another pair
-replaces it, so you should check the index (see Logins and exchanges) before
-adding a login.
+A login added at an index that holds another pair replaces it, so you should
+check the index (see Logins and exchanges) before adding a login.
 
 
 Performance figures
@@ -808,8 +859,8 @@ compares it with the specification's goal.
      - Run ``+test=latency``. Core cycles from the edge that accepts the eof beat
        of a proxied write's FCP_CMND to the edge that takes the sof beat of its
        local FCP_XFER_RDY, with ``fc_tx`` idle and ready, rows free and no other
-       event waiting. The maximum over commands ending at each of the four
-       phases.
+       event waiting. The maximum over at least three commands ending in each
+       of the four phases.
    * - ``engine_events_per_div2_cycle``
      - at least 1.0
      - Run ``+test=engine_rate``. Frames accepted on ``fc_rx`` and ``wan_rx``
@@ -820,11 +871,9 @@ compares it with the specification's goal.
        cycles after the traffic starts.
 
 In the workload run, both inputs stay valid and both outputs stay ready. The
-east traffic mixes pass-through frames with proxied disk writes of 64 KB whose
-remote FCP_XFER_RDY the testbench returns after a fixed delay. The testbench
-sends a pass-through frame whenever no granted data is due. The west traffic is
-full-size read data of table exchanges with the remote's transfer-ready and
-status frames. Every frame is 535 words except commands and responses.
+traffic mixes proxied disk writes, tape writes and reads of table exchanges,
+each of 31 full-size frames, with full-size pass-through frames in both
+directions. The remote answers each command after a fixed delay.
 
 
 Limits
@@ -832,15 +881,21 @@ Limits
 
 These are the specification's limits on the block's function:
 
-* A write is proxied only when FCP_DL is a multiple of 4 and at most 262,140
-  bytes, and while fewer than 32 proxied writes have their host side open.
+* A write is proxied only when FCP_DL is a multiple of 4 from 4 to 262,140
+  bytes, and while fewer than 16 proxied writes expect data from their hosts.
+* SEQ_CNT counts modulo 256 within a remote burst, so a burst of more than 256
+  frames repeats SEQ_CNT values. Frames of 1 KB or more cannot reach this.
+* At most 127 frames of one exchange can be held in the buffer at a time.
+* A host that reuses one OX_ID can have at most two writes in flight, because
+  the exchange set has two ways.
 * A host that sends frames smaller than its login's frame size can fill the
-  pass-through reserve. ``fc_rx_ready`` then stays low until rows are freed.
+  buffer. ``fc_rx_ready`` then stays low until the remote asks for the data.
 * Remote bursts should end on the host's frame boundaries, because frames are
   never split.
-* A west FCP_XFER_RDY or FCP_RSP that arrives with a bad CRC is lost. A disk
-  write then waits for the host's ABTS. A tape stream whose oldest write loses
-  its remote status this way stays blocked until a core reset.
-* Frames longer than 535 words are not supported.
-* The deferred-error sense carries the sense key only. Its additional sense
-  code is 0.
+* A west FCP_XFER_RDY or FCP_RSP that arrives with a bad CRC is lost, except
+  the status of a tape write with early status. A disk write then waits for the
+  host's ABTS, and a tape stream whose oldest command loses its status this way
+  waits until the host aborts that command.
+* A west FCP_XFER_RDY, FCP_RSP, BA_ACC or BA_RJT longer than 24 beats (96
+  words) is treated as a frame with a bad CRC.
+* The deferred-error sense carries the sense key only.

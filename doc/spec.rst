@@ -9,11 +9,13 @@ remote target asks for it. For tape it also returns good status before the
 remote drive does and keeps each tape stream in order, turning a remote error
 into a deferred error on the host's next command.
 
-The block is one flat level, ``twa_top``, in ASAP7 at 1.0 GHz, with about 50,000
-placed cells and seven SRAM macros. What you can observe at its ports and
-registers is specified in the interface document, which the testbench follows.
-This document gives the structure behind it, the clocks and resets, the
-specification's limits, and the floorplan.
+The block is one flat level, ``twa_top``, in ASAP7 at 1.0 GHz, with seven SRAM
+macros. It was planned at about 50,000 placed cells, and the Size section
+gives what was built. What you can observe at its ports and registers is
+specified in the interface document, which the testbench follows. This
+document gives the structure behind it, the decisions that the protocol
+models settled, the clocks and resets, the specification's limits, and the
+floorplan.
 
 
 Traffic and rates
@@ -73,7 +75,7 @@ Units
      - ``twa_wan_rx``
      - core
      - Parses west frames, checks their CRC, raises engine events, and holds
-       FCP_XFER_RDY and FCP_RSP frames until the engine forwards or absorbs them
+       every west beat in a 40-beat FIFO until FC transmit takes it
    * - FC transmit
      - ``twa_fc_tx``
      - core
@@ -98,10 +100,11 @@ Units
 SRAMs, clock gates, clock buffers, clock multiplexers and synchronizers appear
 only inside their wrappers (``twa_sram_256x128``, ``twa_sram_128x64``,
 ``twa_clock_gate``, ``twa_clock_buffer``, ``twa_clock_mux``, ``twa_sync_cell``).
-One parallel CRC-32 module, ``twa_crc32``, serves four instances (east check, west
-check, west generation and east regeneration). Its derivation follows the
-parallel CRC chapter of "Implementation and Research of the MAC Layer Protocol
-of a Network Processor".
+One parallel CRC-32 tree, ``twa_crc32_tree``, serves the four CRC paths (east
+check, west check, west generation and east regeneration), directly or through
+``twa_crc32`` and ``twa_crc32_regen``. Its derivation follows the parallel CRC
+chapter of "Implementation and Research of the MAC Layer Protocol of a Network
+Processor".
 
 
 Data path
@@ -114,58 +117,76 @@ frame's first row. The engine decides each frame after its CRC word and tells
 the east scheduler to send it, drop it, or hold it on its exchange's chain. The
 scheduler reads rows, rewrites the header where the engine says so, and passes
 beats to the gearbox. A row returns to the free list when the scheduler has
-read it.
+read it. ``fc_rx_ready`` falls only when the free list is empty or the engine's
+east event queue is full. The grant reserves keep rows free for pass-through
+frames in normal operation.
 
 The data buffer has a write slot and a read slot on alternate core cycles. Each
 slot reaches all four banks, so each side has 512 bits every two cycles, twice
-the line rate.
+the line rate. After a core reset the buffer fills its free list in 256 core
+cycles. Writes go ahead meanwhile, and reads wait for it.
 
-West segments are split into beats by the gearbox and parsed by WAN receive.
-Frames that only need their OX_ID restored are decided after their header and
-stream through. FCP_XFER_RDY, FCP_RSP, BA_ACC and BA_RJT are held in WAN
-receive until their CRC is known, because the engine may absorb them. FC
-transmit takes one decision per west frame in frame order, and inserts the
-frames that the engine asks it to build.
+West segments are split into beats by the gearbox and parsed by WAN receive,
+which puts every beat into a 40-beat FIFO in flip-flops. Frames that only need
+their OX_ID restored are decided after their header and stream through.
+FCP_XFER_RDY, FCP_RSP, BA_ACC and BA_RJT stay in the FIFO until their CRC is
+known, because the engine may absorb them. One of these that is still running
+after 24 beats is decided at once as a frame with a bad CRC, so that its
+decision can drain the FIFO before it fills. FC transmit takes one decision per
+west frame in frame order and inserts the frames that the engine asks it to
+build.
 
 
 Exchange and tape-stream engine
 -------------------------------
 
-Events come from FC receive, WAN receive, the scheduler (release completions)
-and the register file (login writes). Each source has its own queue in the core
-domain, and the engine takes the next event from the queues in turn at every
-div2 edge. Decisions return to the core units through queues of their own.
+Events come from six queues: east frames from FC receive, west frames from WAN
+receive, release reports from the scheduler, login writes from the register
+file, and two that the engine raises itself, grant retries and window steps.
+The engine takes one event per div2 cycle from the queues in turn. An event is
+taken only when the decision queues have room for what it can produce.
+Decisions return to the core units through their own queues.
 
 The pipeline runs in div2 cycles:
 
 =====  ========================================================================
 Stage  Work
 =====  ========================================================================
-E0     Take one event and hash its key. Both exchange ways and the login table
-       are read at the core edge in the middle of E0.
-E1     Register the read data. Compare tags, select the way, check the login,
-       look up the stream window, compute the new state and the decision.
-WB     Hold the new entry in a write-back register and write it at the next
-       core edge that is also a div2 edge.
+E0     Take one event at a div2 edge and hash its key. Both exchange ways and
+       the login table are read at the core edge in the middle of E0.
+E1     Register the read data and take the bypass. Compare tags, select the
+       way, check the login, look up the stream and the grant slot, compute
+       the new state and the decisions. The valid bits, stream windows and
+       grant slots are updated at the div2 edge that ends E1.
+WB     Hold the new entry in the write-back register and write it at the div2
+       edge that ends WB. Push the decisions into the core-domain queues in
+       the first core cycle of WB.
 =====  ========================================================================
 
 The SRAMs run on the core clock, so they serve a read in the middle of each div2
 cycle and a write at its edge. The write of one event lands after the reads of
 the next two events. E1 therefore takes its entry from the write-back register,
-or from the one before it, whenever either of those events wrote the same set.
-No event ever acts on an entry older than the last one written for its key, and
-the update stays at exactly one div2 cycle with no stall.
+or from the entry written one cycle before, whenever either of those events
+wrote the same set, the younger first. No event acts on an entry older than the
+last one written for its key, and the update stays at one div2 cycle with no
+stall.
+
+The login table has no bypass. After a login write the engine takes no event
+for two div2 cycles, so a command that follows reads the new login word. A
+div_sync pulse against the running phase stretches a div2 cycle, which repeats
+the SRAM read in its middle before the same write and pushes each decision
+once.
 
 The exchange table has 256 sets of two ways, one 256x128 SRAM per way, so it
 holds 512 exchanges. An entry holds the host OX_ID, the login index (which
 gives the local S_ID, the remote D_ID and the FC port), the generation, the
 remote RX_ID, the host-open and proxied flags, the stream, the write's length,
-the bytes received and the end of the remote burst (16 bits each, in 4-byte
-words), the first and last held frames and their count, and the next SEQ_CNT.
-The proxy OX_ID and the proxy RX_ID are both formed from index and generation,
-so they need no storage. Host frames find their entry by hashing (port, S_ID,
-OX_ID) to a set and match only entries whose host side is open. West frames
-find it directly from the proxy OX_ID.
+the data received and the end of the remote burst (16 bits each, in 4-byte
+words), the first and last held frames and their count (7 bits), and the next
+SEQ_CNT (8 bits). The proxy OX_ID and the proxy RX_ID are both formed from
+index and generation, so they need no storage. Host frames find their entry by
+hashing (port, S_ID, OX_ID) to a set and match only entries whose host side is
+open. West frames find it directly from the proxy OX_ID.
 
 The login table is one 128x64 SRAM, direct mapped by a hash of the remote and
 local port IDs and tagged with both. Software writes it through the register
@@ -175,83 +196,185 @@ The valid bits of all 512 exchanges and 128 logins are flip-flops with a
 synchronous reset beside the SRAMs. The tables are therefore empty after
 every core reset, whatever the SRAMs hold.
 
+Frames are matched by direction. On ``fc_rx`` only originator frames (F_CTL bit
+23 clear) can belong to a table exchange, and on ``wan_rx`` only responder
+frames. Frames of the other direction pass unchanged.
+
+
+Commands
+~~~~~~~~
+
+An FCP_CMND of an accelerated login is checked in this order, and the first
+check that applies decides it:
+
+#. A bad CRC drops it.
+#. A host-open exchange with the same key forwards it unchanged as a duplicate.
+#. A deferred stream answers it with the deferred CHECK CONDITION, drops it
+   and returns to normal.
+#. A stream whose window has aborted commands at its head answers it with BUSY.
+#. A stream whose window is full answers it with BUSY.
+#. A set with both ways valid answers it with BUSY.
+#. Otherwise it opens an exchange with a new generation.
+
+A host that reuses one OX_ID always hashes to one set, so it can have at most
+two writes in flight, and the third gets BUSY.
+
 
 Proxied writes and grants
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
+A write is proxied when its login has write acceleration, its length is a
+multiple of 4 bytes and fits 16 bits of words, and one of 16 grant slots is
+free. A slot is held while the write still expects data from its host. Other
+commands of an accelerated login become plain table exchanges.
+
 A proxied write is granted chunk by chunk with local transfer-readies, and its
 data waits in the buffer until the remote transfer-ready opens a remote burst.
 The data of each remote burst then leaves as one sequence, with End_Sequence
-and Sequence Initiative on its last frame only.
+and Sequence Initiative on its last frame only. The SEQ_ID of a burst is its
+end in words folded to 8 bits, and SEQ_CNT counts from 0 in each burst.
 
 Grants never promise buffer space twice. They are counted in stored rows, each
 expected frame is charged its header, CRC and row rounding at the login's frame
 size, rows promised to earlier grants are subtracted until their data arrives,
 and two reserves of one full-size frame each stay free. The first is for
 pass-through frames. The second is for writes whose remote burst is open, and
-such writes are served first and may take a partial chunk. Without the second
-reserve, two writes to one remote target could fill the buffer with the held
-data of the one that the target does not serve yet.
-
-Entries are 4-byte granular, so a write is proxied only when its length fits
-16 bits of words and is a multiple of 4 bytes. Other writes of an accelerated
-login become plain table exchanges.
+such writes are served first. When the full chunk of such a write does not
+fit, it gets as many whole frames as fit, at least one, against the second
+reserve. Without this, two writes to one remote target could fill the buffer
+with the held data of the one that the target does not serve yet. The rows
+promised to an exchange that ends early are returned at once.
 
 
 Tape streams
 ~~~~~~~~~~~~
 
-A tape stream is a (login, LUN) pair taken from a pool of ``TAPE_STREAMS``
-streams at its first proxied tape write and returned when its window is empty
-and it is not deferred. Each stream has a window in flip-flops of up to
-``WINDOW_DEPTH`` = 8 commands in arrival order.
+A tape stream is a (login, LUN) pair taken from a pool of ``TAPE_STREAMS`` = 8
+streams by a proxied tape write, and returned when its window is empty and it
+is not deferred. Each stream has a window in flip-flops of up to
+``WINDOW_DEPTH`` = 8 commands in arrival order. Every command on a stream
+joins its window, so filemarks and other tape commands keep their order.
 
 Only the window's oldest command is released to the remote. The next one is
-released after the oldest has its remote status, which must be good when the
-host has already had early status. The host gets early good
-status for each tape write when its data is complete, so it keeps streaming
-while the remote works through the window one command at a time. Because
-younger commands never reach the drive before the older ones have succeeded, a
-remote error cannot be followed by writes that the drive still performs. On an
-error the younger commands and their data are dropped from the buffer, the
-stream is deferred, and it stays deferred, even with an empty window, until
-the host's next command on it has received the deferred CHECK CONDITION. Each
-remote error gives exactly one deferred error.
+released after the oldest has retired at its remote status. A proxied tape
+write gets early good status when its data is complete, so the host keeps
+streaming while the remote works through the window one command at a time. Its
+remote status is then absorbed. The remote status of any other window command
+is forwarded, because the host is still waiting for it.
 
-Commands other than proxied writes that arrive for an active stream join the
-window too, so filemarks and other tape commands keep their order, but their
-remote status is forwarded instead of answered early.
+Because younger commands never reach the drive before the older ones have
+succeeded, a remote error cannot be followed by writes that the drive still
+performs. An error of a write with early status, or of a proxied write with
+younger commands in the window, defers the stream. A bad CRC on an absorbed
+status counts as an error, because the remote will not send it again. The
+failed write's held data is dropped, and every younger command is aborted. The
+aborted commands leave the window one at a time. Their held commands and data
+are dropped, and their rows and promised rows returned. An aborted write whose
+host side is still open is answered at its next data frame or when it leaves
+the window. The stream stays deferred, even with an empty window, until one
+deferred CHECK CONDITION has been sent, to such a write or to the host's next
+command on the stream. Each remote error therefore gives one deferred error,
+and every other aborted write that still waits gets BUSY.
+
+
+Aborts
+~~~~~~
+
+An ABTS for a host-open exchange whose command has reached the remote is
+forwarded, and the exchange then stays until the remote's BA_ACC or BA_RJT,
+whatever statuses cross it on the link. An ABTS for a window command that has
+not been released is answered locally with BA_ACC, because the remote has
+never seen the exchange. An ABTS or a data frame that matches no host-open
+exchange is not forwarded, because its host OX_ID can equal the proxy OX_ID
+of an exchange that is still open at the remote. The ABTS is answered locally
+with BA_RJT, and the data frame is dropped and counted.
 
 
 Frames with a bad CRC
 ~~~~~~~~~~~~~~~~~~~~~
 
-The CRC result of a frame arrives with its event, and a frame with a bad CRC
-changes no state. East frames that would act on a table exchange are dropped
-and counted, so they are never counted as received and never earn a good
-status. West frames that FC transmit rewrites get a new CRC, and when the
-incoming CRC failed the new one is inverted. Regeneration therefore never turns
-a corrupted frame into a valid one. Other frames keep their own CRC.
+The CRC result of a frame arrives with its event. East commands, data frames
+and ABTS of an accelerated login with a bad CRC are dropped and counted, so
+they are never counted as received and never earn a good status. A west
+transfer-ready or status with a bad CRC is dropped with no state change,
+except the absorbed status of a tape write with early status. West frames that
+FC transmit rewrites get a new CRC, which is inverted when the incoming CRC
+failed. Regeneration therefore never turns a corrupted frame into a valid one.
+Other frames keep their own CRC. Every bad frame is counted once in its
+direction.
 
 The five cases of the second review (C1 to C5 in the design review) are fixed
 by the deferred state that outlasts an empty window, the release of only the
 oldest command, the handling of bad frames above, the reserve for open remote
-bursts, and the 4-byte granular entry.
+bursts with its partial grants, and the 4-byte granular entry.
 
 
 Protocol models
-~~~~~~~~~~~~~~~
+---------------
 
-``make model`` runs a Murphi model of the tape stream messages with rumur, at the
-smallest size at which requests collide. It has two streams, a window of three
-commands, two sets of two ways, two generations, two data frames per write and
-five buffer rows with one row in each reserve, and allows one remote error and
-one host abort. A host, the proxy and a remote drive exchange frames through
-queues, and a frame that a state does not expect is an error. The model checks
-that every command gets exactly one status, that no write reaches the drive
-after a failed one, that blocks reach the drive in order, and that nothing
-deadlocks. It leaves out CRC errors, the register ring, login changes, frame
-sizes other than one row, and the cycle timing of the engine pipeline.
+Two Murphi models, run by ``make model`` with Rumur, check the protocol and the
+engine pipeline at the smallest size at which requests collide. The tape
+protocol model (``model/tape_protocol.m``) exchanges frames among a host, the
+proxy, the WAN and a remote drive through in-order queues, and a frame that
+its receiver does not expect in its state is an error. It checks that the drive
+writes blocks in host order and none after a failed one until the host has
+had a CHECK CONDITION, that every remote error reaches the host once, that the
+remote never sees two open exchanges on one proxy OX_ID, that remote statuses
+arrive in window order, and that nothing deadlocks or stays in use at the end.
+The engine pipeline model (``model/engine_pipeline.m``) runs E0, E1 and
+write-back cycle by cycle on div2 with the SRAMs on the core clock, and checks
+that E1 always sees the contents that a reference table, updated at once, holds
+for both ways of its set and for the login.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 14 10 14
+
+   * - Model
+     - Size
+     - States
+     - Time
+     - Result
+   * - Tape protocol
+     - 6 commands on 2 streams, 2 data frames per write, 1 set of 2 ways, 2
+       generations, window of 2, 5 rows with 1-row reserves, link queues 3
+       deep, 1 remote error and 1 ABTS per run
+     - 5,668,930
+     - 9 s
+     - No error
+   * - Engine pipeline
+     - 2 sets of 2 ways, 2 generations, 1 login, window of 2, 4 commands and
+       2 login writes per run
+     - 1,974,644
+     - 14 s
+     - No error
+   * - Engine pipeline, 6 commands (outside ``make model``)
+     - as above
+     - 18,707,855
+     - 140 s
+     - No error
+
+Times are for 15 verifier threads. Each check was also seen to fail on a seeded
+fault. Both models were cut down to finish within five minutes. The tape
+protocol model leaves out a second exchange set, the host's choice of OX_ID,
+the stream pool, disk writes, pass-through frames, remote bursts shorter than
+the write, CRC errors and resets, and every frame in it takes one buffer row.
+The engine pipeline model leaves out ABTS, remote transfer-ready, grants and
+rows, the stream pool, the decision queues and the stretched div2 cycle after
+an out-of-phase ``div_sync``.
+
+The models pass only with seven changes, which the sections above include.
+Rows M1 to M7 of the design review give each failing case. The models also
+fixed these choices:
+
+* A non-data command on a tape stream joins the window as an ordering point,
+  gets no early status, and has its remote status forwarded.
+* The remote may fail a tape write at any point, also before its
+  transfer-ready.
+* A freed entry is written back with its generation kept.
+* The second reserve was not needed at the model's size, because a tape host
+  sends all data of a write before its next command. It stays for disk
+  writes to one target.
 
 
 Memories
@@ -361,19 +484,23 @@ not on a chain.
 
 There are two reset pins, each asynchronous and active low:
 
-* ``rst_core_n`` resets the core, div2 and div4 domains. One synchronizer on the
-  core clock releases all three together at a div4 edge. While it is low,
-  ``fc_rx_ready`` and ``wan_rx_ready`` are low and ``fc_tx_valid`` and
-  ``wan_tx_valid`` are low. The tables, windows, grants, queues, registers and
-  counters are cleared. The ring node keeps forwarding and answers requests for
-  this node with error responses.
-* ``rst_ring_n`` resets the ring node alone. While it is low, the node sends no
-  flits. Traffic, tables and registers carry on.
+* ``rst_core_n`` resets the core, div2 and div4 domains. It clears a
+  synchronizer at once. The FC ports close at the next core edge, and the WAN
+  ports and all three domains enter reset at the next div4 edge. A pulse
+  shorter than a div4 cycle still gives a full reset. All three domains leave
+  reset together at the second div4 edge after the synchronizer releases. The
+  tables, windows, grants, queues, registers and counters are cleared. The
+  ring node keeps forwarding and answers requests for this node with error
+  responses. Software must write the login table again after the release.
+* ``rst_ring_n`` resets the ring node alone, from the first ``clk_ring`` edge
+  after it falls to the third after it rises. Traffic, tables and registers
+  carry on.
 
 A reset of either side also resets the other side of both ring FIFOs through a
-synchronized copy, so their pointers never disagree. No port accepts a
-transfer while the logic behind it is in reset. The interface document gives
-what a request in flight sees at each reset.
+synchronized copy, and the copy releases only after the domain's own reset has
+ended, so their pointers never disagree. No port accepts a transfer while the
+logic behind it is in reset. The interface document gives the edge-by-edge
+timing and what a request in flight sees at each reset.
 
 
 Latency of a local transfer-ready
@@ -444,16 +571,49 @@ The specification's limits
    * - Transfer-ready latency
      - At most 20 core cycles
    * - Tape streams
-     - ``TAPE_STREAMS`` from 8 to 24, planned 16, window depth 8
-   * - Proxied writes
-     - At most 262,140 bytes and a multiple of 4 bytes, fewer than 32 open
-       at a time
+     - ``TAPE_STREAMS`` from 8 to 24, planned 16, set to 8. Window depth 8
 
 The cell ceiling is twice the planned size because every cell figure here is
-an estimate and synthesis settings alone move the count by about half.
-The planned size is reached through ``TAPE_STREAMS``, which moves the size most,
-and is tracked as placed cells against 50,000. The interface document lists the
-limits on the block's function.
+an estimate. The interface document lists the limits on the block's function.
+
+
+Size
+----
+
+The synthesized netlist has about 150,000 cells at ``TAPE_STREAMS`` = 8, with
+about 29,000 um2 of standard cells, 29% of it in flip-flops. That is three
+times the planned 50,000 cells and above the specification's ceiling of
+100,000. The plan's estimate did not count these parts, which dominate the
+netlist:
+
+* four parallel CRC-32 paths at 128 bits per cycle (east check, west check,
+  east regeneration and west generation), each folding up to four words per
+  cycle,
+* the 40-beat west FIFO in WAN receive, which is built of flip-flops,
+* the per-row buffer descriptors (next row and next frame links of 256 rows)
+  in flip-flops beside the data SRAMs,
+* the engine's stream windows, its 16 grant slots with their queue order, and
+  its event and decision queues.
+
+``TAPE_STREAMS`` is set to 8, the bottom of the accepted range, because it is
+the parameter that moves the size most. The remaining excess lies in logic
+that the function needs at line rate, and no smaller setting of a parameter
+removes it.
+
+.. list-table:: Sizes from the first placement
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Synthesized cells
+     - About 150,000 (``TAPE_STREAMS`` = 8)
+   * - Placed standard cells
+     - Set from the first placement
+   * - Die and core outline
+     - Set from the first placement
+   * - Fraction of the east edge taken by the keep-out
+     - Set from the first placement
 
 
 Floorplan
@@ -483,64 +643,53 @@ Areas and utilization
 
 Utilization is the area of standard cells and macros over the core area less
 the keep-out. This is the figure that OpenROAD reports, less the keep-out,
-which can hold nothing.
+which can hold nothing. The floorplan script sizes the core from the
+synthesized standard-cell area, the macro area and the starting utilization of
+53%, at an aspect ratio of 1.1, and widens it where the SRAM row needs more.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 30 24
+   :widths: 40 24 18 18
 
    * - Item
      - Size
-     - Area (um2)
+     - Planned (um2)
+     - Synthesized (um2)
    * - fakeram_256x128, six
      - 16.72 x 84.0 um
+     - 8,427
      - 8,427
    * - fakeram7_128x64, one
      - 16.72 x 21.6 um
      - 361
-   * - Macros
-     -
-     - 8,788
-   * - Standard cells, about 50,000 (estimate)
+     - 361
+   * - Standard cells
      -
      - 7,000
+     - 29,052
    * - Core less the keep-out, at 53%
-     - (7,000 + 8,788) / 0.53
+     - (cells + macros) / 0.53
      - 29,790
+     - 71,396
    * - Keep-out
      - 30 x 30 um
+     - 900
      - 900
    * - Core
      -
      - 30,690
+     - 72,296
 
-A core of about 170 x 180 um gives 30,600 um2 and fits the macro row. Its aspect
-ratio of 1.06 lies inside the required 1.0 to 1.3. The standard-cell area is an
-estimate until the first synthesis.
+The plan's core of about 170 x 180 um no longer holds the synthesized netlist,
+and the outline is set from the first placement (see Size). The standard-cell
+area rests on typical-only SRAM views and is an estimate.
 
-The row of SRAMs sets the width. The six 84 um SRAMs stand as three
+The row of SRAMs sets the least width. The six 84 um SRAMs stand as three
 face-to-face pairs with a channel of about 12 um inside each pair, so the row
 is 6 x 16.72 + 3 x 12 = 136 um long. The keep-out needs 30 um beside it, and
-with a few microns of halo on either side the die is at least about 170 um
-wide. The keep-out then takes a sixth of the 180 um east edge rather than the
-fifth first estimated from the cell figures alone, because six
-84 um SRAMs, the keep-out and the east pin strip cannot share a 150 um tall die
-at 53%.
-
-.. list-table:: Sizes from the first synthesis
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Item
-     - Value
-   * - Placed standard cells
-     - Set from the first synthesis
-   * - ``TAPE_STREAMS``
-     - Set from the first synthesis (planned 16)
-   * - Die and core outline
-     - Set from the first synthesis (planned about 170 x 180 um)
-   * - Fraction of the east edge taken by the keep-out
-     - Set from the first synthesis (planned a sixth)
+with a few microns of halo on either side the core is at least about 170 um
+wide. At the synthesized size the area, not the row, sets the outline, and the
+keep-out takes less than the fifth of the east edge first estimated.
 
 
 Macros
@@ -575,11 +724,11 @@ M7.
 ============  ======  ===========================================================
 Edge          Pins    Placement
 ============  ======  ===========================================================
-East          1,076   ``wan_tx_*`` and ``wan_rx_*`` over the 150 um above the
-                      keep-out, split between M4 and M6, about 0.28 um per pin
-                      on each layer (M4 pitch 0.048 um, M6 pitch 0.064 um)
-West          274     ``fc_rx_*`` and ``fc_tx_*`` over about 90 um above the SRAM
-                      row, about 0.33 um per pin on M4
+East          1,076   ``wan_tx_*`` and ``wan_rx_*`` over the east edge above the
+                      keep-out, split between M4 and M6 (pitch 0.048 um and
+                      0.064 um)
+West          274     ``fc_rx_*`` and ``fc_tx_*`` over the west edge above the
+                      SRAM row, on M4
 North         60      Clocks, ``div_sync``, resets, test controls, scan and ring,
                       with ``clk_core`` near the centre above the clock gates
 ============  ======  ===========================================================
@@ -597,8 +746,10 @@ and M6 straps run over the whole core, and an M8 and M9 mesh on top forms the
 block's supply pins. The SRAMs connect to the grid through their own pins and
 the straps above them. In the IR analysis the mesh is fed at points on the
 chip's bump pitch, not along whole straps, because that is how the chip feeds
-it. The strap pitches are set in the power grid script and checked by the first
-power run.
+it. The block's grid is fed at the chip's bump points on its own M8 and M9
+mesh, so the specification's 3% covers the whole path from bump to cell at
+this level and needs no split with the chip. The strap pitches are set in the
+power grid script and checked by the first power run.
 
 
 Clock trees
