@@ -37,24 +37,27 @@ module twa_engine
 );
 
   // Queue sizes
-  // Room is sampled in the first core cycle of a take. By then three events
-  // (the one taken and the two before it) have not pushed, with up to two
-  // commands each, and the second command of a fourth lands later in that cycle.
-  localparam int COMMAND_LIMIT = 1;
-  localparam int COMMAND_DEPTH = COMMAND_LIMIT + 7;
-  localparam int DECISION_LIMIT = 1;
-  localparam int DECISION_DEPTH = DECISION_LIMIT + 3;
-  localparam int PROXY_LIMIT = 1;
-  localparam int PROXY_DEPTH = PROXY_LIMIT + 3;
+  // Every west frame in the 40-beat west FIFO can have its decision queued, and
+  // a frame with an event takes at least two beats of the FIFO or the stages
+  // around it, so 24 decisions never hold back a west event.
+  localparam int COMMAND_DEPTH = 8;
+  localparam int DECISION_DEPTH = 24;
+  localparam int PROXY_DEPTH = 6;
   localparam int RELEASE_DEPTH = COMMAND_DEPTH + 2;
+  localparam int COMMAND_COUNT_W = $clog2(COMMAND_DEPTH + 1);
+  localparam int DECISION_COUNT_W = $clog2(DECISION_DEPTH + 1);
+  localparam int PROXY_COUNT_W = $clog2(PROXY_DEPTH + 1);
 
   engine_event_t event_data;
   logic event_valid;
   logic [9:0] release_head;
   logic release_valid;
-  logic command_space;
-  logic decision_space;
-  logic proxy_space;
+  logic [1:0] command_room;
+  logic decision_room;
+  logic proxy_room;
+  logic [1:0] command_need;
+  logic decision_need;
+  logic proxy_need;
 
   logic grant_request;
   logic [SLOT_W-1:0] grant_slot;
@@ -67,6 +70,7 @@ module twa_engine
   logic [2:0] step_gen;
   logic [LOGIN_W-1:0] step_login;
   logic step_taken;
+  logic east_hold;
 
   // Arbitrate the event sources
   twa_event_arbiter u_arbiter (
@@ -75,6 +79,7 @@ module twa_engine
     .div2_end(phase[0]),
     .east_data(east_data),
     .east_valid(east_valid),
+    .east_hold(east_hold),
     .east_ready(east_ready),
     .west_data(west_data),
     .west_valid(west_valid),
@@ -98,9 +103,12 @@ module twa_engine
     .step_gen(step_gen),
     .step_login(step_login),
     .step_taken(step_taken),
-    .command_space(command_space),
-    .decision_space(decision_space),
-    .proxy_space(proxy_space),
+    .command_room(command_room),
+    .decision_room(decision_room),
+    .proxy_room(proxy_room),
+    .command_need(command_need),
+    .decision_need(decision_need),
+    .proxy_need(proxy_need),
     .event_data(event_data),
     .event_valid(event_valid)
   );
@@ -203,7 +211,8 @@ module twa_engine
     .step_gen(step_gen),
     .step_login(step_login),
     .step_taken(step_taken),
-    .streams_in_use(streams_in_use)
+    .streams_in_use(streams_in_use),
+    .east_hold(east_hold)
   );
 
   // Remember the frame count of every chained release
@@ -215,8 +224,7 @@ module twa_engine
 
   twa_engine_fifo #(
     .WIDTH(10),
-    .DEPTH(RELEASE_DEPTH),
-    .LIMIT(RELEASE_DEPTH)
+    .DEPTH(RELEASE_DEPTH)
   ) u_release_queue (
     .clk(core_clk),
     .reset(core_reset),
@@ -224,9 +232,61 @@ module twa_engine
     .write_valid(release_push),
     .read_data(release_head),
     .read_valid(release_valid),
-    .read_ready(done_ready),
-    .space()
+    .read_ready(done_ready)
   );
+
+  // Count queue entries held or claimed
+  // An event taken at a div2 edge pushes in the third div2 cycle after it, the
+  // second command at the end of that cycle, so its claim is kept for three
+  // div2 edges. A pushed entry is counted twice until the claim ends.
+  logic [2:0][1:0] command_claims;
+  logic [2:0] decision_claims;
+  logic [2:0] proxy_claims;
+  logic [COMMAND_COUNT_W-1:0] command_claimed;
+  logic [DECISION_COUNT_W-1:0] decision_claimed;
+  logic [PROXY_COUNT_W-1:0] proxy_claimed;
+  logic [COMMAND_COUNT_W-1:0] command_claim_change;
+  logic [DECISION_COUNT_W-1:0] decision_claim_change;
+  logic [PROXY_COUNT_W-1:0] proxy_claim_change;
+
+  always_comb begin
+    command_claim_change = '0;
+    decision_claim_change = '0;
+    proxy_claim_change = '0;
+    if (phase[0]) begin
+      command_claim_change = COMMAND_COUNT_W'(command_need) - COMMAND_COUNT_W'(command_claims[2]);
+      decision_claim_change = DECISION_COUNT_W'(decision_need) - DECISION_COUNT_W'(decision_claims[2]);
+      proxy_claim_change = PROXY_COUNT_W'(proxy_need) - PROXY_COUNT_W'(proxy_claims[2]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      command_claims <= '0;
+      decision_claims <= '0;
+      proxy_claims <= '0;
+      command_claimed <= '0;
+      decision_claimed <= '0;
+      proxy_claimed <= '0;
+    end else begin
+      if (phase[0]) begin
+        command_claims <= {command_claims[1:0], command_need};
+        decision_claims <= {decision_claims[1:0], decision_need};
+        proxy_claims <= {proxy_claims[1:0], proxy_need};
+      end
+      command_claimed <= command_claimed + command_claim_change + COMMAND_COUNT_W'(command_push)
+                         - COMMAND_COUNT_W'(cmd_valid && cmd_ready);
+      decision_claimed <= decision_claimed + decision_claim_change + DECISION_COUNT_W'(decision_push)
+                          - DECISION_COUNT_W'(decision_valid && decision_ready);
+      proxy_claimed <= proxy_claimed + proxy_claim_change + PROXY_COUNT_W'(proxy_push)
+                       - PROXY_COUNT_W'(proxy_valid && proxy_ready);
+    end
+  end
+
+  assign command_room[0] = command_claimed <= COMMAND_COUNT_W'(COMMAND_DEPTH - 1);
+  assign command_room[1] = command_claimed <= COMMAND_COUNT_W'(COMMAND_DEPTH - 2);
+  assign decision_room = decision_claimed <= DECISION_COUNT_W'(DECISION_DEPTH - 1);
+  assign proxy_room = proxy_claimed <= PROXY_COUNT_W'(PROXY_DEPTH - 1);
 
   // Decision queues toward the core domain
   assign cmd_data = unpack_command(command_head);
@@ -234,8 +294,7 @@ module twa_engine
 
   twa_engine_fifo #(
     .WIDTH($bits(queued_command_t)),
-    .DEPTH(COMMAND_DEPTH),
-    .LIMIT(COMMAND_LIMIT)
+    .DEPTH(COMMAND_DEPTH)
   ) u_command_queue (
     .clk(core_clk),
     .reset(core_reset),
@@ -243,14 +302,12 @@ module twa_engine
     .write_valid(command_push),
     .read_data(command_head),
     .read_valid(cmd_valid),
-    .read_ready(cmd_ready),
-    .space(command_space)
+    .read_ready(cmd_ready)
   );
 
   twa_engine_fifo #(
     .WIDTH($bits(west_decision_t)),
-    .DEPTH(DECISION_DEPTH),
-    .LIMIT(DECISION_LIMIT)
+    .DEPTH(DECISION_DEPTH)
   ) u_decision_queue (
     .clk(core_clk),
     .reset(core_reset),
@@ -258,14 +315,12 @@ module twa_engine
     .write_valid(decision_push),
     .read_data(decision_data),
     .read_valid(decision_valid),
-    .read_ready(decision_ready),
-    .space(decision_space)
+    .read_ready(decision_ready)
   );
 
   twa_engine_fifo #(
     .WIDTH($bits(queued_proxy_t)),
-    .DEPTH(PROXY_DEPTH),
-    .LIMIT(PROXY_LIMIT)
+    .DEPTH(PROXY_DEPTH)
   ) u_proxy_queue (
     .clk(core_clk),
     .reset(core_reset),
@@ -273,8 +328,7 @@ module twa_engine
     .write_valid(proxy_push),
     .read_data(proxy_head),
     .read_valid(proxy_valid),
-    .read_ready(proxy_ready),
-    .space(proxy_space)
+    .read_ready(proxy_ready)
   );
 
 endmodule

@@ -1,8 +1,7 @@
 // Engine decision queue
 module twa_engine_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 8,
-  parameter int LIMIT = 4
+  parameter int DEPTH = 8
 ) (
   input  logic clk,
   input  logic reset,
@@ -12,9 +11,7 @@ module twa_engine_fifo #(
 
   output logic [WIDTH-1:0] read_data,
   output logic read_valid,
-  input  logic read_ready,
-
-  output logic space
+  input  logic read_ready
 );
 
   localparam int POINTER_W = $clog2(DEPTH);
@@ -45,7 +42,6 @@ module twa_engine_fifo #(
       write_pointer <= '0;
       count <= '0;
       read_valid <= 1'b0;
-      space <= 1'b1;
     end else begin
       if (write_valid) begin
         write_pointer <= (write_pointer == LAST) ? '0 : write_pointer + 1'b1;
@@ -55,7 +51,6 @@ module twa_engine_fifo #(
       end
       count <= count_next;
       read_valid <= count_next != '0;
-      space <= count_next <= COUNT_W'(LIMIT);
     end
   end
 

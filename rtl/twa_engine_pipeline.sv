@@ -52,7 +52,8 @@ module twa_engine_pipeline
   output logic [LOGIN_W-1:0] step_login,
   input  logic step_taken,
 
-  output logic [7:0] streams_in_use
+  output logic [7:0] streams_in_use,
+  output logic east_hold
 );
 
   typedef struct packed {
@@ -787,6 +788,7 @@ module twa_engine_pipeline
               slot_next.burst_open = burst_end > entry.rcvd_words;
               slot_next.releasing = entry.parked != '0;
               slot_next.release_tail = entry.tail;
+              slot_next.release_frames = entry.parked;
               slot_op.arm = 1'b1;
             end
           end else if (is_response && early_status) begin
@@ -831,6 +833,7 @@ module twa_engine_pipeline
             slot_op.write = 1'b1;
             slot_op.index = slot.index;
             slot_next.releasing = 1'b0;
+            slot_next.release_frames = '0;
             if (slot_complete) begin
               slot_op.free = 1'b1;
               slot_op.release_rows = slot.slot.promise_rows;
@@ -961,6 +964,47 @@ module twa_engine_pipeline
       login_next.active = 1'b0;
     end
   end
+
+  // Hold east events while an exchange holds many frames
+  // The parked count has 7 bits, and a host that sends frames much smaller
+  // than its login's frame size can park more before the remote asks for
+  // them. Frames of a release in flight count too, because those beyond the
+  // burst end are parked again at its report. The hold takes effect two
+  // events late, so the limit leaves room for two more frames.
+  localparam logic [7:0] HELD_LIMIT = 8'd120;
+
+  logic [6:0] releasing_before;
+  logic [6:0] releasing_after;
+  logic [7:0] held_before;
+  logic [7:0] held_after;
+  logic full_before;
+  logic full_after;
+  logic [1:0] full_exchanges;
+
+  assign releasing_before = releasing ? slot.slot.release_frames : 7'd0;
+
+  always_comb begin
+    releasing_after = releasing_before;
+    if (slot_op.write) begin
+      releasing_after = (!slot_op.free && slot_op.slot.releasing) ? slot_op.slot.release_frames : 7'd0;
+    end
+  end
+
+  assign held_before = {1'b0, entry.parked} + {1'b0, releasing_before};
+  assign held_after = {1'b0, new_entry.parked} + {1'b0, releasing_after};
+  assign full_before = live && held_before >= HELD_LIMIT;
+  assign full_after = new_valid && held_after >= HELD_LIMIT;
+
+  // At most two exchanges can hold 120 frames in 256 rows
+  always_ff @(posedge div2_clk) begin
+    if (core_reset) begin
+      full_exchanges <= 2'd0;
+    end else if (touch) begin
+      full_exchanges <= full_exchanges + 2'(full_after) - 2'(full_before);
+    end
+  end
+
+  assign east_hold = full_exchanges != 2'd0;
 
   // Write-back stage
 

@@ -91,6 +91,7 @@ package twa_engine_pkg;
     logic waiting;
     logic releasing;
     logic [ROW_W-1:0] release_tail;
+    logic [6:0] release_frames;
   } slot_t;
 
   typedef struct packed {

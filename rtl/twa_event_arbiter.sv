@@ -9,6 +9,7 @@ module twa_event_arbiter
 
   input  east_event_t east_data,
   input  logic east_valid,
+  input  logic east_hold,
   output logic east_ready,
   input  west_event_t west_data,
   input  logic west_valid,
@@ -35,9 +36,12 @@ module twa_event_arbiter
   input  logic [LOGIN_W-1:0] step_login,
   output logic step_taken,
 
-  input  logic command_space,
-  input  logic decision_space,
-  input  logic proxy_space,
+  input  logic [1:0] command_room,
+  input  logic decision_room,
+  input  logic proxy_room,
+  output logic [1:0] command_need,
+  output logic decision_need,
+  output logic proxy_need,
 
   output engine_event_t event_data,
   output logic event_valid
@@ -73,13 +77,31 @@ module twa_event_arbiter
     end
   end
 
+  // Bound the queue entries each event can push
+  // Only FCP_DATA and ABTS can end a host side and drop its parked frames
+  // as a second command. A west frame pushes a command only when it is a
+  // transfer-ready, a status or a basic link reply.
+  logic east_two_commands;
+  logic east_proxy;
+  logic west_command;
+  logic [1:0] east_commands;
+
+  assign east_two_commands = (east_data.type_code == TYPE_FCP && east_data.r_ctl == RCTL_FCP_DATA)
+                             || (east_data.type_code == TYPE_BLS && east_data.r_ctl == RCTL_ABTS);
+  assign east_proxy = east_two_commands || (east_data.type_code == TYPE_FCP && east_data.r_ctl == RCTL_FCP_CMND);
+  assign west_command = (west_data.type_code == TYPE_FCP
+                         && (west_data.r_ctl == RCTL_FCP_XFER_RDY || west_data.r_ctl == RCTL_FCP_RSP))
+                        || (west_data.type_code == TYPE_BLS
+                            && (west_data.r_ctl == RCTL_BA_ACC || west_data.r_ctl == RCTL_BA_RJT));
+  assign east_commands = east_two_commands ? 2'd2 : 2'd1;
+
   // Hold back events without queue room
-  assign request[EAST] = east_valid && command_space && proxy_space;
-  assign request[WEST] = west_valid && command_space && decision_space;
-  assign request[DONE] = done_valid && command_space;
+  assign request[EAST] = east_valid && !east_hold && command_room[east_two_commands] && (proxy_room || !east_proxy);
+  assign request[WEST] = west_valid && (command_room[0] || !west_command) && decision_room;
+  assign request[DONE] = done_valid && command_room[0];
   assign request[LOGIN] = login_valid;
-  assign request[GRANT] = grant_request && proxy_space;
-  assign request[STEP] = step_request && command_space && proxy_space;
+  assign request[GRANT] = grant_request && proxy_room;
+  assign request[STEP] = step_request && command_room[1] && proxy_room;
 
   // Rotate priority past the last winner
   always_comb begin
@@ -111,6 +133,37 @@ module twa_event_arbiter
   assign grant_taken = take && winner[GRANT];
   assign step_taken = take && winner[STEP];
   assign event_valid = take && request != '0;
+
+  // Report the claim of the event taken
+  always_comb begin
+    command_need = 2'd0;
+    decision_need = 1'b0;
+    proxy_need = 1'b0;
+    if (event_valid) begin
+      case (1'b1)
+        winner[EAST]: begin
+          command_need = east_commands;
+          proxy_need = east_proxy;
+        end
+        winner[WEST]: begin
+          command_need = {1'b0, west_command};
+          decision_need = 1'b1;
+        end
+        winner[DONE]: begin
+          command_need = 2'd1;
+        end
+        winner[GRANT]: begin
+          proxy_need = 1'b1;
+        end
+        winner[STEP]: begin
+          command_need = 2'd2;
+          proxy_need = 1'b1;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
 
   // Map the winner onto the common event
   always_comb begin
