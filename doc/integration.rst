@@ -65,7 +65,8 @@ any time. A low pulse of one cycle of the pin's clock is enough.
      - ``ring_out_valid`` is 0 from the second ``clk_ring`` edge after the
        fall, so the next ring node sees an idle ring. Traffic carries on.
    * - ``rst_ring_n`` rises
-     - The node forwards again from the third ``clk_ring`` edge after the rise.
+     - The node leaves reset at the third ``clk_ring`` edge after the rise and
+       forwards the flit presented at the fourth.
 
 While the core is in reset, the ring node keeps forwarding and answers requests
 for this block with error responses. After every core reset, software must

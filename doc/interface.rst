@@ -680,8 +680,8 @@ edges.
        write takes effect), but its response is lost.
    * - ``rst_ring_n`` rises
      - The node leaves reset at the third ``clk_ring`` edge after the rise.
-       Flits presented before that edge are dropped, and the one presented
-       at it is forwarded.
+       Flits presented up to that edge are dropped, and the one presented
+       at the fourth edge is the first that is forwarded.
 
 While the core is in reset, the ring node keeps forwarding and answers every
 request for this node with an error response. A request that was already

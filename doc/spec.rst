@@ -493,8 +493,8 @@ There are two reset pins, each asynchronous and active low:
   ring node keeps forwarding and answers requests for this node with error
   responses. Software must write the login table again after the release.
 * ``rst_ring_n`` resets the ring node alone, from the first ``clk_ring`` edge
-  after it falls to the third after it rises. Traffic, tables and registers
-  carry on.
+  after it falls to the third after it rises, and forwards again from the
+  fourth. Traffic, tables and registers carry on.
 
 A reset of either side also resets the other side of both ring FIFOs through a
 synchronized copy, and the copy releases only after the domain's own reset has
