@@ -99,10 +99,9 @@ set_false_path -hold -from $resets
 
 # Scan ports
 # The chains are used only in shift mode. The chip holds scan_in low outside
-# test, scan_out is not read, and scan_clk only feeds the deselected side of
-# the clock multiplexers.
+# test, and scan_out is not read. scan_clk gets no budget here, since it only
+# feeds the deselected side of the clock multiplexers.
 set_case_analysis 0 [get_ports scan_in*]
-set_input_delay 0 -clock clk_core [get_ports scan_clk]
 set_output_delay 0 -clock clk_core [get_ports scan_out*]
 set_false_path -to [get_ports scan_out*]
 
@@ -115,10 +114,12 @@ set pointer_syncs [get_pins u_ring_node.u_*_fifo.g_pointer_sync*.first_stage*/D]
 set_max_delay -ignore_clock_latency 1000 -to $pointer_syncs
 set_false_path -hold -to $pointer_syncs
 
+# Bound the request words read by the core
 set request_words [get_cells u_ring_node.u_request_fifo.storage*]
 set_max_delay -ignore_clock_latency 1000 -from $request_words -to [get_clocks clk_core]
 set_false_path -hold -from $request_words -to [get_clocks clk_core]
 
+# Bound the response words read by the ring node
 set response_words [get_cells u_ring_node.u_response_fifo.storage*]
 set_max_delay -ignore_clock_latency 1000 -from $response_words -to [get_clocks clk_ring]
 set_false_path -hold -from $response_words -to [get_clocks clk_ring]

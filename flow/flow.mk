@@ -46,20 +46,20 @@ $(FLOW_DIR)/platform.tcl: flow/config.mk
 $(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/platform.tcl flow/floorplan.tcl flow/open.tcl $(FUNC_SDC)
 	$(call RUN_STAGE,floorplan)
 
-$(FLOW_DIR)/2_2_macros.odb: $(FLOW_DIR)/2_1_floorplan.odb flow/macros.tcl
+$(FLOW_DIR)/2_2_macros.odb: $(FLOW_DIR)/2_1_floorplan.odb flow/macros.tcl flow/open.tcl
 	$(call RUN_STAGE,macros)
 
-$(FLOW_DIR)/2_3_pins.odb: $(FLOW_DIR)/2_2_macros.odb flow/pins.tcl
+$(FLOW_DIR)/2_3_pins.odb: $(FLOW_DIR)/2_2_macros.odb flow/pins.tcl flow/open.tcl
 	$(call RUN_STAGE,pins)
 
-$(FLOW_DIR)/2_4_pdn.odb: $(FLOW_DIR)/2_3_pins.odb flow/pdn.tcl
+$(FLOW_DIR)/2_4_pdn.odb: $(FLOW_DIR)/2_3_pins.odb flow/pdn.tcl flow/open.tcl
 	$(call RUN_STAGE,pdn)
 
 # Scan chains and placement
-$(FLOW_DIR)/2_5_scan.odb: $(FLOW_DIR)/2_4_pdn.odb flow/scan.tcl
+$(FLOW_DIR)/2_5_scan.odb: $(FLOW_DIR)/2_4_pdn.odb flow/scan.tcl flow/open.tcl
 	$(call RUN_STAGE,scan)
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_5_scan.odb flow/place.tcl
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_5_scan.odb flow/place.tcl flow/open.tcl
 	$(call RUN_STAGE,place)
 
 # Floorplan and scan check on the placed design

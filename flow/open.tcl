@@ -29,9 +29,11 @@ proc open_stage {odb} {
   }
 
   # Leave scan_en free, so that the scan inputs are timed too and the shift
-  # paths get hold repair in the same run
+  # paths get hold repair in the same run. scan_en itself only has to settle
+  # within a scan clock period.
   unset_case_analysis [get_ports scan_en]
   set_input_delay 0 -clock clk_core [get_ports scan_en]
+  set_max_delay 10000 -from [get_ports scan_en]
 
   source $::env(SET_RC_TCL)
   set_dont_use $::env(DONT_USE_CELLS)

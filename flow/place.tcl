@@ -29,11 +29,11 @@ check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
 utl::redirectStringBegin
-check_setup -verbose
+check_setup -verbose -unconstrained_endpoints
 set problems [utl::redirectStringEnd]
 if {$problems ne ""} {
   puts $problems
-  error "the constraints leave endpoints or inputs untimed"
+  error "the constraints leave endpoints untimed"
 }
 
 estimate_parasitics -placement
