@@ -8,7 +8,7 @@ export THREADS
 
 include flow/flow.mk
 
-.PHONY: all ci check bench model signoff early
+.PHONY: all ci check bench model signoff early four-state four-state-bad
 
 all: place
 
@@ -21,6 +21,8 @@ check:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
 	$(MAKE) early
+	$(MAKE) four-state
+	$(MAKE) four-state-bad
 
 early: build/flow/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.odb
@@ -30,6 +32,18 @@ bench:
 
 model:
 	$(MAKE) -C model
+
+# Run the top in Icarus and require every control output known after reset
+four-state:
+	bash tests/four_state/run.sh
+
+# Show the four-state check failing when the divider is never synced
+four-state-bad:
+	@if bash tests/four_state/run.sh +skip_sync; then \
+	  echo "FAIL: the four-state check passed with the divider left unknown"; exit 1; \
+	else \
+	  echo "PASS: the four-state check rejected the run with the divider left unknown"; \
+	fi
 
 # The full run needs the routed database, which the flow does not build yet
 signoff: place

@@ -96,8 +96,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/twa_top.func.sdc",
-      "constraints/twa_top.shift.sdc"
+      "constraints/twa_top.func.sdc"
     ]
   },
   "goal": {

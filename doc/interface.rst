@@ -885,7 +885,15 @@ These are the specification's limits on the block's function:
   bytes, and while fewer than 16 proxied writes expect data from their hosts.
 * SEQ_CNT counts modulo 256 within a remote burst, so a burst of more than 256
   frames repeats SEQ_CNT values. Frames of 1 KB or more cannot reach this.
-* At most 127 frames of one exchange can be held in the buffer at a time.
+* At most 122 frames of one exchange are held in the buffer at a time. While an
+  exchange holds 120 or more, every east frame waits, so ``fc_rx_ready`` falls
+  for all hosts until the remote asks for that data or the exchange ends. A
+  younger tape write that reaches this point while an older write of its
+  stream still waits for host data stops east traffic until a host aborts one
+  of them. Only hosts that send frames far smaller than their login's frame
+  size can reach it.
+* SEQ_ID folds the burst end to 8 bits, so two bursts of one write can carry
+  the same SEQ_ID (burst ends of 258 and 513 words both give 0x03).
 * A host that reuses one OX_ID can have at most two writes in flight, because
   the exchange set has two ways.
 * A host that sends frames smaller than its login's frame size can fill the
