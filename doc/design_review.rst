@@ -203,9 +203,9 @@ the two protocol models.
      - high
      - An FCP_DATA frame of an accelerated login with no host-open exchange is
        dropped and counted, and such an ABTS gets a local BA_RJT.
-     - ``make model`` (tape protocol). ``+test=errors`` covers the local
-       BA_RJT for an ABTS of no exchange. The failing sequence itself: bench
-       run pending.
+     - ``make model`` (tape protocol), ``+test=errors`` (the remote fails a
+       granted tape write before its data, then the host's ABTS gets a local
+       BA_RJT and a late data frame is dropped and counted).
    * - M2
      - The remote's status for W1 crosses the host's forwarded ABTS on the
        WAN. The exchange was freed at the status, so the remote's BA_RJT
@@ -213,7 +213,8 @@ the two protocol models.
      - high
      - An exchange with a forwarded ABTS stays until its BA_ACC or BA_RJT,
        which frees it whatever came before.
-     - ``make model`` (tape protocol). Bench run pending.
+     - ``make model`` (tape protocol), ``+test=errors`` (status crossing a
+       forwarded ABTS, then BA_RJT, both with the host OX_ID).
    * - M3
      - An ABTS for a tape command still held behind the window's oldest was
        forwarded to a remote that had never seen the exchange. When the
@@ -223,8 +224,8 @@ the two protocol models.
      - An ABTS for a window command that has not been released gets a local
        BA_ACC, and its held frames are dropped and its entry freed at once.
      - ``make model`` (tape protocol), ``+test=errors`` (ABTS of a held tape
-       command). The case with the older write failing afterwards: bench run
-       pending.
+       command gets BA_ACC, then the oldest write fails and exactly one
+       deferred error follows).
    * - M4
      - A remote error aborted and freed a younger window write whose host
        side was still open. The host never got a status for it, and the model
@@ -234,24 +235,30 @@ the two protocol models.
        frame or when it leaves the window, with the deferred CHECK CONDITION
        while the stream is deferred and BUSY after that. Its later data frames
        are dropped and counted.
-     - ``make model`` (tape protocol). Bench run pending.
+     - ``make model`` (tape protocol), ``+test=errors`` (W1's error swept over
+       twelve offsets of W2's data).
    * - M5
      - On a remote error for a write with early status, the failed write's
        own held data was not dropped, and its rows were never freed.
      - medium
      - The failed write's held data is dropped when its exchange closes.
-     - ``make model`` (tape protocol). Bench run pending.
+     - ``make model`` (tape protocol), ``+test=errors`` (a write with all its
+       data parked fails, then two 14 KB writes are granted at once).
    * - M6
      - Rows promised by a grant were returned only as data arrived. An
        exchange that ended before its granted data arrived (remote error,
        abort) kept them promised for ever.
      - medium
      - The rows still promised to an exchange are returned when it ends.
-     - ``make model`` (tape protocol). Bench run pending.
+     - ``make model`` (tape protocol), ``+test=errors`` (a granted write fails
+       before its data, then two 14 KB writes get full chunks at once).
    * - M7
      - A login write is written at write-back and the login table has no
        bypass. A command one or two div2 cycles behind it read the old login
        word while the login valid bit was already new.
      - high
      - After a login write the engine takes no event for two div2 cycles.
-     - ``make model`` (engine pipeline). Bench run pending.
+     - ``make model`` (engine pipeline), ``+test=ring`` (twenty commands
+       across a login write switch from the old treatment to the new exactly
+       once). The ports cannot show the cycle at which the engine takes the
+       write, so a stale read just after it would pass as a later switch.
