@@ -40,6 +40,7 @@ three times the planned cell count (see `doc/spec.rst`, section Size).
 | Proxied transfer-ready latency | at most 20 core cycles | 16 | bench `+test=latency` |
 | Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 18 of 20 | `signoff --only mutants` |
 | Constraints before routing | `signoff run --early` | lock, placement (taps), exceptions, constrained and sdc pass; SIGNOFF PARTIAL | run 3 database |
+| Dividers in fixed phase to core after `div_sync` | shown by a short simulation | div4 edges 5 + 4k and div2 edges 3 + 2k core edges after the sampling edge, for a sync in every phase, no short cycle, reset released on a div4 edge (`make divider-phase`) | Icarus run |
 | Control outputs known after reset, four-state | none unknown | none unknown, 20 frames each way (`make four-state`) | Icarus run |
 | Sign-off | SIGNOFF PASS | not run (no routed database) | open |
 
@@ -52,9 +53,8 @@ Open items, with their figures, stand in `signoff/pending`:
 - the clock trees, routing, GDS, hand-off views, power and IR analysis and the
   full sign-off run, which the flow does not build yet, and with them the
   insertion-delay, skew and crossing-skew targets;
-- the project's own divider-phase simulation and scan-shift simulation, not
-  written yet (the bench's `sync` and `resets` runs cover `div_sync` at every
-  phase at the ports);
+- the project's own scan-shift simulation through every chain, not written yet
+  (the chains are counted and checked by `flow/check_floorplan.tcl` only);
 - the cell count, three times the planned estimate.
 
 Known weaknesses of the function are listed in `doc/interface.rst` (section
@@ -88,10 +88,11 @@ counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make check` | The landing checks, run by CI: `signoff run --only lock,design,bench,mutants`, the flow through placement, the floorplan check and its failing case, `signoff run --early` on the placed database, and the four-state run and its failing case; it takes about 80 minutes at 8 threads, mostly synthesis and placement of 150,000 cells |
+| `make check` | The landing checks, run by CI: `signoff run --only lock,design,bench,mutants`, the flow through placement, the floorplan check and its failing case, `signoff run --early` on the placed database, and the four-state and divider-phase runs with their failing cases; it takes about 80 minutes at 8 threads, mostly synthesis and placement of 150,000 cells |
 | `make place` | Synthesis, floorplan, macros, pins, power grid, scan and placement into `build/flow/` |
 | `make model` | Both Murphi models (not in CI) |
 | `make four-state` | The four-state Icarus run of the top |
+| `make divider-phase` | The divider phase simulation |
 | `make signoff` | The full sign-off run (needs the routed database, not yet built) |
 
 The test command is `make check`.
