@@ -90,7 +90,8 @@ the two protocol models.
      - During a stretched divided cycle the east scheduler and the west lane
        reader stall.
      - ``+test=sync`` (``div_sync`` at every wrong phase under traffic both
-       ways, every frame checked)
+       ways, every frame checked), ``make divider-phase`` (divided edges in
+       fixed phase after a sync in every phase, no short cycle)
    * - R8
      - After one remote error, the statuses of the younger aborted writes
        raise a second deferred error and abort a later, healthy write.
@@ -109,7 +110,8 @@ the two protocol models.
        edge of a reset, and the WAN ports and all three domains enter and
        leave reset together at div4 edges.
      - ``+test=resets`` (release at each phase, both inputs driven in the
-       first ready cycle), ``+test=sync``
+       first ready cycle), ``+test=sync``, ``make divider-phase`` (reset
+       released on a div4 edge)
    * - R10
      - A row of the login SRAM and three pairs, 153 um long, beside the 30 um
        keep-out in a 170 um die puts a data bank over the keep-out.
