@@ -74,6 +74,7 @@ one write can carry the same SEQ_ID.
 | `signoff/` | Sign-off configuration, the specification's limits, and the pending list |
 | `doc/` | Specification, interface, integration notes and design review table |
 | `runs/` | Table of flow runs and a record of each run that decided something |
+| `tests/four_state/`, `tests/divider_phase/` | The project's own four-state run of the top and divider phase simulation |
 | `tests/cases/` | Inputs that the project's own checks are shown to fail on |
 
 ## Tools
