@@ -47,3 +47,9 @@ um, height 1.10 times the width, no cell in the keep-out, the SRAM pairs with
 
 Not run: the clock tree, routing, hold repair, extraction, and the sign-off
 timing at the fast corner.
+
+A rehearsal of the landing checks (``.ci/run`` in a fresh clone of commit
+1fa9361, with an empty HOME and an empty build folder) took about 65 minutes
+and gave the same placement to the cell and the picosecond (158,319 cells,
+-33.6 ps on core), the floorplan check's pass and its failure on the SRAM in
+the keep-out, and the same early sign-off result.

@@ -89,7 +89,7 @@ counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make check` | The landing checks, run by CI: `signoff run --only lock,design,bench,mutants`, the flow through placement, the floorplan check and its failing case, `signoff run --early` on the placed database, and the four-state and divider-phase runs with their failing cases; it takes about 80 minutes at 8 threads, mostly synthesis and placement of 150,000 cells |
+| `make check` | The landing checks, run by CI: `signoff run --only lock,design,bench,mutants`, the flow through placement, the floorplan check and its failing case, `signoff run --early` on the placed database, and the four-state and divider-phase runs with their failing cases; it took about 70 minutes at 8 threads in a clean clone, mostly synthesis and placement of 150,000 cells |
 | `make place` | Synthesis, floorplan, macros, pins, power grid, scan and placement into `build/flow/` |
 | `make model` | Both Murphi models (not in CI) |
 | `make four-state` | The four-state Icarus run of the top |
