@@ -21,14 +21,38 @@ STAGE_ENV := FLOW_DIR=$(CURDIR)/$(FLOW_DIR) FLOW_VARS=$(CURDIR)/$(FLOW_DIR)/plat
 RUN_STAGE = set -o pipefail; mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports; \
   $(STAGE_ENV) $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad flow-clean
+# Stage inputs by content
+# A stage is run again when the content of its scripts or constraints
+# changes, not their dates, so a fresh checkout keeps an existing build.
+STAMP_DIR := $(FLOW_DIR)/inputs
+STAGE_INPUTS = flow/$(1).tcl flow/open.tcl $(FUNC_SDC)
+INPUTS_synth := $(RTL_FILES) flow/config.mk
+INPUTS_config := flow/config.mk
+$(foreach stage,floorplan macros pins pdn scan place cts,\
+  $(eval INPUTS_$(stage) := $(call STAGE_INPUTS,$(stage))))
+$(foreach stage,cts_repair groute droute eco finish,\
+  $(eval INPUTS_$(stage) := $(call STAGE_INPUTS,$(stage)) flow/open_tree.tcl))
+
+$(STAMP_DIR)/%.sha: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@sha1sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== inputs of $* changed"; fi
+
+.PRECIOUS: $(STAMP_DIR)/%.sha
+.PHONY: FORCE
+FORCE:
+
+.PHONY: synth floorplan place cts route gds check-floorplan check-floorplan-bad flow-clean
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_4_pdn.odb
 place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_2_route.odb
+gds: $(FLOW_DIR)/6_final.gds
 
 # Synthesis
-$(FLOW_DIR)/1_synth.v: $(RTL_FILES) flow/config.mk
+$(FLOW_DIR)/1_synth.v: $(STAMP_DIR)/synth.sha
 	@echo "== synthesis of twa_top"
 	rm -rf $(ORFS_DIR)/results $(ORFS_DIR)/logs $(ORFS_DIR)/reports
 	mkdir -p $(FLOW_DIR)/reports
@@ -38,29 +62,65 @@ $(FLOW_DIR)/1_synth.v: $(RTL_FILES) flow/config.mk
 	@grep -E "Number of cells|Chip area" $(FLOW_DIR)/reports/1_synth_stat.txt | tail -2
 
 # Platform settings for the OpenROAD stages
-$(FLOW_DIR)/platform.tcl: flow/config.mk
+$(FLOW_DIR)/platform.tcl: $(STAMP_DIR)/config.sha
 	$(ORFS) vars
 	cp $(ORFS_OBJECTS)/vars.tcl $@
 
 # Floorplan, macros, pins, power grid
-$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/platform.tcl flow/floorplan.tcl flow/open.tcl $(FUNC_SDC)
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/platform.tcl $(STAMP_DIR)/floorplan.sha
 	$(call RUN_STAGE,floorplan)
 
-$(FLOW_DIR)/2_2_macros.odb: $(FLOW_DIR)/2_1_floorplan.odb flow/macros.tcl flow/open.tcl
+$(FLOW_DIR)/2_2_macros.odb: $(FLOW_DIR)/2_1_floorplan.odb $(STAMP_DIR)/macros.sha
 	$(call RUN_STAGE,macros)
 
-$(FLOW_DIR)/2_3_pins.odb: $(FLOW_DIR)/2_2_macros.odb flow/pins.tcl flow/open.tcl
+$(FLOW_DIR)/2_3_pins.odb: $(FLOW_DIR)/2_2_macros.odb $(STAMP_DIR)/pins.sha
 	$(call RUN_STAGE,pins)
 
-$(FLOW_DIR)/2_4_pdn.odb: $(FLOW_DIR)/2_3_pins.odb flow/pdn.tcl flow/open.tcl
+$(FLOW_DIR)/2_4_pdn.odb: $(FLOW_DIR)/2_3_pins.odb $(STAMP_DIR)/pdn.sha
 	$(call RUN_STAGE,pdn)
 
 # Scan chains and placement
-$(FLOW_DIR)/2_5_scan.odb: $(FLOW_DIR)/2_4_pdn.odb flow/scan.tcl flow/open.tcl
+$(FLOW_DIR)/2_5_scan.odb: $(FLOW_DIR)/2_4_pdn.odb $(STAMP_DIR)/scan.sha
 	$(call RUN_STAGE,scan)
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_5_scan.odb flow/place.tcl flow/open.tcl
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_5_scan.odb $(STAMP_DIR)/place.sha
 	$(call RUN_STAGE,place)
+
+# Clock trees
+$(FLOW_DIR)/4_1_tree.odb: $(FLOW_DIR)/3_place.odb $(STAMP_DIR)/cts.sha
+	$(call RUN_STAGE,cts)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_tree.odb $(STAMP_DIR)/cts_repair.sha
+	$(call RUN_STAGE,cts_repair)
+
+# Routing and fill
+$(FLOW_DIR)/5_1_groute.odb: $(FLOW_DIR)/4_cts.odb $(STAMP_DIR)/groute.sha
+	$(call RUN_STAGE,groute)
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_groute.odb $(STAMP_DIR)/droute.sha
+	$(call RUN_STAGE,droute)
+
+# Timing ECO on the routed wires
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(STAMP_DIR)/eco.sha
+	$(call RUN_STAGE,eco)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb $(STAMP_DIR)/finish.sha
+	$(call RUN_STAGE,finish)
+
+# Stream the layout with the cells' GDS
+# The layer map and LEF paths come from the kit's KLayout technology, made at
+# run time with the LEF paths counted from build/flow, where the DEF is.
+KLAYOUT_TECH := $(FLOW_DIR)/klayout.lyt
+$(KLAYOUT_TECH): $(FLOW_DIR)/platform.tcl
+	source <(sed -n 's/^set env(\([A-Z_]*\)) "\(.*\)"$$/export \1="\2"/p' $(FLOW_DIR)/platform.tcl | sed 's/\$$::env(\([A-Z_]*\))/$${\1}/g'); \
+	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $@ \
+	  --lef-files $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS --reference-dir $(CURDIR)/$(FLOW_DIR)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(KLAYOUT_TECH)
+	set -o pipefail; source <(sed -n 's/^set env(\([A-Z_]*\)) "\(.*\)"$$/export \1="\2"/p' $(FLOW_DIR)/platform.tcl | sed 's/\$$::env(\([A-Z_]*\))/$${\1}/g'); \
+	  klayout -zz -rd design_name=twa_top -rd in_def=$(FLOW_DIR)/6_final.def -rd in_files="$$GDS_FILES" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/logs/gds.log
 
 # Floorplan and scan check on the placed design
 check-floorplan: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/platform.tcl

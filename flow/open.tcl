@@ -18,7 +18,16 @@ foreach lib $::env(FAST_LIB_FILES) {
 proc open_stage {odb} {
   puts "== reading $odb"
   read_db $::flow_dir/$odb
+  read_constraints
+  source $::env(SET_RC_TCL)
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 
+# Read the functional constraints
+# Once ::clock_tree_built is set, the clocks are propagated and the port
+# budgets count from the tree's mean arrival. OpenSTA cannot replace an input
+# delay that has a reference pin, so this is read once after the tree.
+proc read_constraints {} {
   # Stop on a constraint that names nothing
   utl::redirectStringBegin
   read_sdc $::func_sdc
@@ -34,9 +43,6 @@ proc open_stage {odb} {
   unset_case_analysis [get_ports scan_en]
   set_input_delay 0 -clock clk_core [get_ports scan_en]
   set_max_delay 10000 -from [get_ports scan_en]
-
-  source $::env(SET_RC_TCL)
-  set_dont_use $::env(DONT_USE_CELLS)
 }
 
 # Measure utilization as the specification counts it: cells and macros over

@@ -1,0 +1,208 @@
+# Clock trees
+
+source flow/open.tcl
+open_stage 3_place.odb
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Estimate clock wires on M5, where the tree is routed
+# The platform's default of 51 ohm/um is the M2 figure and makes every tree
+# deeper than it needs to be.
+set_wire_rc -clock -layer M5
+
+# Move the clock muxes, the core root buffer and the divider gates beside clk_core
+# Every tree of the core domain then starts from one point, so core, div2 and
+# div4 see the same wire to their roots.
+set entry [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set entry_x [expr {([$entry xMin] + [$entry xMax]) / 2}]
+set entry_y [expr {[[$block getCoreArea] yMax] - 3 * $dbu}]
+set offset [expr {-6 * $dbu}]
+foreach name {u_clocks.u_core_mux.u_select_inverter u_clocks.u_core_mux.u_cell u_clocks.u_core_root.u_cell
+  u_clocks.u_div2_gate.u_cell u_clocks.u_div4_gate.u_cell} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "clock cell $name not found"
+  }
+  $inst setLocation [expr {$entry_x + $offset}] $entry_y
+  $inst setPlacementStatus PLACED
+  set offset [expr {$offset + 3 * $dbu}]
+}
+
+# Give the clock entry cells the fastest flavour and a stronger drive
+# They lie on every clock path from clk_core, so each picosecond here comes off
+# the insertion delay of all three clocks.
+foreach {name master} {u_clocks.u_core_mux.u_cell AO22x2_ASAP7_75t_SL u_clocks.u_core_root.u_cell BUFx16f_ASAP7_75t_SL
+  u_clocks.u_div2_gate.u_cell ICGx4_ASAP7_75t_SL u_clocks.u_div4_gate.u_cell ICGx4_ASAP7_75t_SL
+  u_clocks.u_ring_mux.u_cell AO22x2_ASAP7_75t_SL} {
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+
+# Find the four tree roots
+proc driven_net {inst_name pin_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "clock cell $inst_name not found"
+  }
+  return [[[$inst findITerm $pin_name] getNet] getName]
+}
+set roots [dict create \
+  clk_core [driven_net u_clocks.u_core_root.u_cell Y] \
+  clk_div2 [driven_net u_clocks.u_div2_gate.u_cell GCLK] \
+  clk_div4 [driven_net u_clocks.u_div4_gate.u_cell GCLK] \
+  clk_ring [driven_net u_clocks.u_ring_mux.u_cell Y]]
+puts "tree roots: $roots"
+
+# Take the SRAM clock pins off the trees
+# The tree builder gives macros a tree of their own, which clocked them far
+# ahead of the flops. Each SRAM is hung on a leaf of its register tree after
+# the tree is built.
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  set root ""
+  dict for {clock name} $roots {
+    if {[$net getName] eq $name} {
+      set root $clock
+    }
+  }
+  if {$root eq ""} {
+    error "[$inst getName] is clocked by [$net getName], which is no tree root"
+  }
+  $pin disconnect
+  lappend srams [list $inst $root]
+  puts "[$inst getName] taken off $root"
+}
+
+# Build one tree on each root
+set_dont_use $::env(DONT_USE_CELLS)
+# The buffers are SLVT, since the core tree of 23,700 sinks is seven levels deep
+# and its insertion delay in LVT was 416 ps against the 350 ps target.
+clock_tree_synthesis -clk_nets [dict values $roots] \
+  -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
+  -repair_clock_nets
+
+# Find the clock root that a clock net descends from
+proc tree_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match u_clocks.* [$inst getName]]} {
+      return [$net getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Hang each SRAM on the nearest leaf net of its own tree, one SRAM a leaf
+set taken {}
+foreach entry $srams {
+  lassign $entry sram clock
+  set root [dict get $roots $clock]
+  lassign [[$sram findITerm clk] getAvgXY] found sram_x sram_y
+  set best ""
+  set best_distance 1e18
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set leaf 0
+    foreach load [$net getITerms] {
+      if {[regexp {^(DFF|SDF)} [[[$load getInst] getMaster] getName]]} {
+        set leaf 1
+      }
+    }
+    if {!$leaf || [$net getName] in $taken} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+    if {$distance >= $best_distance} continue
+    if {[tree_root $net] ne $root} continue
+    set best $net
+    set best_distance $distance
+  }
+  if {$best eq ""} {
+    error "no leaf of $clock found for [$sram getName]"
+  }
+  [$sram findITerm clk] connect $best
+  lappend taken [$best getName]
+  puts [format "%s on %s, %.1f um from its driver" [$sram getName] [$best getName] \
+    [expr {double($best_distance) / $dbu}]]
+}
+
+# Legalize the tree buffers
+detailed_placement
+
+# Time the trees from here on with propagated clocks
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report the mean arrival of each clock at its registers at the slow corner
+# The SRAMs are left out, as the port budgets leave them out.
+proc report_arrivals {} {
+  set times [dict create]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      dict lappend times $clock [dict get $corners slow]
+    }
+  }
+  set arrivals [dict create]
+  foreach clock {clk_core clk_div2 clk_div4 clk_ring} {
+    set values [dict get $times $clock]
+    dict set arrivals $clock [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "  %-8s mean arrival %6.1f ps over %5d registers" $clock [dict get $arrivals $clock] \
+      [llength $values]]
+  }
+  return $arrivals
+}
+puts "arrivals after the trees:"
+set arrivals [report_arrivals]
+
+# Balance core, div2 and div4
+# The latest of the three sets the aim, and each earlier clock gets a chain of
+# delay buffers in front of its tree, never more than its gap. RVT buffers
+# (about 33 ps each in front of a tree root) take the coarse part, then SLVT
+# buffers the rest. Each round corrects the step by what it measured. The
+# ring clock is asynchronous and is left alone.
+set root_pins {clk_core u_clocks.u_core_root.u_cell/Y clk_div2 u_clocks.u_div2_gate.u_cell/GCLK
+  clk_div4 u_clocks.u_div4_gate.u_cell/GCLK}
+set steps [dict create BUFx4_ASAP7_75t_R 33.0 BUFx4_ASAP7_75t_SL 15.0]
+set round 0
+foreach cell {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} {
+  incr round
+  set latest [tcl::mathfunc::max {*}[lmap clock [dict keys $root_pins] {dict get $arrivals $clock}]]
+  set step [dict get $steps $cell]
+  set added [dict create]
+  foreach clock [dict keys $root_pins] {
+    set gap [expr {$latest - [dict get $arrivals $clock]}]
+    set count [expr {int(floor(($gap + 0.3 * $step) / $step))}]
+    if {$gap <= 8.0 || $count < 1} continue
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -net [get_nets -of_objects [get_pins [dict get $root_pins $clock]]] \
+        -buffer_cell $cell -buffer_name clock_delay_${clock}_${round}_$index
+    }
+    dict set added $clock $count
+    puts [format "round %d: %s %.1f ps early, %d of %s added" $round $clock $gap $count $cell]
+  }
+  if {![dict size $added]} continue
+  detailed_placement
+  estimate_parasitics -placement
+  set before $arrivals
+  set arrivals [report_arrivals]
+  set gained 0.0
+  set count 0
+  dict for {clock number} $added {
+    set gained [expr {$gained + [dict get $arrivals $clock] - [dict get $before $clock]}]
+    incr count $number
+  }
+  if {$gained > 1.0} {
+    dict set steps $cell [expr {$gained / $count}]
+  }
+}
+
+write_db $flow_dir/4_1_tree.odb
