@@ -757,13 +757,26 @@ power grid script and checked by the first power run.
 Clock trees
 ~~~~~~~~~~~
 
-``clk_core``, ``clk_div2``, ``clk_div4`` and ``clk_ring`` each get their own tree. The
-three gates stand together beside the ``clk_core`` entry near the top centre.
-After the trees are built, a scripted step adds delay at the roots of the
-earlier trees until the mean arrivals of core, div2 and div4 agree within
-20 ps. That leaves most of the 80 ps skew limit for the spread within each
-tree. Insertion is counted from the ``clk_core`` port, and the project's own
-script reports insertion, skew per clock and skew per crossing at each corner.
+``clk_core``, ``clk_div2``, ``clk_div4`` and ``clk_ring`` each get their own tree,
+built from the four root nets by name. The clock multiplexers, the core root
+buffer and the two divider gates are fixed together beside the ``clk_core``
+entry at the top centre, in the SLVT flavour, so that every core-domain tree
+starts from one point. The tree buffers are SLVT too. In LVT the core tree of
+23,700 sinks was seven levels deep and its mean arrival 416 ps, against the
+350 ps insertion target.
+
+The SRAM clock pins are taken off before the trees are built and then
+connected one level above the nearest leaf of their own tree. The tree builder
+would otherwise give the macros a tree of their own, and on a leaf net they
+come a leaf buffer and a long wire after the flops.
+
+After the trees are built, a scripted step adds delay buffers beside the first
+buffer of each earlier tree until the mean arrivals of core, div2 and div4
+agree within 20 ps, never adding more than the gap to the latest. That leaves
+most of the 80 ps skew limit for the spread within each tree. Insertion is
+counted from the ``clk_core`` port, and ``flow/check_clocks.tcl`` reports
+insertion, skew per clock and skew per crossing at each corner, each corner
+timed alone.
 
 
 Port budgets

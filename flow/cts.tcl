@@ -13,7 +13,9 @@ set_wire_rc -clock -layer M5
 
 # Move the clock muxes, the core root buffer and the divider gates beside clk_core
 # Every tree of the core domain then starts from one point, so core, div2 and
-# div4 see the same wire to their roots.
+# div4 see the same wire to their roots. They are fixed there, since the tree
+# builder otherwise moves each root's driver to the middle of its sinks and
+# leaves a long unbuffered wire from the multiplexer.
 set entry [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set entry_x [expr {([$entry xMin] + [$entry xMax]) / 2}]
 set entry_y [expr {[[$block getCoreArea] yMax] - 3 * $dbu}]
@@ -25,7 +27,7 @@ foreach name {u_clocks.u_core_mux.u_select_inverter u_clocks.u_core_mux.u_cell u
     error "clock cell $name not found"
   }
   $inst setLocation [expr {$entry_x + $offset}] $entry_y
-  $inst setPlacementStatus PLACED
+  $inst setPlacementStatus FIRM
   set offset [expr {$offset + 3 * $dbu}]
 }
 
@@ -36,6 +38,28 @@ foreach {name master} {u_clocks.u_core_mux.u_cell AO22x2_ASAP7_75t_SL u_clocks.u
   u_clocks.u_div2_gate.u_cell ICGx4_ASAP7_75t_SL u_clocks.u_div4_gate.u_cell ICGx4_ASAP7_75t_SL
   u_clocks.u_ring_mux.u_cell AO22x2_ASAP7_75t_SL} {
   [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+
+# Remove the repeaters that placement put between the clock mux and the gates
+# repair_design buffered that net while the gates still lay where global
+# placement had left them. With the gates beside the mux the repeater only
+# adds about 50 ps and a long detour to every clock.
+set repeaters {}
+set source_net [[[$block findInst u_clocks.u_core_mux.u_cell] findITerm Y] getNet]
+set pending [list $source_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {[string match u_clocks.* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    lappend repeaters [$inst getName]
+    lappend pending [[$inst findITerm Y] getNet]
+  }
+}
+if {[llength $repeaters]} {
+  puts "removing clock repeaters: $repeaters"
+  remove_buffers {*}$repeaters
 }
 
 # Find the four tree roots
@@ -100,8 +124,12 @@ proc tree_root {net} {
   }
 }
 
-# Hang each SRAM on the nearest leaf net of its own tree, one SRAM a leaf
-set taken {}
+# Give each SRAM a leaf buffer of its own beside its clock pin
+# The buffer hangs on the net that drives the nearest leaf buffer of the
+# SRAM's tree, so the SRAM is clocked at the flops' level. On a leaf net the
+# SRAM came a leaf buffer and a long wire after the flops, about 35 ps at the
+# slow corner, which set the core insertion delay.
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 foreach entry $srams {
   lassign $entry sram clock
   set root [dict get $roots $clock]
@@ -117,21 +145,29 @@ foreach entry $srams {
         set leaf 1
       }
     }
-    if {!$leaf || [$net getName] in $taken} continue
+    if {!$leaf} continue
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
     if {$distance >= $best_distance} continue
     if {[tree_root $net] ne $root} continue
-    set best $net
+    set best $inst
     set best_distance $distance
   }
   if {$best eq ""} {
     error "no leaf of $clock found for [$sram getName]"
   }
-  [$sram findITerm clk] connect $best
-  lappend taken [$best getName]
-  puts [format "%s on %s, %.1f um from its driver" [$sram getName] [$best getName] \
-    [expr {double($best_distance) / $dbu}]]
+  set parent [[$best findITerm A] getNet]
+  set name [string map {. _} [$sram getName]]
+  set buffer [odb::dbInst_create $block $sram_buffer clock_sram_$name]
+  set net [odb::dbNet_create $block clock_sram_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  [$sram findITerm clk] connect $net
+  $buffer setLocation [expr {int($sram_x)}] [expr {int($sram_y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s on its own leaf buffer from %s, %.1f um from the nearest leaf" [$sram getName] \
+    [$parent getName] [expr {double($best_distance) / $dbu}]]
 }
 
 # Legalize the tree buffers
@@ -164,27 +200,34 @@ puts "arrivals after the trees:"
 set arrivals [report_arrivals]
 
 # Balance core, div2 and div4
-# The latest of the three sets the aim, and each earlier clock gets a chain of
-# delay buffers in front of its tree, never more than its gap. RVT buffers
-# (about 33 ps each in front of a tree root) take the coarse part, then SLVT
-# buffers the rest. Each round corrects the step by what it measured. The
-# ring clock is asynchronous and is left alone.
+# The latest of the three after the trees sets the aim, and each earlier clock
+# gets a chain of delay buffers in front of its tree, never more than its
+# gap. RVT buffers (about 40 ps each beside a tree root) take the coarse part,
+# then SLVT buffers the rest. Each round corrects the step by what it
+# measured. The ring clock is asynchronous and is left alone.
 set root_pins {clk_core u_clocks.u_core_root.u_cell/Y clk_div2 u_clocks.u_div2_gate.u_cell/GCLK
   clk_div4 u_clocks.u_div4_gate.u_cell/GCLK}
-set steps [dict create BUFx4_ASAP7_75t_R 33.0 BUFx4_ASAP7_75t_SL 15.0]
+set steps [dict create BUFx4_ASAP7_75t_R 40.0 BUFx4_ASAP7_75t_SL 20.0]
+set latest [tcl::mathfunc::max {*}[lmap clock [dict keys $root_pins] {dict get $arrivals $clock}]]
 set round 0
 foreach cell {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} {
   incr round
-  set latest [tcl::mathfunc::max {*}[lmap clock [dict keys $root_pins] {dict get $arrivals $clock}]]
   set step [dict get $steps $cell]
   set added [dict create]
   foreach clock [dict keys $root_pins] {
     set gap [expr {$latest - [dict get $arrivals $clock]}]
     set count [expr {int(floor(($gap + 0.3 * $step) / $step))}]
     if {$gap <= 8.0 || $count < 1} continue
+
+    # Put the chain beside the tree's first buffer, so that the gate or root
+    # buffer, not a delay buffer, drives the wire from the clock entry
+    set root_net [get_nets -of_objects [get_pins [dict get $root_pins $clock]]]
+    set first [lindex [get_pins -of_objects $root_net -filter "direction == input"] 0]
+    lassign [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $first]]] getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -net [get_nets -of_objects [get_pins [dict get $root_pins $clock]]] \
-        -buffer_cell $cell -buffer_name clock_delay_${clock}_${round}_$index
+      insert_buffer -net $root_net -buffer_cell $cell -buffer_name clock_delay_${clock}_${round}_$index \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      set root_net [get_nets -of_objects [get_pins [dict get $root_pins $clock]]]
     }
     dict set added $clock $count
     puts [format "round %d: %s %.1f ps early, %d of %s added" $round $clock $gap $count $cell]

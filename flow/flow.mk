@@ -19,7 +19,8 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 STAGE_ENV := FLOW_DIR=$(CURDIR)/$(FLOW_DIR) FLOW_VARS=$(CURDIR)/$(FLOW_DIR)/platform.tcl \
   QT_QPA_PLATFORM=offscreen
 RUN_STAGE = set -o pipefail; mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports; \
-  $(STAGE_ENV) $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log
+  $(STAGE_ENV) openroad -no_init -no_splash -threads $(or $(2),$(THREADS)) -exit flow/$(1).tcl 2>&1 \
+  | tee $(FLOW_DIR)/logs/$(1).log
 
 # Stage inputs by content
 # A stage is run again when the content of its scripts or constraints
@@ -42,7 +43,7 @@ $(STAMP_DIR)/%.sha: FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: synth floorplan place cts route gds check-floorplan check-floorplan-bad flow-clean
+.PHONY: synth floorplan place cts route gds views check-floorplan check-floorplan-bad flow-clean
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_4_pdn.odb
@@ -97,8 +98,10 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_tree.odb $(STAMP_DIR)/cts_repair.sha
 $(FLOW_DIR)/5_1_groute.odb: $(FLOW_DIR)/4_cts.odb $(STAMP_DIR)/groute.sha
 	$(call RUN_STAGE,groute)
 
+# Detailed routing runs at a fixed 12 threads, whatever THREADS says, so that
+# every build routes the same way.
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_groute.odb $(STAMP_DIR)/droute.sha
-	$(call RUN_STAGE,droute)
+	$(call RUN_STAGE,droute,12)
 
 # Timing ECO on the routed wires
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(STAMP_DIR)/eco.sha
@@ -144,3 +147,20 @@ check-floorplan-bad: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/platform.tcl
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
+
+# Hand-off views
+# Each corner's timing model and SPEF come from a session of its own. The slow
+# session also writes the abstract, the netlist and both SDCs.
+VIEW_DIR := build/views
+VIEW_ODB ?= $(FLOW_DIR)/6_final.odb
+
+$(VIEW_DIR)/twa_top.%.lib: $(VIEW_ODB) flow/views.tcl $(FUNC_SDC) constraints/twa_top.shift.sdc $(FLOW_DIR)/platform.tcl
+	set -o pipefail; mkdir -p $(VIEW_DIR)/logs; \
+	  $(STAGE_ENV) VIEW_CORNER=$* VIEW_ODB=$(CURDIR)/$(VIEW_ODB) VIEW_DIR=$(CURDIR)/$(VIEW_DIR) \
+	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/logs/views_$*.log
+
+$(VIEW_DIR)/twa_top.gds: $(FLOW_DIR)/6_final.gds
+	mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+views: $(VIEW_DIR)/twa_top.slow.lib $(VIEW_DIR)/twa_top.fast.lib $(VIEW_DIR)/twa_top.gds

@@ -1,0 +1,47 @@
+# Global routing
+
+source flow/open_tree.tcl
+open_tree_stage 4_cts.odb
+
+# Route signals on M2 to M7
+# M1 holds the cell pins and rails, and M8 and M9 the supply mesh.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M7
+
+# Reserve more of M2 and M3 for pin access
+# Global routing with the platform's 0.25 everywhere fills the lower layers,
+# where detailed routing then spends most of its time.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+
+# Route and report congestion
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $flow_dir/reports/5_1_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair slew and capacitance on global-route parasitics
+# Setup and hold are left to the ECO stage on the extracted wires. On
+# global-route parasitics each repair move routes again: setup repair of 1,512
+# endpoints ran 25 minutes, and hold repair of 245 endpoints 15 minutes,
+# without finishing a pass.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_repair.rpt
+check_placement -verbose
+
+# Repair antennas on the global routes
+# The kit's technology LEF has no antenna rules, so this finds nothing unless
+# the rules are added.
+if {[check_antennas -report_file $flow_dir/reports/5_1_antennas.rpt]} {
+  repair_antennas -iterations 5
+  check_placement -verbose
+}
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_stage 5_1_groute
+write_db $flow_dir/5_1_groute.odb
