@@ -145,9 +145,12 @@ the two protocol models.
      - A fixed 3 mW per fakeram_256x128 overstates the exchange ways and the
        banks against the specification's 15.8 mW of SRAM power.
      - low
-     - The per-macro power is set from the first power run so that the least
-       loaded bank and the login table carry their estimates.
-     - First power run in ``runs/``
+     - The SRAM Liberty gives every macro 2.82 mW at 1 GHz from its clock
+       alone. The sign-off adds 0.2 mW to each fakeram_256x128, so that the
+       least loaded bank carries at least 3 mW. The login table is above its
+       0.8 mW without an adder.
+     - Power settings in ``signoff/twa_top.toml``; the sign-off power and IR
+       checks on the routed database (``runs/r05-routing.rst``)
    * - C1
      - A remote error on a tape write with no younger writes in the window
        leaves the stream idle and returns it to the pool, so the error is never

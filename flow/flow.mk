@@ -101,7 +101,7 @@ $(FLOW_DIR)/5_1_groute.odb: $(FLOW_DIR)/4_cts.odb $(STAMP_DIR)/groute.sha
 # Detailed routing runs at a fixed 12 threads, whatever THREADS says, so that
 # every build routes the same way.
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_groute.odb $(STAMP_DIR)/droute.sha
-	$(call RUN_STAGE,droute,12)
+	export DROUTE_END_ITER=$(DROUTE_END_ITER); $(call RUN_STAGE,droute,12)
 
 # Timing ECO on the routed wires
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(STAMP_DIR)/eco.sha
