@@ -3,9 +3,9 @@ Flow runs
 
 Every figure below was read from the run's own reports in ``build/flow/``.
 Slack is the worst setup slack at the slow corner with 5% OCV, the
-specification's uncertainties, scan flops and clock gates, and ideal clocks.
-Hold, global-route overflow and DRC are not measured before the clock tree and
-routing stages, which these runs did not reach.
+specification's uncertainties, scan flops and clock gates. Runs 1 to 3 time
+ideal clocks, and later runs the built trees. Hold is the worst hold slack of
+the flow's own timing with both corners loaded.
 
 .. list-table::
    :header-rows: 1
@@ -58,3 +58,39 @@ routing stages, which these runs did not reach.
      - not run
      - not run
      - ``r03-placement.rst``
+   * - 4
+     - commit 2fe749a; trees of commit 729c315
+     - clock trees
+     - 152,123
+     - 170,080
+     - 57.7%
+     - -61.8 / -14.4 / +3.1
+     - -272
+     - +4.4 ps (10,490 hold buffers)
+     - not run
+     - not run
+     - ``r04-clock-trees.rst``
+   * - 5
+     - commit 2fe749a; run 4's trees
+     - detailed routing, first pass
+     - 152,123
+     - 170,082
+     - 57.7%
+     - -104.3 / not read / not read (global route)
+     - -31,333 (global route)
+     - -33.8 ps (global route)
+     - 0
+     - 49,380 after the first pass
+     - ``r05-routing.rst``
+   * - 6
+     - commit 2fe749a; trees of commit 953b4b1
+     - clock trees (tree stage only)
+     - 152,123
+     - not repaired
+     - not read
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - ``r06-clock-entry.rst``
