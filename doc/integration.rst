@@ -190,8 +190,10 @@ IR drop
 The specification allows 3% static IR drop per rail. The block's grid is fed at
 the chip's bump points on its own M8 and M9 mesh, so the block's analysis
 covers the whole path from bump to cell and the 3% applies to it in full. No
-part of the limit is left for the chip's grid. You must place the bumps over
-the block at the pitch that the block's analysis assumes, or closer, and
+part of the limit is left for the chip's grid. The analysis assumes bumps at
+43.2 um, two pitches of the block's M8 and M9 mesh, with VDD and VSS in a
+checkerboard and each 16 um pad over a strap of its own net. You must place
+the bumps over the block at that pitch or closer, aligned to the mesh, and
 connect them straight to the block's M8 and M9 supply pins. The block's drop is
 reported with its sign-off, and the SRAMs are loaded in it with at least 3 mW
 per data-buffer bank, 1.5 mW per exchange way and 0.8 mW for the login table.

@@ -751,7 +751,9 @@ chip's bump pitch, not along whole straps, because that is how the chip feeds
 it. The block's grid is fed at the chip's bump points on its own M8 and M9
 mesh, so the specification's 3% covers the whole path from bump to cell at
 this level and needs no split with the chip. The strap pitches are set in the
-power grid script and checked by the first power run.
+power grid script. The feed points stand at a 43.2 um bump pitch, two pitches
+of the mesh, with VDD and VSS in a checkerboard, because a bump pitch of 50 um
+or more on the thin M9 leaves little of the 3% for the cells.
 
 
 Clock trees
