@@ -5,8 +5,8 @@ open_tree_stage 5_1_groute.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M7
 
 # Route on the global guides kept in the database
-# DROUTE_END_ITER, when set, stops the router after that many passes and keeps
-# the wires with their violations, for a first look at the full layout.
+# DROUTE_END_ITER, when set, is the router's last pass, counted from 0. The
+# wires are then kept with their violations, for a first look at the layout.
 set end_iteration {}
 if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
   set end_iteration [list -droute_end_iter $::env(DROUTE_END_ITER)]

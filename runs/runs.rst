@@ -72,11 +72,11 @@ the flow's own timing with both corners loaded.
      - ``r04-clock-trees.rst``
    * - 5
      - commit 2fe749a; run 4's trees
-     - detailed routing, first pass
+     - detailed routing, not finished
      - 152,123
      - 170,082
      - 57.7%
-     - -104.3 / not read / not read (global route)
+     - -95.7 / -104.3 / -9.8 (global route)
      - -31,333 (global route)
      - -33.8 ps (global route)
      - 0
