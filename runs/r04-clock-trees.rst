@@ -87,5 +87,9 @@ add the event's need to the count and compare the sum with the queue depth in
 one core cycle, 35 levels. The change that removes this path is in the RTL:
 register the claim and compare one cycle ahead with one entry of margin.
 
-Not run at this stage: the project's own insertion and skew check per corner,
-and sign-off timing.
+The project's clock check, run afterwards on this database with placement
+parasitics and each corner timed alone, failed core insertion (399.4 ps at the
+slow corner, set by the exchange-table SRAMs on leaf nets; 362.3 ps for the
+flops) and passed div2 (390.0 ps), div4 (372.2 ps), the skew within each clock
+(74.5 ps core at most) and the crossing skew (68.1 ps at most). Run 6 records
+the change that followed. Sign-off timing was not run.
