@@ -158,7 +158,7 @@ foreach entry $srams {
   }
   set parent [[$best findITerm A] getNet]
   set name [string map {. _} [$sram getName]]
-  set buffer [odb::dbInst_create $block $sram_buffer clock_sram_$name]
+  set buffer [odb::dbInst_create $block $sram_buffer clock_sram_buffer_$name]
   set net [odb::dbNet_create $block clock_sram_$name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
