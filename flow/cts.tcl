@@ -19,6 +19,14 @@ set_wire_rc -clock -layer M5
 set entry [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set entry_x [expr {([$entry xMin] + [$entry xMax]) / 2}]
 set entry_y [expr {[[$block getCoreArea] yMax] - 3 * $dbu}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] <= $entry_y && $entry_y < [$box yMax]} {
+    set entry_row $row
+  }
+}
+set row_x [[$entry_row getBBox] xMin]
+set site_width [[$entry_row getSite] getWidth]
 set offset [expr {-6 * $dbu}]
 foreach name {u_clocks.u_core_mux.u_select_inverter u_clocks.u_core_mux.u_cell u_clocks.u_core_root.u_cell
   u_clocks.u_div2_gate.u_cell u_clocks.u_div4_gate.u_cell} {
@@ -26,7 +34,9 @@ foreach name {u_clocks.u_core_mux.u_select_inverter u_clocks.u_core_mux.u_cell u
   if {$inst eq "NULL"} {
     error "clock cell $name not found"
   }
-  $inst setLocation [expr {$entry_x + $offset}] $entry_y
+  set x [expr {$row_x + round(double($entry_x + $offset - $row_x) / $site_width) * $site_width}]
+  $inst setOrient [$entry_row getOrient]
+  $inst setLocation $x [[$entry_row getBBox] yMin]
   $inst setPlacementStatus FIRM
   set offset [expr {$offset + 3 * $dbu}]
 }

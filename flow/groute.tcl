@@ -9,9 +9,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 
 # Reserve more of M2 and M3 for pin access
 # Global routing with the platform's 0.25 everywhere fills the lower layers,
-# where detailed routing then spends most of its time.
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3 0.30
+# where detailed routing then spends most of its time. With 0.35 and 0.30 the
+# first detailed pass still left 49,380 violations, two thirds of them on M2.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4-M7 0.20
 
 # Route and report congestion
