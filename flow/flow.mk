@@ -34,9 +34,13 @@ $(foreach stage,floorplan macros pins pdn scan place cts,\
 $(foreach stage,cts_repair groute droute eco finish,\
   $(eval INPUTS_$(stage) := $(call STAGE_INPUTS,$(stage)) flow/open_tree.tcl))
 
+# Settings that change a stage's result are stamped with its inputs
+STAMP_VARS_droute = DROUTE_END_ITER=$(DROUTE_END_ITER)
+STAMP_VARS_eco = DROUTE_END_ITER=$(DROUTE_END_ITER)
+
 $(STAMP_DIR)/%.sha: FORCE
 	@mkdir -p $(STAMP_DIR)
-	@sha1sum $(INPUTS_$*) > $@.new
+	@{ sha1sum $(INPUTS_$*); $(if $(STAMP_VARS_$*),echo "$(STAMP_VARS_$*)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== inputs of $* changed"; fi
 
 .PRECIOUS: $(STAMP_DIR)/%.sha
@@ -100,12 +104,25 @@ $(FLOW_DIR)/5_1_groute.odb: $(FLOW_DIR)/4_cts.odb $(STAMP_DIR)/groute.sha
 
 # Detailed routing runs at a fixed 12 threads, whatever THREADS says, so that
 # every build routes the same way.
-$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_groute.odb $(STAMP_DIR)/droute.sha
-	export DROUTE_END_ITER=$(DROUTE_END_ITER); $(call RUN_STAGE,droute,12)
+# The router runs with jemalloc. With the C library's allocator its 12 threads
+# grew to the machine's 47 GB in the first pass and then waited on swap.
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+$(JEMALLOC):
+	@echo "the router needs jemalloc (Debian package libjemalloc2)"; exit 1
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_groute.odb $(STAMP_DIR)/droute.sha | $(JEMALLOC)
+	export DROUTE_END_ITER=$(DROUTE_END_ITER) LD_PRELOAD=$(JEMALLOC); $(call RUN_STAGE,droute,12)
 
 # Timing ECO on the routed wires
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(STAMP_DIR)/eco.sha
-	$(call RUN_STAGE,eco)
+# A route stopped early by DROUTE_END_ITER keeps its violations, and the ECO,
+# which patches a clean route, is then left out.
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(STAMP_DIR)/eco.sha | $(JEMALLOC)
+ifeq ($(DROUTE_END_ITER),)
+	export LD_PRELOAD=$(JEMALLOC); $(call RUN_STAGE,eco,12)
+else
+	@echo "== ECO left out: the route was stopped after pass $(DROUTE_END_ITER)"
+	cp $< $@
+endif
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb $(STAMP_DIR)/finish.sha
 	$(call RUN_STAGE,finish)
