@@ -94,3 +94,15 @@ the flow's own timing with both corners loaded.
      - not run
      - not run
      - ``r06-clock-entry.rst``
+   * - 7
+     - commit 2fe749a; flow of commit 7c3eb5a
+     - fill and GDS after one detailed pass, sign-off
+     - 152,123
+     - 159,915
+     - 57.4%
+     - -70.3 / -97.3 / +99.4 (extracted)
+     - -11,984 (extracted)
+     - -16.0 ps (extracted)
+     - 0
+     - 43,078 after the first pass
+     - ``r07-first-layout.rst``
