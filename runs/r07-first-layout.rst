@@ -220,15 +220,19 @@ typical-only views and are estimates.
 Sign-off
 --------
 
-``signoff run signoff/twa_top.toml -j 12 --record`` started at 09:22 on the
-final database and GDS. Its checks, as each reported:
+``signoff run signoff/twa_top.toml -j 12 --record`` ran from 09:22 to 11:35
+on the final database and GDS and gave:
 
 .. code-block:: text
 
+   SIGNOFF FAIL twa_top (not signed off): 21 passed; failed: rtl, routing, drc, lvs, slack,
+   clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
    PASS  lock, size, placement, structure, design, bench, coverage, grid,
          equiv, crossings, mutants, gatesim, macros, parasitics, corners,
-         power, ir, sdc, constrained
-   N/A   frozen, rebuilt, antenna (the kit has no antenna rules)
+         power (79.2 mW), ir, sdc, constrained, exceptions, goals
+   FAIL  routing      3 of 35 items passed  M2 end-of-line keep-out 13,242, M3 1,182,
+                                            V3 cut spacing 412, V4 244 and others
    FAIL  lvs          6 of 7 items passed   2,169 shorts
    FAIL  electrical   6 of 13 items passed  slew on 64 to 97 pins a corner; scan_in unbuffered
    FAIL  slack        29 of 39 items passed setup -70.3 ps func SS; hold -14.6 ps func FF,
@@ -237,6 +241,7 @@ final database and GDS. Its checks, as each reported:
    FAIL  rtl          4 of 6 items passed   5,257 of 29,691 registers differ from the RTL
    FAIL  clocks       14 of 16 items passed clock slew 77.9 ps at TT (limit 60)
 
+The routing check alone took 2 hours 4 minutes on the one-pass route.
 The failures of lvs, drc and most of electrical follow from the one-pass
 route. The setup miss is the event-queue path described above. The func-mode
 hold misses are two to twelve input paths that the ECO stage would repair. The

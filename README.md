@@ -25,11 +25,12 @@ full design from run 3's placement, through the committed tree stage, to a
 filled GDS with `make gds views DROUTE_END_ITER=0`, that is with one
 detailed-routing pass, whose 43,078 violations remain in the
 layout, and without the ECO stage, which is left out of such a first-look
-build. The sign-off then ran on that layout in both modes. When this README
-was written its routing check was still running, and lock, size, placement,
-structure, design, bench, coverage, grid, equiv, crossings, mutants, gatesim,
-macros, parasitics, corners, power, IR, sdc and constrained had passed, while
-lvs, drc, electrical, slack, clocks and rtl had failed (`runs/r07-first-layout.rst`).
+build. The sign-off then ran on that layout in both modes, in 2 hours 13
+minutes, and gave SIGNOFF FAIL: 21 checks passed (among them structure,
+crossings, equiv, gatesim, coverage, mutants, grid, power, IR, sdc and
+constrained), and rtl, routing, drc, lvs, slack, clocks and electrical failed
+(`runs/r07-first-layout.rst`, figures in `runs/signoff.csv`). Each failing
+item is now in `signoff/pending` with its figure and cause.
 A converged route has not been run: with the C library's allocator the router
 ran out of the machine's 47 GB in its second pass, and with jemalloc, which
 the flow now preloads, only the first pass has been run so far.
@@ -57,7 +58,7 @@ the flow now preloads, only the first pass has been run so far.
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 | sign-off, run 7 |
 | Dividers in fixed phase to core after `div_sync` | shown by a short simulation | div4 edges 5 + 4k and div2 edges 3 + 2k core edges after the sampling edge, for a sync in every phase (`make divider-phase`) | Icarus run |
 | Control outputs known after reset, four-state | none unknown | none unknown, 20 frames each way (`make four-state`) | Icarus run |
-| Sign-off | SIGNOFF PASS | not signed off: lvs, drc, electrical, slack, clocks and rtl fail on run 7's layout, routing still running | run 7 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 7's layout: 21 checks pass; rtl, routing, drc, lvs, slack, clocks and electrical fail. Power 79.2 mW on the workload | run 7, `runs/signoff.csv` |
 
 The bench figures come from the commit of this README. The layout figures come
 from the runs named, all on the RTL of commit 2fe749a, which is unchanged since;
