@@ -5,14 +5,17 @@ open_tree_stage 5_2_route.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M7
 
 # Time the routed wires
+source flow/parasitics.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+annotate_corners 5_3_eco_before
 puts "before the ECO:"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Record every net's pins, so that the nets whose pins move can be found
+# Record every net's pins, so that the nets whose pins move or change size
+# can be found
 set block [ord::get_db_block]
 proc net_pins {} {
   set pins [dict create]
@@ -20,7 +23,8 @@ proc net_pins {} {
     if {[$net isSpecial]} continue
     set terms {}
     foreach term [$net getITerms] {
-      lappend terms [[$term getInst] getName]/[[$term getMTerm] getName]@[[$term getInst] getLocation]
+      set inst [$term getInst]
+      lappend terms [$inst getName]/[[$term getMTerm] getName]@[$inst getLocation]:[[$inst getMaster] getName]
     }
     dict set pins [$net getName] [lsort $terms]
   }
@@ -36,6 +40,63 @@ foreach inst [$block getInsts] {
 # Only new and resized cells may move, so the others are locked around the
 # legalization.
 global_route -start_incremental
+
+# Delay the ring's scan clock by the chain that the shift-mode session chose
+# (flow/shift_balance.tcl); the func mode selects clk_ring and does not use it
+set channel [open $flow_dir/reports/5_3_shift_chain.txt]
+lassign [gets $channel] chain_count chain_master
+close $channel
+if {![string is integer -strict $chain_count] || $chain_master eq ""} {
+  error "reports/5_3_shift_chain.txt holds no chain length and master"
+}
+source flow/ring_delay.tcl
+insert_ring_delay 1 $chain_count $chain_master
+puts "ring scan clock: $chain_count buffers of $chain_master"
+
+# Buffer the scan inputs
+# The scan stage connects each chain's first scan input to its scan_in port
+# after the flow has buffered the ports, so the port drives the flop itself.
+foreach port [get_ports scan_in*] {
+  set name [get_full_name $port]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
+  set index [string map {[ "" ] ""} [string range $name [string length scan_in] end]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+    -location [list [expr {[$box xMin] * $to_um}] [expr {[$box yMin] * $to_um}]] \
+    -buffer_name scan_in_buffer_$index -net_name scan_in_buffered_$index
+  puts "buffered $name"
+}
+
+# Upsize clock drivers whose registers see a slow clock edge
+# The specification limits the clock slew at a register to 60 ps at the
+# typical corner, which the slow corner's slew bounds from above.
+set clock_slew_limit 60.0
+set clock_drivers {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    dict set clock_drivers [get_full_name [get_property $driver instance]] 1
+  }
+}
+set larger [dict create BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL \
+  BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL]
+foreach name [dict keys $clock_drivers] {
+  set master [[[$block findInst $name] getMaster] getName]
+  if {![dict exists $larger $master]} {
+    puts "clock slew: $name ($master) has no larger buffer in the list"
+    continue
+  }
+  replace_cell [get_cells $name] [dict get $larger $master]
+  puts "clock slew: $name from $master to [dict get $larger $master]"
+}
+
 repair_design
 repair_timing -setup -skip_last_gasp -repair_tns 20
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
@@ -76,6 +137,7 @@ if {![design_is_routed]} {
 
 # Time the result
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+annotate_corners 5_3_eco_after
 puts "after the ECO:"
 report_worst_slack -max
 report_worst_slack -min

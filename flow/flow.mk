@@ -34,6 +34,11 @@ $(foreach stage,floorplan macros pins pdn scan place cts,\
 $(foreach stage,cts_repair groute droute eco finish,\
   $(eval INPUTS_$(stage) := $(call STAGE_INPUTS,$(stage)) flow/open_tree.tcl))
 
+INPUTS_eco += flow/ring_delay.tcl flow/parasitics.tcl
+SHIFT_INPUTS := flow/open_shift.tcl flow/ring_delay.tcl flow/parasitics.tcl constraints/twa_top.shift.sdc
+INPUTS_shift_balance := flow/shift_balance.tcl $(SHIFT_INPUTS)
+INPUTS_shift_report := flow/shift_report.tcl $(SHIFT_INPUTS)
+
 # Settings that change a stage's result are stamped with its inputs
 STAMP_VARS_droute = DROUTE_END_ITER=$(DROUTE_END_ITER)
 STAMP_VARS_eco = DROUTE_END_ITER=$(DROUTE_END_ITER)
@@ -116,7 +121,19 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_groute.odb $(STAMP_DIR)/droute.sha | 
 # Timing ECO on the routed wires
 # A route stopped early by DROUTE_END_ITER keeps its violations, and the ECO,
 # which patches a clean route, is then left out.
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(STAMP_DIR)/eco.sha | $(JEMALLOC)
+# The ECO also inserts the ring's scan clock chain that the shift-mode
+# session chose, and a second shift-mode session times the result.
+ifeq ($(DROUTE_END_ITER),)
+ECO_SHIFT_CHAIN := $(FLOW_DIR)/reports/5_3_shift_chain.txt
+ECO_SHIFT_TIMING := $(FLOW_DIR)/reports/5_3_shift_timing.rpt
+endif
+$(FLOW_DIR)/reports/5_3_shift_chain.txt: $(FLOW_DIR)/5_2_route.odb $(STAMP_DIR)/shift_balance.sha
+	$(call RUN_STAGE,shift_balance)
+
+$(FLOW_DIR)/reports/5_3_shift_timing.rpt: $(FLOW_DIR)/5_3_eco.odb $(STAMP_DIR)/shift_report.sha
+	$(call RUN_STAGE,shift_report)
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(ECO_SHIFT_CHAIN) $(STAMP_DIR)/eco.sha | $(JEMALLOC)
 ifeq ($(DROUTE_END_ITER),)
 	export LD_PRELOAD=$(JEMALLOC); $(call RUN_STAGE,eco,12)
 else
@@ -124,7 +141,7 @@ else
 	cp $< $@
 endif
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb $(STAMP_DIR)/finish.sha
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb $(ECO_SHIFT_TIMING) $(STAMP_DIR)/finish.sha
 	$(call RUN_STAGE,finish)
 
 # Stream the layout with the cells' GDS
