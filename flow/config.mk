@@ -29,7 +29,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_LIB_DIR)/fakeram_256x128.lib \
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# Registers keep their RTL names and encodings (flow/synth_names.tcl): no
+# state machine recoding, and arrays mapped to registers before their ports
+# can be merged into wider words.
+export SYNTH_ARGS = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = $(TWA_ROOT)/flow/synth_names.tcl
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_MEMORY_MAX_BITS = 65536
 
