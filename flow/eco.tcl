@@ -39,6 +39,10 @@ foreach inst [$block getInsts] {
 # Repair what the routed wires show
 # Only new and resized cells may move, so the others are locked around the
 # legalization.
+# The legalizer must be set up before the incremental global route starts,
+# or the first insert_buffer stops in it (SIGFPE); on the routed placement
+# this moves nothing.
+detailed_placement
 global_route -start_incremental
 
 # Delay the ring's scan clock by the chain that the shift-mode session chose
@@ -56,19 +60,17 @@ puts "ring scan clock: $chain_count buffers of $chain_master"
 # Buffer the scan inputs
 # The scan stage connects each chain's first scan input to its scan_in port
 # after the flow has buffered the ports, so the port drives the flop itself.
+# The buffer is left at the port for the legalization below.
 foreach port [get_ports scan_in*] {
   set name [get_full_name $port]
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     continue
   }
-  set box [$bterm getBBox]
-  set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
   set index [string map {[ "" ] ""} [string range $name [string length scan_in] end]]
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
-    -location [list [expr {[$box xMin] * $to_um}] [expr {[$box yMin] * $to_um}]] \
     -buffer_name scan_in_buffer_$index -net_name scan_in_buffered_$index
   puts "buffered $name"
 }
@@ -82,7 +84,7 @@ foreach pin [sta::all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= $clock_slew_limit} continue
   set net [get_nets -of_objects $pin]
   foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-    dict set clock_drivers [get_full_name [get_property $driver instance]] 1
+    dict set clock_drivers [get_full_name [get_cells -of_objects $driver]] 1
   }
 }
 set larger [dict create BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL \
