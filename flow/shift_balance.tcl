@@ -33,11 +33,14 @@ proc gaps {channel count} {
 # Lengthen the chain until the ring is late at both corners
 # A buffer's delay scales differently from the tree's between the corners, so
 # the chosen length is the one with the smallest gap at the worse corner.
+# The legalizer must be set up before insert_buffer, which stops in it
+# (SIGFPE) otherwise; on the routed placement this moves nothing.
+detailed_placement
 set count 0
 set gaps [gaps $report 0]
 set best_count 0
 set best_gap [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
-while {[tcl::mathfunc::max {*}$gaps] > 0 && $count < 16} {
+while {[tcl::mathfunc::max {*}$gaps] > 0 && $count < 24} {
   incr count
   insert_ring_delay $count 1 $master
   set gaps [gaps $report $count]
@@ -48,7 +51,7 @@ while {[tcl::mathfunc::max {*}$gaps] > 0 && $count < 16} {
   }
 }
 if {[tcl::mathfunc::max {*}$gaps] > 0} {
-  error "16 buffers of $master leave the ring's scan clock early: gaps $gaps ps"
+  error "24 buffers of $master leave the ring's scan clock early: gaps $gaps ps"
 }
 set line "chosen: $best_count of $master, gap at most [format %.1f $best_gap] ps at either corner"
 puts $line

@@ -13,13 +13,18 @@ foreach corner {slow fast} {
   puts $report [format "%s: ring mean %.1f ps (%d pins), others %.1f ps (%d pins)" \
     $corner $ring $rings $rest $rests]
   foreach {side name} {min hold max setup} {
+    # A new search frees the paths of the last one, so read each list first
     set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 10000 \
       -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+    set count [llength $paths]
+    if {$count} {
+      set where [get_full_name [get_property [lindex $paths 0] endpoint]]
+    }
     set worst [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack]
-    set slack [expr {[llength $worst] ? [format %.1f [expr {[get_property [lindex $worst 0] slack]}]] : "none"}]
-    set line "$corner $name: worst slack $slack ps, [llength $paths] endpoints below 0"
-    if {[llength $paths]} {
-      append line ", worst at [get_full_name [get_property [lindex $paths 0] endpoint]]"
+    set slack [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "none"}]
+    set line "$corner $name: worst slack $slack ps, $count endpoints below 0"
+    if {$count} {
+      append line ", worst at $where"
     }
     puts $report $line
   }
