@@ -31,6 +31,24 @@ proc net_pins {} {
   return $pins
 }
 set before [net_pins]
+
+# Take the wires off every net whose pins changed since the start
+# A buffer that repair_design put on a routed net left a wire that made the
+# next repair_timing crash (SIGSEGV in dbNet::getSignalWireCount), so each
+# edit is followed by this, and the nets are routed again at the end.
+proc strip_changed_wires {before} {
+  set block [ord::get_db_block]
+  set count 0
+  dict for {name terms} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  puts "wires taken off $count changed nets"
+}
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -99,8 +117,11 @@ foreach name [dict keys $clock_drivers] {
   puts "clock slew: $name from $master to [dict get $larger $master]"
 }
 
+strip_changed_wires $before
 repair_design
+strip_changed_wires $before
 repair_timing -setup -skip_last_gasp -repair_tns 20
+strip_changed_wires $before
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 set locked {}
 foreach inst [$block getInsts] {
