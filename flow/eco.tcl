@@ -16,6 +16,8 @@ report_tns
 
 # Record every net's pins, so that the nets whose pins move or change size
 # can be found
+# The three threshold voltages of a cell share one layout, so a swap between
+# them leaves the net's wires in place.
 set block [ord::get_db_block]
 proc net_pins {} {
   set pins [dict create]
@@ -24,7 +26,8 @@ proc net_pins {} {
     set terms {}
     foreach term [$net getITerms] {
       set inst [$term getInst]
-      lappend terms [$inst getName]/[[$term getMTerm] getName]@[$inst getLocation]:[[$inst getMaster] getName]
+      set master [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}]
+      lappend terms [$inst getName]/[[$term getMTerm] getName]@[$inst getLocation]:$master
     }
     dict set pins [$net getName] [lsort $terms]
   }
@@ -120,14 +123,21 @@ foreach name [dict keys $clock_drivers] {
 strip_changed_wires $before
 repair_design
 strip_changed_wires $before
-repair_timing -setup -skip_last_gasp -repair_tns 20
+
+# Repair setup by threshold swaps alone
+# Buffering, unbuffering, cloning and sizing on the routed nets left wires
+# that crashed their own removal (SIGSEGV in dbWire::destroy), whereas a
+# threshold swap keeps the cell's layout and every wire. On run 8 these swaps
+# gave most of the gain in any case (240 of 248 resized cells).
+repair_timing -setup -skip_last_gasp -repair_tns 20 -sequence vt_swap
 strip_changed_wires $before
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      && [regsub {_ASAP7_75t_(L|R|SL)$} [dict get $masters $name] {}]
+         eq [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
