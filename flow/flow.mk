@@ -41,7 +41,7 @@ INPUTS_shift_report := flow/shift_report.tcl $(SHIFT_INPUTS)
 
 # Settings that change a stage's result are stamped with its inputs
 STAMP_VARS_droute = DROUTE_END_ITER=$(DROUTE_END_ITER)
-STAMP_VARS_eco = DROUTE_END_ITER=$(DROUTE_END_ITER)
+STAMP_VARS_eco = DROUTE_END_ITER=$(DROUTE_END_ITER) ECO=$(ECO)
 
 $(STAMP_DIR)/%.sha: FORCE
 	@mkdir -p $(STAMP_DIR)
@@ -123,7 +123,12 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_groute.odb $(STAMP_DIR)/droute.sha | 
 # which patches a clean route, is then left out.
 # The ECO also inserts the ring's scan clock chain that the shift-mode
 # session chose, and a second shift-mode session times the result.
-ifeq ($(DROUTE_END_ITER),)
+# The ECO crashed on run 8's route (runs/r08-converged-route.rst), so it runs
+# only with ECO=1 until that is solved, and the route goes to the finish
+# stage as it is.
+ECO ?= 0
+ifeq ($(DROUTE_END_ITER)$(ECO),1)
+RUN_ECO := 1
 ECO_SHIFT_CHAIN := $(FLOW_DIR)/reports/5_3_shift_chain.txt
 ECO_SHIFT_TIMING := $(FLOW_DIR)/reports/5_3_shift_timing.rpt
 endif
@@ -134,10 +139,10 @@ $(FLOW_DIR)/reports/5_3_shift_timing.rpt: $(FLOW_DIR)/5_3_eco.odb $(STAMP_DIR)/s
 	$(call RUN_STAGE,shift_report)
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(ECO_SHIFT_CHAIN) $(STAMP_DIR)/eco.sha | $(JEMALLOC)
-ifeq ($(DROUTE_END_ITER),)
+ifeq ($(RUN_ECO),1)
 	export LD_PRELOAD=$(JEMALLOC); $(call RUN_STAGE,eco,12)
 else
-	@echo "== ECO left out: the route was stopped after pass $(DROUTE_END_ITER)"
+	@echo "== ECO left out (ECO=$(ECO), DROUTE_END_ITER=$(DROUTE_END_ITER))"
 	cp $< $@
 endif
 
