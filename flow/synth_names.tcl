@@ -10,3 +10,10 @@ yosys proc
 yosys memory_collect
 yosys memory_map
 yosys opt_clean
+
+# Keep every register apart
+# Yosys merges registers with equal inputs, also across modules (the west
+# receiver's pending_load with the data buffer's record_valid), and the RTL
+# check pairs registers by name, so a merged register leaves its partner's
+# fan-out unproved.
+yosys setattr -set keep 1 t:\$dff t:\$sdff t:\$dffe t:\$sdffe t:\$adff t:\$aldff
