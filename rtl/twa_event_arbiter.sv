@@ -8,6 +8,9 @@ module twa_event_arbiter
   input  logic div2_end,
 
   input  east_event_t east_data,
+  input  logic east_fcp_command,
+  input  logic east_fcp_data,
+  input  logic east_abort,
   input  logic east_valid,
   input  logic east_hold,
   output logic east_ready,
@@ -80,20 +83,33 @@ module twa_event_arbiter
   // Bound the queue entries each event can push
   // Only FCP_DATA and ABTS can end a host side and drop its parked frames
   // as a second command. A west frame pushes a command only when it is a
-  // transfer-ready, a status or a basic link reply.
+  // transfer-ready, a status or a basic link reply, which are exactly the
+  // frames that wan_rx marks at_eof. FC receive classifies east frames as it
+  // queues them, so no header decode sits in front of the arbitration.
   logic east_two_commands;
   logic east_proxy;
   logic west_command;
   logic [1:0] east_commands;
 
-  assign east_two_commands = (east_data.type_code == TYPE_FCP && east_data.r_ctl == RCTL_FCP_DATA)
-                             || (east_data.type_code == TYPE_BLS && east_data.r_ctl == RCTL_ABTS);
-  assign east_proxy = east_two_commands || (east_data.type_code == TYPE_FCP && east_data.r_ctl == RCTL_FCP_CMND);
-  assign west_command = (west_data.type_code == TYPE_FCP
-                         && (west_data.r_ctl == RCTL_FCP_XFER_RDY || west_data.r_ctl == RCTL_FCP_RSP))
-                        || (west_data.type_code == TYPE_BLS
-                            && (west_data.r_ctl == RCTL_BA_ACC || west_data.r_ctl == RCTL_BA_RJT));
+  assign east_two_commands = east_fcp_data || east_abort;
+  assign east_proxy = east_two_commands || east_fcp_command;
+  assign west_command = west_data.at_eof;
   assign east_commands = east_two_commands ? 2'd2 : 2'd1;
+
+  // Check the early classes against the headers they stand for
+  always_ff @(posedge clk) begin
+    if (!reset && east_valid) begin
+      assert (east_fcp_command == (east_data.type_code == TYPE_FCP && east_data.r_ctl == RCTL_FCP_CMND));
+      assert (east_fcp_data == (east_data.type_code == TYPE_FCP && east_data.r_ctl == RCTL_FCP_DATA));
+      assert (east_abort == (east_data.type_code == TYPE_BLS && east_data.r_ctl == RCTL_ABTS));
+    end
+    if (!reset && west_valid) begin
+      assert (west_command == ((west_data.type_code == TYPE_FCP
+                                && (west_data.r_ctl == RCTL_FCP_XFER_RDY || west_data.r_ctl == RCTL_FCP_RSP))
+                               || (west_data.type_code == TYPE_BLS
+                                   && (west_data.r_ctl == RCTL_BA_ACC || west_data.r_ctl == RCTL_BA_RJT))));
+    end
+  end
 
   // Hold back events without queue room
   assign request[EAST] = east_valid && !east_hold && command_room[east_two_commands] && (proxy_room || !east_proxy);

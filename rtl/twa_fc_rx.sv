@@ -17,6 +17,9 @@ module twa_fc_rx
   input  logic wr_ready,
   input  logic [ROW_W-1:0] wr_head_row,
   output east_event_t event_data,
+  output logic event_fcp_command,
+  output logic event_fcp_data,
+  output logic event_abort,
   output logic event_valid,
   input  logic event_ready
 );
@@ -25,6 +28,7 @@ module twa_fc_rx
   localparam int EVENT_DEPTH = 2;
   localparam int BEAT_W = $bits(beat_t);
   localparam int EVENT_W = $bits(east_event_t);
+  localparam int QUEUE_W = EVENT_W + 3;
   localparam logic [31:0] CRC_INIT = 32'hFFFF_FFFF;
 
   // Input register
@@ -51,6 +55,9 @@ module twa_fc_rx
 
   // Event waiting for its CRC result
   logic [EVENT_W-2:0] pending;
+  logic pending_fcp_command;
+  logic pending_fcp_data;
+  logic pending_abort;
   logic pending_valid;
   logic pending_long_enough;
   logic pending_load;
@@ -238,6 +245,15 @@ module twa_fc_rx
     end
   end
 
+  // Classify the frame here, since the engine arbitrates on the class
+  always_ff @(posedge clk) begin
+    if (pending_load) begin
+      pending_fcp_command <= capture.type_code == TYPE_FCP && capture.r_ctl == RCTL_FCP_CMND;
+      pending_fcp_data <= capture.type_code == TYPE_FCP && capture.r_ctl == RCTL_FCP_DATA;
+      pending_abort <= capture.type_code == TYPE_BLS && capture.r_ctl == RCTL_ABTS;
+    end
+  end
+
   // Fold each beat's data into a term, padding words as zeros
   assign beat_data = wr_beat.data;
   assign beat_mask = wr_beat.eof ? wr_beat.mask : 4'b1111;
@@ -311,15 +327,15 @@ module twa_fc_rx
 
   twa_shift_fifo #(
     .DEPTH(EVENT_DEPTH),
-    .WIDTH(EVENT_W)
+    .WIDTH(QUEUE_W)
   ) u_events (
     .clk(clk),
     .reset(reset),
     .push(event_push),
-    .push_data({pending, crc_ok}),
+    .push_data({pending_fcp_command, pending_fcp_data, pending_abort, pending, crc_ok}),
     .pop(event_valid && event_ready),
     .head_valid(event_valid),
-    .head_data(event_data),
+    .head_data({event_fcp_command, event_fcp_data, event_abort, event_data}),
     .count(event_count)
   );
 

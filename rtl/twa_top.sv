@@ -91,6 +91,9 @@ module twa_top
   logic [ROW_W:0] free_rows;
 
   east_event_t east_event;
+  logic east_event_fcp_command;
+  logic east_event_fcp_data;
+  logic east_event_abort;
   logic east_event_valid;
   logic east_event_ready;
   west_event_t west_event;
@@ -170,6 +173,9 @@ module twa_top
     .wr_ready(write_ready),
     .wr_head_row(write_head_row),
     .event_data(east_event),
+    .event_fcp_command(east_event_fcp_command),
+    .event_fcp_data(east_event_fcp_data),
+    .event_abort(east_event_abort),
     .event_valid(east_event_valid),
     .event_ready(east_event_ready)
   );
@@ -312,6 +318,9 @@ module twa_top
     .core_reset(core_reset),
     .phase(phase),
     .east_data(east_event),
+    .east_fcp_command(east_event_fcp_command),
+    .east_fcp_data(east_event_fcp_data),
+    .east_abort(east_event_abort),
     .east_valid(east_event_valid),
     .east_ready(east_event_ready),
     .west_data(west_event),
