@@ -120,17 +120,26 @@ module twa_event_arbiter
   assign request[STEP] = step_request && command_room[1] && proxy_room;
 
   // Rotate priority past the last winner
+  // A source wins when no source ahead of it requests. The masks of the
+  // sources ahead depend only on the last winner, so they are ready early.
+  logic [SOURCES-1:0] ahead [SOURCES];
+
   always_comb begin
-    logic found;
-    winner = '0;
-    found = 1'b0;
-    for (int offset = 1; offset <= SOURCES; offset++) begin
-      for (int s = 0; s < SOURCES; s++) begin
-        if (!found && last_winner[(s + SOURCES - offset) % SOURCES] && request[s]) begin
-          winner[s] = 1'b1;
-          found = 1'b1;
+    for (int s = 0; s < SOURCES; s++) begin
+      ahead[s] = '0;
+      for (int j = 0; j < SOURCES; j++) begin
+        for (int l = 0; l < SOURCES; l++) begin
+          if (last_winner[l] && (j + SOURCES - l - 1) % SOURCES < (s + SOURCES - l - 1) % SOURCES) begin
+            ahead[s][j] = 1'b1;
+          end
         end
       end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      winner[s] = request[s] && (request & ahead[s]) == '0;
     end
   end
 
@@ -156,105 +165,111 @@ module twa_event_arbiter
     decision_need = 1'b0;
     proxy_need = 1'b0;
     if (event_valid) begin
-      case (1'b1)
-        winner[EAST]: begin
-          command_need = east_commands;
-          proxy_need = east_proxy;
-        end
-        winner[WEST]: begin
-          command_need = {1'b0, west_command};
-          decision_need = 1'b1;
-        end
-        winner[DONE]: begin
-          command_need = 2'd1;
-        end
-        winner[GRANT]: begin
-          proxy_need = 1'b1;
-        end
-        winner[STEP]: begin
-          command_need = 2'd2;
-          proxy_need = 1'b1;
-        end
-        default: begin
-        end
-      endcase
+      command_need = ({2{winner[EAST]}} & east_commands)
+                     | {1'b0, winner[WEST] && west_command}
+                     | {1'b0, winner[DONE]}
+                     | {winner[STEP], 1'b0};
+      decision_need = winner[WEST];
+      proxy_need = (winner[EAST] && east_proxy) || winner[GRANT] || winner[STEP];
     end
   end
 
-  // Map the winner onto the common event
+  // Map each source onto the common event
+  engine_event_t east_event;
+  engine_event_t west_event;
+  engine_event_t done_event;
+  engine_event_t login_event;
+  engine_event_t grant_event;
+  engine_event_t step_event;
+
   always_comb begin
-    event_data = '0;
-    case (1'b1)
-      winner[EAST]: begin
-        event_data.kind = KIND_EAST;
-        event_data.foreign = east_data.f_ctl[23];
-        event_data.port = east_data.port;
-        event_data.r_ctl = east_data.r_ctl;
-        event_data.type_code = east_data.type_code;
-        event_data.d_id = east_data.d_id;
-        event_data.s_id = east_data.s_id;
-        event_data.ox_id = east_data.ox_id;
-        event_data.rx_id = east_data.rx_id;
-        event_data.param = east_data.param;
-        event_data.length = east_data.fcp_dl;
-        event_data.lun = east_data.lun;
-        event_data.wrdata = east_data.wrdata;
-        event_data.row = east_data.head_row;
-        event_data.words = east_data.payload_words;
-        event_data.crc_ok = east_data.crc_ok;
-      end
-      winner[WEST]: begin
-        event_data.kind = KIND_WEST;
-        event_data.foreign = !west_data.responder;
-        event_data.port = west_data.port;
-        event_data.r_ctl = west_data.r_ctl;
-        event_data.type_code = west_data.type_code;
-        event_data.d_id = west_data.d_id;
-        event_data.s_id = west_data.s_id;
-        event_data.ox_id = west_data.ox_id;
-        event_data.rx_id = west_data.rx_id;
-        event_data.param = west_data.param;
-        event_data.length = west_data.burst_len;
-        event_data.crc_ok = west_data.crc_ok || !west_data.at_eof;
-        event_data.scsi_status = west_data.scsi_status;
-        event_data.sense_key = west_data.sense_key;
-      end
-      winner[DONE]: begin
-        event_data.kind = KIND_DONE;
-        event_data.ox_id = {4'b0, release_gen, done_data.xchg};
-        event_data.length = {25'b0, release_frames};
-        event_data.row = done_data.next_head;
-        event_data.words = {3'b0, done_data.frames_sent};
-        event_data.crc_ok = 1'b1;
-      end
-      winner[LOGIN]: begin
-        event_data.kind = KIND_LOGIN;
-        event_data.port = login_data.port;
-        event_data.d_id = login_data.remote_did;
-        event_data.s_id = login_data.local_sid;
-        event_data.words = login_data.frame_words;
-        event_data.invalidate = login_data.invalidate;
-        event_data.write_accel = login_data.write_accel;
-        event_data.tape = login_data.tape;
-        event_data.crc_ok = 1'b1;
-      end
-      winner[GRANT]: begin
-        event_data.kind = KIND_GRANT;
-        event_data.ox_id = {7'b0, grant_xchg};
-        event_data.login = grant_login;
-        event_data.unit = UNIT_W'(grant_slot);
-        event_data.crc_ok = 1'b1;
-      end
-      winner[STEP]: begin
-        event_data.kind = KIND_STEP;
-        event_data.ox_id = {4'b0, step_gen, step_xchg};
-        event_data.login = step_login;
-        event_data.unit = UNIT_W'(step_stream);
-        event_data.crc_ok = 1'b1;
-      end
-      default: begin
-      end
-    endcase
+    east_event = '0;
+    east_event.kind = KIND_EAST;
+    east_event.foreign = east_data.f_ctl[23];
+    east_event.port = east_data.port;
+    east_event.r_ctl = east_data.r_ctl;
+    east_event.type_code = east_data.type_code;
+    east_event.d_id = east_data.d_id;
+    east_event.s_id = east_data.s_id;
+    east_event.ox_id = east_data.ox_id;
+    east_event.rx_id = east_data.rx_id;
+    east_event.param = east_data.param;
+    east_event.length = east_data.fcp_dl;
+    east_event.lun = east_data.lun;
+    east_event.wrdata = east_data.wrdata;
+    east_event.row = east_data.head_row;
+    east_event.words = east_data.payload_words;
+    east_event.crc_ok = east_data.crc_ok;
   end
+
+  always_comb begin
+    west_event = '0;
+    west_event.kind = KIND_WEST;
+    west_event.foreign = !west_data.responder;
+    west_event.port = west_data.port;
+    west_event.r_ctl = west_data.r_ctl;
+    west_event.type_code = west_data.type_code;
+    west_event.d_id = west_data.d_id;
+    west_event.s_id = west_data.s_id;
+    west_event.ox_id = west_data.ox_id;
+    west_event.rx_id = west_data.rx_id;
+    west_event.param = west_data.param;
+    west_event.length = west_data.burst_len;
+    west_event.crc_ok = west_data.crc_ok || !west_data.at_eof;
+    west_event.scsi_status = west_data.scsi_status;
+    west_event.sense_key = west_data.sense_key;
+  end
+
+  always_comb begin
+    done_event = '0;
+    done_event.kind = KIND_DONE;
+    done_event.ox_id = {4'b0, release_gen, done_data.xchg};
+    done_event.length = {25'b0, release_frames};
+    done_event.row = done_data.next_head;
+    done_event.words = {3'b0, done_data.frames_sent};
+    done_event.crc_ok = 1'b1;
+  end
+
+  always_comb begin
+    login_event = '0;
+    login_event.kind = KIND_LOGIN;
+    login_event.port = login_data.port;
+    login_event.d_id = login_data.remote_did;
+    login_event.s_id = login_data.local_sid;
+    login_event.words = login_data.frame_words;
+    login_event.invalidate = login_data.invalidate;
+    login_event.write_accel = login_data.write_accel;
+    login_event.tape = login_data.tape;
+    login_event.crc_ok = 1'b1;
+  end
+
+  always_comb begin
+    grant_event = '0;
+    grant_event.kind = KIND_GRANT;
+    grant_event.ox_id = {7'b0, grant_xchg};
+    grant_event.login = grant_login;
+    grant_event.unit = UNIT_W'(grant_slot);
+    grant_event.crc_ok = 1'b1;
+  end
+
+  always_comb begin
+    step_event = '0;
+    step_event.kind = KIND_STEP;
+    step_event.ox_id = {4'b0, step_gen, step_xchg};
+    step_event.login = step_login;
+    step_event.unit = UNIT_W'(step_stream);
+    step_event.crc_ok = 1'b1;
+  end
+
+  // Select the winner's event
+  // The winner is one-hot, so an AND-OR select replaces a priority chain.
+  localparam int EVENT_BITS = $bits(engine_event_t);
+
+  assign event_data = (east_event & {EVENT_BITS{winner[EAST]}})
+                      | (west_event & {EVENT_BITS{winner[WEST]}})
+                      | (done_event & {EVENT_BITS{winner[DONE]}})
+                      | (login_event & {EVENT_BITS{winner[LOGIN]}})
+                      | (grant_event & {EVENT_BITS{winner[GRANT]}})
+                      | (step_event & {EVENT_BITS{winner[STEP]}});
 
 endmodule
