@@ -248,51 +248,95 @@ module twa_engine
   logic [2:0][1:0] command_claims;
   logic [2:0] decision_claims;
   logic [2:0] proxy_claims;
+  logic [1:0] command_claim_start;
+  logic decision_claim_start;
+  logic proxy_claim_start;
+  logic [1:0] command_claim_end;
+  logic decision_claim_end;
+  logic proxy_claim_end;
   logic [COMMAND_COUNT_W-1:0] command_claimed;
   logic [DECISION_COUNT_W-1:0] decision_claimed;
   logic [PROXY_COUNT_W-1:0] proxy_claimed;
-  logic [COMMAND_COUNT_W-1:0] command_claim_change;
-  logic [DECISION_COUNT_W-1:0] decision_claim_change;
-  logic [PROXY_COUNT_W-1:0] proxy_claim_change;
-
-  always_comb begin
-    command_claim_change = '0;
-    decision_claim_change = '0;
-    proxy_claim_change = '0;
-    if (phase[0]) begin
-      command_claim_change = COMMAND_COUNT_W'(command_need) - COMMAND_COUNT_W'(command_claims[2]);
-      decision_claim_change = DECISION_COUNT_W'(decision_need) - DECISION_COUNT_W'(decision_claims[2]);
-      proxy_claim_change = PROXY_COUNT_W'(proxy_need) - PROXY_COUNT_W'(proxy_claims[2]);
-    end
-  end
+  logic [COMMAND_COUNT_W-1:0] command_claimed_next;
+  logic [DECISION_COUNT_W-1:0] decision_claimed_next;
+  logic [PROXY_COUNT_W-1:0] proxy_claimed_next;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       command_claims <= '0;
       decision_claims <= '0;
       proxy_claims <= '0;
-      command_claimed <= '0;
-      decision_claimed <= '0;
-      proxy_claimed <= '0;
-    end else begin
-      if (phase[0]) begin
-        command_claims <= {command_claims[1:0], command_need};
-        decision_claims <= {decision_claims[1:0], decision_need};
-        proxy_claims <= {proxy_claims[1:0], proxy_need};
-      end
-      command_claimed <= command_claimed + command_claim_change + COMMAND_COUNT_W'(command_push)
-                         - COMMAND_COUNT_W'(cmd_valid && cmd_ready);
-      decision_claimed <= decision_claimed + decision_claim_change + DECISION_COUNT_W'(decision_push)
-                          - DECISION_COUNT_W'(decision_valid && decision_ready);
-      proxy_claimed <= proxy_claimed + proxy_claim_change + PROXY_COUNT_W'(proxy_push)
-                       - PROXY_COUNT_W'(proxy_valid && proxy_ready);
+    end else if (phase[0]) begin
+      command_claims <= {command_claims[1:0], command_need};
+      decision_claims <= {decision_claims[1:0], decision_need};
+      proxy_claims <= {proxy_claims[1:0], proxy_need};
     end
   end
 
-  assign command_room[0] = command_claimed <= COMMAND_COUNT_W'(COMMAND_DEPTH - 1);
-  assign command_room[1] = command_claimed <= COMMAND_COUNT_W'(COMMAND_DEPTH - 2);
-  assign decision_room = decision_claimed <= DECISION_COUNT_W'(DECISION_DEPTH - 1);
-  assign proxy_room = proxy_claimed <= PROXY_COUNT_W'(PROXY_DEPTH - 1);
+  // Add a new claim and drop an old one a core cycle after the div2 edge
+  // This keeps the arbiter's winner off the counters' adders. The arbiter
+  // reads the rooms only in cycles with phase[0] high, and the cycle after
+  // one always has phase[0] low, so every decision still sees the whole
+  // change of the one before.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      command_claim_start <= '0;
+      decision_claim_start <= 1'b0;
+      proxy_claim_start <= 1'b0;
+      command_claim_end <= '0;
+      decision_claim_end <= 1'b0;
+      proxy_claim_end <= 1'b0;
+    end else begin
+      command_claim_start <= command_need;
+      decision_claim_start <= decision_need;
+      proxy_claim_start <= proxy_need;
+      command_claim_end <= phase[0] ? command_claims[2] : 2'd0;
+      decision_claim_end <= phase[0] && decision_claims[2];
+      proxy_claim_end <= phase[0] && proxy_claims[2];
+    end
+  end
+
+  // Check that no two div2 edges fall on consecutive core edges
+  logic div2_end_before;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      div2_end_before <= 1'b0;
+    end else begin
+      div2_end_before <= phase[0];
+      assert (!(phase[0] && div2_end_before));
+    end
+  end
+
+  assign command_claimed_next = command_claimed + COMMAND_COUNT_W'(command_claim_start)
+                                - COMMAND_COUNT_W'(command_claim_end) + COMMAND_COUNT_W'(command_push)
+                                - COMMAND_COUNT_W'(cmd_valid && cmd_ready);
+  assign decision_claimed_next = decision_claimed + DECISION_COUNT_W'(decision_claim_start)
+                                 - DECISION_COUNT_W'(decision_claim_end) + DECISION_COUNT_W'(decision_push)
+                                 - DECISION_COUNT_W'(decision_valid && decision_ready);
+  assign proxy_claimed_next = proxy_claimed + PROXY_COUNT_W'(proxy_claim_start)
+                              - PROXY_COUNT_W'(proxy_claim_end) + PROXY_COUNT_W'(proxy_push)
+                              - PROXY_COUNT_W'(proxy_valid && proxy_ready);
+
+  // Compare the next counts, so the rooms are registers
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      command_claimed <= '0;
+      decision_claimed <= '0;
+      proxy_claimed <= '0;
+      command_room <= 2'b11;
+      decision_room <= 1'b1;
+      proxy_room <= 1'b1;
+    end else begin
+      command_claimed <= command_claimed_next;
+      decision_claimed <= decision_claimed_next;
+      proxy_claimed <= proxy_claimed_next;
+      command_room[0] <= command_claimed_next <= COMMAND_COUNT_W'(COMMAND_DEPTH - 1);
+      command_room[1] <= command_claimed_next <= COMMAND_COUNT_W'(COMMAND_DEPTH - 2);
+      decision_room <= decision_claimed_next <= DECISION_COUNT_W'(DECISION_DEPTH - 1);
+      proxy_room <= proxy_claimed_next <= PROXY_COUNT_W'(PROXY_DEPTH - 1);
+    end
+  end
 
   // Decision queues toward the core domain
   assign cmd_data = unpack_command(command_head);
