@@ -80,8 +80,6 @@ module twa_engine_pipeline
   // Write-back records
   exchange_write_t wb_exchange;
   login_write_record_t wb_login;
-  logic previous_exchange_active;
-  logic previous_exchange_way;
   xchg_entry_t previous_exchange_entry;
 
   // E0 stage
@@ -158,7 +156,7 @@ module twa_engine_pipeline
   logic e1_way_valid [2];
   logic e1_login_valid;
   logic e1_match_wb;
-  logic e1_match_previous;
+  logic [1:0] e1_match_previous;
 
   // Capture the read data at the div2 edge right after the read
   always_ff @(posedge div2_clk) begin
@@ -172,11 +170,13 @@ module twa_engine_pipeline
     e1_way_valid[1] <= exchange_valid[1][e0_set];
     e1_login_valid <= login_valid[e0_login];
     e1_match_wb <= e1_valid && e1_set == e0_set;
-    e1_match_previous <= wb_exchange.active && wb_exchange.set == e0_set;
     if (core_reset) begin
       e1_valid <= 1'b0;
+      e1_match_previous <= 2'b00;
     end else begin
       e1_valid <= e0_valid;
+      e1_match_previous[0] <= wb_exchange.active && wb_exchange.set == e0_set && !wb_exchange.way;
+      e1_match_previous[1] <= wb_exchange.active && wb_exchange.set == e0_set && wb_exchange.way;
     end
   end
 
@@ -191,12 +191,17 @@ module twa_engine_pipeline
   assign login_entry = e1_login_data;
   assign login_live = e1_login_valid;
 
+  logic [1:0] bypass_wb;
+  logic [1:0] bypass_previous;
+
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      if (e1_match_wb && wb_exchange.active && wb_exchange.way == w[0]) begin
+      bypass_wb[w] = e1_match_wb && wb_exchange.active && wb_exchange.way == w[0];
+      bypass_previous[w] = e1_match_previous[w] && !bypass_wb[w];
+      if (bypass_wb[w]) begin
         way_entry[w] = wb_exchange.entry;
         way_live[w] = wb_exchange.valid;
-      end else if (e1_match_previous && previous_exchange_active && previous_exchange_way == w[0]) begin
+      end else if (bypass_previous[w]) begin
         way_entry[w] = previous_exchange_entry;
         way_live[w] = e1_way_valid[w];
       end else begin
@@ -258,10 +263,31 @@ module twa_engine_pipeline
 
   assign way0_entry = way_entry[0];
   assign way1_entry = way_entry[1];
-  assign key_match[0] = way_live[0] && way0_entry.host_open && way0_entry.host_oxid == e1_event.ox_id
-                        && way0_entry.login == e1_login;
-  assign key_match[1] = way_live[1] && way1_entry.host_open && way1_entry.host_oxid == e1_event.ox_id
-                        && way1_entry.login == e1_login;
+
+  // Compare the key with each bypass source and select the result
+  // The bypass select then runs beside the compare and not in front of it.
+  logic wb_key_equal;
+  logic previous_key_equal;
+  logic [1:0] read_key_equal;
+
+  assign wb_key_equal = wb_exchange.valid && wb_exchange.entry.host_open
+                        && wb_exchange.entry.host_oxid == e1_event.ox_id && wb_exchange.entry.login == e1_login;
+  assign previous_key_equal = previous_exchange_entry.host_open && previous_exchange_entry.host_oxid == e1_event.ox_id
+                              && previous_exchange_entry.login == e1_login;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      read_key_equal[w] = e1_way_data[w].host_open && e1_way_data[w].host_oxid == e1_event.ox_id
+                          && e1_way_data[w].login == e1_login;
+      if (bypass_wb[w]) begin
+        key_match[w] = wb_key_equal;
+      end else if (bypass_previous[w]) begin
+        key_match[w] = e1_way_valid[w] && previous_key_equal;
+      end else begin
+        key_match[w] = e1_way_valid[w] && read_key_equal[w];
+      end
+    end
+  end
 
   assign east_hit = key_match != 2'b00;
   assign set_full = way_live[0] && way_live[1];
@@ -1026,7 +1052,6 @@ module twa_engine_pipeline
     wb_login.index <= login_next.index;
     wb_login.entry <= login_next.entry;
     wb_login.valid <= login_next.valid;
-    previous_exchange_way <= wb_exchange.way;
     previous_exchange_entry <= wb_exchange.entry;
     wb_command0 <= pack_command(command0);
     wb_command1 <= command1;
@@ -1035,7 +1060,6 @@ module twa_engine_pipeline
     if (core_reset) begin
       wb_exchange.active <= 1'b0;
       wb_login.active <= 1'b0;
-      previous_exchange_active <= 1'b0;
       wb_command0_valid <= 1'b0;
       wb_command1_valid <= 1'b0;
       wb_decision_valid <= 1'b0;
@@ -1044,7 +1068,6 @@ module twa_engine_pipeline
     end else begin
       wb_exchange.active <= touch;
       wb_login.active <= login_next.active;
-      previous_exchange_active <= wb_exchange.active;
       wb_command0_valid <= command0_valid;
       wb_command1_valid <= command1_valid;
       wb_decision_valid <= decision_valid;
