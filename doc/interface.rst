@@ -647,7 +647,9 @@ is E5. A pulse that agrees with the running phase changes nothing. Otherwise
 the current divided cycles are stretched, never shortened, and no beat or lane
 is lost or repeated. The counter has no reset and ``div_sync`` acts also during
 reset. You must pulse ``div_sync`` once after power-up, best while
-``rst_core_n`` is low, because the phase is undefined until then.
+``rst_core_n`` is low, because the phase is undefined until then, and the
+copies of the phase that the engine and the data buffer keep agree with the
+counter only from that pulse on.
 
 Each reset pin is asynchronous and active low. The block synchronizes both
 edges.

@@ -465,12 +465,15 @@ delay of one core period on pointers and data and no hold check.
 ``div_sync`` is registered once and makes the next phase 0. The tunnel engine's
 divider takes the same pulse, so both divide in fixed phase. A pulse against
 the running phase stretches the current div2 and div4 cycles by up to three
-core cycles and never shortens them. The buffer slots and the gearbox lane
-counter use the same counter. During a stretched cycle the east scheduler and
-the west lane reader stall, so no lane is written or read twice and no word is
-lost. The counter has no reset, so the divided clocks never stop or run fast
-during reset. Its input register has no reset either, which lets the chip phase
-the dividers while the core is held in reset. The interface document gives the
+core cycles and never shortens them. The gearbox lane counter uses the counter
+itself. The buffer slots and the engine use copies of phase bit 0, each a
+register of its own that toggles and is cleared by the same sync, so they
+follow the counter from the first sync on and keep its fanout local. During a
+stretched cycle the east scheduler and the west lane reader stall, so no lane
+is written or read twice and no word is lost. The counter has no reset, so the
+divided clocks never stop or run fast during reset. Its input register has no
+reset either, which lets the chip phase the dividers while the core is held in
+reset. The interface document gives the
 edge-by-edge rule.
 
 The modes are ``func`` and ``shift``. In ``shift`` both ``test_mode`` and ``scan_en`` are 1.

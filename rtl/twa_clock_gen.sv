@@ -12,6 +12,8 @@ module twa_clock_gen (
   output logic div4_clk,
   output logic ring_clk,
   output logic [1:0] phase,
+  output logic engine_div2_end,
+  output logic buffer_div2_end,
   output logic core_reset,
   output logic port_hold,
   output logic ring_reset,
@@ -75,6 +77,29 @@ module twa_clock_gen (
       phase <= 2'd0;
     end else begin
       phase <= phase + 2'd1;
+    end
+  end
+
+  // Keep copies of phase[0] for the engine and the data buffer
+  // Each copy toggles by itself and the sync clears it with the counter, so it
+  // follows phase[0] from the first sync on. A copy loaded from the counter
+  // would be merged back into phase[0] by synthesis, whose fanout across the
+  // die took about half a core cycle.
+  always_ff @(posedge core_clk) begin
+    if (div_sync_q) begin
+      engine_div2_end <= 1'b0;
+      buffer_div2_end <= 1'b0;
+    end else begin
+      engine_div2_end <= !engine_div2_end;
+      buffer_div2_end <= !buffer_div2_end;
+    end
+  end
+
+  // Check the copies once the core has left reset
+  always_ff @(posedge core_clk) begin
+    if (!port_hold) begin
+      assert (engine_div2_end == phase[0]);
+      assert (buffer_div2_end == phase[0]);
     end
   end
 

@@ -4,7 +4,7 @@ module twa_data_buffer
 (
   input  logic clk,
   input  logic reset,
-  input  logic [1:0] phase,
+  input  logic div2_end,
   input  beat_t wr_beat,
   input  logic wr_valid,
   output logic wr_ready,
@@ -97,11 +97,11 @@ module twa_data_buffer
     endcase
   endfunction
 
-  // Write the banks at the end of a cycle with phase[0] high and read them at
-  // the end of one with phase[0] low. A division sync can repeat a read slot
+  // Write the banks at the end of a cycle with div2_end high and read them at
+  // the end of one with div2_end low. A division sync can repeat a read slot
   // but never a write slot.
-  assign write_slot = phase[0];
-  assign read_slot = !phase[0];
+  assign write_slot = div2_end;
+  assign read_slot = !div2_end;
 
   // Place the beat
   assign target_bank = wr_beat.sof ? 2'd0 : write_bank;

@@ -9,7 +9,7 @@ module twa_engine
   input  logic core_clk,
   input  logic div2_clk,
   input  logic core_reset,
-  input  logic [1:0] phase,
+  input  logic div2_end,
   input  east_event_t east_data,
   input  logic east_fcp_command,
   input  logic east_fcp_data,
@@ -79,7 +79,7 @@ module twa_engine
   twa_event_arbiter u_arbiter (
     .clk(core_clk),
     .reset(core_reset),
-    .div2_end(phase[0]),
+    .div2_end(div2_end),
     .east_data(east_data),
     .east_fcp_command(east_fcp_command),
     .east_fcp_data(east_fcp_data),
@@ -180,7 +180,7 @@ module twa_engine
     .core_clk(core_clk),
     .div2_clk(div2_clk),
     .core_reset(core_reset),
-    .div2_end(phase[0]),
+    .div2_end(div2_end),
     .event_data(event_data),
     .event_valid(event_valid),
     .way0_ce(way0_ce),
@@ -266,7 +266,7 @@ module twa_engine
       command_claims <= '0;
       decision_claims <= '0;
       proxy_claims <= '0;
-    end else if (phase[0]) begin
+    end else if (div2_end) begin
       command_claims <= {command_claims[1:0], command_need};
       decision_claims <= {decision_claims[1:0], decision_need};
       proxy_claims <= {proxy_claims[1:0], proxy_need};
@@ -275,8 +275,8 @@ module twa_engine
 
   // Add a new claim and drop an old one a core cycle after the div2 edge
   // This keeps the arbiter's winner off the counters' adders. The arbiter
-  // reads the rooms only in cycles with phase[0] high, and the cycle after
-  // one always has phase[0] low, so every decision still sees the whole
+  // reads the rooms only in cycles with div2_end high, and the cycle after
+  // one always has div2_end low, so every decision still sees the whole
   // change of the one before.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -290,9 +290,9 @@ module twa_engine
       command_claim_start <= command_need;
       decision_claim_start <= decision_need;
       proxy_claim_start <= proxy_need;
-      command_claim_end <= phase[0] ? command_claims[2] : 2'd0;
-      decision_claim_end <= phase[0] && decision_claims[2];
-      proxy_claim_end <= phase[0] && proxy_claims[2];
+      command_claim_end <= div2_end ? command_claims[2] : 2'd0;
+      decision_claim_end <= div2_end && decision_claims[2];
+      proxy_claim_end <= div2_end && proxy_claims[2];
     end
   end
 
@@ -303,8 +303,8 @@ module twa_engine
     if (core_reset) begin
       div2_end_before <= 1'b0;
     end else begin
-      div2_end_before <= phase[0];
-      assert (!(phase[0] && div2_end_before));
+      div2_end_before <= div2_end;
+      assert (!(div2_end && div2_end_before));
     end
   end
 

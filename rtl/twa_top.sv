@@ -60,6 +60,8 @@ module twa_top
   logic div4_clk;
   logic ring_clk;
   logic [1:0] phase;
+  logic engine_div2_end;
+  logic buffer_div2_end;
   logic core_reset;
   logic port_hold;
   logic ring_reset;
@@ -149,6 +151,8 @@ module twa_top
     .div4_clk(div4_clk),
     .ring_clk(ring_clk),
     .phase(phase),
+    .engine_div2_end(engine_div2_end),
+    .buffer_div2_end(buffer_div2_end),
     .core_reset(core_reset),
     .port_hold(port_hold),
     .ring_reset(ring_reset),
@@ -183,7 +187,7 @@ module twa_top
   twa_data_buffer u_data_buffer (
     .clk(core_clk),
     .reset(core_reset),
-    .phase(phase),
+    .div2_end(buffer_div2_end),
     .wr_beat(write_beat),
     .wr_valid(write_valid),
     .wr_ready(write_ready),
@@ -316,7 +320,7 @@ module twa_top
     .core_clk(core_clk),
     .div2_clk(div2_clk),
     .core_reset(core_reset),
-    .phase(phase),
+    .div2_end(engine_div2_end),
     .east_data(east_event),
     .east_fcp_command(east_event_fcp_command),
     .east_fcp_data(east_event_fcp_data),

@@ -13,6 +13,8 @@ module twa_divider_phase_tb;
   logic div4_clk;
   logic ring_clk;
   logic [1:0] phase;
+  logic engine_div2_end;
+  logic buffer_div2_end;
   logic core_reset;
   logic port_hold;
   logic ring_reset;
@@ -56,6 +58,15 @@ module twa_divider_phase_tb;
     end
     if (check_periods && edge_number - last_div4 > 4) stretch4++;
     last_div4 = edge_number;
+  end
+
+  // Require the copies of phase[0] to follow it once the counter is synced
+  always @(negedge clk_core) begin
+    if (check_periods && (engine_div2_end !== phase[0] || buffer_div2_end !== phase[0])) begin
+      errors++;
+      $display("ERROR phase[0] copies %b %b against phase %0d at core edge %0d", engine_div2_end, buffer_div2_end,
+               phase, core_edge);
+    end
   end
 
   // Pulse div_sync for one core cycle and return the edge that samples it
