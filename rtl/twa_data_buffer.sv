@@ -39,11 +39,13 @@ module twa_data_buffer
 
   // Free list
   logic [ROW_W-1:0] list_head;
+  logic [ROW_W-1:0] list_second;
   logic [ROW_W-1:0] list_tail;
   logic [ROW_W:0] list_count;
   logic [ROW_W:0] list_count_next;
   logic list_empty;
   logic list_single;
+  logic list_double;
   logic [ROW_W:0] free_count;
   logic init_busy;
   logic [ROW_W-1:0] init_row;
@@ -221,10 +223,11 @@ module twa_data_buffer
       list_count <= '0;
       list_empty <= 1'b1;
       list_single <= 1'b0;
+      list_double <= 1'b0;
       free_count <= (ROW_W + 1)'(ROWS);
     end else begin
       if (list_pop) begin
-        list_head <= (list_push && list_single) ? push_row : next_row[list_head];
+        list_head <= (list_push && list_single) ? push_row : list_second;
       end else if (list_push && list_empty) begin
         list_head <= push_row;
       end
@@ -234,7 +237,26 @@ module twa_data_buffer
       list_count <= list_count_next;
       list_empty <= list_count_next == '0;
       list_single <= list_count_next == (ROW_W + 1)'(1);
+      list_double <= list_count_next == (ROW_W + 1)'(2);
       free_count <= free_count + (ROW_W + 1)'(free_valid) - (ROW_W + 1)'(list_pop);
+    end
+  end
+
+  // Keep the row after the head, valid while the list holds two rows or more
+  // A pop then takes the new head from a register, and the read of the links
+  // starts from a register that drives nothing else.
+  always_ff @(posedge clk) begin
+    if (list_pop) begin
+      list_second <= (list_push && list_double) ? push_row : next_row[list_second];
+    end else if (list_push && list_single) begin
+      list_second <= push_row;
+    end
+  end
+
+  // Check it against the links
+  always_ff @(posedge clk) begin
+    if (!reset && list_count >= (ROW_W + 1)'(2)) begin
+      assert (list_second == next_row[list_head]);
     end
   end
 
