@@ -381,9 +381,12 @@ module twa_engine_pipeline
     .streams_in_use(streams_in_use)
   );
 
+  slot_view_t [1:0] way_slot;
   slot_view_t slot;
   logic slot_available;
   logic [SLOT_W-1:0] free_slot;
+  logic [1:0][15:0] way_remaining;
+  logic [1:0] way_open;
   logic [15:0] grant_remaining;
   logic grant_open;
   logic grant_fits;
@@ -401,12 +404,13 @@ module twa_engine_pipeline
     .free_rows(free_rows),
     .lookup_set(e0_set),
     .lookup_way(target_way),
+    .way_slot(way_slot),
     .slot(slot),
     .slot_available(slot_available),
     .free_slot(free_slot),
-    .grant_remaining(grant_remaining),
+    .grant_remaining(way_remaining),
     .grant_frame_words(login_entry.frame_words),
-    .grant_burst_open(grant_open),
+    .grant_burst_open(way_open),
     .grant_fits(grant_fits),
     .grant_words(grant_words),
     .grant_after(grant_after),
@@ -482,16 +486,30 @@ module twa_engine_pipeline
   logic [15:0] grant_start;
 
   assign grant_wanted = first_grant || next_grant || retry_path;
-  assign grant_remaining = is_command ? dl_words : slot.slot.after;
+
+  // Give the grant sizing the words left and the burst state of each way
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      way_remaining[w] = is_command ? dl_words : way_slot[w].slot.after;
+      if (is_command) begin
+        way_open[w] = 1'b0;
+      end else if (e1_event.kind == KIND_GRANT) begin
+        way_open[w] = way_slot[w].slot.burst_open;
+      end else begin
+        way_open[w] = way_entry[w].burst_end_words > way_entry[w].rcvd_words + {6'b0, e1_event.words};
+      end
+    end
+  end
+
+  assign grant_remaining = way_remaining[target_way];
+  assign grant_open = way_open[target_way];
+
   always_comb begin
     if (is_command) begin
-      grant_open = 1'b0;
       grant_start = '0;
     end else if (e1_event.kind == KIND_GRANT) begin
-      grant_open = slot.slot.burst_open;
       grant_start = entry.rcvd_words;
     end else begin
-      grant_open = entry.burst_end_words > received;
       grant_start = received;
     end
   end

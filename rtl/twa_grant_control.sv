@@ -9,14 +9,15 @@ module twa_grant_control
 
   input  logic [7:0] lookup_set,
   input  logic lookup_way,
+  output slot_view_t [1:0] way_slot,
   output slot_view_t slot,
 
   output logic slot_available,
   output logic [SLOT_W-1:0] free_slot,
 
-  input  logic [15:0] grant_remaining,
+  input  logic [1:0][15:0] grant_remaining,
   input  logic [9:0] grant_frame_words,
-  input  logic grant_burst_open,
+  input  logic [1:0] grant_burst_open,
   output logic grant_fits,
   output logic [15:0] grant_words,
   output logic [15:0] grant_after,
@@ -109,6 +110,8 @@ module twa_grant_control
     end
   end
 
+  assign way_slot[0] = way_view[0];
+  assign way_slot[1] = way_view[1];
   assign slot = lookup_way ? way_view[1] : way_view[0];
 
   // Find a free slot
@@ -123,74 +126,100 @@ module twa_grant_control
     end
   end
 
-  // Size the next chunk in words and rows
+  // Size the next chunk for each way
+  // The way is known only after the tag compare, so both ways are sized from
+  // their own slot and entry and the result is selected last.
   logic [6:0] rows_per_frame;
   logic [11:0] chunk_words;
-  logic [8:0] short_rows;
-  logic full_chunk;
-  logic [8:0] chunk_rows;
   logic [10:0] base_rows;
-  logic [11:0] closed_need;
-  logic [11:0] open_need;
-  logic chunk_fits;
+  logic [1:0] way_fits;
+  logic [1:0][15:0] way_words;
+  logic [1:0][15:0] way_after;
+  logic [1:0][8:0] way_rows;
 
   assign rows_per_frame = 7'(({1'b0, grant_frame_words} + 11'd22) >> 4);
   assign chunk_words = 12'(grant_frame_words * CHUNK_FRAMES);
-  assign full_chunk = grant_remaining >= {4'b0, chunk_words};
-
-  // A short chunk is charged its words plus 22 for each of at most four
-  // frames (header, CRC and row rounding), which needs no frame count.
-  assign short_rows = 9'(({1'b0, grant_remaining} + 17'(22 * CHUNK_FRAMES)) >> 4);
-  assign chunk_rows = full_chunk ? 9'(rows_per_frame * CHUNK_FRAMES) : short_rows;
-
-  // Check the rows against the promises and the reserves
-  // Exchanges with an open remote burst may use the second reserve.
   assign base_rows = {1'b0, promised_rows} + {2'b0, RESERVE};
-  assign open_need = {1'b0, base_rows} + {3'b0, chunk_rows};
-  assign closed_need = open_need + {3'b0, RESERVE};
-  assign chunk_fits = grant_burst_open ? open_need <= {3'b0, free_rows_sample}
-                                       : closed_need <= {3'b0, free_rows_sample};
 
-  // Fit whole frames when an open burst cannot take its chunk
-  logic [11:0] frame_need [3];
-  logic [11:0] part_words [3];
-  logic [15:0] part_after [3];
-  logic [1:0] part_frames;
+  for (genvar w = 0; w < 2; w++) begin : gen_size
+    logic [15:0] remaining;
+    logic burst_open;
+    logic [8:0] short_rows;
+    logic full_chunk;
+    logic [8:0] chunk_rows;
+    logic [11:0] closed_need;
+    logic [11:0] open_need;
+    logic chunk_fits;
+    logic [11:0] frame_need [3];
+    logic [11:0] part_words [3];
+    logic [15:0] part_after [3];
+    logic [1:0] part_frames;
+    logic fits;
+    logic [15:0] words;
+    logic [15:0] after;
+    logic [8:0] rows;
 
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      logic [11:0] words;
-      frame_need[k] = {1'b0, base_rows} + 12'(rows_per_frame * (k + 1));
-      words = 12'(grant_frame_words * (k + 1));
-      if ({4'b0, words} < grant_remaining) begin
-        part_words[k] = words;
-        part_after[k] = grant_remaining - {4'b0, words};
+    assign remaining = grant_remaining[w];
+    assign burst_open = grant_burst_open[w];
+    assign full_chunk = remaining >= {4'b0, chunk_words};
+
+    // A short chunk is charged its words plus 22 for each of at most four
+    // frames (header, CRC and row rounding), which needs no frame count.
+    assign short_rows = 9'(({1'b0, remaining} + 17'(22 * CHUNK_FRAMES)) >> 4);
+    assign chunk_rows = full_chunk ? 9'(rows_per_frame * CHUNK_FRAMES) : short_rows;
+
+    // Check the rows against the promises and the reserves
+    // Exchanges with an open remote burst may use the second reserve.
+    assign open_need = {1'b0, base_rows} + {3'b0, chunk_rows};
+    assign closed_need = open_need + {3'b0, RESERVE};
+    assign chunk_fits = burst_open ? open_need <= {3'b0, free_rows_sample} : closed_need <= {3'b0, free_rows_sample};
+
+    // Fit whole frames when an open burst cannot take its chunk
+    always_comb begin
+      for (int k = 0; k < 3; k++) begin
+        logic [11:0] frames_words;
+        frame_need[k] = {1'b0, base_rows} + 12'(rows_per_frame * (k + 1));
+        frames_words = 12'(grant_frame_words * (k + 1));
+        if ({4'b0, frames_words} < remaining) begin
+          part_words[k] = frames_words;
+          part_after[k] = remaining - {4'b0, frames_words};
+        end else begin
+          part_words[k] = remaining[11:0];
+          part_after[k] = '0;
+        end
+      end
+      part_frames = 2'd0;
+      for (int k = 0; k < 3; k++) begin
+        if (frame_need[k] <= {3'b0, free_rows_sample}) begin
+          part_frames = 2'(k + 1);
+        end
+      end
+    end
+
+    assign fits = chunk_fits || (burst_open && part_frames != 2'd0);
+
+    always_comb begin
+      if (chunk_fits || part_frames == 2'd0) begin
+        words = full_chunk ? {4'b0, chunk_words} : remaining;
+        after = full_chunk ? remaining - {4'b0, chunk_words} : 16'd0;
+        rows = chunk_rows;
       end else begin
-        part_words[k] = grant_remaining[11:0];
-        part_after[k] = '0;
+        words = {4'b0, part_words[part_frames - 2'd1]};
+        after = part_after[part_frames - 2'd1];
+        rows = 9'(rows_per_frame * part_frames);
       end
     end
-    part_frames = 2'd0;
-    for (int k = 0; k < 3; k++) begin
-      if (frame_need[k] <= {3'b0, free_rows_sample}) begin
-        part_frames = 2'(k + 1);
-      end
-    end
+
+    assign way_fits[w] = fits;
+    assign way_words[w] = words;
+    assign way_after[w] = after;
+    assign way_rows[w] = rows;
   end
 
-  assign grant_fits = chunk_fits || (grant_burst_open && part_frames != 2'd0);
-
-  always_comb begin
-    if (chunk_fits || part_frames == 2'd0) begin
-      grant_words = full_chunk ? {4'b0, chunk_words} : grant_remaining;
-      grant_after = full_chunk ? grant_remaining - {4'b0, chunk_words} : 16'd0;
-      grant_rows = chunk_rows;
-    end else begin
-      grant_words = {4'b0, part_words[part_frames - 2'd1]};
-      grant_after = part_after[part_frames - 2'd1];
-      grant_rows = 9'(rows_per_frame * part_frames);
-    end
-  end
+  assign grant_fits = way_fits[lookup_way];
+  assign grant_words = way_words[lookup_way];
+  assign grant_after = way_after[lookup_way];
+  assign grant_rows = way_rows[lookup_way];
 
   // Pick the oldest waiting slot, open bursts first
   logic [SLOTS-1:0] waiting;
