@@ -257,9 +257,15 @@ module twa_engine
   logic [COMMAND_COUNT_W-1:0] command_claimed;
   logic [DECISION_COUNT_W-1:0] decision_claimed;
   logic [PROXY_COUNT_W-1:0] proxy_claimed;
-  logic [COMMAND_COUNT_W-1:0] command_claimed_next;
-  logic [DECISION_COUNT_W-1:0] decision_claimed_next;
-  logic [PROXY_COUNT_W-1:0] proxy_claimed_next;
+  logic [COMMAND_COUNT_W-1:0] command_held;
+  logic [DECISION_COUNT_W-1:0] decision_held;
+  logic [PROXY_COUNT_W-1:0] proxy_held;
+  logic [COMMAND_COUNT_W-1:0] command_held_popped;
+  logic [DECISION_COUNT_W-1:0] decision_held_popped;
+  logic [PROXY_COUNT_W-1:0] proxy_held_popped;
+  logic command_pop;
+  logic decision_pop;
+  logic proxy_pop;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -308,17 +314,23 @@ module twa_engine
     end
   end
 
-  assign command_claimed_next = command_claimed + COMMAND_COUNT_W'(command_claim_start)
-                                - COMMAND_COUNT_W'(command_claim_end) + COMMAND_COUNT_W'(command_push)
-                                - COMMAND_COUNT_W'(cmd_valid && cmd_ready);
-  assign decision_claimed_next = decision_claimed + DECISION_COUNT_W'(decision_claim_start)
-                                 - DECISION_COUNT_W'(decision_claim_end) + DECISION_COUNT_W'(decision_push)
-                                 - DECISION_COUNT_W'(decision_valid && decision_ready);
-  assign proxy_claimed_next = proxy_claimed + PROXY_COUNT_W'(proxy_claim_start)
-                              - PROXY_COUNT_W'(proxy_claim_end) + PROXY_COUNT_W'(proxy_push)
-                              - PROXY_COUNT_W'(proxy_valid && proxy_ready);
+  // Count the next entries without the pop and with it
+  // The pops come late from the consumers, so both counts and their compares
+  // are formed ahead and the pop only selects between them.
+  assign command_held = command_claimed + COMMAND_COUNT_W'(command_claim_start)
+                        - COMMAND_COUNT_W'(command_claim_end) + COMMAND_COUNT_W'(command_push);
+  assign decision_held = decision_claimed + DECISION_COUNT_W'(decision_claim_start)
+                         - DECISION_COUNT_W'(decision_claim_end) + DECISION_COUNT_W'(decision_push);
+  assign proxy_held = proxy_claimed + PROXY_COUNT_W'(proxy_claim_start)
+                      - PROXY_COUNT_W'(proxy_claim_end) + PROXY_COUNT_W'(proxy_push);
+  assign command_held_popped = command_held - 1'b1;
+  assign decision_held_popped = decision_held - 1'b1;
+  assign proxy_held_popped = proxy_held - 1'b1;
+  assign command_pop = cmd_valid && cmd_ready;
+  assign decision_pop = decision_valid && decision_ready;
+  assign proxy_pop = proxy_valid && proxy_ready;
 
-  // Compare the next counts, so the rooms are registers
+  // Register the counts and their rooms
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       command_claimed <= '0;
@@ -328,13 +340,17 @@ module twa_engine
       decision_room <= 1'b1;
       proxy_room <= 1'b1;
     end else begin
-      command_claimed <= command_claimed_next;
-      decision_claimed <= decision_claimed_next;
-      proxy_claimed <= proxy_claimed_next;
-      command_room[0] <= command_claimed_next <= COMMAND_COUNT_W'(COMMAND_DEPTH - 1);
-      command_room[1] <= command_claimed_next <= COMMAND_COUNT_W'(COMMAND_DEPTH - 2);
-      decision_room <= decision_claimed_next <= DECISION_COUNT_W'(DECISION_DEPTH - 1);
-      proxy_room <= proxy_claimed_next <= PROXY_COUNT_W'(PROXY_DEPTH - 1);
+      command_claimed <= command_pop ? command_held_popped : command_held;
+      command_room[0] <= command_pop ? (command_held_popped <= COMMAND_COUNT_W'(COMMAND_DEPTH - 1))
+                                     : (command_held <= COMMAND_COUNT_W'(COMMAND_DEPTH - 1));
+      command_room[1] <= command_pop ? (command_held_popped <= COMMAND_COUNT_W'(COMMAND_DEPTH - 2))
+                                     : (command_held <= COMMAND_COUNT_W'(COMMAND_DEPTH - 2));
+      decision_claimed <= decision_pop ? decision_held_popped : decision_held;
+      decision_room <= decision_pop ? (decision_held_popped <= DECISION_COUNT_W'(DECISION_DEPTH - 1))
+                                    : (decision_held <= DECISION_COUNT_W'(DECISION_DEPTH - 1));
+      proxy_claimed <= proxy_pop ? proxy_held_popped : proxy_held;
+      proxy_room <= proxy_pop ? (proxy_held_popped <= PROXY_COUNT_W'(PROXY_DEPTH - 1))
+                              : (proxy_held <= PROXY_COUNT_W'(PROXY_DEPTH - 1));
     end
   end
 
