@@ -155,7 +155,7 @@ module twa_engine_pipeline
   login_entry_t e1_login_data;
   logic e1_way_valid [2];
   logic e1_login_valid;
-  logic e1_match_wb;
+  logic [1:0] e1_match_wb;
   logic [1:0] e1_match_previous;
 
   // Capture the read data at the div2 edge right after the read
@@ -169,7 +169,6 @@ module twa_engine_pipeline
     e1_way_valid[0] <= exchange_valid[0][e0_set];
     e1_way_valid[1] <= exchange_valid[1][e0_set];
     e1_login_valid <= login_valid[e0_login];
-    e1_match_wb <= e1_valid && e1_set == e0_set;
     if (core_reset) begin
       e1_valid <= 1'b0;
       e1_match_previous <= 2'b00;
@@ -196,7 +195,7 @@ module twa_engine_pipeline
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      bypass_wb[w] = e1_match_wb && wb_exchange.active && wb_exchange.way == w[0];
+      bypass_wb[w] = e1_match_wb[w];
       bypass_previous[w] = e1_match_previous[w] && !bypass_wb[w];
       if (bypass_wb[w]) begin
         way_entry[w] = wb_exchange.entry;
@@ -1049,6 +1048,18 @@ module twa_engine_pipeline
   end
 
   assign east_hold = full_exchanges != 2'd0;
+
+  // Match the next event's set against this write, per way
+  // The bypass select of E1 then comes from a register, ahead of the tag
+  // compare and the grant sizing.
+  always_ff @(posedge div2_clk) begin
+    if (core_reset) begin
+      e1_match_wb <= 2'b00;
+    end else begin
+      e1_match_wb[0] <= touch && !target_way && e1_set == e0_set;
+      e1_match_wb[1] <= touch && target_way && e1_set == e0_set;
+    end
+  end
 
   // Write-back stage
 
