@@ -274,10 +274,16 @@ module twa_engine_pipeline
   assign previous_key_equal = previous_exchange_entry.host_open && previous_exchange_entry.host_oxid == e1_event.ox_id
                               && previous_exchange_entry.login == e1_login;
 
+  for (genvar w = 0; w < 2; w++) begin : gen_read_key
+    xchg_entry_t read_entry;
+
+    assign read_entry = e1_way_data[w];
+    assign read_key_equal[w] = read_entry.host_open && read_entry.host_oxid == e1_event.ox_id
+                               && read_entry.login == e1_login;
+  end
+
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      read_key_equal[w] = e1_way_data[w].host_open && e1_way_data[w].host_oxid == e1_event.ox_id
-                          && e1_way_data[w].login == e1_login;
       if (bypass_wb[w]) begin
         key_match[w] = wb_key_equal;
       end else if (bypass_previous[w]) begin
@@ -487,17 +493,17 @@ module twa_engine_pipeline
   assign grant_wanted = first_grant || next_grant || retry_path;
 
   // Give the grant sizing the words left and the burst state of each way
-  always_comb begin
-    for (int w = 0; w < 2; w++) begin
-      way_remaining[w] = is_command ? dl_words : way_slot[w].slot.after;
-      if (is_command) begin
-        way_open[w] = 1'b0;
-      end else if (e1_event.kind == KIND_GRANT) begin
-        way_open[w] = way_slot[w].slot.burst_open;
-      end else begin
-        way_open[w] = way_entry[w].burst_end_words > way_entry[w].rcvd_words + {6'b0, e1_event.words};
-      end
-    end
+  for (genvar w = 0; w < 2; w++) begin : gen_grant_way
+    slot_view_t slot_of_way;
+    xchg_entry_t entry_of_way;
+    logic [15:0] received_of_way;
+
+    assign slot_of_way = way_slot[w];
+    assign entry_of_way = way_entry[w];
+    assign received_of_way = entry_of_way.rcvd_words + {6'b0, e1_event.words};
+    assign way_remaining[w] = is_command ? dl_words : slot_of_way.slot.after;
+    assign way_open[w] = !is_command && ((e1_event.kind == KIND_GRANT) ? slot_of_way.slot.burst_open
+                                                                       : entry_of_way.burst_end_words > received_of_way);
   end
 
   assign grant_remaining = way_remaining[target_way];
