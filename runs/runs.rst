@@ -106,3 +106,15 @@ the flow's own timing with both corners loaded.
      - 0
      - 43,078 after the first pass
      - ``r07-first-layout.rst``
+   * - 8
+     - commit 9752ec5 (placement D of the record)
+     - placement
+     - 152,820
+     - 158,789
+     - 55.9%
+     - -3.0 / +2.6 / +140.6
+     - -10
+     - not run
+     - not run
+     - not run
+     - ``r08-engine-timing.rst``
