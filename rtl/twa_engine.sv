@@ -9,8 +9,11 @@ module twa_engine
   input  logic core_clk,
   input  logic div2_clk,
   input  logic core_reset,
-  input  logic [1:0] phase,
+  input  logic div2_end,
   input  east_event_t east_data,
+  input  logic east_fcp_command,
+  input  logic east_fcp_data,
+  input  logic east_abort,
   input  logic east_valid,
   output logic east_ready,
   input  west_event_t west_data,
@@ -76,8 +79,11 @@ module twa_engine
   twa_event_arbiter u_arbiter (
     .clk(core_clk),
     .reset(core_reset),
-    .div2_end(phase[0]),
+    .div2_end(div2_end),
     .east_data(east_data),
+    .east_fcp_command(east_fcp_command),
+    .east_fcp_data(east_fcp_data),
+    .east_abort(east_abort),
     .east_valid(east_valid),
     .east_hold(east_hold),
     .east_ready(east_ready),
@@ -174,7 +180,7 @@ module twa_engine
     .core_clk(core_clk),
     .div2_clk(div2_clk),
     .core_reset(core_reset),
-    .div2_end(phase[0]),
+    .div2_end(div2_end),
     .event_data(event_data),
     .event_valid(event_valid),
     .way0_ce(way0_ce),
@@ -242,51 +248,111 @@ module twa_engine
   logic [2:0][1:0] command_claims;
   logic [2:0] decision_claims;
   logic [2:0] proxy_claims;
+  logic [1:0] command_claim_start;
+  logic decision_claim_start;
+  logic proxy_claim_start;
+  logic [1:0] command_claim_end;
+  logic decision_claim_end;
+  logic proxy_claim_end;
   logic [COMMAND_COUNT_W-1:0] command_claimed;
   logic [DECISION_COUNT_W-1:0] decision_claimed;
   logic [PROXY_COUNT_W-1:0] proxy_claimed;
-  logic [COMMAND_COUNT_W-1:0] command_claim_change;
-  logic [DECISION_COUNT_W-1:0] decision_claim_change;
-  logic [PROXY_COUNT_W-1:0] proxy_claim_change;
-
-  always_comb begin
-    command_claim_change = '0;
-    decision_claim_change = '0;
-    proxy_claim_change = '0;
-    if (phase[0]) begin
-      command_claim_change = COMMAND_COUNT_W'(command_need) - COMMAND_COUNT_W'(command_claims[2]);
-      decision_claim_change = DECISION_COUNT_W'(decision_need) - DECISION_COUNT_W'(decision_claims[2]);
-      proxy_claim_change = PROXY_COUNT_W'(proxy_need) - PROXY_COUNT_W'(proxy_claims[2]);
-    end
-  end
+  logic [COMMAND_COUNT_W-1:0] command_held;
+  logic [DECISION_COUNT_W-1:0] decision_held;
+  logic [PROXY_COUNT_W-1:0] proxy_held;
+  logic [COMMAND_COUNT_W-1:0] command_held_popped;
+  logic [DECISION_COUNT_W-1:0] decision_held_popped;
+  logic [PROXY_COUNT_W-1:0] proxy_held_popped;
+  logic command_pop;
+  logic decision_pop;
+  logic proxy_pop;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       command_claims <= '0;
       decision_claims <= '0;
       proxy_claims <= '0;
-      command_claimed <= '0;
-      decision_claimed <= '0;
-      proxy_claimed <= '0;
-    end else begin
-      if (phase[0]) begin
-        command_claims <= {command_claims[1:0], command_need};
-        decision_claims <= {decision_claims[1:0], decision_need};
-        proxy_claims <= {proxy_claims[1:0], proxy_need};
-      end
-      command_claimed <= command_claimed + command_claim_change + COMMAND_COUNT_W'(command_push)
-                         - COMMAND_COUNT_W'(cmd_valid && cmd_ready);
-      decision_claimed <= decision_claimed + decision_claim_change + DECISION_COUNT_W'(decision_push)
-                          - DECISION_COUNT_W'(decision_valid && decision_ready);
-      proxy_claimed <= proxy_claimed + proxy_claim_change + PROXY_COUNT_W'(proxy_push)
-                       - PROXY_COUNT_W'(proxy_valid && proxy_ready);
+    end else if (div2_end) begin
+      command_claims <= {command_claims[1:0], command_need};
+      decision_claims <= {decision_claims[1:0], decision_need};
+      proxy_claims <= {proxy_claims[1:0], proxy_need};
     end
   end
 
-  assign command_room[0] = command_claimed <= COMMAND_COUNT_W'(COMMAND_DEPTH - 1);
-  assign command_room[1] = command_claimed <= COMMAND_COUNT_W'(COMMAND_DEPTH - 2);
-  assign decision_room = decision_claimed <= DECISION_COUNT_W'(DECISION_DEPTH - 1);
-  assign proxy_room = proxy_claimed <= PROXY_COUNT_W'(PROXY_DEPTH - 1);
+  // Add a new claim and drop an old one a core cycle after the div2 edge
+  // This keeps the arbiter's winner off the counters' adders. The arbiter
+  // reads the rooms only in cycles with div2_end high, and the cycle after
+  // one always has div2_end low, so every decision still sees the whole
+  // change of the one before.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      command_claim_start <= '0;
+      decision_claim_start <= 1'b0;
+      proxy_claim_start <= 1'b0;
+      command_claim_end <= '0;
+      decision_claim_end <= 1'b0;
+      proxy_claim_end <= 1'b0;
+    end else begin
+      command_claim_start <= command_need;
+      decision_claim_start <= decision_need;
+      proxy_claim_start <= proxy_need;
+      command_claim_end <= div2_end ? command_claims[2] : 2'd0;
+      decision_claim_end <= div2_end && decision_claims[2];
+      proxy_claim_end <= div2_end && proxy_claims[2];
+    end
+  end
+
+  // Check that no two div2 edges fall on consecutive core edges
+  logic div2_end_before;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      div2_end_before <= 1'b0;
+    end else begin
+      div2_end_before <= div2_end;
+      assert (!(div2_end && div2_end_before));
+    end
+  end
+
+  // Count the next entries without the pop and with it
+  // The pops come late from the consumers, so both counts and their compares
+  // are formed ahead and the pop only selects between them.
+  assign command_held = command_claimed + COMMAND_COUNT_W'(command_claim_start)
+                        - COMMAND_COUNT_W'(command_claim_end) + COMMAND_COUNT_W'(command_push);
+  assign decision_held = decision_claimed + DECISION_COUNT_W'(decision_claim_start)
+                         - DECISION_COUNT_W'(decision_claim_end) + DECISION_COUNT_W'(decision_push);
+  assign proxy_held = proxy_claimed + PROXY_COUNT_W'(proxy_claim_start)
+                      - PROXY_COUNT_W'(proxy_claim_end) + PROXY_COUNT_W'(proxy_push);
+  assign command_held_popped = command_held - 1'b1;
+  assign decision_held_popped = decision_held - 1'b1;
+  assign proxy_held_popped = proxy_held - 1'b1;
+  assign command_pop = cmd_valid && cmd_ready;
+  assign decision_pop = decision_valid && decision_ready;
+  assign proxy_pop = proxy_valid && proxy_ready;
+
+  // Register the counts and their rooms
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      command_claimed <= '0;
+      decision_claimed <= '0;
+      proxy_claimed <= '0;
+      command_room <= 2'b11;
+      decision_room <= 1'b1;
+      proxy_room <= 1'b1;
+    end else begin
+      command_claimed <= command_pop ? command_held_popped : command_held;
+      command_room[0] <= command_pop ? (command_held_popped <= COMMAND_COUNT_W'(COMMAND_DEPTH - 1))
+                                     : (command_held <= COMMAND_COUNT_W'(COMMAND_DEPTH - 1));
+      command_room[1] <= command_pop ? (command_held_popped <= COMMAND_COUNT_W'(COMMAND_DEPTH - 2))
+                                     : (command_held <= COMMAND_COUNT_W'(COMMAND_DEPTH - 2));
+      decision_claimed <= decision_pop ? decision_held_popped : decision_held;
+      decision_room <= decision_pop ? (decision_held_popped <= DECISION_COUNT_W'(DECISION_DEPTH - 1))
+                                    : (decision_held <= DECISION_COUNT_W'(DECISION_DEPTH - 1));
+      proxy_claimed <= proxy_pop ? proxy_held_popped : proxy_held;
+      proxy_room <= proxy_pop ? (proxy_held_popped <= PROXY_COUNT_W'(PROXY_DEPTH - 1))
+                              : (proxy_held <= PROXY_COUNT_W'(PROXY_DEPTH - 1));
+    end
+  end
 
   // Decision queues toward the core domain
   assign cmd_data = unpack_command(command_head);

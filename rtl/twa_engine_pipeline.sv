@@ -80,8 +80,6 @@ module twa_engine_pipeline
   // Write-back records
   exchange_write_t wb_exchange;
   login_write_record_t wb_login;
-  logic previous_exchange_active;
-  logic previous_exchange_way;
   xchg_entry_t previous_exchange_entry;
 
   // E0 stage
@@ -157,8 +155,8 @@ module twa_engine_pipeline
   login_entry_t e1_login_data;
   logic e1_way_valid [2];
   logic e1_login_valid;
-  logic e1_match_wb;
-  logic e1_match_previous;
+  logic [1:0] e1_match_wb;
+  logic [1:0] e1_match_previous;
 
   // Capture the read data at the div2 edge right after the read
   always_ff @(posedge div2_clk) begin
@@ -171,12 +169,13 @@ module twa_engine_pipeline
     e1_way_valid[0] <= exchange_valid[0][e0_set];
     e1_way_valid[1] <= exchange_valid[1][e0_set];
     e1_login_valid <= login_valid[e0_login];
-    e1_match_wb <= e1_valid && e1_set == e0_set;
-    e1_match_previous <= wb_exchange.active && wb_exchange.set == e0_set;
     if (core_reset) begin
       e1_valid <= 1'b0;
+      e1_match_previous <= 2'b00;
     end else begin
       e1_valid <= e0_valid;
+      e1_match_previous[0] <= wb_exchange.active && wb_exchange.set == e0_set && !wb_exchange.way;
+      e1_match_previous[1] <= wb_exchange.active && wb_exchange.set == e0_set && wb_exchange.way;
     end
   end
 
@@ -191,12 +190,17 @@ module twa_engine_pipeline
   assign login_entry = e1_login_data;
   assign login_live = e1_login_valid;
 
+  logic [1:0] bypass_wb;
+  logic [1:0] bypass_previous;
+
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      if (e1_match_wb && wb_exchange.active && wb_exchange.way == w[0]) begin
+      bypass_wb[w] = e1_match_wb[w];
+      bypass_previous[w] = e1_match_previous[w] && !bypass_wb[w];
+      if (bypass_wb[w]) begin
         way_entry[w] = wb_exchange.entry;
         way_live[w] = wb_exchange.valid;
-      end else if (e1_match_previous && previous_exchange_active && previous_exchange_way == w[0]) begin
+      end else if (bypass_previous[w]) begin
         way_entry[w] = previous_exchange_entry;
         way_live[w] = e1_way_valid[w];
       end else begin
@@ -258,10 +262,37 @@ module twa_engine_pipeline
 
   assign way0_entry = way_entry[0];
   assign way1_entry = way_entry[1];
-  assign key_match[0] = way_live[0] && way0_entry.host_open && way0_entry.host_oxid == e1_event.ox_id
-                        && way0_entry.login == e1_login;
-  assign key_match[1] = way_live[1] && way1_entry.host_open && way1_entry.host_oxid == e1_event.ox_id
-                        && way1_entry.login == e1_login;
+
+  // Compare the key with each bypass source and select the result
+  // The bypass select then runs beside the compare and not in front of it.
+  logic wb_key_equal;
+  logic previous_key_equal;
+  logic [1:0] read_key_equal;
+
+  assign wb_key_equal = wb_exchange.valid && wb_exchange.entry.host_open
+                        && wb_exchange.entry.host_oxid == e1_event.ox_id && wb_exchange.entry.login == e1_login;
+  assign previous_key_equal = previous_exchange_entry.host_open && previous_exchange_entry.host_oxid == e1_event.ox_id
+                              && previous_exchange_entry.login == e1_login;
+
+  for (genvar w = 0; w < 2; w++) begin : gen_read_key
+    xchg_entry_t read_entry;
+
+    assign read_entry = e1_way_data[w];
+    assign read_key_equal[w] = read_entry.host_open && read_entry.host_oxid == e1_event.ox_id
+                               && read_entry.login == e1_login;
+  end
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      if (bypass_wb[w]) begin
+        key_match[w] = wb_key_equal;
+      end else if (bypass_previous[w]) begin
+        key_match[w] = e1_way_valid[w] && previous_key_equal;
+      end else begin
+        key_match[w] = e1_way_valid[w] && read_key_equal[w];
+      end
+    end
+  end
 
   assign east_hit = key_match != 2'b00;
   assign set_full = way_live[0] && way_live[1];
@@ -355,9 +386,12 @@ module twa_engine_pipeline
     .streams_in_use(streams_in_use)
   );
 
+  slot_view_t [1:0] way_slot;
   slot_view_t slot;
   logic slot_available;
   logic [SLOT_W-1:0] free_slot;
+  logic [1:0][15:0] way_remaining;
+  logic [1:0] way_open;
   logic [15:0] grant_remaining;
   logic grant_open;
   logic grant_fits;
@@ -375,12 +409,13 @@ module twa_engine_pipeline
     .free_rows(free_rows),
     .lookup_set(e0_set),
     .lookup_way(target_way),
+    .way_slot(way_slot),
     .slot(slot),
     .slot_available(slot_available),
     .free_slot(free_slot),
-    .grant_remaining(grant_remaining),
+    .grant_remaining(way_remaining),
     .grant_frame_words(login_entry.frame_words),
-    .grant_burst_open(grant_open),
+    .grant_burst_open(way_open),
     .grant_fits(grant_fits),
     .grant_words(grant_words),
     .grant_after(grant_after),
@@ -456,16 +491,30 @@ module twa_engine_pipeline
   logic [15:0] grant_start;
 
   assign grant_wanted = first_grant || next_grant || retry_path;
-  assign grant_remaining = is_command ? dl_words : slot.slot.after;
+
+  // Give the grant sizing the words left and the burst state of each way
+  for (genvar w = 0; w < 2; w++) begin : gen_grant_way
+    slot_view_t slot_of_way;
+    xchg_entry_t entry_of_way;
+    logic [15:0] received_of_way;
+
+    assign slot_of_way = way_slot[w];
+    assign entry_of_way = way_entry[w];
+    assign received_of_way = entry_of_way.rcvd_words + {6'b0, e1_event.words};
+    assign way_remaining[w] = is_command ? dl_words : slot_of_way.slot.after;
+    assign way_open[w] = !is_command && ((e1_event.kind == KIND_GRANT) ? slot_of_way.slot.burst_open
+                                                                       : entry_of_way.burst_end_words > received_of_way);
+  end
+
+  assign grant_remaining = way_remaining[target_way];
+  assign grant_open = way_open[target_way];
+
   always_comb begin
     if (is_command) begin
-      grant_open = 1'b0;
       grant_start = '0;
     end else if (e1_event.kind == KIND_GRANT) begin
-      grant_open = slot.slot.burst_open;
       grant_start = entry.rcvd_words;
     end else begin
-      grant_open = entry.burst_end_words > received;
       grant_start = received;
     end
   end
@@ -1006,6 +1055,18 @@ module twa_engine_pipeline
 
   assign east_hold = full_exchanges != 2'd0;
 
+  // Match the next event's set against this write, per way
+  // The bypass select of E1 then comes from a register, ahead of the tag
+  // compare and the grant sizing.
+  always_ff @(posedge div2_clk) begin
+    if (core_reset) begin
+      e1_match_wb <= 2'b00;
+    end else begin
+      e1_match_wb[0] <= touch && !target_way && e1_set == e0_set;
+      e1_match_wb[1] <= touch && target_way && e1_set == e0_set;
+    end
+  end
+
   // Write-back stage
 
   queued_command_t wb_command0;
@@ -1026,7 +1087,6 @@ module twa_engine_pipeline
     wb_login.index <= login_next.index;
     wb_login.entry <= login_next.entry;
     wb_login.valid <= login_next.valid;
-    previous_exchange_way <= wb_exchange.way;
     previous_exchange_entry <= wb_exchange.entry;
     wb_command0 <= pack_command(command0);
     wb_command1 <= command1;
@@ -1035,7 +1095,6 @@ module twa_engine_pipeline
     if (core_reset) begin
       wb_exchange.active <= 1'b0;
       wb_login.active <= 1'b0;
-      previous_exchange_active <= 1'b0;
       wb_command0_valid <= 1'b0;
       wb_command1_valid <= 1'b0;
       wb_decision_valid <= 1'b0;
@@ -1044,7 +1103,6 @@ module twa_engine_pipeline
     end else begin
       wb_exchange.active <= touch;
       wb_login.active <= login_next.active;
-      previous_exchange_active <= wb_exchange.active;
       wb_command0_valid <= command0_valid;
       wb_command1_valid <= command1_valid;
       wb_decision_valid <= decision_valid;
