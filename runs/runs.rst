@@ -107,6 +107,18 @@ the flow's own timing with both corners loaded.
      - 43,078 after the first pass
      - ``r07-first-layout.rst``
    * - 8
+     - commit 2fe749a; synthesis keeping register names (cd4c495)
+     - detailed routing converged, finish, GDS and sign-off; ECO crashed and left out
+     - 151,943
+     - 158,501
+     - 56.4%
+     - -98.2 / -83.7 / +25.6 (extracted)
+     - -29,968 (extracted)
+     - -6.2 ps (extracted)
+     - 0
+     - 0 after 8 passes
+     - ``r08-converged-route.rst``
+   * - 9
      - commit 9752ec5 (placement D of the record)
      - placement
      - 152,820
@@ -117,4 +129,4 @@ the flow's own timing with both corners loaded.
      - not run
      - not run
      - not run
-     - ``r08-engine-timing.rst``
+     - ``r09-engine-timing.rst``

@@ -1,4 +1,4 @@
-Run 8: placement of the engine timing changes
+Run 9: placement of the engine timing changes
 =============================================
 
 Run 7's sign-off left five setup misses at the slow corner in the func mode,
