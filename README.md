@@ -70,7 +70,7 @@ and that change has been placed (run 9) but not routed.
 ## RTL freeze
 
 The RTL is frozen at the commit of this README, with `TAPE_STREAMS` = 8.
-Run 8's sign-off called for one more change before the freeze: the engine's
+Run 7's sign-off called for one more change before the freeze: the engine's
 timing (run 9, `runs/r09-engine-timing.rst`). The east receiver now queues
 each event with its class decoded, the engine counts queue claims a core
 cycle after the div2 edge and registers the queue-room compares, the
@@ -82,8 +82,10 @@ invariant that the change rests on. At placement, run 7's five worst paths
 keep 32 to 168 ps. The synthesized netlist of this RTL, with the synthesis
 that keeps registers apart, has 153,418 cells (29,576 um2), and the die stays
 232.74 x 255.96 um, which the floorplan sizes for 53% starting utilization
-with scan flops. Later changes to the logic are made as ECOs on
-the frozen database.
+with scan flops. The rtl check's last known cause, the constant bit 3 of the
+west beat's mask, needs a small RTL change that does not change the function
+and is not yet made. It and any later change to the logic will be made as
+ECOs on the frozen database.
 
 ## Open items
 
