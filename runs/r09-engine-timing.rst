@@ -169,3 +169,13 @@ wires so that Icarus elaborates them. It was not placed.
 Not run: clock trees, routing, extraction and the sign-off timing, so none of
 the five misses is shown removed on a routed layout, and no placement shows
 the 80 ps margin that the routed layout would need on each of them.
+
+The landed commit, which carries dbe210d and the synthesis that keeps every
+register apart, was then taken through the landing checks' flow part
+(``make place``, ``make early``, ``make check-floorplan`` and its failing
+case) from an empty build folder. Synthesis gave 153,418 cells
+(29,576 um2), placement 157,298 cells at 55.0% with worst setup slack -1.0,
++91.4 and +120.8 ps on core, div2 and div4 after repair, ``signoff run
+--early`` passed lock, placement, exceptions, constrained and sdc, and the
+floorplan check passed and rejected its failing case. The paths of that
+placement were not read.
