@@ -158,12 +158,18 @@ On the routed database the stage then crashed twice more:
 Each removal that crashed came after ``insert_buffer``, ``repair_design``
 or ``repair_timing`` had changed routed nets inside the incremental global
 route. Removals right after the first insertions (11 nets) and after
-``repair_design`` (4 nets) did not crash. Which wire fails, and why, is not
-yet known. The ECO stage is therefore open, and run 8's layout is the
-converged route without it. ``flow/eco.tcl`` is left as in the last attempt.
-The next attempt will take the edits and the removal into separate sessions,
-or repair on the extracted wires before detailed routing, where the threshold
-swaps alone recover most of the setup miss.
+``repair_design`` (4 nets) did not crash. A last trial ran the fourth
+attempt's script without ``global_route -start_incremental`` and stopped
+after the removal: the same edits (13 ring delay buffers, 8 scan input
+buffers, 6 slew buffers, 258 threshold swaps, 341 hold buffers) left 695
+changed nets, and the removal of their wires did not crash. The session
+then crashed on its way out (SIGSEGV after the last line of the script),
+with no database to write. The fault thus lies in edits made while the
+incremental global route watches the nets. The ECO stage is open, and run
+8's layout is the converged route without it. ``flow/eco.tcl`` is left as in
+the fourth attempt. The next attempt will make the edits and the removal
+with no incremental global route, and route the changed nets afterwards
+with a global route of their own.
 
 Finish, GDS and own checks
 --------------------------
