@@ -44,30 +44,22 @@ foreach inst [$block getInsts] {
 }
 puts [format "cell area %.0f um2 with scan flops, macro area %.0f um2" $cell_area $macro_area]
 
-# Size the core for the starting utilization
-# The core stands two rows inside the block's edge, so that its outer rails
-# keep their vias. The keep-out holds nothing and is left out of the core
-# area. The SRAM row (three pairs of 16.72 um macros with a 12 um channel
-# each) and the keep-out beside it set the least width.
-set utilization 0.53
-set aspect_ratio 1.1
+# The outline
+# It was fixed at the RTL freeze: 232.74 x 255.96 um. The specification
+# (section Floorplan) derives it from the frozen netlist's cell and macro area
+# at a starting utilization of 53% with scan flops, less the keep-out. The
+# core stands two rows inside the block's edge, so that its outer rails keep
+# their vias. The keep-out holds nothing and is left out of the core area.
+set die_width 232.74
+set die_height 255.96
 set margin 0.54
 set keepout 30.0
+set width [expr {$die_width - 2 * $margin}]
+set height [expr {$die_height - 2 * $margin}]
 set keepout_in_core [expr {$keepout - $margin}]
-set row_length [expr {3 * (2 * 16.72 + 12.0)}]
-set least_width [expr {$row_length + $keepout_in_core + 4.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization + $keepout_in_core * $keepout_in_core}]
-set width [expr {max(sqrt($core_area / $aspect_ratio), $least_width)}]
-set height [expr {max($core_area / $width, $width)}]
+puts [format "die %.2f x %.2f um, core %.2f x %.2f um, starting utilization %.1f%%" $die_width $die_height \
+  $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height - $keepout_in_core * $keepout_in_core)}]]
 
-# Round both sides up to whole pairs of rows and ten sites
-set grid 0.54
-set width [expr {ceil($width / $grid) * $grid}]
-set height [expr {ceil($height / $grid) * $grid}]
-puts [format "core %.2f x %.2f um, aspect %.3f" $width $height [expr {$height / $width}]]
-
-set die_width [expr {$width + 2 * $margin}]
-set die_height [expr {$height + 2 * $margin}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]] \
   -site $::env(PLACE_SITE)
