@@ -297,7 +297,10 @@ module twa_fc_tx
   logic build_sof;
   logic build_eof;
   logic build_port;
+  // Bit 3 of a mask, the beat's first word, is set in every beat (wan_rx and
+  // the proxied beats), so it is a constant in the build and fold stages.
   logic [3:0] build_mask;
+  logic [2:0] build_mask_low;
   logic build_regenerate;
   logic build_invert;
 
@@ -315,7 +318,7 @@ module twa_fc_tx
       build_sof <= next_sof;
       build_eof <= next_eof;
       build_port <= next_port;
-      build_mask <= next_mask;
+      build_mask_low <= next_mask[2:0];
       build_regenerate <= next_regenerate;
       build_invert <= next_invert;
     end
@@ -328,6 +331,7 @@ module twa_fc_tx
   logic [127:0] crc_data;
   logic [31:0] data_part;
 
+  assign build_mask = {1'b1, build_mask_low};
   assign build_words = lead_words(build_mask);
   assign build_slot = (build_regenerate && build_eof) ? (4'b1000 >> build_words) : 4'b0000;
 
@@ -358,6 +362,7 @@ module twa_fc_tx
   logic fold_eof;
   logic fold_port;
   logic [3:0] fold_mask;
+  logic [2:0] fold_mask_low;
   logic fold_invert;
   logic [1:0] fold_words;
   logic [3:0] fold_slot;
@@ -377,13 +382,15 @@ module twa_fc_tx
       fold_sof <= build_sof;
       fold_eof <= build_eof;
       fold_port <= build_port;
-      fold_mask <= build_mask;
+      fold_mask_low <= build_mask_low;
       fold_invert <= build_invert;
       fold_words <= build_words;
       fold_slot <= build_slot;
       fold_part <= data_part;
     end
   end
+
+  assign fold_mask = {1'b1, fold_mask_low};
 
   // Advance the register over zero to four words
   logic [31:0] crc_state;

@@ -364,15 +364,34 @@ module twa_wan_rx
     end
   end
 
+  // Bit 3 of the mask, the beat's first word, is set in every beat, since a
+  // last beat carries at least one word: it is a constant, not a register.
+  logic [127:0] head_data;
+  logic head_out_sof;
+  logic head_eof;
+  logic head_port;
+  logic [3:0] head_mask;
+  logic [2:0] head_mask_low;
+
+  assign head_mask = words_to_mask(read_entry.words);
+
   always_ff @(posedge clk) begin
     if (head_load) begin
-      fifo_beat.data <= read_entry.data;
-      fifo_beat.sof <= head_sof;
-      fifo_beat.eof <= read_entry.eof;
-      fifo_beat.port <= read_entry.port;
-      fifo_beat.mask <= words_to_mask(read_entry.words);
+      head_data <= read_entry.data;
+      head_out_sof <= head_sof;
+      head_eof <= read_entry.eof;
+      head_port <= read_entry.port;
+      head_mask_low <= head_mask[2:0];
       fifo_crc_bad <= read_entry.crc_bad;
     end
+  end
+
+  always_comb begin
+    fifo_beat.data = head_data;
+    fifo_beat.sof = head_out_sof;
+    fifo_beat.eof = head_eof;
+    fifo_beat.port = head_port;
+    fifo_beat.mask = {1'b1, head_mask_low};
   end
 
   // Event FIFO, with its head in the output register
