@@ -19,7 +19,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 STAGE_ENV := FLOW_DIR=$(CURDIR)/$(FLOW_DIR) FLOW_VARS=$(CURDIR)/$(FLOW_DIR)/platform.tcl \
   QT_QPA_PLATFORM=offscreen
 RUN_STAGE = set -o pipefail; mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports; \
-  $(STAGE_ENV) openroad -no_init -no_splash -threads $(or $(2),$(THREADS)) -exit flow/$(1).tcl 2>&1 \
+  $(STAGE_ENV) $(3) openroad -no_init -no_splash -threads $(or $(2),$(THREADS)) -exit flow/$(1).tcl 2>&1 \
   | tee $(FLOW_DIR)/logs/$(1).log
 
 # Stage inputs by content
@@ -31,11 +31,12 @@ INPUTS_synth := $(RTL_FILES) flow/config.mk
 INPUTS_config := flow/config.mk
 $(foreach stage,floorplan macros pins pdn scan place cts,\
   $(eval INPUTS_$(stage) := $(call STAGE_INPUTS,$(stage))))
-$(foreach stage,cts_repair groute droute eco finish,\
+$(foreach stage,cts_repair cts_hold groute droute eco finish,\
   $(eval INPUTS_$(stage) := $(call STAGE_INPUTS,$(stage)) flow/open_tree.tcl))
 
 INPUTS_eco += flow/ring_delay.tcl flow/parasitics.tcl
 SHIFT_INPUTS := flow/open_shift.tcl flow/ring_delay.tcl flow/parasitics.tcl constraints/twa_top.shift.sdc
+INPUTS_shift_tree := flow/shift_tree.tcl $(SHIFT_INPUTS)
 INPUTS_shift_balance := flow/shift_balance.tcl $(SHIFT_INPUTS)
 INPUTS_shift_report := flow/shift_report.tcl $(SHIFT_INPUTS)
 
@@ -100,49 +101,65 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_5_scan.odb $(STAMP_DIR)/place.sha
 $(FLOW_DIR)/4_1_tree.odb: $(FLOW_DIR)/3_place.odb $(STAMP_DIR)/cts.sha
 	$(call RUN_STAGE,cts)
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_tree.odb $(STAMP_DIR)/cts_repair.sha
-	$(call RUN_STAGE,cts_repair)
+$(FLOW_DIR)/4_2_shift.odb: $(FLOW_DIR)/4_1_tree.odb $(STAMP_DIR)/shift_tree.sha
+	$(call RUN_STAGE,shift_tree)
+
+# Setup and slow-corner hold, then fast-corner hold, each with its corner alone
+$(FLOW_DIR)/4_3_setup.odb: $(FLOW_DIR)/4_2_shift.odb $(STAMP_DIR)/cts_repair.sha
+	export FLOW_CORNERS=slow; $(call RUN_STAGE,cts_repair)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_3_setup.odb $(STAMP_DIR)/cts_hold.sha
+	export FLOW_CORNERS=fast; $(call RUN_STAGE,cts_hold)
 
 # Routing and fill
 $(FLOW_DIR)/5_1_groute.odb: $(FLOW_DIR)/4_cts.odb $(STAMP_DIR)/groute.sha
-	$(call RUN_STAGE,groute)
+	export FLOW_CORNERS=slow; $(call RUN_STAGE,groute)
 
-# Detailed routing runs at a fixed 12 threads, whatever THREADS says, so that
-# every build routes the same way.
-# The router runs with jemalloc. With the C library's allocator its 12 threads
-# grew to the machine's 47 GB in the first pass and then waited on swap.
+# Detailed routing runs at a fixed thread count, whatever THREADS says, so
+# that every build routes the same way, and with jemalloc returning freed
+# pages at once. With the C library's allocator run 8's 12 threads grew to the
+# machine's 47 GB in the first pass and then waited on swap, and with
+# jemalloc's defaults they peaked at 46.7 GB.
+DROUTE_THREADS := 8
+export MALLOC_CONF := background_thread:true,dirty_decay_ms:0,muzzy_decay_ms:0
 JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+TIME := /usr/bin/time
 $(JEMALLOC):
 	@echo "the router needs jemalloc (Debian package libjemalloc2)"; exit 1
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_groute.odb $(STAMP_DIR)/droute.sha | $(JEMALLOC)
-	export DROUTE_END_ITER=$(DROUTE_END_ITER) LD_PRELOAD=$(JEMALLOC); $(call RUN_STAGE,droute,12)
+	export DROUTE_END_ITER=$(DROUTE_END_ITER) LD_PRELOAD=$(JEMALLOC); \
+	  $(call RUN_STAGE,droute,$(DROUTE_THREADS),$(TIME) -v -o $(FLOW_DIR)/reports/5_2_route_resources.txt)
 
 # Timing ECO on the routed wires
 # A route stopped early by DROUTE_END_ITER keeps its violations, and the ECO,
-# which patches a clean route, is then left out.
-# The ECO also inserts the ring's scan clock chain that the shift-mode
-# session chose, and a second shift-mode session times the result.
-# The ECO crashed on run 8's route (runs/r08-converged-route.rst), so it runs
-# only with ECO=1 until that is solved, and the route goes to the finish
-# stage as it is.
-ECO ?= 0
+# which patches a clean route, is then left out. The first session edits at
+# the slow corner, the second at the fast corner and routes the changed nets.
+# A second shift-mode session times the result.
+ECO ?= 1
 ifeq ($(DROUTE_END_ITER)$(ECO),1)
 RUN_ECO := 1
-ECO_SHIFT_CHAIN := $(FLOW_DIR)/reports/5_3_shift_chain.txt
-ECO_SHIFT_TIMING := $(FLOW_DIR)/reports/5_3_shift_timing.rpt
 endif
-$(FLOW_DIR)/reports/5_3_shift_chain.txt: $(FLOW_DIR)/5_2_route.odb $(STAMP_DIR)/shift_balance.sha
-	$(call RUN_STAGE,shift_balance)
+ECO_SHIFT_TIMING := $(FLOW_DIR)/reports/5_3_shift_timing.rpt
+INPUTS_eco_route := flow/eco_route.tcl flow/eco_nets.tcl flow/parasitics.tcl flow/open.tcl flow/open_tree.tcl $(FUNC_SDC)
+INPUTS_eco += flow/eco_nets.tcl
+STAMP_VARS_eco_route = DROUTE_END_ITER=$(DROUTE_END_ITER) ECO=$(ECO)
 
 $(FLOW_DIR)/reports/5_3_shift_timing.rpt: $(FLOW_DIR)/5_3_eco.odb $(STAMP_DIR)/shift_report.sha
 	$(call RUN_STAGE,shift_report)
 
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(ECO_SHIFT_CHAIN) $(STAMP_DIR)/eco.sha | $(JEMALLOC)
+$(FLOW_DIR)/5_3_eco_edit.odb: $(FLOW_DIR)/5_2_route.odb $(STAMP_DIR)/eco.sha
 ifeq ($(RUN_ECO),1)
-	export LD_PRELOAD=$(JEMALLOC); $(call RUN_STAGE,eco,12)
+	export FLOW_CORNERS=slow; $(call RUN_STAGE,eco)
 else
 	@echo "== ECO left out (ECO=$(ECO), DROUTE_END_ITER=$(DROUTE_END_ITER))"
+	cp $< $@
+endif
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco_edit.odb $(STAMP_DIR)/eco_route.sha | $(JEMALLOC)
+ifeq ($(RUN_ECO),1)
+	export FLOW_CORNERS=fast LD_PRELOAD=$(JEMALLOC); $(call RUN_STAGE,eco_route,$(DROUTE_THREADS))
+else
 	cp $< $@
 endif
 
@@ -186,20 +203,3 @@ check-floorplan-bad: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/platform.tcl
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
-
-# Hand-off views
-# Each corner's timing model and SPEF come from a session of its own. The slow
-# session also writes the abstract, the netlist and both SDCs.
-VIEW_DIR := build/views
-VIEW_ODB ?= $(FLOW_DIR)/6_final.odb
-
-$(VIEW_DIR)/twa_top.%.lib: $(VIEW_ODB) flow/views.tcl $(FUNC_SDC) constraints/twa_top.shift.sdc $(FLOW_DIR)/platform.tcl
-	set -o pipefail; mkdir -p $(VIEW_DIR)/logs; \
-	  $(STAGE_ENV) VIEW_CORNER=$* VIEW_ODB=$(CURDIR)/$(VIEW_ODB) VIEW_DIR=$(CURDIR)/$(VIEW_DIR) \
-	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/logs/views_$*.log
-
-$(VIEW_DIR)/twa_top.gds: $(FLOW_DIR)/6_final.gds
-	mkdir -p $(VIEW_DIR)
-	cp $< $@
-
-views: $(VIEW_DIR)/twa_top.slow.lib $(VIEW_DIR)/twa_top.fast.lib $(VIEW_DIR)/twa_top.gds

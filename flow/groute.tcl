@@ -22,15 +22,22 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair slew and capacitance on global-route parasitics
-# Setup and hold are left to the ECO stage on the extracted wires. On
-# global-route parasitics each repair move routes again: setup repair of 1,512
-# endpoints ran 25 minutes, and hold repair of 245 endpoints 15 minutes,
-# without finishing a pass.
-repair_design
+# Repair slew, then setup, on global-route parasitics
+# The repair moves reroute their nets as they go, and each round ends with a
+# legalization and an incremental route of the moved cells' nets. The tree
+# stage's setup margin leaves this repair few endpoints. On run 8 the
+# global-route parasitics read 39 ps worse than the extracted wires, so no
+# margin is added here.
+repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_timing.rpt
 check_placement -verbose
 
 # Repair antennas on the global routes

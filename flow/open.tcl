@@ -6,12 +6,18 @@ source $::env(PLATFORM_TCL)
 set flow_dir $::env(FLOW_DIR)
 set func_sdc constraints/twa_top.func.sdc
 
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $lib
+# Load the slow and fast corners, or the one that FLOW_CORNERS names
+# With both loaded, a divided clock gets the slow corner's latency up to its
+# divider at the fast corner too, so hold is repaired one corner at a time.
+set flow_corners {slow fast}
+if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
+  set flow_corners $::env(FLOW_CORNERS)
 }
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
+define_corners {*}$flow_corners
+foreach corner $flow_corners {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
 }
 
 # Read a stage's database with the functional constraints
@@ -43,6 +49,10 @@ proc read_constraints {} {
   unset_case_analysis [get_ports scan_en]
   set_input_delay 0 -clock clk_core [get_ports scan_en]
   set_max_delay 10000 -from [get_ports scan_en]
+
+  # Repair slew to the specification's 0.32 ns, not Liberty's limits
+  # Every repair_design call adds its own margin to this.
+  set_max_transition 320 [current_design]
 }
 
 # Measure utilization as the specification counts it: cells and macros over

@@ -18,7 +18,9 @@ foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
 
-proc open_shift_stage {odb} {
+# A routed database is extracted; a placed one is estimated, with the clock
+# wires on M5 as the tree stage estimates them.
+proc open_shift_stage {odb {parasitics extracted}} {
   puts "== reading $odb in the shift mode"
   read_db $::flow_dir/$odb
   utl::redirectStringBegin
@@ -30,6 +32,11 @@ proc open_shift_stage {odb} {
   }
   source $::env(SET_RC_TCL)
   set_propagated_clock [all_clocks]
+  if {$parasitics eq "placement"} {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    return
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   annotate_corners [file rootname $odb]_shift

@@ -15,11 +15,15 @@ buffer_ports -inputs -outputs
 insert_buffer -net [get_nets test_mode] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name test_mode_buffer
 
 # Repair slew, capacitance and fanout
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 report_worst_slack -max
 
-# Repair setup at the slow corner, leaving hold to the clock tree stage
-repair_timing -setup -skip_last_gasp
+# Repair setup at the slow corner with a margin, leaving hold to the clock
+# tree stage
+# Run 8 lost 71 ps on its worst path from placement to the extracted route
+# (28 ps to the clock trees, the rest in routing). The margin carries most of
+# that, and the tree stage's repair, with a margin of its own, the rest.
+repair_timing -setup -setup_margin 50 -repair_tns 100 -skip_last_gasp
 
 # Legalize
 detailed_placement

@@ -133,5 +133,13 @@ foreach chain $chains {
 close $summary
 puts [exec cat $flow_dir/reports/2_5_scan_chains.rpt]
 
+# Buffer the scan inputs
+# buffer_ports in placement leaves them as they are, so each gets its own
+# input buffer here.
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name scan_in_buffer_$index
+}
+
 report_stage 2_5_scan
 write_db $flow_dir/2_5_scan.odb
