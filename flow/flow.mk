@@ -37,7 +37,6 @@ $(foreach stage,cts_repair cts_hold groute droute eco finish,\
 INPUTS_eco += flow/ring_delay.tcl flow/parasitics.tcl
 SHIFT_INPUTS := flow/open_shift.tcl flow/ring_delay.tcl flow/parasitics.tcl constraints/twa_top.shift.sdc
 INPUTS_shift_tree := flow/shift_tree.tcl $(SHIFT_INPUTS)
-INPUTS_shift_balance := flow/shift_balance.tcl $(SHIFT_INPUTS)
 INPUTS_shift_report := flow/shift_report.tcl $(SHIFT_INPUTS)
 
 # Settings that change a stage's result are stamped with its inputs
