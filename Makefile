@@ -8,6 +8,7 @@ export THREADS
 
 include flow/flow.mk
 include flow/views.mk
+include flow/unit_size.mk
 
 .PHONY: all ci check bench model signoff early four-state four-state-bad divider-phase divider-phase-bad \
   check-clocks check-clocks-bad scan-shift scan-shift-bad views own-checks

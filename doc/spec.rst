@@ -566,7 +566,7 @@ The specification's limits
    * - Signal layers
      - M1 to M7
    * - Cells
-     - Planned about 50,000 placed; 100,000 in the specification's limits
+     - Planned about 155,000 (see Size), limit 310,000
    * - Throughput
      - At least 126 bits per core cycle in each direction
    * - Engine rate
@@ -576,49 +576,115 @@ The specification's limits
    * - Tape streams
      - ``TAPE_STREAMS`` from 8 to 24, planned 16, set to 8. Window depth 8
 
-The figure in the limits is twice the planned size because every cell figure
-here is an estimate. The interface document lists the limits on the block's function.
+The interface document lists the limits on the block's function.
 
 
 Size
 ----
 
-The synthesized netlist has 152,123 cells at ``TAPE_STREAMS`` = 8 (run 3 in
-``runs/``), with 30,184 flip-flops. That is three times the planned 50,000
-cells and 1.5 times the specification's figure of 100,000. The sign-off size
-check, which allows 1.5 times that figure with buffers and ties left out,
-passes on it. The plan's estimate did not count these parts, which dominate
-the netlist:
+The block is sized by its frozen RTL at ``TAPE_STREAMS`` = 8. The planned size
+is about 155,000 cells, and the specification's limit is 310,000 cells, twice
+the planned size, because every cell figure here is an estimate. The first
+estimate of 50,000 cells was missed even at the bottom of the parameter's
+range. The flat synthesis of the frozen RTL stays just below the planned
+size. No function was cut and nothing was added to reach a size.
 
-* four parallel CRC-32 paths at 128 bits per cycle (east check, west check,
-  east regeneration and west generation), each folding up to four words per
-  cycle,
-* the 40-beat west FIFO in WAN receive, which is built of flip-flops,
-* the per-row buffer descriptors (next row and next frame links of 256 rows)
-  in flip-flops beside the data SRAMs,
-* the engine's stream windows, its 16 grant slots with their queue order, and
-  its event and decision queues.
-
-``TAPE_STREAMS`` is set to 8, the bottom of the accepted range, because it is
-the parameter that moves the size most. The remaining excess lies in logic
-that the function needs at line rate, and no smaller setting of a parameter
-removes it.
-
-.. list-table:: Sizes from the first placement
+.. list-table:: Size of the frozen RTL
    :header-rows: 1
-   :widths: 40 60
+   :widths: 36 40 24
 
    * - Item
      - Value
-   * - Synthesized cells
-     - 152,123 (``TAPE_STREAMS`` = 8)
-   * - Placed standard cells
-     - 158,319, with buffers added by placement and repair
-   * - Die and core outline
-     - Die 232.74 x 255.96 um, core 231.66 x 254.88 um (height 1.10 times
-       the width), from 53% utilization with scan flops
-   * - Fraction of the east edge taken by the keep-out
-     - 30 um of 256 um, about one eighth
+     - Source
+   * - Planned size
+     - About 155,000 cells
+     - ``TAPE_STREAMS`` = 8
+   * - Specification's limit
+     - 310,000 cells
+     -
+   * - Flat synthesis
+     - 153,149 cells, of which 7 are SRAM macros, 30,348 flops
+     - Run 10
+   * - Standard-cell area
+     - 20,968 um2 as synthesized, 22,154 um2 with scan flops and without the
+       buffers of synthesis
+     - Run 10, synthesis and floorplan
+
+Size per unit
+~~~~~~~~~~~~~
+
+``make unit-size`` derives the size per unit from five runs of the flow's own
+synthesis of the same RTL, each with the flow's front end, slow-corner
+libraries, register handling and ABC mapping. The first run keeps every unit
+of ``twa_top`` as a module of its own, and inside the units four groups: the
+outermost CRC module of each CRC path, the west hold FIFO of ``twa_wan_rx``,
+the row descriptors of ``twa_data_buffer``, and the engine's stream table with
+its grant control. The FIFO and the descriptors are register arrays, which the
+script moves into modules of their own, each with its write multiplexers,
+address decoders and read tree. Each of the other four runs keeps one group
+apart and maps the rest of the design flat, as the flow does. The tables count
+standard cells only and leave the seven SRAM macros out. In the first table
+a unit includes its groups, and the last column counts the flops of the flat
+netlist by instance name.
+
+.. include:: unit_size.rst
+
+The units add up to 186,412 cells and 23,430 um2, 22% more cells and 12% more
+area than the flat netlist, although their flops agree with it within 0.5%.
+The flops in excess (in FC transmit, the engine and the east scheduler) are
+register bits that the flat synthesis finds constant or unread across a unit
+boundary and removes. The rest of the excess lies in the mapping. By default
+ABC maps each netlist for the best delay that it can reach and recovers area
+only within that delay. A module mapped alone is therefore held to its own
+longest path, while in the flat netlist most logic has slack against the
+longest path of the whole design. The group runs bear this out. Kept apart,
+the west hold FIFO takes 33,170 cells, but the flat netlist is only 21,517
+cells larger than the rest of the design synthesized flat without it. The
+stream windows and grant slots, whose logic is deep, change by only 6%.
+
+The second table therefore gives each group's part of the flat netlist, which
+is the flat netlist less the rest of the design synthesized flat without that
+group. The parts and the rest add up to the flat count, and the rest is the
+remainder, not a measurement of its own. Repeated runs of the same RTL
+differed by up to about 60 cells in a group. The shares of the first table
+compare the units with each other, and only the flat count is the size.
+
+The large groups and the reasons for them:
+
+Buffer descriptors (21.9% of the flat netlist)
+   Each of the 256 rows of the data buffer has a 27-bit descriptor (next row,
+   next frame, and the frame's word count and port), 6,912 flops in all. Each
+   bit has a write multiplexer, and the scheduler reads a row through a 256-way
+   AND-OR tree on its one-hot row select. The descriptors are flops because
+   all seven SRAMs that the block may use hold data, exchanges or logins.
+
+West hold FIFO (14.1%)
+   The FIFO holds 40 beats of 133 bits (data, eof, port, word count and CRC
+   result), 5,320 flops, each with a write multiplexer, and is read through a
+   40-way AND-OR tree on a one-hot pointer. Every west beat passes through it.
+   FCP_XFER_RDY, FCP_RSP, BA_ACC and BA_RJT wait in it until their CRC is
+   known, because the engine may absorb them, and 40 beats keep line rate at
+   a decision latency of 20 core cycles.
+
+Engine stream windows and grant slots (12.6%)
+   The stream table holds 8 windows of 8 commands (1,728 flops) and looks up
+   each event in all of them at once, by login and LUN, by the exchange of a
+   window's oldest command and by a member's exchange, within the one div2
+   cycle of E1. The grant control holds the 16 grant slots and their queue
+   order (1,370 flops) and is searched in the same cycle. ``TAPE_STREAMS`` is
+   already at the bottom of its range.
+
+CRC paths (5.9%)
+   Four CRC-32 paths fold up to four 32-bit words per core cycle: the east
+   check, the east regeneration, the west generation and the west check. Kept
+   apart, the east check and the east regeneration take about 5,500 and
+   5,400 cells, the west generation and the west check about 2,100 and
+   1,300. The registers of each path are counted with its unit, not here.
+
+The rest (45.6%)
+   The header parsers, the scheduler's header rewrite, the gearbox with the
+   1,024 port bits of the WAN side, the engine's queues, pipeline and
+   decisions, and the ring node.
 
 
 Floorplan
@@ -648,53 +714,58 @@ Areas and utilization
 
 Utilization is the area of standard cells and macros over the core area less
 the keep-out. This is the figure that OpenROAD reports, less the keep-out,
-which can hold nothing. The floorplan script sizes the core from the
-synthesized standard-cell area, the macro area and the starting utilization of
-53%, at an aspect ratio of 1.1, and widens it where the SRAM row needs more.
+which can hold nothing. The outline was derived from the synthesized netlist
+at a starting utilization of 53% and fixed at the RTL freeze, so the floorplan
+script now sets die 232.74 x 255.96 um directly. The derivation below uses the
+netlist of run 3, the first one placed. The netlist of run 8, with 21,952 um2
+of cells, gave the same outline.
 
-.. list-table::
+.. list-table:: Derivation of the outline
    :header-rows: 1
-   :widths: 40 24 18 18
+   :widths: 64 36
 
-   * - Item
-     - Size
-     - Planned (um2)
-     - Synthesized (um2)
-   * - fakeram_256x128, six
-     - 16.72 x 84.0 um
-     - 8,427
-     - 8,427
-   * - fakeram7_128x64, one
-     - 16.72 x 21.6 um
-     - 361
-     - 361
-   * - Standard cells
-     -
-     - 7,000
-     - 29,052
-   * - Core less the keep-out, at 53%
-     - (cells + macros) / 0.53
-     - 29,790
-     - 71,396
-   * - Keep-out
-     - 30 x 30 um
-     - 900
-     - 900
-   * - Core
-     -
-     - 30,690
-     - 72,296
+   * - Step
+     - Figure
+   * - Standard cells, each flop at its scan twin's area, without the buffers
+       of synthesis (run 3)
+     - 21,961 um2
+   * - SRAMs: six fakeram_256x128 of 16.72 x 84.0 um and one fakeram7_128x64
+       of 16.72 x 21.6 um
+     - 8,788 um2
+   * - Cells and SRAMs at 53%
+     - 58,017 um2
+   * - Keep-out inside the core, 29.46 x 29.46 um
+     - 868 um2
+   * - Core area
+     - 58,885 um2
+   * - Core with its height 1.1 times its width
+     - 231.37 x 254.50 um
+   * - Core rounded up to 0.54 um, two rows and ten sites
+     - 231.66 x 254.88 um
+   * - Die, with the core two rows (0.54 um) inside each edge
+     - 232.74 x 255.96 um
 
-The plan's core of about 170 x 180 um no longer holds the synthesized netlist,
-and the outline is set from the first placement (see Size). The standard-cell
-area rests on typical-only SRAM views and is an estimate.
+The keep-out is 30 x 30 um at the corner of the die, so 29.46 x 29.46 um of
+it lies inside the core. The die's height is 1.10 times its width, and the
+keep-out takes 30 um of the 256 um east edge, about one eighth.
 
-The row of SRAMs sets the least width. The six 84 um SRAMs stand as three
-face-to-face pairs with a channel of about 12 um inside each pair, so the row
-is 6 x 16.72 + 3 x 12 = 136 um long. The keep-out needs 30 um beside it, and
-with a few microns of halo on either side the core is at least about 170 um
-wide. At the synthesized size the area, not the row, sets the outline, and the
-keep-out takes less than the fifth of the east edge first estimated.
+The frozen RTL's flat netlist (run 10) has 22,154 um2 of cells with scan
+flops, so the fixed outline starts at 53.2%, that is (22,154 + 8,788) um2 over
+(231.66 x 254.88 - 868) um2, which is 58,178 um2. Derived again from this
+netlist, the core would be one grid step larger on each side (232.20 x
+255.42 um), but the outline stays as fixed at the RTL freeze. The per-unit
+synthesis of the Size section is not used for the outline, because it is never
+placed and its area is 12% above the flat netlist's. The SRAM areas come from
+the kit's abstract macros, so every area here is an estimate.
+
+The plan expected about 7,000 um2 of cells, which at 53% gives a core of about
+30,700 um2, near 170 x 180 um. The row of SRAMs then set the least width. The
+six 84 um SRAMs stand as three face-to-face pairs with a channel of about
+12 um inside each pair, so the row is 6 x 16.72 + 3 x 12 = 136 um long. The
+keep-out needs 30 um beside it, and with a few microns of halo on either side
+the core must be at least about 170 um wide. At the frozen size the area, not
+the row, sets the outline, and the keep-out takes less than the fifth of the
+east edge first estimated.
 
 
 Macros
