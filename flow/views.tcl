@@ -1,31 +1,19 @@
-# Hand-off views
+# Hand-off views: parasitics and abstract
 
-# Load one corner's libraries
-# Each corner gets a session of its own, because with both loaded
-# write_timing_model gives the fast view the slow clock-to-output.
 source $::env(FLOW_VARS)
-source $::env(PLATFORM_TCL)
-set corner $::env(VIEW_CORNER)
-switch $corner {
-  slow { set libs $::env(SLOW_LIB_FILES) }
-  fast { set libs $::env(FAST_LIB_FILES) }
-  default { error "VIEW_CORNER is $corner, and must be slow or fast" }
-}
-foreach lib $libs {
-  read_liberty $lib
-}
-
-# Read the database
+source flow/views_keepout.tcl
 set odb $::env(VIEW_ODB)
-puts "== reading $odb for the $corner corner"
-read_db $odb
-set block [ord::get_db_block]
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 
-# Find out whether the database is routed
-# A database from before routing gives trial views only, with ideal clocks
-# and parasitics estimated from placement.
+# Read the final database
+puts "== reading $odb"
+read_db $odb
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+
+# Refuse a database without routing
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -33,67 +21,74 @@ foreach net [$block getNets] {
     break
   }
 }
-
-# Read the functional constraints without drivers
-# write_timing_model folds a port's driving cell into every arc, clock ports
-# included, which would count the driver twice at the top. The views are
-# therefore written with set_driving_cell skipped, and the top's own drivers
-# come in through the model's slew index.
-set ::clock_tree_built $routed
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {
-  puts "== skipping set_driving_cell on [llength [lindex $args end]] ports"
-}
-utl::redirectStringBegin
-read_sdc constraints/twa_top.func.sdc
-set messages [utl::redirectStringEnd]
-puts -nonewline $messages
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
-
-# Stop on a constraint that names nothing
-if {[regexp {STA-0363|STA-0473|not found} $messages]} {
-  error "constraints/twa_top.func.sdc names objects that the design does not have"
+if {!$routed} {
+  error "$odb has no routed wires"
 }
 
-# Extract the parasitics, or estimate them before routing
-if {$routed} {
-  puts "== extracting parasitics with $::env(RCX_RULES)"
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $view_dir/twa_top.$corner.spef
-  read_spef $view_dir/twa_top.$corner.spef
-} else {
-  puts "== $odb has no routing: ideal clocks, estimated parasitics and no SPEF"
-  source $::env(SET_RC_TCL)
-  estimate_parasitics -placement
+# Extract the wires once for all three corners
+# The platform has one set of extraction rules, so the slow, typical and fast
+# SPEFs are the same extraction under three names.
+puts "== extracting parasitics with $::env(RCX_RULES)"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $view_dir/twa_top.slow.spef
+foreach corner {typical fast} {
+  file copy -force $view_dir/twa_top.slow.spef $view_dir/twa_top.$corner.spef
 }
+puts "== SPEF written for the slow, typical and fast corners"
 
-# Write the timing model
-puts "== writing the $corner timing model"
-write_timing_model -library_name twa_top_$corner -cell_name twa_top $view_dir/twa_top.$corner.lib
+# Write the abstract with every occupied layer obstructed
+set raw_lef $view_dir/logs/twa_top.abstract.lef
+file mkdir [file dirname $raw_lef]
+write_abstract_lef -bloat_occupied_layers $raw_lef
 
-# Write the abstract, netlist and constraints once, with the slow corner
-if {$corner eq "slow"} {
-  puts "== writing the abstract"
-  write_abstract_lef -bloat_occupied_layers $view_dir/twa_top.lef
-
-  # Leave taps, fillers and decaps out of the netlist
-  set physical {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
-        lappend physical [$master getName]
+# Cut the keep-out out of the obstructions below M5
+# The chip places its process monitor there, and the layout holds nothing
+# below M5 in it, which flow/views_check_lef.tcl confirms.
+set keepout [keepout_box $block]
+puts [format "== keep-out %.3f %.3f %.3f %.3f um" {*}[lmap value $keepout {expr {double($value) / $dbu}}]]
+set input [open $raw_lef]
+set lines [split [read $input] "\n"]
+close $input
+set output {}
+set in_obstruction 0
+set layer ""
+set cut 0
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obstruction 1
+  } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+    set in_obstruction 0
+  } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    # The layer applies to the rectangles below it
+  } elseif {$in_obstruction && [below_m5 $tech $layer] && [regexp {^\s*POLYGON} $line]} {
+    error "polygon obstruction on $layer, which the keep-out cut cannot handle"
+  } elseif {$in_obstruction && [below_m5 $tech $layer]
+            && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+    set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+    if {[overlaps $box $keepout]} {
+      lassign $box x1 y1 x2 y2
+      lassign $keepout k1 l1 k2 l2
+      set pieces {}
+      if {$x1 < $k1} { lappend pieces [list $x1 $y1 $k1 $y2] }
+      if {$x2 > $k2} { lappend pieces [list $k2 $y1 $x2 $y2] }
+      if {$y1 < $l1} { lappend pieces [list [expr {max($x1, $k1)}] $y1 [expr {min($x2, $k2)}] $l1] }
+      if {$y2 > $l2} { lappend pieces [list [expr {max($x1, $k1)}] $l2 [expr {min($x2, $k2)}] $y2] }
+      foreach piece $pieces {
+        lappend output [format "%sRECT  %g %g %g %g ;" $indent {*}[lmap value $piece {expr {double($value) / $dbu}}]]
       }
+      incr cut
+      continue
     }
   }
-  puts "== writing the netlist without [llength $physical] physical-only cell types"
-  write_verilog -remove_cells $physical $view_dir/twa_top.v
-
-  # Copy both modes' constraints unchanged
-  foreach mode {func shift} {
-    file copy -force constraints/twa_top.$mode.sdc $view_dir/twa_top.$mode.sdc
-  }
+  lappend output $line
 }
-
-puts "== views of the $corner corner written to $view_dir"
+if {$cut == 0} {
+  error "no obstruction below M5 crossed the keep-out; the abstract is not in the expected form"
+}
+set lef [open $view_dir/twa_top.lef w]
+puts $lef "# Generated by flow/views.tcl (write_abstract_lef -bloat_occupied_layers) from $odb."
+puts $lef "# Obstructions below M5 leave out the keep-out in the south-east corner."
+puts -nonewline $lef [join $output "\n"]
+close $lef
+puts "== abstract written with the keep-out cut out of $cut obstructions"
