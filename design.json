@@ -82,7 +82,8 @@
       "+test=resets",
       "+test=sync",
       "+test=limits",
-      "+test=ring"
+      "+test=ring",
+      "+test=lengths"
     ],
     "timescale": "1ns/1ps"
   },

@@ -197,8 +197,11 @@ the two protocol models.
        S_ID is matched through the login index, and the proxy RX_ID is formed
        from index and generation. Writes above 262,140 bytes or not a multiple
        of 4 bytes are not proxied, a stated limit.
-     - ``+test=disk`` (proxied writes of whole words). Lengths at and beyond
-       262,140 bytes: bench run pending.
+     - ``+test=disk`` (proxied writes of whole words), ``+test=lengths``
+       (262,140 bytes proxied, 262,144 bytes forwarded as a plain table
+       exchange, each checked at the ports and by the reference model). Both
+       passed in the bench run of 2026-12-21 on the working tree of commit
+       bdbbb25 plus the mask-bit change.
    * - M1
      - A remote fails tape write W1 at once, before its transfer-ready, while
        the host's ABTS for W1 is on the link. The ABTS, or a late FCP_DATA of
