@@ -30,8 +30,11 @@ set masters [cell_masters]
 # it (SIGFPE) otherwise; on the routed placement this moves nothing.
 detailed_placement
 
-# Repair slew with the margin of the earlier stages
-repair_design -slew_margin 15 -cap_margin 10
+# Repair slew with a small margin
+# Any buffer here means a new detailed route of the whole block (about an
+# hour), so the margins are smaller than before routing: 5% on slew, 2 ps on
+# hold, where sign-off read 1.6 ps worse than the flow on run 8.
+repair_design -slew_margin 5
 strip_changed_wires $before
 
 # Repair setup by threshold swaps first, since a swap keeps the cell's layout
@@ -42,7 +45,7 @@ repair_timing -setup -skip_last_gasp -repair_tns 100
 strip_changed_wires $before
 
 # Repair hold at the slow corner
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+repair_timing -hold -hold_margin 2 -max_buffer_percent 2
 strip_changed_wires $before
 
 # Legalize the new and resized cells only

@@ -20,7 +20,7 @@ set before [net_pins]
 set masters [cell_masters]
 set hold_before [llength [get_cells -quiet hold*]]
 detailed_placement
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+repair_timing -hold -hold_margin 2 -max_buffer_percent 2
 puts "hold buffers at the fast corner: $hold_before before, [llength [get_cells -quiet hold*]] after"
 legalize_changed $masters
 strip_changed_wires $before
