@@ -33,12 +33,15 @@ read_db $::env(CHECK_ODB)
 progress "read $::env(CHECK_ODB)"
 set ::clock_tree_built 1
 utl::redirectStringBegin
-read_sdc constraints/twa_top.func.sdc
+foreach sdc $::env(CHECK_SDC) {
+  read_sdc $sdc
+}
 set messages [utl::redirectStringEnd]
 puts -nonewline $messages
 if {[regexp {STA-0363|STA-0473|not found} $messages]} {
-  error "the functional constraints name objects that the design does not have"
+  error "the constraints ($::env(CHECK_SDC)) name objects that the design does not have"
 }
+progress "read $::env(CHECK_SDC)"
 
 # Read this corner's SPEF, or estimate the wires from placement
 # The estimate takes clock wires on M5, as the clock tree stage does.
@@ -121,11 +124,15 @@ set macro_masters [::clock_arrival::macros]
 set arrival [dict create]
 set clock_of [dict create]
 set srams [dict create]
+set name_of [dict create]
+set members [dict create]
 dict for {name pins} $latencies {
   dict for {pin corners} $pins {
     set instance [get_full_name [$pin instance]]
     dict set arrival $instance [expr {[dict get $corners $corner] * 1e12}]
     dict set clock_of $instance $name
+    dict set name_of [$pin instance] $instance
+    dict lappend members $name $instance
     if {[[[$pin instance] cell] name] in $macro_masters} {
       dict lappend srams $name $instance [dict get $arrival $instance]
     }
@@ -155,60 +162,103 @@ foreach name $clocks {
     flop_max [tcl::mathfunc::max {*}$flops] flop_min [tcl::mathfunc::min {*}$flops]]
 }
 
-# Find the registers at both ends of each crossing
-# Capturing registers are the endpoints of paths from the launching clock, and
-# launching registers are that clock's registers in their fan-in. The fan-in is
-# traced through enabled arcs only, so scan paths held off by case analysis are
-# left out. An endpoint whose worst path starts at a port is kept only if a
-# register of the launching clock is in its fan-in too.
-proc registers_of {clock cells} {
-  set found {}
-  foreach cell $cells {
-    set instance [get_full_name $cell]
-    if {[dict exists $::clock_of $instance] && [dict get $::clock_of $instance] eq $clock} {
-      lappend found $instance
+# List a register's inputs other than its clock
+proc data_inputs {instance} {
+  set pins {}
+  foreach pin [get_pins -of_objects $instance] {
+    if {[get_property $pin direction] eq "input" && ![get_property $pin is_register_clock]} {
+      lappend pins $pin
     }
   }
-  return $found
+  return $pins
 }
 
-foreach {from to} {clk_core clk_div2 clk_div2 clk_core clk_core clk_div4 clk_div4 clk_core} {
-  set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
-    -group_path_count 1000000 -endpoint_path_count 1]
-  set endpoints {}
-  set capture {}
-  foreach path $paths {
-    set pin [get_property $path endpoint]
-    set instance [get_full_name [$pin instance]]
-    if {![dict exists $clock_of $instance] || [dict get $clock_of $instance] ne $to} continue
-    set start [get_property $path startpoint]
-    if {[$start instance] eq "NULL"
-      || ![llength [registers_of $from [list [$start instance]]]]} {
-      set fanin [get_fanin -to $pin -flat -startpoints_only -only_cells -trace_arcs enabled]
-      if {![llength [registers_of $from $fanin]]} continue
+# Tell whether an arrival of a clock reaches any of the pins
+proc reached {pins clock} {
+  foreach pin $pins {
+    foreach vertex [$pin vertices] {
+      foreach transition {rise fall} {
+        foreach side {max min} {
+          set paths [$vertex path_iterator $transition $side]
+          while {[$paths has_next]} {
+            if {[regexp {^\S+ \S+ \S+ (\S+) } [[$paths next] tag] -> source] && $source eq $clock} {
+              $paths finish
+              return 1
+            }
+          }
+          $paths finish
+        }
+      }
     }
-    lappend endpoints $pin
-    lappend capture $instance
   }
-  set capture [lsort -unique $capture]
-  set launch {}
-  if {[llength $endpoints]} {
-    set launch [lsort -unique [registers_of $from \
-      [get_fanin -to $endpoints -flat -startpoints_only -only_cells -trace_arcs enabled]]]
-  }
-  if {![llength $launch] || ![llength $capture]} {
-    error "no register path from $from to $to"
+  return 0
+}
+
+# Find the register pairs of each crossing
+# One session does this for all corners, since exceptions and case analysis
+# are the same at every corner.
+if {[info exists ::env(CHECK_PAIRS)] && $::env(CHECK_PAIRS)} {
+  set object [dict create]
+  dict for {handle instance} $name_of {
+    dict set object $instance $handle
   }
 
-  # Keep each side's earliest and latest register
-  set sides [dict create]
-  foreach side {launch capture} {
-    set ranked [lsort -real -index 1 [lmap instance [set $side] {list $instance [dict get $arrival $instance]}]]
-    dict set sides $side [dict create count [llength $ranked] first [lindex $ranked 0] last [lindex $ranked end]]
+  foreach {from to} {clk_core clk_div2 clk_div2 clk_core clk_core clk_div4 clk_div4 clk_core} {
+    # Keep the capturing registers that an arrival of the launching clock reaches
+    # Arrivals that an exception cuts at the endpoint still reach it, so such
+    # registers stay candidates and their cut pairs can be listed.
+    set inputs [dict create]
+    foreach instance [dict get $members $to] {
+      set pins [data_inputs [dict get $object $instance]]
+      if {[reached $pins $from]} {
+        dict set inputs $instance $pins
+      }
+    }
+
+    # Trace their fan-in through enabled arcs to the launching registers
+    set captures [dict create]
+    dict for {instance pins} $inputs {
+      foreach cell [get_fanin -to $pins -flat -startpoints_only -only_cells -trace_arcs enabled] {
+        if {[dict exists $name_of $cell] && [dict get $clock_of [dict get $name_of $cell]] eq $from} {
+          dict lappend captures [dict get $name_of $cell] $instance
+        }
+      }
+    }
+
+    # Time each launching register against its capturing registers
+    # The timer applies every exception, so a pair that a false path cuts for
+    # setup and hold returns no path and is listed as untimed. Multicycle paths
+    # and maximum delays return theirs and stay in the crossing.
+    set pairs {}
+    set untimed {}
+    dict for {launch targets} $captures {
+      set targets [lsort -unique $targets]
+      set pins {}
+      foreach instance $targets {
+        lappend pins {*}[dict get $inputs $instance]
+      }
+      set checks [dict create]
+      foreach end [find_timing_paths -from [dict get $object $launch] -to $pins -path_delay min_max \
+        -group_path_count 100000000 -endpoint_path_count 1] {
+        set role [$end check_role]
+        if {[$end is_path_delay]} {
+          set role [expr {[$end min_max] eq "max" ? "max_delay" : "min_delay"}]
+        }
+        dict lappend checks [dict get $name_of [[$end pin] instance]] $role
+      }
+      foreach instance $targets {
+        if {[dict exists $checks $instance]} {
+          lappend pairs [list $launch $instance [join [lsort -unique [dict get $checks $instance]] ,]]
+        } else {
+          lappend untimed [list $launch $instance]
+        }
+      }
+    }
+    dict set result crossing "$from $to" [dict create pairs $pairs untimed $untimed]
+    progress "crossing $from to $to: [llength $pairs] timed register pairs, [llength $untimed] untimed"
   }
-  dict set result crossing "$from $to" $sides
-  progress "crossing $from to $to: [llength $launch] launching, [llength $capture] capturing registers"
 }
+dict set result arrival $arrival
 
 # Count the SLVT share of standard cells
 # Taps, fillers and decaps carry no logic and are left out.
