@@ -19,39 +19,24 @@ source flow/eco_nets.tcl
 set block [ord::get_db_block]
 set before [net_pins]
 
-set masters [cell_masters]
 
-# Repair what the routed wires show
-# The edits are made outside any incremental global route: inside one, the
-# wires of the nets that insert_buffer, repair_design or repair_timing had
-# changed crashed their own removal (run 8). Each edit is followed by the
-# removal of the changed nets' wires, and the next stage routes them again.
-# The legalizer must be set up before the first insert_buffer, which stops in
-# it (SIGFPE) otherwise; on the routed placement this moves nothing.
-detailed_placement
-
-# Repair slew with a small margin
-# Any buffer here means a new detailed route of the whole block (about an
-# hour), so the margins are smaller than before routing: 5% on slew, 2 ps on
-# hold, where sign-off read 1.6 ps worse than the flow on run 8.
-repair_design -slew_margin 5
-strip_changed_wires $before
-
-# Repair setup by threshold swaps first, since a swap keeps the cell's layout
-# and every wire, then by sizing and buffering
-repair_timing -setup -skip_last_gasp -repair_tns 100 -sequence vt_swap
-strip_changed_wires $before
-repair_timing -setup -skip_last_gasp -repair_tns 100
-strip_changed_wires $before
-
-# Repair hold at the slow corner
-repair_timing -hold -hold_margin 2 -max_buffer_percent 2
-strip_changed_wires $before
-
-# Legalize the new and resized cells only
-legalize_changed $masters
+# Repair what the routed wires show by threshold swaps
+# Any new or resized cell means a new detailed route of the whole block: on
+# run 8's route the ECO's route of 666 changed nets ran pin access for every
+# cell and a first pass at 40 GB. The three flavours of a cell share one
+# layout, so swaps among them keep every wire. Slew is repaired by speeding up
+# drivers, setup by the resizer's threshold swaps, and hold by slowing down
+# the failing paths' cells, each to the sign-off's own limits with 2 ps of
+# hold margin, where sign-off read 1.6 ps worse than the flow on run 8. The
+# swaps are made here and not by repair_timing, whose threshold swaps
+# crashed (SIGSEGV in the global router's callback on swapMaster) on this
+# database read back from disk.
+repair_slew_by_swaps
+repair_setup_by_swaps 0
+repair_hold_by_swaps 2
 strip_changed_wires $before
 
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 write_db $flow_dir/5_3_eco_edit.odb

@@ -66,3 +66,140 @@ proc legalize_changed {masters} {
   }
   check_placement -verbose
 }
+
+# Swap a cell to another threshold voltage of the same layout
+# The three flavours share one footprint and pin shapes, so the wires stay.
+proc swap_flavour {inst flavour} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_(L|R|SL)$} $name "_ASAP7_75t_$flavour" new] || $new eq $name} {
+    return 0
+  }
+  set master [[ord::get_db] findMaster $new]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $master
+  return 1
+}
+
+# Find a pin named as the timer prints it
+proc timer_pin {name} {
+  return [get_pins [regsub -all {([][])} $name {\\\1}]]
+}
+
+# Speed up the drivers of nets over the slew limit
+# Each driver goes to the SLVT flavour, whose stronger drive lowers the slew
+# of its whole net.
+proc repair_slew_by_swaps {} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 3} {incr round} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::redirectStringEnd]
+    set drivers [dict create]
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+      set pin [timer_pin $name]
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      } else {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      }
+      if {[llength $driver] == 1} {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    if {![dict size $drivers]} {
+      puts "slew: no pin over the limit"
+      return
+    }
+    set swapped 0
+    foreach name [dict keys $drivers] {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [swap_flavour $inst SL]} {
+        incr swapped
+        puts "slew: $name to [[$inst getMaster] getName]"
+      }
+    }
+    puts "slew round $round: [dict size $drivers] drivers over the limit, $swapped swapped"
+    if {!$swapped} {
+      return
+    }
+  }
+}
+
+# Slow down the data paths of hold misses
+# Along each failing path, from its endpoint back to its launching register,
+# one cell at a time goes to a slower flavour (SLVT to LVT, LVT to RVT) until
+# the path meets the margin.
+proc repair_hold_by_swaps {margin} {
+  set block [ord::get_db_block]
+  set slower [dict create SL L L R]
+  set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+  set endpoints [lmap path $paths {get_property $path endpoint}]
+  puts "hold: [llength $endpoints] endpoints below $margin ps"
+  set swapped 0
+  foreach endpoint $endpoints {
+    for {set attempt 0} {$attempt < 8} {incr attempt} {
+      set path [lindex [find_timing_paths -path_delay min -to $endpoint -group_path_count 1] 0]
+      if {[get_property $path slack] >= $margin} break
+      set done 0
+      set start [get_full_name [get_property $path startpoint]]
+      foreach point [lreverse [get_property $path points]] {
+        set pin [get_property $point pin]
+        if {[get_full_name $pin] eq $start} break
+        if {[get_property $pin is_port] || [get_full_name $pin] eq [get_full_name $endpoint]} continue
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        if {![regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} continue
+        if {![dict exists $slower $flavour]} continue
+        swap_flavour $inst [dict get $slower $flavour]
+        puts [format "hold: %s to %s for %s (%.1f ps)" [$inst getName] [[$inst getMaster] getName] \
+          [get_full_name $endpoint] [get_property $path slack]]
+        incr swapped
+        set done 1
+        break
+      }
+      if {!$done} break
+    }
+  }
+  puts "hold: $swapped swaps"
+}
+
+# Speed up the data paths of setup misses
+# Along each failing path, from its endpoint back to its launching register,
+# one cell at a time goes to a faster flavour (RVT to LVT, LVT to SLVT) until
+# the path meets the margin.
+proc repair_setup_by_swaps {margin} {
+  set block [ord::get_db_block]
+  set faster [dict create R L L SL]
+  set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+  set endpoints [lmap path $paths {get_property $path endpoint}]
+  puts "setup: [llength $endpoints] endpoints below $margin ps"
+  set swapped 0
+  foreach endpoint $endpoints {
+    for {set attempt 0} {$attempt < 24} {incr attempt} {
+      set path [lindex [find_timing_paths -path_delay max -to $endpoint -group_path_count 1] 0]
+      if {[get_property $path slack] >= $margin} break
+      set done 0
+      set start [get_full_name [get_property $path startpoint]]
+      foreach point [lreverse [get_property $path points]] {
+        set pin [get_property $point pin]
+        if {[get_full_name $pin] eq $start} break
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        if {![regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} continue
+        if {![dict exists $faster $flavour]} continue
+        swap_flavour $inst [dict get $faster $flavour]
+        incr swapped
+        set done 1
+        break
+      }
+      if {!$done} break
+    }
+    puts [format "setup: %s at %.1f ps" [get_full_name $endpoint] \
+      [get_property [lindex [find_timing_paths -path_delay max -to $endpoint -group_path_count 1] 0] slack]]
+  }
+  puts "setup: $swapped swaps"
+}

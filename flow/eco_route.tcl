@@ -8,21 +8,15 @@ source flow/parasitics.tcl
 set block [ord::get_db_block]
 
 # Time the routed wires at the fast corner alone
-# The nets that the slow-corner session changed have no wires yet, and count
-# without wire delay, which only makes hold harder.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 annotate_corners 5_3_eco_fast
 report_worst_slack -min
 
-# Repair hold at the fast corner
+# Repair slew and hold at the fast corner by threshold swaps
 set before [net_pins]
-set masters [cell_masters]
-set hold_before [llength [get_cells -quiet hold*]]
-detailed_placement
-repair_timing -hold -hold_margin 2 -max_buffer_percent 2
-puts "hold buffers at the fast corner: $hold_before before, [llength [get_cells -quiet hold*]] after"
-legalize_changed $masters
+repair_slew_by_swaps
+repair_hold_by_swaps 2
 strip_changed_wires $before
 
 # Route the changed nets
@@ -44,7 +38,10 @@ if {![design_is_routed]} {
 }
 
 # Time the result at the fast corner
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-annotate_corners 5_3_eco_after
+if {$unrouted} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  annotate_corners 5_3_eco_after
+}
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 write_db $flow_dir/5_3_eco.odb
