@@ -246,8 +246,10 @@ own-checks: $(FLOW_DIR)/6_final.odb
 signoff: gds
 	$(MAKE) -k -j 2 signoff-run own-checks-views
 
+# The run records its main figures in runs/signoff.csv, to be committed with
+# the layout's records.
 signoff-run: $(FLOW_DIR)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
 
 own-checks-views: $(FLOW_DIR)/6_final.gds
 	status=0; \
