@@ -13,7 +13,7 @@ include flow/unit_size.mk
 .PHONY: all ci check ci-function ci-flow ci-four-state ci-divider-phase bench model signoff early \
   four-state four-state-bad divider-phase divider-phase-bad check-clocks check-clocks-bad check-clocks-bad-late \
   check-clocks-bad-exceptions scan-shift scan-shift-bad views own-checks ci-fc-tx fc-tx-checks fc-tx-checks-bad \
-  signoff-run own-checks-views
+  signoff-run own-checks-views figure
 
 all: gds views
 
@@ -256,3 +256,7 @@ own-checks-views: $(FLOW_DIR)/6_final.gds
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
+
+# Scale the finish stage's picture of the layout for the README
+figure: $(FLOW_DIR)/6_final.odb
+	convert $(FLOW_DIR)/reports/6_final.png -resize 600x doc/figures/route.png

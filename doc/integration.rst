@@ -8,10 +8,11 @@ controls and register ring on the north edge. These notes give what you need
 to place, connect, time and check one instance. What the block does at its
 ports is specified in the interface document.
 
-Every measured figure below is from run 8, the converged route without the
-ECO stage, and is marked so in its table. That layout is not signed off: its
-sign-off verdict and open items are in the run record of run 8. Limits are
-the specification's.
+Every measured figure below is from run 10, the release layout, and is marked
+so in its table. Its ECO stage changed only threshold voltages (1 cell for
+slew, 16 for setup and 3 for hold) and kept every wire. That layout is not
+signed off. Its sign-off verdict and open items are in the run record of
+run 10. Limits are the specification's.
 
 
 Outline and pins
@@ -25,7 +26,7 @@ dictionary order of their names, from south to north on the east and west
 edges and from west to east on the north edge, so bit 0 of a bus is at the
 southern or western end.
 
-.. list-table:: Outline and pins (run 8)
+.. list-table:: Outline and pins (run 10)
    :header-rows: 1
    :widths: 18 10 8 8 20 36
 
@@ -100,12 +101,11 @@ Keep-out
 The south-east corner of every instance, x 202.74 to 232.74 um and y 0 to
 30 um, is kept free for the chip's process monitor. The block places no cell
 there and draws nothing below M5 there, neither wires nor vias to M5. Its
-supply straps on M5 to M9 and, in run 8, 36 signal wire segments on M5 and
-M6 cross it. The LEF therefore obstructs M5 to M9 over the keep-out and
-leaves M1 to M4 and the implant layers free there. Reach the monitor on M1 to
-M4 from outside the block, across its south or east edge, because the block
-obstructs every layer over the rest of its area. The east pins stop 2 um
-above the keep-out.
+supply straps on M5 to M9 cross it, and in run 10 no signal wire does. The
+LEF therefore obstructs M5 to M9 over the keep-out and leaves M1 to M4 and the
+implant layers free there. Reach the monitor on M1 to M4 from outside the
+block, across its south or east edge, because the block obstructs every layer
+over the rest of its area. The east pins stop 2 um above the keep-out.
 
 
 Clocks
@@ -126,7 +126,7 @@ pin as a sink with this insertion behind it, so that the chip's registers
 that exchange data with the block are balanced against the block's port
 registers, not against the pin.
 
-.. list-table:: Insertion in the Liberty models, rising edge, in ps (run 8)
+.. list-table:: Insertion in the Liberty models, rising edge, in ps (run 10)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -137,24 +137,27 @@ registers, not against the pin.
      - Fast, min to max
    * - ``clk_core``
      - ``func``
-     - 258.2 to 323.4
-     - 202.6 to 255.0
-     - 169.2 to 223.2
+     - 258.7 to 323.9
+     - 206.6 to 258.3
+     - 175.5 to 226.6
    * - ``clk_ring``
      - ``func``
-     - 90.8 to 103.3
-     - 69.8 to 80.1
-     - 58.8 to 67.8
+     - 91.1 to 104.5
+     - 70.5 to 80.9
+     - 59.6 to 68.7
    * - ``scan_clk``
      - ``shift``
-     - 122.5 to 353.0
-     - 92.0 to 274.8
-     - 75.5 to 237.4
+     - 293.6 to 358.9
+     - 229.6 to 281.1
+     - 190.8 to 242.5
 
-The wide range at ``scan_clk`` comes from the ring chain, whose registers
-the scan clock reaches well before the others in run 8, because the delay
-chain that the ECO stage inserts on the ring multiplexer's scan input is not
-in that layout.
+In ``shift`` the ring's own tree is far shorter than the core's. The clock
+tree stage therefore builds a delay chain of 12 SLVT buffers
+(``BUFx2_ASAP7_75t_SL``) on the scan input of the ring clock multiplexer,
+which ``func`` does not use. In run 10 the mean arrival at the ring registers
+in ``shift`` is within about 4 ps (slow) and 16 ps (fast) of that at the
+other registers, against 197 ps and 139 ps without the chain. The range at
+``scan_clk`` is therefore about as wide as at ``clk_core``.
 
 The block's own trees are balanced so that the mean arrivals of core, div2
 and div4 lie close together. The project's clock check (``make
@@ -163,7 +166,7 @@ late value, counted from the ``clk_core`` or ``clk_ring`` pin. The
 specification limits the insertion to 350 ps on core and 420 ps on div2 and
 div4, and the skew to 80 ps within each clock and across each crossing.
 
-.. list-table:: Arrival at the registers in ps, mean and latest (run 8)
+.. list-table:: Arrival at the registers in ps, mean and latest (run 10)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -172,21 +175,21 @@ div4, and the skew to 80 ps within each clock and across each crossing.
      - Typical
      - Fast
    * - ``clk_core``
-     - 287.8, 314.0
-     - 227.8, 252.7
-     - 196.3, 220.6
+     - 290.9, 317.3
+     - 230.7, 256.0
+     - 199.1, 223.9
    * - ``clk_div2``
-     - 289.2, 306.0
-     - 222.3, 236.6
-     - 185.7, 199.0
+     - 303.6, 322.0
+     - 231.9, 247.4
+     - 193.4, 209.4
    * - ``clk_div4``
-     - 310.1, 321.8
-     - 240.0, 251.3
-     - 202.1, 213.3
+     - 292.9, 305.3
+     - 226.0, 236.7
+     - 190.1, 199.7
    * - ``clk_ring``
-     - 111.5, 113.8
-     - 83.9, 86.3
-     - 69.3, 71.6
+     - 114.1, 116.9
+     - 85.7, 88.3
+     - 70.5, 73.2
 
 
 Divided clocks and ``div_sync``
@@ -258,12 +261,14 @@ Port budgets
 
 Each budget is the delay outside the block, against the mean clock arrival at
 the block's port registers. Every input goes straight to a register and every
-output comes from one. Minimum delays are 0 on every port, and the block is
-closed for hold at its port registers against that. Run 8 still misses hold
-at a few ``fc_rx`` inputs, by up to 7.8 ps at the fast corner. Drivers are BUFx2 and
-loads 4 fF, 8 fF on the east edge. ``clk_core``, ``clk_ring`` and ``scan_clk``
-are clocks, ``rst_core_n`` and ``rst_ring_n`` are asynchronous, and
-``test_mode`` and ``scan_en`` are static in each mode.
+output comes from one. Minimum delays are 0 on every port, and hold at the
+port registers is timed against that. In run 10 every port meets it in
+``func`` at every corner. In ``shift``, ``scan_in[7]`` and ``scan_in[6]`` miss
+it at the first flop of their chains by up to 11.4 ps (slow corner), so change
+these two inputs at least that long after the ``scan_clk`` edge at the pin.
+Drivers are BUFx2 and loads 4 fF, 8 fF on the east edge. ``clk_core``,
+``clk_ring`` and ``scan_clk`` are clocks, ``rst_core_n`` and ``rst_ring_n``
+are asynchronous, and ``test_mode`` and ``scan_en`` are static in each mode.
 
 .. list-table::
    :header-rows: 1
@@ -305,13 +310,14 @@ Scan
 In ``shift`` hold ``test_mode`` and ``scan_en`` at 1 and both resets at 1.
 ``scan_clk`` (100 MHz) then clocks every scan flop through the block's clock
 multiplexers and both divider gates. Chain ``k`` runs from ``scan_in[k]`` to
-``scan_out[k]`` and holds flops of one clock domain only. The scan flops have
-only an inverted output, so each chain inverts from flop to flop, and a chain
-of odd length gives its pattern back inverted. ``make scan-shift`` traces
-each chain's length and polarity from the final netlist and shifts a random
-pattern through all eight.
+``scan_out[k]`` and holds flops of one clock domain only. Each ``scan_in``
+pin drives the input of one buffer (``BUFx2_ASAP7_75t_R``). The scan flops
+have only an inverted output, so each chain inverts from flop to flop, and a
+chain of odd length gives its pattern back inverted. ``make scan-shift``
+traces each chain's length and polarity from the final netlist and shifts a
+random pattern through all eight.
 
-.. list-table:: Scan chains (run 8)
+.. list-table:: Scan chains (run 10)
    :header-rows: 1
    :widths: 12 20 20 30
 
@@ -321,23 +327,23 @@ pattern through all eight.
      - At ``scan_out``
    * - 0 to 3
      - core
-     - 4,732 each
-     - as shifted in
+     - 4,765 each
+     - inverted
    * - 4
      - core
-     - 4,731
+     - 4,761
      - inverted
    * - 5
      - ring
-     - 373
+     - 375
      - inverted
    * - 6
      - div2
-     - 5,038
-     - as shifted in
+     - 5,067
+     - inverted
    * - 7
      - div4
-     - 1,071
+     - 1,075
      - inverted
 
 The reset synchronizer flops are not on a chain.
@@ -367,7 +373,7 @@ block's analysis covers that whole path within the block, so the chip's share
 is what is left for the package and for any chip metal between the bumps and
 the block's M9.
 
-.. list-table:: Power and drop (run 8)
+.. list-table:: Power and drop (run 10)
    :header-rows: 1
    :widths: 50 50
 
@@ -375,13 +381,13 @@ the block's M9.
      - Value
    * - Power on the workload (``func``, typical corner, 1.0 GHz, 19 us of
        sustained traffic)
-     - 79.0 mW, of which SRAMs 21.3 mW and clock network 15.7 mW
+     - 79.5 mW, of which SRAMs 21.3 mW and clock network 15.7 mW
    * - Static drop on VDD
-     - 1.96% (13.7 mV of 0.7 V)
+     - 2.12% (14.8 mV of 0.7 V)
    * - Static drop on VSS
-     - 1.84% (12.9 mV)
+     - 2.03% (14.2 mV)
    * - Left for the chip within 3%
-     - 1.04% on VDD, 1.16% on VSS
+     - 0.88% on VDD, 0.97% on VSS
 
 The SRAM power is the kit's typical-only Liberty figure, raised where needed
 so that each SRAM carries at least the requirements' estimate (3 mW for each
@@ -425,7 +431,7 @@ output folder as ``VIEW_DIR``.
 
 The platform has one set of extraction rules, so the three SPEF files are one
 extraction under three names. Sign-off extracts with the same rules and via
-resistances, and its SPEF of run 8 differed from these only in the date line.
+resistances, and its SPEF of run 10 differed from these only in the date line.
 
 Each timing model is written by ``write_timing_model`` in an OpenROAD session
 that loads that corner's libraries alone, with the SPEF. The typical corner
@@ -448,9 +454,10 @@ changes:
 
 Each session then requires an arc on every port that its mode times (the FC,
 WAN and ring ports and ``div_sync`` in ``func``, the scan ports in ``shift``),
-and delivers no model that lacks one. ``wan_rx_sof`` is read by nothing and
-has no arc. ``make views-check-arcs-bad`` shows this check failing on a copy
-of a ``func`` model without its WAN arcs.
+except ``wan_rx_sof``, and delivers no model that lacks one. In run 10
+``wan_rx_sof`` has arcs like the other WAN inputs. ``make
+views-check-arcs-bad`` shows this check failing on a copy of a ``func`` model
+without its WAN arcs.
 
 Use the delivered SDC unchanged. In ``func`` it defines ``clk_core``,
 ``clk_div2``, ``clk_div4`` and ``clk_ring`` with the port budgets above and no

@@ -130,3 +130,15 @@ the flow's own timing with both corners loaded.
      - not run
      - not run
      - ``r09-engine-timing.rst``
+   * - 10
+     - commit 31fb746 (frozen RTL, constant mask bit); flow to 36ad07b
+     - detailed routing converged, threshold-voltage ECO, finish, GDS, views and sign-off
+     - 153,149
+     - 167,910
+     - 58.5% (global route)
+     - +8.2 / +0.2 / +23.5 (extracted, after the ECO; worst -12.0 before it)
+     - 0 (extracted, after the ECO)
+     - +3.3 ps fast, +23.7 ps slow (extracted, each corner alone)
+     - 0
+     - 0 after 6 passes; 58,785 at sign-off, the router's patches lost in the ECO
+     - ``r10-closure.rst``
