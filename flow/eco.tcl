@@ -18,6 +18,7 @@ report_tns
 source flow/eco_nets.tcl
 set block [ord::get_db_block]
 set before [net_pins]
+set masters [cell_masters]
 
 
 # Repair what the routed wires show by threshold swaps
@@ -39,4 +40,10 @@ strip_changed_wires $before
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
+
+# Write the swaps, and a database for the fast-corner session to time
+# extract_parasitics dropped the router's patches from this session's
+# database (run 10), so it only serves the next session's timing, and the
+# swaps are applied to the routed database by flow/eco_apply.tcl.
+write_swaps $masters $flow_dir/reports/5_3_eco_swaps_slow.txt
 write_db $flow_dir/5_3_eco_edit.odb

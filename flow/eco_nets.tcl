@@ -203,3 +203,19 @@ proc repair_setup_by_swaps {margin} {
   }
   puts "setup: $swapped swaps"
 }
+
+# Write the cells whose master differs from masters, one "cell master" a line
+proc write_swaps {masters file} {
+  set channel [open $file w]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne $master} {
+      puts $channel [list $name $master]
+      incr count
+    }
+  }
+  close $channel
+  puts "$count swaps written to $file"
+}

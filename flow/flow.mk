@@ -133,7 +133,8 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_groute.odb $(STAMP_DIR)/droute.sha | 
 # Timing ECO on the routed wires
 # A route stopped early by DROUTE_END_ITER keeps its violations, and the ECO,
 # which patches a clean route, is then left out. The first session edits at
-# the slow corner, the second at the fast corner and routes the changed nets.
+# the slow corner, the second at the fast corner, and a third session with no
+# extraction applies their threshold swaps to the routed database.
 # A second shift-mode session times the result.
 ECO ?= 1
 ifeq ($(DROUTE_END_ITER)$(ECO),1)
@@ -142,6 +143,7 @@ endif
 ECO_SHIFT_TIMING := $(FLOW_DIR)/reports/5_3_shift_timing.rpt
 INPUTS_eco_route := flow/eco_route.tcl flow/eco_nets.tcl flow/parasitics.tcl flow/open.tcl flow/open_tree.tcl $(FUNC_SDC)
 INPUTS_eco += flow/eco_nets.tcl
+INPUTS_eco_apply := flow/eco_apply.tcl
 STAMP_VARS_eco_route = DROUTE_END_ITER=$(DROUTE_END_ITER) ECO=$(ECO)
 
 $(FLOW_DIR)/reports/5_3_shift_timing.rpt: $(FLOW_DIR)/5_3_eco.odb $(STAMP_DIR)/shift_report.sha
@@ -153,14 +155,19 @@ ifeq ($(RUN_ECO),1)
 else
 	@echo "== ECO left out (ECO=$(ECO), DROUTE_END_ITER=$(DROUTE_END_ITER))"
 	cp $< $@
+	: > $(FLOW_DIR)/reports/5_3_eco_swaps_slow.txt
 endif
 
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco_edit.odb $(STAMP_DIR)/eco_route.sha | $(JEMALLOC)
+$(FLOW_DIR)/reports/5_3_eco_swaps.txt: $(FLOW_DIR)/5_3_eco_edit.odb $(STAMP_DIR)/eco_route.sha
 ifeq ($(RUN_ECO),1)
-	export FLOW_CORNERS=fast LD_PRELOAD=$(JEMALLOC); $(call RUN_STAGE,eco_route,$(DROUTE_THREADS))
+	export FLOW_CORNERS=fast; $(call RUN_STAGE,eco_route)
 else
-	cp $< $@
+	: > $@
 endif
+
+# The swaps go onto the routed database, which keeps the router's patches
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/reports/5_3_eco_swaps.txt $(STAMP_DIR)/eco_apply.sha
+	$(call RUN_STAGE,eco_apply)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb $(ECO_SHIFT_TIMING) $(STAMP_DIR)/finish.sha
 	$(call RUN_STAGE,finish)

@@ -384,8 +384,10 @@ sit under V2 cuts with only the via pads on M2 (61,800 such stacks written
 without their patch), and the 30 wire ends of the gds/wires item are 3 nm
 segments with no extension that KLayout's DEF reader joined when the GDS was
 streamed. The fix is to apply the ECO's threshold swaps to the routed
-database in a session that extracts nothing. It was found at the end of this
-session and has not been run.
+database in a session that extracts nothing (``flow/eco_apply.tcl``, in the
+commit after release 1.0). Run on a copy of run 10's routed database with the
+ECO's 18 swaps, it wrote a database whose DEF holds all 300,489 patches. The
+flow and the sign-off have not been run through it.
 
 The routing check also wrote tile reports, of which it counts only the whole
 die's. For run 8 these held 6 to 57 markers a tile, mostly end-of-line

@@ -63,8 +63,9 @@ sign-off configuration (commits fb5a92b and dd514e1) do not change the layout.
   58,785 router markers (Min Area and Corner Spacing), five deck rules broken
   (38,169 V1 enclosures by M2 the most), and 30 wire ends that the GDS draws
   3 nm short. The fix, applying the ECO's swaps to the routed database in a
-  session that extracts nothing, is the next run's change and has not been
-  run;
+  session that extracts nothing (`flow/eco_apply.tcl`, committed after
+  release 1.0), kept all patches on run 10's routed database with its 18
+  swaps applied; the flow and the sign-off have not yet been run through it;
 - hold in shift mode at two scan inputs, -11.4 ps at the slow corner, which
   needs a hold buffer on each and a route of their nets;
 - the detailed router's memory, 47.8 GB at 8 threads, against the aim of
