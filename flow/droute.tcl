@@ -1,7 +1,7 @@
 # Detailed routing
 
 source flow/open_tree.tcl
-open_tree_stage 5_1_groute.odb
+open_tree_stage 5_1_shift.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M7
 
 # Route on the global guides kept in the database

@@ -20,7 +20,7 @@ STAGE_ENV := FLOW_DIR=$(CURDIR)/$(FLOW_DIR) FLOW_VARS=$(CURDIR)/$(FLOW_DIR)/plat
   QT_QPA_PLATFORM=offscreen
 RUN_STAGE = set -o pipefail; mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports; \
   $(STAGE_ENV) $(3) openroad -no_init -no_splash -threads $(or $(2),$(THREADS)) -exit flow/$(1).tcl 2>&1 \
-  | tee $(FLOW_DIR)/logs/$(1).log
+  | tee $(FLOW_DIR)/logs/$(or $(4),$(1)).log
 
 # Stage inputs by content
 # A stage is run again when the content of its scripts or constraints
@@ -37,7 +37,9 @@ $(foreach stage,cts_repair cts_hold groute droute eco finish,\
 INPUTS_eco += flow/ring_delay.tcl flow/parasitics.tcl
 SHIFT_INPUTS := flow/open_shift.tcl flow/ring_delay.tcl flow/parasitics.tcl constraints/twa_top.shift.sdc
 INPUTS_shift_tree := flow/shift_tree.tcl $(SHIFT_INPUTS)
-INPUTS_shift_report := flow/shift_report.tcl $(SHIFT_INPUTS)
+SHIFT_LATE_INPUTS := flow/shift_session.tcl flow/parasitics.tcl constraints/twa_top.shift.sdc
+INPUTS_groute_shift := flow/groute_shift.tcl flow/shift_buffers.tcl $(SHIFT_LATE_INPUTS)
+INPUTS_shift_report := flow/shift_report.tcl $(SHIFT_LATE_INPUTS)
 
 # Settings that change a stage's result are stamped with its inputs
 STAMP_VARS_droute = DROUTE_END_ITER=$(DROUTE_END_ITER)
@@ -126,7 +128,17 @@ TIME := /usr/bin/time
 $(JEMALLOC):
 	@echo "the router needs jemalloc (Debian package libjemalloc2)"; exit 1
 
-$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_groute.odb $(STAMP_DIR)/droute.sha | $(JEMALLOC)
+# Shift-mode hold buffers at scan inputs, slow corner first, then fast
+# Each session times the shift mode at one corner, as the sign-off does.
+$(FLOW_DIR)/5_1_shift_slow.odb: $(FLOW_DIR)/5_1_groute.odb $(STAMP_DIR)/groute_shift.sha
+	export FLOW_CORNERS=slow SHIFT_IN=5_1_groute.odb SHIFT_OUT=5_1_shift_slow.odb; \
+	  $(call RUN_STAGE,groute_shift,,,groute_shift_slow)
+
+$(FLOW_DIR)/5_1_shift.odb: $(FLOW_DIR)/5_1_shift_slow.odb $(STAMP_DIR)/groute_shift.sha
+	export FLOW_CORNERS=fast SHIFT_IN=5_1_shift_slow.odb SHIFT_OUT=5_1_shift.odb; \
+	  $(call RUN_STAGE,groute_shift,,,groute_shift_fast)
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_shift.odb $(STAMP_DIR)/droute.sha | $(JEMALLOC)
 	export DROUTE_END_ITER=$(DROUTE_END_ITER) LD_PRELOAD=$(JEMALLOC); \
 	  $(call RUN_STAGE,droute,$(DROUTE_THREADS),$(TIME) -v -o $(FLOW_DIR)/reports/5_2_route_resources.txt)
 
@@ -140,14 +152,14 @@ ECO ?= 1
 ifeq ($(DROUTE_END_ITER)$(ECO),1)
 RUN_ECO := 1
 endif
-ECO_SHIFT_TIMING := $(FLOW_DIR)/reports/5_3_shift_timing.rpt
+ECO_SHIFT_TIMING := $(FLOW_DIR)/reports/5_3_shift_timing_slow.rpt $(FLOW_DIR)/reports/5_3_shift_timing_fast.rpt
 INPUTS_eco_route := flow/eco_route.tcl flow/eco_nets.tcl flow/parasitics.tcl flow/open.tcl flow/open_tree.tcl $(FUNC_SDC)
 INPUTS_eco += flow/eco_nets.tcl
 INPUTS_eco_apply := flow/eco_apply.tcl
 STAMP_VARS_eco_route = DROUTE_END_ITER=$(DROUTE_END_ITER) ECO=$(ECO)
 
-$(FLOW_DIR)/reports/5_3_shift_timing.rpt: $(FLOW_DIR)/5_3_eco.odb $(STAMP_DIR)/shift_report.sha
-	$(call RUN_STAGE,shift_report)
+$(FLOW_DIR)/reports/5_3_shift_timing_%.rpt: $(FLOW_DIR)/5_3_eco.odb $(STAMP_DIR)/shift_report.sha
+	export FLOW_CORNERS=$*; $(call RUN_STAGE,shift_report,,,shift_report_$*)
 
 $(FLOW_DIR)/5_3_eco_edit.odb: $(FLOW_DIR)/5_2_route.odb $(STAMP_DIR)/eco.sha
 ifeq ($(RUN_ECO),1)

@@ -1,0 +1,78 @@
+# Shift-mode hold buffers at scan inputs, on the global routes
+# Run 10's sign-off found shift-mode hold misses of -11.4 and -9.2 ps (SS) at
+# two SI pins fed from scan_in ports, the first flops of the div4 and div2
+# chains, which the flow's shift sessions never timed: with scan_en at 1 the
+# kit's clock gates pass no clock edge in OpenSTA, so the registers behind
+# the div2 and div4 gates had no clock there (flow/shift_session.tcl). A
+# buffer added after detailed routing means a new detailed route of the whole
+# block (run 11's probes), so the buffers go in here, ahead of it. This
+# session loads one corner (FLOW_CORNERS) with the clock gates timed as the
+# sign-off times them, estimates the global routes' parasitics and then reads
+# the shift constraints. The slow session runs first and the fast one from
+# its database.
+
+source flow/shift_session.tcl
+source flow/shift_buffers.tcl
+set block_in $::env(SHIFT_IN)
+set block_out $::env(SHIFT_OUT)
+open_shift_late $block_in {} global_routing
+set block [ord::get_db_block]
+
+# Hold margins in ps on SI pins. A path from a flop has 10 ps, for the
+# difference between global routes and extracted wires and the ECO's later
+# threshold swaps. A path from a scan_in port has 30: its input budget counts
+# from the register nearest the mean clock arrival, which moves with the
+# estimate of every clock net (on run 10's global routes the slow corner read
+# scan_in[6] at +9.7 ps, where the sign-off read -9.2 ps on the extracted
+# wires), and a buffer more on one of the eight scan inputs costs nothing in
+# the shift mode's 10 ns period.
+set margin 10.0
+set port_margin 30.0
+puts "before the shift hold buffers ($corner):"
+report_worst_slack -min
+
+# One buffer at a time in front of each SI pin below the margin, up to four
+# rounds. A pin of another kind below the margin is listed; one below zero
+# stops the stage.
+set buffers [dict create]
+init_placer
+for {set round 1} {$round <= 4} {incr round} {
+  set paths [find_timing_paths -path_delay min -slack_max $port_margin -group_path_count 1000 -endpoint_path_count 1]
+  set added 0
+  set others {}
+  foreach path $paths {
+    set name [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    set from_port [get_property [get_property $path startpoint] is_port]
+    if {$slack >= ($from_port ? $port_margin : $margin)} continue
+    if {![regexp {^(.*)/SI$} $name -> flop]} {
+      lappend others [list $name $slack]
+      continue
+    }
+    puts [format "round %d: %s at %.1f ps from %s" $round $name $slack \
+      [get_full_name [get_property $path startpoint]]]
+    add_shift_buffers $flop 1
+    dict incr buffers $flop
+    incr added
+  }
+  if {!$added} break
+  legalize_new_buffers
+  estimate_parasitics -global_routing
+}
+global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_shift_congestion_$corner.rpt
+estimate_parasitics -global_routing
+
+puts "after the shift hold buffers ($corner):"
+report_worst_slack -min
+report_worst_slack -max
+report_checks -path_delay min -group_path_count 5 > $flow_dir/reports/5_1_shift_hold_$corner.rpt
+write_shift_buffers $buffers $flow_dir/reports/5_1_shift_buffers_$corner.txt
+foreach other $others {
+  puts [format "below the margin, not an SI pin: %s at %.1f ps" {*}$other]
+}
+set worst [lindex [find_timing_paths -path_delay min -group_path_count 1] 0]
+if {[llength $worst] && [get_property $worst slack] < 0} {
+  error [format "shift hold %.1f ps at %s after the buffers" [get_property $worst slack] \
+    [get_full_name [get_property $worst endpoint]]]
+}
+write_db $flow_dir/$block_out
