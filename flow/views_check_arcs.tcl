@@ -22,14 +22,11 @@ switch $mode {
   shift { set timed {scan_in* scan_out*} }
   default { error "mode is $mode, and must be func or shift" }
 }
-# wan_rx_sof is read by nothing, because the west path delimits frames by
-# eof alone, so it has no arc to check.
-set unread {wan_rx_sof*}
 set checked 0
 set without {}
 dict for {name count} $arcs {
   foreach pattern $timed {
-    if {[string match $pattern $name] && ![string match $unread $name]} {
+    if {[string match $pattern $name]} {
       incr checked
       if {$count == 0} {
         lappend without $name
