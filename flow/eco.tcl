@@ -33,7 +33,15 @@ set masters [cell_masters]
 # crashed (SIGSEGV in the global router's callback on swapMaster) on this
 # database read back from disk.
 repair_slew_by_swaps
-repair_setup_by_swaps 0
+# A swap to a faster flavour can slow the paths through its inputs a little,
+# so setup is repaired in rounds: run 12's single round left -0.39 ps at an
+# endpoint that had passed before it. Each round aims at 1 ps.
+for {set round 1} {$round <= 4} {incr round} {
+  set worst [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+  if {![llength $worst] || [get_property $worst slack] >= 1.0} break
+  puts "setup round $round"
+  repair_setup_by_swaps 1.0
+}
 repair_hold_by_swaps 2
 strip_changed_wires $before
 

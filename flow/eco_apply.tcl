@@ -10,22 +10,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Apply each swap, a master of the same layout
-set channel [open $flow_dir/reports/5_3_eco_swaps.txt]
-set count 0
-foreach line [split [read $channel] \n] {
-  if {$line eq ""} continue
-  lassign $line name master_name
-  set inst [$block findInst $name]
-  set master [$db findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL"} {
-    error "ECO swap of $name to $master_name names no cell or master"
-  }
-  if {[regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}] ne [regsub {_ASAP7_75t_(L|R|SL)$} $master_name {}]} {
-    error "ECO swap of $name from [[$inst getMaster] getName] to $master_name changes the layout"
-  }
-  $inst swapMaster $master
-  incr count
-}
-close $channel
+source flow/eco_nets.tcl
+set count [apply_swaps $flow_dir/reports/5_3_eco_swaps.txt]
 puts "$count ECO swaps applied to the routed database"
 write_db $flow_dir/5_3_eco.odb

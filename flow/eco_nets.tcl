@@ -128,12 +128,24 @@ proc repair_slew_by_swaps {} {
   }
 }
 
+# Find a cell by the name that the timer prints
+# The database keeps a backslash before each bracket of a flat name.
+proc db_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [regsub -all {([][])} $name {\\\1}]]
+  }
+  return $inst
+}
+
 # Slow down the data paths of hold misses
 # Along each failing path, from its endpoint back to its launching register,
-# one cell at a time goes to a slower flavour (SLVT to LVT, LVT to RVT) until
-# the path meets the margin.
+# that register included, one cell at a time goes to a slower flavour (SLVT
+# to LVT, LVT to RVT) until the path meets the margin. The timer names a
+# register's output as the path's start, so the register is tried last; run
+# 12's ECO left -2.1 ps at a path whose only other cell was RVT already.
 proc repair_hold_by_swaps {margin} {
-  set block [ord::get_db_block]
   set slower [dict create SL L L R]
   set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
   set endpoints [lmap path $paths {get_property $path endpoint}]
@@ -147,12 +159,16 @@ proc repair_hold_by_swaps {margin} {
       set start [get_full_name [get_property $path startpoint]]
       foreach point [lreverse [get_property $path points]] {
         set pin [get_property $point pin]
-        if {[get_full_name $pin] eq $start} break
+        set at_start [expr {[get_full_name $pin] eq $start}]
+        if {$at_start && ([get_property $pin is_port] || [get_property $pin direction] ne "output")} break
         if {[get_property $pin is_port] || [get_full_name $pin] eq [get_full_name $endpoint]} continue
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-        if {![regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} continue
-        if {![dict exists $slower $flavour]} continue
+        set inst [db_inst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]
+            || ![regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]
+            || ![dict exists $slower $flavour]} {
+          if {$at_start} break
+          continue
+        }
         swap_flavour $inst [dict get $slower $flavour]
         puts [format "hold: %s to %s for %s (%.1f ps)" [$inst getName] [[$inst getMaster] getName] \
           [get_full_name $endpoint] [get_property $path slack]]
@@ -169,9 +185,8 @@ proc repair_hold_by_swaps {margin} {
 # Speed up the data paths of setup misses
 # Along each failing path, from its endpoint back to its launching register,
 # one cell at a time goes to a faster flavour (RVT to LVT, LVT to SLVT) until
-# the path meets the margin.
-proc repair_setup_by_swaps {margin} {
-  set block [ord::get_db_block]
+# the path meets the margin. The cells named in keep are left as they are.
+proc repair_setup_by_swaps {margin {keep {}}} {
   set faster [dict create R L L SL]
   set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
   set endpoints [lmap path $paths {get_property $path endpoint}]
@@ -187,8 +202,8 @@ proc repair_setup_by_swaps {margin} {
         set pin [get_property $point pin]
         if {[get_full_name $pin] eq $start} break
         if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        set inst [db_inst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst getName] in $keep} continue
         if {![regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} continue
         if {![dict exists $faster $flavour]} continue
         swap_flavour $inst [dict get $faster $flavour]
@@ -218,4 +233,45 @@ proc write_swaps {masters file} {
   }
   close $channel
   puts "$count swaps written to $file"
+}
+
+# Apply the swaps of a file written by write_swaps, each to a master of the
+# same layout; returns their number
+proc apply_swaps {file} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set channel [open $file]
+  set count 0
+  foreach line [split [read $channel] \n] {
+    if {$line eq ""} continue
+    if {[llength $line] != 2} {
+      error "$file: unparsed line '$line'"
+    }
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [$db findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "ECO swap of $name to $master_name names no cell or master"
+    }
+    if {[regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}] ne [regsub {_ASAP7_75t_(L|R|SL)$} $master_name {}]} {
+      error "ECO swap of $name from [[$inst getMaster] getName] to $master_name changes the layout"
+    }
+    $inst swapMaster $master
+    incr count
+  }
+  close $channel
+  return $count
+}
+
+# The cells named in a swap file
+proc swapped_cells {file} {
+  set channel [open $file]
+  set names {}
+  foreach line [split [read $channel] \n] {
+    if {$line ne ""} {
+      lappend names [lindex $line 0]
+    }
+  }
+  close $channel
+  return $names
 }

@@ -20,17 +20,7 @@ repair_slew_by_swaps
 repair_hold_by_swaps 2
 strip_changed_wires $before
 
-# Write every swap of both sessions for flow/eco_apply.tcl
-# Threshold swaps change no net, so nothing is routed again.
+# Write this session's swaps; flow/eco_check.tcl times them at the slow corner
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
-set channel [open $flow_dir/reports/5_3_eco_swaps_slow.txt]
-set slow [read $channel]
-close $channel
 write_swaps $masters $flow_dir/reports/5_3_eco_swaps_fast.txt
-set channel [open $flow_dir/reports/5_3_eco_swaps_fast.txt]
-set fast [read $channel]
-close $channel
-set channel [open $flow_dir/reports/5_3_eco_swaps.txt w]
-puts -nonewline $channel $slow$fast
-close $channel

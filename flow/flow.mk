@@ -145,9 +145,10 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_shift.odb $(STAMP_DIR)/droute.sha | $
 # Timing ECO on the routed wires
 # A route stopped early by DROUTE_END_ITER keeps its violations, and the ECO,
 # which patches a clean route, is then left out. The first session edits at
-# the slow corner, the second at the fast corner, and a third session with no
-# extraction applies their threshold swaps to the routed database.
-# A second shift-mode session times the result.
+# the slow corner, the second at the fast corner, the third times the slow
+# corner again after the fast corner's hold swaps, and a fourth session with
+# no extraction applies their threshold swaps to the routed database.
+# Two shift-mode sessions, one a corner, time the result.
 ECO ?= 1
 ifeq ($(DROUTE_END_ITER)$(ECO),1)
 RUN_ECO := 1
@@ -155,8 +156,10 @@ endif
 ECO_SHIFT_TIMING := $(FLOW_DIR)/reports/5_3_shift_timing_slow.rpt $(FLOW_DIR)/reports/5_3_shift_timing_fast.rpt
 INPUTS_eco_route := flow/eco_route.tcl flow/eco_nets.tcl flow/parasitics.tcl flow/open.tcl flow/open_tree.tcl $(FUNC_SDC)
 INPUTS_eco += flow/eco_nets.tcl
-INPUTS_eco_apply := flow/eco_apply.tcl
+INPUTS_eco_check := flow/eco_check.tcl flow/eco_nets.tcl flow/parasitics.tcl flow/open.tcl flow/open_tree.tcl $(FUNC_SDC)
+INPUTS_eco_apply := flow/eco_apply.tcl flow/eco_nets.tcl
 STAMP_VARS_eco_route = DROUTE_END_ITER=$(DROUTE_END_ITER) ECO=$(ECO)
+STAMP_VARS_eco_check = DROUTE_END_ITER=$(DROUTE_END_ITER) ECO=$(ECO)
 
 $(FLOW_DIR)/reports/5_3_shift_timing_%.rpt: $(FLOW_DIR)/5_3_eco.odb $(STAMP_DIR)/shift_report.sha
 	export FLOW_CORNERS=$*; $(call RUN_STAGE,shift_report,,,shift_report_$*)
@@ -170,11 +173,18 @@ else
 	: > $(FLOW_DIR)/reports/5_3_eco_swaps_slow.txt
 endif
 
-$(FLOW_DIR)/reports/5_3_eco_swaps.txt: $(FLOW_DIR)/5_3_eco_edit.odb $(STAMP_DIR)/eco_route.sha
+$(FLOW_DIR)/reports/5_3_eco_swaps_fast.txt: $(FLOW_DIR)/5_3_eco_edit.odb $(STAMP_DIR)/eco_route.sha
 ifeq ($(RUN_ECO),1)
 	export FLOW_CORNERS=fast; $(call RUN_STAGE,eco_route)
 else
 	: > $@
+endif
+
+$(FLOW_DIR)/reports/5_3_eco_swaps.txt: $(FLOW_DIR)/reports/5_3_eco_swaps_fast.txt $(STAMP_DIR)/eco_check.sha
+ifeq ($(RUN_ECO),1)
+	export FLOW_CORNERS=slow; $(call RUN_STAGE,eco_check)
+else
+	cat $(FLOW_DIR)/reports/5_3_eco_swaps_slow.txt $< > $@
 endif
 
 # The swaps go onto the routed database, which keeps the router's patches

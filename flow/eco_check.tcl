@@ -1,0 +1,46 @@
+# Timing ECO on the routed design, slow corner again
+# The fast session's hold swaps slow down cells that setup paths may share,
+# and the slow session never saw them. This session applies them, times the
+# slow corner again and repairs setup by threshold swaps that leave the hold
+# swaps alone. It then writes every swap of the three sessions for
+# flow/eco_apply.tcl.
+
+source flow/open_tree.tcl
+open_tree_stage 5_3_eco_edit.odb
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M7
+source flow/eco_nets.tcl
+source flow/parasitics.tcl
+
+set fast_file $flow_dir/reports/5_3_eco_swaps_fast.txt
+puts "[apply_swaps $fast_file] fast-corner swaps applied"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+annotate_corners 5_3_eco_check
+puts "after the fast-corner swaps:"
+report_worst_slack -max
+report_worst_slack -min
+
+set masters [cell_masters]
+set keep [swapped_cells $fast_file]
+for {set round 1} {$round <= 4} {incr round} {
+  set worst [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+  if {![llength $worst] || [get_property $worst slack] >= 1.0} break
+  puts "setup round $round"
+  repair_setup_by_swaps 1.0 $keep
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+write_swaps $masters $flow_dir/reports/5_3_eco_swaps_check.txt
+
+# Every swap, in the order made
+set all {}
+foreach name {slow fast check} {
+  set channel [open $flow_dir/reports/5_3_eco_swaps_$name.txt]
+  append all [read $channel]
+  close $channel
+}
+set channel [open $flow_dir/reports/5_3_eco_swaps.txt w]
+puts -nonewline $channel $all
+close $channel
