@@ -37,7 +37,7 @@ repair_slew_by_swaps
 # so setup is repaired in rounds: run 12's single round left -0.39 ps at an
 # endpoint that had passed before it. Each round aims at 1 ps.
 for {set round 1} {$round <= 4} {incr round} {
-  set worst [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+  set worst [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
   if {![llength $worst] || [get_property $worst slack] >= 1.0} break
   puts "setup round $round"
   repair_setup_by_swaps 1.0

@@ -23,7 +23,7 @@ report_worst_slack -min
 set masters [cell_masters]
 set keep [swapped_cells $fast_file]
 for {set round 1} {$round <= 4} {incr round} {
-  set worst [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+  set worst [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
   if {![llength $worst] || [get_property $worst slack] >= 1.0} break
   puts "setup round $round"
   repair_setup_by_swaps 1.0 $keep
