@@ -8,11 +8,15 @@ controls and register ring on the north edge. These notes give what you need
 to place, connect, time and check one instance. What the block does at its
 ports is specified in the interface document.
 
-Every measured figure below is from run 10, the release layout, and is marked
-so in its table. Its ECO stage changed only threshold voltages (1 cell for
-slew, 16 for setup and 3 for hold) and kept every wire. That layout is not
-signed off. Its sign-off verdict and open items are in the run record of
-run 10. Limits are the specification's.
+Every measured figure below is from run 10, the layout of release 1.0, and
+is marked so in its table. Its ECO stage changed only threshold voltages (1
+cell for slew, 16 for setup and 3 for hold) and kept every wire. That layout
+is not signed off. Its sign-off verdict and open items are in the run record
+of run 10. Run 12 rebuilt the layout from run 10's global routes with four
+shift-mode hold buffers at SI pins, a new detailed route and an ECO of 42
+threshold swaps (run record of run 12); ``make views`` builds its views, and
+the figures below were not read again from them. Limits are the
+specification's.
 
 
 Outline and pins
@@ -454,7 +458,7 @@ changes:
 
 Each session then requires an arc on every port that its mode times (the FC,
 WAN and ring ports and ``div_sync`` in ``func``, the scan ports in ``shift``),
-except ``wan_rx_sof``, and delivers no model that lacks one. In run 10
+``wan_rx_sof`` included, and delivers no model that lacks one. In run 10
 ``wan_rx_sof`` has arcs like the other WAN inputs. ``make
 views-check-arcs-bad`` shows this check failing on a copy of a ``func`` model
 without its WAN arcs.

@@ -142,3 +142,27 @@ the flow's own timing with both corners loaded.
      - 0
      - 0 after 6 passes; 58,785 at sign-off, the router's patches lost in the ECO
      - ``r10-closure.rst``
+   * - 11
+     - commit 31fb746; run 10's route, flow 6bb5434
+     - ECO applied to the routed database, finish, GDS; probes
+     - 153,149
+     - 167,910
+     - 58.5% (global route)
+     - as run 10 (18 swaps)
+     - 0
+     - shift mode seen as the sign-off sees it: -11.4 ps slow
+     - 0
+     - not signed off (DRC and LVS found no GDS)
+     - ``r11-shift-view.rst``
+   * - 12
+     - commit 31fb746; run 10's global routes, flow 1f4ab9e to c734532
+     - shift hold buffers, detailed routing converged, ECO, finish, GDS, views and sign-off
+     - 153,149
+     - 167,914
+     - 58.5% (global route)
+     - +13.7 / +1.1 / +24.5 (extracted, after the ECO; worst -17.4 before it)
+     - 0 (extracted, after the ECO)
+     - func +3.4 ps fast, +24.2 ps slow; shift +3.4 ps fast, +9.5 ps slow (each corner alone)
+     - 0
+     - 0 after 7 passes
+     - ``r12-shift-buffers.rst``

@@ -11,67 +11,86 @@ div2 and div4 clock, an asynchronous register ring and a scan shift mode.
 
 ![Routed twa_top](doc/figures/route.png)
 
-The picture is the routed and filled design of run 10
-(`runs/r10-closure.rst`), built from the frozen RTL of commit 31fb746 by the
-flow of commits 33fc42e to 36ad07b, as the finish stage draws it, scaled to
-600 pixels by `make figure`. The SRAM row stands along the south edge in three face-to-face
+The picture is the routed and filled design of run 12
+(`runs/r12-shift-buffers.rst`), built from the frozen RTL of commit 31fb746
+by the flow of commits 1f4ab9e to c734532 (run 10's stages up to global
+routing), as the finish stage draws it, scaled to 600 pixels by `make
+figure`. The SRAM row stands along the south edge in three face-to-face
 pairs, the login SRAM above the exchange pair, and the keep-out fills the
 south-east corner.
 
 ## Status
 
-The design is **not signed off**. Run 10 rebuilt the frozen design from an empty build folder, with timing closed before routing, a converged route and a threshold-voltage ECO, and `make signoff` gave SIGNOFF FAIL with 21 checks passed, among them equiv, gatesim, clocks, power, IR, sdc and constrained. Setup and hold in func mode at every corner, slew and the rtl check passed in substance: those checks failed only on run 8's pending rows, which the sign-off read at its start and which are now removed. Structure and crossings failed on two entries of the configuration, which were corrected and then passed with `--only` on the same layout. Routing, DRC and LVS fail because the ECO stage wrote its database after extracting parasitics, which drops the router's patches, and shift-mode hold fails at two scan inputs by 11.4 ps. Release 1.0 (tag `v1.0`) is the commit that records run 10 and its views, built from its final database; the figures are in `runs/r10-closure.rst` and `runs/signoff.csv`.
+**Run 12's layout is signed off: `make signoff` gave SIGNOFF PASS for
+`twa_top`, 28 checks passed** (lock, size, structure, design, placement,
+bench, grid, equiv, coverage, lvs, gatesim, power, rtl, mutants, crossings,
+drc, electrical, parasitics, slack, corners, ir, macros, constrained,
+exceptions, clocks, sdc, routing, goals; frozen, antenna, rebuilt, levels,
+faults and record not applicable). Every own check passed in the same run.
+Release 1.1 (tag `v1.1`) is the commit that records it.
+
+Two conditions of the closure work are not met, and stay open:
+
+- the run did not start from an empty build folder. It started from a copy
+  of run 10's build, whose stages up to global routing the same committed
+  scripts had built from an empty folder, and ran from the shift hold stage
+  on;
+- the detailed router peaked at 47.8 GB on a 47 GB machine with 40 GB of
+  swap added by hand, so `make signoff` on a machine without swap is not
+  shown to pass (aim: below 40 GB without swap).
+
+The margins are thin: setup +1.1 ps (func, SS) and hold +3.4 ps (FF).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 GHz, setup at SS 0.63 V 100 C and hold at SS and FF, 5% OCV, both modes | Sign-off: setup met in both modes at every corner (worst +0.24 ps, func SS); hold met in func mode; hold in shift mode -11.4 / -10.1 / -10.3 ps (SS / TT / FF) at 2 endpoints, `scan_in[7]` and `scan_in[6]` to the first flops of the div4 and div2 chains; output hold met in both modes | run 10, commit 36ad07b |
-| Insertion delay | at most 350 ps core, 420 ps div2 and div4, from `clk_core` | 317.3 / 322.0 / 305.3 ps at the slow corner, 223.9 / 209.4 / 199.7 at the fast one, 256.0 / 247.4 / 236.7 typical | run 10, `flow/check_clocks.tcl` |
-| Skew within each clock | at most 80 ps | 43.2 ps core, 31.5 div2, 21.3 div4, 5.3 ring (slow corner; at most 38.8 at the other corners) | run 10, `flow/check_clocks.tcl` |
-| Skew per crossing | at most 80 ps, per core-div2 and core-div4 crossing | worst register pair 34.8 / 32.1 / 24.8 ps core to div2, 38.5 / 36.5 / 29.9 div2 to core, 21.1 / 19.9 / 16.7 core to div4, 17.9 / 22.8 / 18.7 div4 to core (slow / fast / typical), every connected pair timed | run 10, crossing skew report |
-| Divided clocks balanced | mean arrivals within 20 ps (flow goal) | 310.4 / 314.6 / 304.4 ps core / div2 / div4 after the trees (slow) | run 10 |
-| False paths and clock groups among core, div2, div4 | none | none in `constraints/`; the clock check fails any connected pair left untimed | constraints, run 10 |
-| SLVT share | at most 32% of cells | 4.0% of 167,910 standard cells | run 10, `flow/check_clocks.tcl` |
-| Static IR drop | at most 3% per rail | 2.12% on VDD, 2.03% on VSS (14.8 and 14.2 mV), fed at 90 bump points a rail (estimate: typical-only SRAM views) | run 10, sign-off |
-| Placed cells | about 155,000 (estimate), limit 310,000, `TAPE_STREAMS` 8 to 24 | 167,910 standard cells in the final layout (taps, fillers and decaps left out), 153,149 synthesized, `TAPE_STREAMS` = 8 | run 10 |
-| Outline | 232.74 x 255.96 um, fixed at the freeze (die area 59,500 to 59,650 um2) | 232.74 x 255.96 um, 59,572 um2, 53.2% starting utilization with scan flops | run 10 |
-| Routing | M1 to M7 signals, no DRC | global route: no overflow, M2 52.4%, M3 55.2%; detailed route: 0 violations after 6 passes; sign-off: 58,785 router markers and five deck rules broken (38,169 V1 enclosures by M2 the most), from the router's patches that the ECO stage dropped; LVS trace: no open or short, 30 wire ends 3 nm short in the GDS | run 10 |
-| Keep-out | 30 x 30 um in the south-east corner, no cells, no routing below M5 | clear of cells and macros, M1 to M4 blocked; the LEF leaves it free below M5 | run 10, `flow/check_floorplan.tcl`, `make views` |
-| Scan | eight chains, no chain across clock domains, shifted in simulation | 30,338 scan flops on 8 chains, one domain each; every chain flushed on the final netlist | run 10, `tests/scan_shift/` |
-| East throughput | at least 126 bits per core cycle | 126.85 | bench `+test=workload`, run 10's sign-off |
-| West throughput | at least 126 bits per core cycle | 127.07 | bench `+test=workload`, run 10's sign-off |
-| Engine rate | at least 1 event per div2 cycle | 1.0 | bench `+test=engine_rate`, run 10's sign-off |
-| Proxied transfer-ready latency | at most 20 core cycles | 16 | bench `+test=latency`, run 10's sign-off |
-| Coverage | 90% of lines and branches | 99.44% of lines, 99.16% of branches | run 10's sign-off |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | run 10's sign-off |
-| Dividers in fixed phase to core after `div_sync` | shown by a short simulation | div4 edges 5 + 4k and div2 edges 3 + 2k core edges after the sampling edge, for a sync in every phase (`make divider-phase`) | Icarus run, run 10 |
-| Control outputs known after reset, four-state | none unknown | none unknown (`make four-state`) | Icarus run, run 10 |
-| Detailed router memory | below 40 GB without swap (flow aim) | 47.8 GB peak at 8 threads (48.9 GB resident), with up to 4.5 GB of swap in use | run 10 |
-| Landing checks | `make check`, aim 20 minutes | passed in 28 minutes on a clean clone, beside run 10's sign-off | clean clone of commit c3eed7b |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing, drc and lvs fail on the router's patches lost in the ECO stage, slack on shift-mode hold at two scan inputs; rtl, electrical, structure and crossings pass in substance (see Status). Power 79.5 mW on the workload | run 10, `runs/signoff.csv` |
+| Core clock | 1.0 GHz, setup at SS 0.63 V 100 C and hold at SS and FF, 5% OCV, both modes | Sign-off: func setup +1.1 / +266.6 / +341.7 ps and hold +24.2 / +17.9 / +3.4 ps (SS / TT / FF); shift setup over +6.6 ns and hold +9.5 / +9.2 / +3.4 ps | run 12, sign-off |
+| Insertion delay | at most 350 ps core, 420 ps div2 and div4, from `clk_core` | 317.0 / 321.5 / 304.7 ps at the slow corner, 223.5 / 208.5 / 199.2 at the fast one, 255.6 / 247.1 / 236.1 typical | run 12, `flow/check_clocks.tcl` |
+| Skew within each clock | at most 80 ps | 42.3 ps core, 31.5 div2, 20.7 div4, 5.2 ring (slow corner; at most 37.9 at the other corners) | run 12, `flow/check_clocks.tcl` |
+| Skew per crossing | at most 80 ps, per core-div2 and core-div4 crossing | worst register pair 33.5 / 31.3 / 24.2 ps core to div2, 37.6 / 36.4 / 29.9 div2 to core, 20.3 / 19.6 / 16.4 core to div4, 17.2 / 22.7 / 18.6 div4 to core (slow / fast / typical), every connected pair timed | run 12, `runs/r12-crossing-skew.rpt` |
+| Divided clocks balanced | mean arrivals within 20 ps (flow goal) | 310.4 / 314.6 / 304.4 ps core / div2 / div4 after the trees (slow) | run 10's trees, which run 12 keeps |
+| False paths and clock groups among core, div2, div4 | none | none in `constraints/`; the clock check fails any connected pair left untimed | constraints, run 12 |
+| SLVT share | at most 32% of cells | 4.0% of 167,914 standard cells | run 12, `flow/check_clocks.tcl` |
+| Static IR drop | at most 3% per rail | 2.12% (14.9 mV) on the worse rail, fed at 90 bump points a rail (estimate: typical-only SRAM views) | run 12, sign-off |
+| Placed cells | about 155,000 (estimate), limit 310,000, `TAPE_STREAMS` 8 to 24 | 167,914 standard cells in the final layout (taps, fillers and decaps left out), 153,142 synthesized as the sign-off counts them, `TAPE_STREAMS` = 8 | run 12, sign-off |
+| Outline | 232.74 x 255.96 um, fixed at the freeze (die area 59,500 to 59,650 um2) | 232.74 x 255.96 um, 59,572 um2, 53.2% starting utilization with scan flops | run 12 |
+| Routing | M1 to M7 signals, no DRC | global route: no overflow, M2 52.4%, M3 55.2% (run 10's); detailed route: 0 violations after 7 passes; sign-off routing, DRC and LVS pass | run 12 |
+| Keep-out | 30 x 30 um in the south-east corner, no cells, no routing below M5 | clear of cells and macros, M1 to M4 blocked; the LEF leaves it free below M5, and the layout has nothing below M5 in it | run 12, `flow/check_floorplan.tcl`, `make views` |
+| Scan | eight chains, no chain across clock domains, shifted in simulation | 30,338 scan flops on 8 chains, one domain each; every chain flushed on the final netlist | run 12, `tests/scan_shift/` |
+| East throughput | at least 126 bits per core cycle | 126.85 | bench `+test=workload`, run 12's sign-off |
+| West throughput | at least 126 bits per core cycle | 127.07 | bench `+test=workload`, run 12's sign-off |
+| Engine rate | at least 1 event per div2 cycle | 1.0 | bench `+test=engine_rate`, run 12's sign-off |
+| Proxied transfer-ready latency | at most 20 core cycles | 16 | bench `+test=latency`, run 12's sign-off |
+| Coverage | 90% of lines and branches | 99.44% of lines, 99.16% of branches | run 12's sign-off |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | run 12's sign-off |
+| Dividers in fixed phase to core after `div_sync` | shown by a short simulation | div4 edges 5 + 4k and div2 edges 3 + 2k core edges after the sampling edge, for a sync in every phase (`make divider-phase`) | Icarus run, run 12's `make signoff` |
+| Control outputs known after reset, four-state | none unknown | none unknown (`make four-state`) | Icarus run, run 12's `make signoff` |
+| Detailed router memory | below 40 GB without swap (flow aim) | 47.8 GB peak at 8 threads (48.9 GB resident), about 2 GB of swap in use at the peaks; a first pass with 14-cell windows peaked at 25.1 GB | run 12 |
+| Landing checks | `make check`, aim 20 minutes | passed in 28 minutes on a clean clone of commit c3eed7b, beside run 10's sign-off | run 10's landing |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; power 79.5 mW on the workload | run 12, `runs/signoff.csv` |
 
-The figures marked run 10 come from the build of the RTL of commit 31fb746
-by the flow of commits 33fc42e to 36ad07b. The later corrections to the
-sign-off configuration (commits fb5a92b and dd514e1) do not change the layout.
+The figures marked run 12 come from the build of the RTL of commit 31fb746
+by the flow of commits 1f4ab9e to c734532, with run 10's stages (flow of
+commits 33fc42e to 36ad07b) up to global routing.
 
 ## Open items
 
-`signoff/pending` lists every miss with its figure. In short:
+`signoff/pending` lists what stays open. In short:
 
-- routing, DRC and LVS on run 10's layout: the ECO stage extracted
-  parasitics and then wrote its database, which drops the router's patches
-  (300,489 in the routed database, none after the ECO). The route then reads
-  58,785 router markers (Min Area and Corner Spacing), five deck rules broken
-  (38,169 V1 enclosures by M2 the most), and 30 wire ends that the GDS draws
-  3 nm short. The fix, applying the ECO's swaps to the routed database in a
-  session that extracts nothing (`flow/eco_apply.tcl`, committed after
-  release 1.0), kept all patches on run 10's routed database with its 18
-  swaps applied; the flow and the sign-off have not yet been run through it;
-- hold in shift mode at two scan inputs, -11.4 ps at the slow corner, which
-  needs a hold buffer on each and a route of their nets;
-- the detailed router's memory, 47.8 GB at 8 threads, against the aim of
-  40 GB on a machine without swap; the thread count does not set it;
+- the detailed router's memory: 47.8 GB at 8 threads, against the aim of
+  40 GB on a machine without swap. The thread count and the allocator do not
+  set it. The router holds a capped group of windows until the group is
+  done; a first pass with windows of 14 global-routing cells instead of 7
+  peaked at 25.1 GB against 47.5 GB, but a complete route that way needs the
+  router's whole pass schedule written out, which was not tried;
+- `make signoff` from an empty build folder on a machine without swap, which
+  follows from the item above and was not run;
 - the landing checks' time, 28 minutes on a clean clone against the aim of
-  20, with synthesis and placement of 150,000 cells as most of it.
+  20, with synthesis and placement of 150,000 cells as most of it;
+- the shift tree stage still times the shift mode without the registers
+  behind the div2 and div4 clock gates (the kit's ICG arcs are conditional
+  on the test enable), which the later stages and the sign-off time; its
+  fix needs a run from the tree stage; the guard at the end of the new shift
+  hold stage reads the first path group's worst path, not the worst of all.
 
 Known weaknesses of the function are listed in `doc/interface.rst` (section
 Limits). Among them, a host that sends frames far smaller than its login's
@@ -130,5 +149,6 @@ of their stages' inputs, so a later plain `make` runs those stages again. The
 detailed router runs at a fixed 8 threads and needs about 48 GB (see Open
 items). Run 10 was built with `make synth`, `make place`,
 `make build/flow/5_1_groute.odb`, `make gds` and `make signoff`, in that
-order, in one build folder that started empty.
+order, in one build folder that started empty; run 12 with `make gds` and
+`make signoff` in a copy of that folder.
 The test command is `make check`.
