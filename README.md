@@ -65,7 +65,7 @@ The margins are thin: setup +1.1 ps (func, SS) and hold +3.4 ps (FF).
 | Dividers in fixed phase to core after `div_sync` | shown by a short simulation | div4 edges 5 + 4k and div2 edges 3 + 2k core edges after the sampling edge, for a sync in every phase (`make divider-phase`) | Icarus run, run 12's `make signoff` |
 | Control outputs known after reset, four-state | none unknown | none unknown (`make four-state`) | Icarus run, run 12's `make signoff` |
 | Detailed router memory | below 40 GB without swap (flow aim) | 47.8 GB peak at 8 threads (48.9 GB resident), about 2 GB of swap in use at the peaks; a first pass with 14-cell windows peaked at 25.1 GB | run 12 |
-| Landing checks | `make check`, aim 20 minutes | passed in 28 minutes on a clean clone of commit c3eed7b, beside run 10's sign-off | run 10's landing |
+| Landing checks | `make check`, aim 20 minutes | passed in 23 min 29 s on a clean clone of commit c734532 with an empty HOME, the machine otherwise idle (28 minutes for commit c3eed7b beside run 10's sign-off) | `.ci/run`, 2026-12-22 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; power 79.5 mW on the workload | run 12, `runs/signoff.csv` |
 
 The figures marked run 12 come from the build of the RTL of commit 31fb746
@@ -84,8 +84,8 @@ commits 33fc42e to 36ad07b) up to global routing.
   router's whole pass schedule written out, which was not tried;
 - `make signoff` from an empty build folder on a machine without swap, which
   follows from the item above and was not run;
-- the landing checks' time, 28 minutes on a clean clone against the aim of
-  20, with synthesis and placement of 150,000 cells as most of it;
+- the landing checks' time, 23.5 minutes on a clean clone against the aim
+  of 20, with synthesis and placement of 150,000 cells as most of it;
 - the shift tree stage still times the shift mode without the registers
   behind the div2 and div4 clock gates (the kit's ICG arcs are conditional
   on the test enable), which the later stages and the sign-off time; its
