@@ -166,3 +166,15 @@ the flow's own timing with both corners loaded.
      - 0
      - 0 after 7 passes
      - ``r12-shift-buffers.rst``
+   * - 13
+     - commit 31fb746; flow 27920de, from an empty build folder, no swap
+     - every stage from synthesis, detailed route in the stepped schedule, ECO, finish, GDS, views and sign-off
+     - 153,142
+     - 167,914
+     - not read in this run
+     - +1.2, worst of the three clocks (sign-off, func, slow corner; per clock not read); -12.6 before the ECO
+     - 0 (extracted, after the ECO)
+     - func +2.1 ps fast, +25.4 ps slow; shift +2.1 ps fast, +9.6 ps slow (each corner alone)
+     - 0
+     - 0 after 7 passes, router peak 26.7 GB; sign-off failed electrical (6 pins 1.7 ps over the slew limit)
+     - ``r13-route-memory.rst``

@@ -8,11 +8,11 @@ twa_top,core_area_um2,59045.5
 twa_top,die_area_um2,59572.1
 twa_top,excepted_endpoints,286
 twa_top,exceptions,17
-twa_top,hold_slack_ns,0.003406
+twa_top,hold_slack_ns,0.002086
 twa_top,max_delays_ns,1
 twa_top,period_ns,1
-twa_top,power_mw,79.5059
-twa_top,setup_slack_ns,0.001117
+twa_top,power_mw,79.4953
+twa_top,setup_slack_ns,0.001165
 twa_top,synth_cells,153142
 twa_top,timed_endpoints,124556
-twa_top,wire_length_um,1.23614e+06
+twa_top,wire_length_um,1.23493e+06
