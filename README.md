@@ -11,46 +11,44 @@ div2 and div4 clock, an asynchronous register ring and a scan shift mode.
 
 ![Routed twa_top](doc/figures/route.png)
 
-The picture is the routed and filled design of run 12
-(`runs/r12-shift-buffers.rst`), built from the frozen RTL of commit 31fb746
-by the flow of commits 1f4ab9e to c734532 (run 10's stages up to global
-routing), as the finish stage draws it, scaled to 600 pixels by `make
-figure`. The SRAM row stands along the south edge in three face-to-face
-pairs, the login SRAM above the exchange pair, and the keep-out fills the
-south-east corner.
+The picture is the routed and filled design of run 13
+(`runs/r13-route-memory.rst`), built by one `make signoff` on an empty build
+folder at commit 27920de (frozen RTL of commit 31fb746), as the finish stage
+draws it, scaled to 600 pixels by `make figure`. The SRAM row stands along
+the south edge in three face-to-face pairs, the login SRAM above the
+exchange pair, and the keep-out fills the south-east corner.
 
 ## Status
 
-**Run 12's layout is signed off: `make signoff` gave SIGNOFF PASS for
-`twa_top`, 28 checks passed** (lock, size, structure, design, placement,
-bench, grid, equiv, coverage, lvs, gatesim, power, rtl, mutants, crossings,
-drc, electrical, parasitics, slack, corners, ir, macros, constrained,
-exceptions, clocks, sdc, routing, goals; frozen, antenna, rebuilt, levels,
-faults and record not applicable). Every own check passed in the same run.
-Release 1.1 (tag `v1.1`) is the commit that records it.
+**The current layout is not signed off.** Run 13, one `make signoff` on an
+empty build folder at commit 27920de on a machine without swap, gave
+**SIGNOFF FAIL for `twa_top`: 27 checks passed, electrical failed** (frozen,
+antenna, rebuilt, levels, faults and record not applicable). Six pins at
+the slow corner read 0.3217 ns of slew against the limit of 0.32 ns, in
+both modes: they are loads of one net with 119 loads behind a single BUFx5
+placement buffer, which the ECO could only swap to SLVT. Every own check
+and the views passed in the same run, and the detailed router peaked at
+26.7 GB with no swap, against the aim of 40 GB.
 
-Two conditions of the closure work are not met, and stay open:
+Release 1.1 (tag `v1.1`, run 12) is the last signed-off layout: SIGNOFF
+PASS, 28 checks, but from a copy of run 10's build up to global routing and
+with the router at 47.8 GB on a machine with swap added by hand. Run 13
+shows the empty-folder, no-swap build and misses on slew; no run has yet
+shown both together.
 
-- the run did not start from an empty build folder. It started from a copy
-  of run 10's build, whose stages up to global routing the same committed
-  scripts had built from an empty folder, and ran from the shift hold stage
-  on;
-- the detailed router peaked at 47.8 GB on a 47 GB machine with 40 GB of
-  swap added by hand, so `make signoff` on a machine without swap is not
-  shown to pass (aim: below 40 GB without swap).
-
-The margins are thin: setup +1.1 ps (func, SS) and hold +3.4 ps (FF).
+The margins are thin: setup +1.2 ps (func, SS) and hold +2.1 ps (FF) in
+run 13.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 GHz, setup at SS 0.63 V 100 C and hold at SS and FF, 5% OCV, both modes | Sign-off: func setup +1.1 / +266.6 / +341.7 ps and hold +24.2 / +17.9 / +3.4 ps (SS / TT / FF); shift setup over +6.6 ns and hold +9.5 / +9.2 / +3.4 ps | run 12, sign-off |
-| Insertion delay | at most 350 ps core, 420 ps div2 and div4, from `clk_core` | 317.0 / 321.5 / 304.7 ps at the slow corner, 223.5 / 208.5 / 199.2 at the fast one, 255.6 / 247.1 / 236.1 typical | run 12, `flow/check_clocks.tcl` |
-| Skew within each clock | at most 80 ps | 42.3 ps core, 31.5 div2, 20.7 div4, 5.2 ring (slow corner; at most 37.9 at the other corners) | run 12, `flow/check_clocks.tcl` |
-| Skew per crossing | at most 80 ps, per core-div2 and core-div4 crossing | worst register pair 33.5 / 31.3 / 24.2 ps core to div2, 37.6 / 36.4 / 29.9 div2 to core, 20.3 / 19.6 / 16.4 core to div4, 17.2 / 22.7 / 18.6 div4 to core (slow / fast / typical), every connected pair timed | run 12, `runs/r12-crossing-skew.rpt` |
+| Core clock | 1.0 GHz, setup at SS 0.63 V 100 C and hold at SS and FF, 5% OCV, both modes | Sign-off: func setup +1.2 / +264.1 / +337.4 ps and hold +25.4 / +15.7 / +2.1 ps (SS / TT / FF); shift setup over +6.6 ns and hold +9.6 / +9.9 / +2.1 ps (run 12: setup +1.1 ps, hold +3.4 ps) | run 13, sign-off |
+| Insertion delay | at most 350 ps core, 420 ps div2 and div4, from `clk_core` | 314.7 / 322.1 / 303.9 ps at the slow corner, 222.2 / 208.5 / 199.1 at the fast one, 253.9 / 248.0 / 235.7 typical | run 13, `flow/check_clocks.tcl` |
+| Skew within each clock | at most 80 ps | 41.8 ps core, 33.6 div2, 19.9 div4, 5.3 ring (slow corner; at most 37.4 at the other corners) | run 13, `flow/check_clocks.tcl` |
+| Skew per crossing | at most 80 ps, per core-div2 and core-div4 crossing | worst register pair 30.7 / 32.1 / 25.2 ps core to div2, 39.0 / 35.2 / 28.4 div2 to core, 21.2 / 19.4 / 16.1 core to div4, 17.8 / 21.8 / 17.7 div4 to core (slow / fast / typical), every connected pair timed | run 13, `runs/r13-crossing-skew.rpt` |
 | Divided clocks balanced | mean arrivals within 20 ps (flow goal) | 310.4 / 314.6 / 304.4 ps core / div2 / div4 after the trees (slow) | run 10's trees, which run 12 keeps |
 | False paths and clock groups among core, div2, div4 | none | none in `constraints/`; the clock check fails any connected pair left untimed | constraints, run 12 |
-| SLVT share | at most 32% of cells | 4.0% of 167,914 standard cells | run 12, `flow/check_clocks.tcl` |
-| Static IR drop | at most 3% per rail | 2.12% (14.9 mV) on the worse rail, fed at 90 bump points a rail (estimate: typical-only SRAM views) | run 12, sign-off |
+| SLVT share | at most 32% of cells | 4.0% of 167,914 standard cells | run 13, `flow/check_clocks.tcl` |
+| Static IR drop | at most 3% per rail | 2.12% (14.8 mV) on the worse rail, fed at 90 bump points a rail (estimate: typical-only SRAM views) | run 13, sign-off |
 | Placed cells | about 155,000 (estimate), limit 310,000, `TAPE_STREAMS` 8 to 24 | 167,914 standard cells in the final layout (taps, fillers and decaps left out), 153,142 synthesized as the sign-off counts them, `TAPE_STREAMS` = 8 | run 12, sign-off |
 | Outline | 232.74 x 255.96 um, fixed at the freeze (die area 59,500 to 59,650 um2) | 232.74 x 255.96 um, 59,572 um2, 53.2% starting utilization with scan flops | run 12 |
 | Routing | M1 to M7 signals, no DRC | global route: no overflow, M2 52.4%, M3 55.2% (run 10's); detailed route: 0 violations after 7 passes; sign-off routing, DRC and LVS pass | run 12 |
@@ -64,33 +62,45 @@ The margins are thin: setup +1.1 ps (func, SS) and hold +3.4 ps (FF).
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | run 12's sign-off |
 | Dividers in fixed phase to core after `div_sync` | shown by a short simulation | div4 edges 5 + 4k and div2 edges 3 + 2k core edges after the sampling edge, for a sync in every phase (`make divider-phase`) | Icarus run, run 12's `make signoff` |
 | Control outputs known after reset, four-state | none unknown | none unknown (`make four-state`) | Icarus run, run 12's `make signoff` |
-| Detailed router memory | below 40 GB without swap (flow aim) | 47.8 GB peak at 8 threads (48.9 GB resident), about 2 GB of swap in use at the peaks; a first pass with 14-cell windows peaked at 25.1 GB | run 12 |
+| Detailed router memory | below 40 GB without swap (flow aim) | 26.7 GB peak at 8 threads (router's log), 27.3 GB maximum resident set of the whole `make signoff` (`/usr/bin/time -v`), no swap on the machine; 0 violations after 7 stepped passes, 50 minutes (run 12, stock schedule: 47.8 GB with swap) | run 13 |
 | Landing checks | `make check`, aim 20 minutes | passed in 23 min 29 s on a clean clone of commit c734532 with an empty HOME, the machine otherwise idle (28 minutes for commit c3eed7b beside run 10's sign-off) | `.ci/run`, 2026-12-22 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; power 79.5 mW on the workload | run 12, `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed, electrical failed (6 pins 0.3217 ns against 0.32 ns of slew, SS); power 79.5 mW on the workload. Run 12: SIGNOFF PASS, 28 checks | run 13, `runs/signoff.csv` |
 
-The figures marked run 12 come from the build of the RTL of commit 31fb746
-by the flow of commits 1f4ab9e to c734532, with run 10's stages (flow of
-commits 33fc42e to 36ad07b) up to global routing.
+The figures marked run 13 come from one `make signoff` on an empty build
+folder at commit 27920de (frozen RTL of commit 31fb746), 8 threads, on a
+machine of 15 cores and 47 GB with no swap. The figures marked run 12 come
+from the build of the RTL of commit 31fb746 by the flow of commits 1f4ab9e
+to c734532, with run 10's stages (flow of commits 33fc42e to 36ad07b) up to
+global routing; the RTL and bench are the same in run 13, whose sign-off
+passed the same bench, coverage and mutant checks.
 
 ## Open items
 
-`signoff/pending` lists what stays open. In short:
+`signoff/pending` is empty: no limit is waived. What stays open:
 
-- the detailed router's memory: 47.8 GB at 8 threads, against the aim of
-  40 GB on a machine without swap. The thread count and the allocator do not
-  set it. The router holds a capped group of windows until the group is
-  done; a first pass with windows of 14 global-routing cells instead of 7
-  peaked at 25.1 GB against 47.5 GB, but a complete route that way needs the
-  router's whole pass schedule written out, which was not tried;
-- `make signoff` from an empty build folder on a machine without swap, which
-  follows from the item above and was not run;
+- **slew at the slow corner (sign-off electrical, run 13):** six loads of
+  net `net33319`, 119 loads behind one BUFx5 placement buffer, read 0.3217
+  ns against 0.32 ns. Liberty and the SDC do not limit fanout, so the
+  repairs before routing leave such a net whole, and the ECO can only swap
+  the driver's threshold; its closing slew report does not stop the stage.
+  The fix, not yet made: a fanout limit in the repairs before routing, and
+  an ECO step that upsizes or splits a driver that a swap cannot repair
+  and fails on any slew left over. Run 12 passed on the same placement with
+  a different route;
+- SIGNOFF PASS from an empty build folder without swap, which follows from
+  the item above. The route-memory part is closed: the stepped pass
+  schedule in `flow/droute.tcl` peaked at 26.7 GB and converged to 0
+  violations in 7 passes (run 13);
 - the landing checks' time, 23.5 minutes on a clean clone against the aim
   of 20, with synthesis and placement of 150,000 cells as most of it;
 - the shift tree stage still times the shift mode without the registers
   behind the div2 and div4 clock gates (the kit's ICG arcs are conditional
   on the test enable), which the later stages and the sign-off time; its
-  fix needs a run from the tree stage; the guard at the end of the new shift
-  hold stage reads the first path group's worst path, not the worst of all.
+  fix needs a run from the tree stage; the guard at the end of the shift
+  hold stage reads the first path group's worst path, not the worst of all;
+- the detailed route's pass schedule is the project's own, stepped through
+  the router's Tcl interface; the router's stock passes on guides and
+  stubborn tiles cannot be stepped, and were not needed in run 13.
 
 Known weaknesses of the function are listed in `doc/interface.rst` (section
 Limits). Among them, a host that sends frames far smaller than its login's
@@ -146,9 +156,8 @@ counts as signed off.
 and keeps the wires with their violations, for a first look at a full layout;
 the ECO stage is then left out, as it is with `ECO=0`. Both settings are part
 of their stages' inputs, so a later plain `make` runs those stages again. The
-detailed router runs at a fixed 8 threads and needs about 48 GB (see Open
-items). Run 10 was built with `make synth`, `make place`,
-`make build/flow/5_1_groute.odb`, `make gds` and `make signoff`, in that
-order, in one build folder that started empty; run 12 with `make gds` and
-`make signoff` in a copy of that folder.
+detailed router runs at a fixed 8 threads and peaked at 26.7 GB in run 13.
+Run 13 was built with `make signoff` alone, in a build folder that started
+empty; run 12 with `make gds` and `make signoff` in a copy of run 10's
+folder.
 The test command is `make check`.
