@@ -11,6 +11,10 @@ report_worst_slack -max
 # Repair slew and setup with a margin
 # Run 8 lost 44 ps on its worst path from here to the extracted route, 25 of
 # them in the slew repair at global routing.
+# Limit fanout to 32 loads: Liberty and the SDC set no fanout limit, and
+# run 13 left 88 nets of 65 to 119 loads behind one buffer, one of whose
+# loads failed the sign-off's slew limit by 1.7 ps on the extracted wires.
+set_max_fanout 32 [current_design]
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 40 -repair_tns 100
 

@@ -28,6 +28,10 @@ report_worst_slack -min
 # stage's setup margin leaves this repair few endpoints. On run 8 the
 # global-route parasitics read 39 ps worse than the extracted wires, so no
 # margin is added here.
+# Limit fanout to 32 loads: Liberty and the SDC set no fanout limit, and
+# run 13 left 88 nets of 65 to 119 loads behind one buffer, one of whose
+# loads failed the sign-off's slew limit by 1.7 ps on the extracted wires.
+set_max_fanout 32 [current_design]
 repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement

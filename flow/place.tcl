@@ -15,6 +15,10 @@ buffer_ports -inputs -outputs
 insert_buffer -net [get_nets test_mode] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name test_mode_buffer
 
 # Repair slew, capacitance and fanout
+# Limit fanout to 32 loads: Liberty and the SDC set no fanout limit, and
+# run 13 left 88 nets of 65 to 119 loads behind one buffer, one of whose
+# loads failed the sign-off's slew limit by 1.7 ps on the extracted wires.
+set_max_fanout 32 [current_design]
 repair_design -slew_margin 15 -cap_margin 10
 report_worst_slack -max
 

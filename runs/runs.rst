@@ -178,3 +178,15 @@ the flow's own timing with both corners loaded.
      - 0
      - 0 after 7 passes, router peak 26.7 GB; sign-off failed electrical (6 pins 1.7 ps over the slew limit)
      - ``r13-route-memory.rst``
+   * - 14
+     - commit 31fb746; flow of run 13 with a fanout limit of 32
+     - placement to global route, in a copy of run 13's folder
+     - 153,142
+     - 169,303 (global route)
+     - 52.65% M2, 55.71% M3 (global-route usage)
+     - +2.0 / +2.7 / +45.9 (global route, after its repair)
+     - 0 (global route)
+     - +15.2 ps slow (global route)
+     - 0
+     - not routed
+     - ``r14-fanout-probe.rst``
