@@ -83,10 +83,14 @@ passed the same bench, coverage and mutant checks.
   ns against 0.32 ns. Liberty and the SDC do not limit fanout, so the
   repairs before routing leave such a net whole, and the ECO can only swap
   the driver's threshold; its closing slew report does not stop the stage.
-  The fix, not yet made: a fanout limit in the repairs before routing, and
-  an ECO step that upsizes or splits a driver that a swap cannot repair
-  and fails on any slew left over. Run 12 passed on the same placement with
-  a different route;
+  Commit 02a1226 sets a fanout limit of 32 before each repair ahead of
+  routing. Run 14 (`runs/r14-fanout-probe.rst`) took it to global route:
+  no net over 32 loads, no overflow, setup +2.0 / +2.7 / +45.9 ps on core,
+  div2 and div4 against run 13's +0.9 / +8.1 / +40.6; the routed and
+  signed-off result is not yet shown, and the README's other figures are
+  still run 13's, at commit 27920de. Not yet made: an ECO step that upsizes
+  or splits a driver that a swap cannot repair and fails on any slew left
+  over. Run 12 passed on run 13's placement with a different route;
 - SIGNOFF PASS from an empty build folder without swap, which follows from
   the item above. The route-memory part is closed: the stepped pass
   schedule in `flow/droute.tcl` peaked at 26.7 GB and converged to 0
