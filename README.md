@@ -63,7 +63,7 @@ run 13.
 | Dividers in fixed phase to core after `div_sync` | shown by a short simulation | div4 edges 5 + 4k and div2 edges 3 + 2k core edges after the sampling edge, for a sync in every phase (`make divider-phase`) | Icarus run, run 12's `make signoff` |
 | Control outputs known after reset, four-state | none unknown | none unknown (`make four-state`) | Icarus run, run 12's `make signoff` |
 | Detailed router memory | below 40 GB without swap (flow aim) | 26.7 GB peak at 8 threads (router's log), 27.3 GB maximum resident set of the whole `make signoff` (`/usr/bin/time -v`), no swap on the machine; 0 violations after 7 stepped passes, 50 minutes (run 12, stock schedule: 47.8 GB with swap) | run 13 |
-| Landing checks | `make check`, aim 20 minutes | passed in 23 min 29 s on a clean clone of commit c734532 with an empty HOME, the machine otherwise idle (28 minutes for commit c3eed7b beside run 10's sign-off) | `.ci/run`, 2026-12-22 |
+| Landing checks | `make check`, aim 20 minutes | passed in 23 min 25 s for `make check` on a clean clone of commit 1aece4d with an empty HOME, the machine otherwise idle (23 min 29 s by `.ci/run` for commit c734532) | `make check`, 2026-12-22 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed, electrical failed (6 pins 0.3217 ns against 0.32 ns of slew, SS); power 79.5 mW on the workload. Run 12: SIGNOFF PASS, 28 checks | run 13, `runs/signoff.csv` |
 
 The figures marked run 13 come from one `make signoff` on an empty build
