@@ -190,3 +190,15 @@ the flow's own timing with both corners loaded.
      - 0
      - not routed
      - ``r14-fanout-probe.rst``
+   * - 16
+     - commit 31fb746; flow of run 15 with the shift tree stage timing the gated registers
+     - shift tree stage to the shift hold stage of global route, in a copy of run 15's folder, 4 threads
+     - 153,142
+     - 169,154 (global route)
+     - 58.7% (global route)
+     - worst +0.09 (global route, after its repair)
+     - 0 (global route)
+     - +15.8 ps slow; shift hold -11.9 ps fast (stage stopped)
+     - 0
+     - not routed
+     - ``r16-shift-tree-probe.rst``
