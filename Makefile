@@ -230,6 +230,7 @@ own-checks: $(FLOW_DIR)/6_final.odb
 	$(MAKE) check-clocks CLOCK_ODB=$(FLOW_DIR)/6_final.odb \
 	  CHECK_SPEF="slow $(CURDIR)/$(FINAL_SPEF) fast $(CURDIR)/$(FINAL_SPEF) typical $(CURDIR)/$(FINAL_SPEF)"
 	$(MAKE) check-clocks-bad
+	$(MAKE) eco-slew-bad
 	$(MAKE) scan-shift
 	$(MAKE) scan-shift-bad
 	$(MAKE) four-state

@@ -22,6 +22,12 @@ report_worst_slack -min
 
 set masters [cell_masters]
 set keep [swapped_cells $fast_file]
+
+# The fast session's hold swaps slow some drivers down, which the slow corner's
+# slew feels most: repair slew again, leaving those swaps alone. Like the
+# setup swaps below, these speed cells up after the fast corner's hold was
+# timed, and no session of the flow times that corner again; the sign-off does.
+repair_slew_by_swaps $keep
 for {set round 1} {$round <= 4} {incr round} {
   set worst [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
   if {![llength $worst] || [get_property $worst slack] >= 1.0} break
@@ -33,6 +39,10 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 write_swaps $masters $flow_dir/reports/5_3_eco_swaps_check.txt
+
+# Stop on slew left over: the swaps cannot mend it, and the sign-off fails on
+# it (run 13 went through finish and an hour of sign-off with six loads over)
+stop_on_slew
 
 # Every swap, in the order made
 set all {}

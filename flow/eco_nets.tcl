@@ -87,26 +87,50 @@ proc timer_pin {name} {
   return [get_pins [regsub -all {([][])} $name {\\\1}]]
 }
 
+# The pins over the slew limit, as the timer names them
+proc slew_violators {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::redirectStringEnd]
+  set names {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend names $name
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "slew_violators: unparsed line '$line'"
+    }
+  }
+  return $names
+}
+
+# The cell that drives a pin's net, or an empty string for a port
+proc net_driver {pin} {
+  if {[get_property $pin direction] eq "output"} {
+    set driver $pin
+  } else {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  }
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  return [get_full_name [get_cells -of_objects $driver]]
+}
+
 # Speed up the drivers of nets over the slew limit
 # Each driver goes to the SLVT flavour, whose stronger drive lowers the slew
-# of its whole net.
-proc repair_slew_by_swaps {} {
+# of its whole net. A buffer or inverter that is SLVT already gets a sharper
+# input edge instead: the cell that drives its input goes to SLVT, since an
+# output's transition grows with the input's in the Liberty tables. Run 13
+# left six loads 1.7 ps over the limit behind an SLVT buffer. Clock nets and
+# the cells named in keep are left alone.
+proc repair_slew_by_swaps {{keep {}}} {
   set block [ord::get_db_block]
-  for {set round 1} {$round <= 3} {incr round} {
-    utl::redirectStringBegin
-    report_check_types -max_slew -violators
-    set text [utl::redirectStringEnd]
+  for {set round 1} {$round <= 4} {incr round} {
     set drivers [dict create]
-    foreach line [split $text \n] {
-      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
-      set pin [timer_pin $name]
-      if {[get_property $pin direction] eq "output"} {
-        set driver $pin
-      } else {
-        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-      }
-      if {[llength $driver] == 1} {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    foreach name [slew_violators] {
+      set driver [net_driver [timer_pin $name]]
+      if {$driver ne ""} {
+        dict set drivers $driver 1
       }
     }
     if {![dict size $drivers]} {
@@ -115,10 +139,27 @@ proc repair_slew_by_swaps {} {
     }
     set swapped 0
     foreach name [dict keys $drivers] {
-      set inst [$block findInst $name]
-      if {$inst ne "NULL" && [swap_flavour $inst SL]} {
+      set inst [db_inst $name]
+      if {$inst eq "NULL" || [$inst getName] in $keep} continue
+      if {[swap_flavour $inst SL]} {
         incr swapped
         puts "slew: $name to [[$inst getMaster] getName]"
+        continue
+      }
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+      foreach term [$inst getITerms] {
+        if {![$term isInputSignal]} continue
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        foreach source [$net getITerms] {
+          if {![$source isOutputSignal]} continue
+          set cell [$source getInst]
+          if {[$cell getName] in $keep} continue
+          if {[swap_flavour $cell SL]} {
+            incr swapped
+            puts "slew: [$cell getName], ahead of $name, to [[$cell getMaster] getName]"
+          }
+        }
       }
     }
     puts "slew round $round: [dict size $drivers] drivers over the limit, $swapped swapped"
@@ -126,6 +167,15 @@ proc repair_slew_by_swaps {} {
       return
     }
   }
+}
+
+# Stop the stage when any pin is over the slew limit
+proc stop_on_slew {} {
+  set leftover [slew_violators]
+  if {[llength $leftover]} {
+    error "[llength $leftover] pins over the slew limit after the ECO, among them [lrange $leftover 0 4]"
+  }
+  puts "slew: no pin over the limit after the ECO"
 }
 
 # Find a cell by the name that the timer prints

@@ -54,7 +54,7 @@ $(STAMP_DIR)/%.sha: FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: synth floorplan place cts route gds views check-floorplan check-floorplan-bad flow-clean
+.PHONY: synth floorplan place cts route gds views check-floorplan check-floorplan-bad eco-slew-bad flow-clean
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_4_pdn.odb
@@ -186,6 +186,20 @@ ifeq ($(RUN_ECO),1)
 else
 	cat $(FLOW_DIR)/reports/5_3_eco_swaps_slow.txt $< > $@
 endif
+
+# Show the ECO's stop on slew left over failing on a slew limit of 150 ps
+eco-slew-bad: $(FLOW_DIR)/5_3_eco_edit.odb $(FLOW_DIR)/platform.tcl
+	@mkdir -p $(FLOW_DIR)/tests $(FLOW_DIR)/logs; \
+	if FLOW_CORNERS=slow $(STAGE_ENV) $(OPENROAD) tests/cases/eco_slew_tight.tcl \
+	    > $(FLOW_DIR)/logs/eco_slew_tight.log 2>&1; then \
+	  echo "FAIL: the ECO's slew stop passed a slew limit of 150 ps"; exit 1; \
+	fi; \
+	grep "pins over the slew limit" $(FLOW_DIR)/logs/eco_slew_tight.log | head -1; \
+	if grep -q "pins over the slew limit after the ECO" $(FLOW_DIR)/logs/eco_slew_tight.log; then \
+	  echo "PASS: the ECO's slew stop failed on a slew limit of 150 ps"; \
+	else \
+	  echo "FAIL: the ECO's slew stop failed for another reason"; exit 1; \
+	fi
 
 # The swaps go onto the routed database, which keeps the router's patches
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/reports/5_3_eco_swaps.txt $(STAMP_DIR)/eco_apply.sha
