@@ -70,7 +70,9 @@ write_shift_buffers $buffers $flow_dir/reports/5_1_shift_buffers_$corner.txt
 foreach other $others {
   puts [format "below the margin, not an SI pin: %s at %.1f ps" {*}$other]
 }
-set worst [lindex [find_timing_paths -path_delay min -group_path_count 1] 0]
+# The worst path of all groups: without -sort_by_slack the first path is the
+# first group's worst
+set worst [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
 if {[llength $worst] && [get_property $worst slack] < 0} {
   error [format "shift hold %.1f ps at %s after the buffers" [get_property $worst slack] \
     [get_full_name [get_property $worst endpoint]]]
