@@ -119,6 +119,100 @@ clock_tree_synthesis -clk_nets [dict values $roots] \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
   -repair_clock_nets
 
+# Split a leaf whose registers spread wider than the clustering's 50 um
+# The clustering takes its diameter as an aim: in run 15 it left
+# clknet_leaf_35_div4_clk with 26 registers in a column 81 um tall along the
+# east edge (no other leaf of 1,016 spans more than 49 um), and its far
+# registers read 60.6 ps of clock slew at the typical corner against the
+# specification's 60 ps. Such a leaf is cut along its longer side into equal
+# stretches of at most the limit; the first keeps the buffer, each other one
+# gets a buffer of the same cell on the same parent net, and each buffer
+# stands at the centre of its registers.
+proc leaf_span {net} {
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    lassign [[$term getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} {
+    return {0 0 0 0}
+  }
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - $x0}] [expr {[tcl::mathfunc::max {*}$ys] - $y0}] $x0 $y0]
+}
+proc centre {terms} {
+  set x 0.0
+  set y 0.0
+  foreach term $terms {
+    lassign [[$term getInst] getLocation] tx ty
+    set x [expr {$x + $tx}]
+    set y [expr {$y + $ty}]
+  }
+  return [list [expr {round($x / [llength $terms])}] [expr {round($y / [llength $terms])}]]
+}
+proc split_wide_leaves {limit_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$limit_um * $dbu}]
+  set split 0
+  set leaves [lmap net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} continue
+    set net
+  }]
+  foreach net $leaves {
+    lassign [leaf_span $net] dx dy x0 y0
+    if {max($dx, $dy) <= $limit} continue
+    set driver [[$net getFirstOutput] getInst]
+    set axis [expr {$dx >= $dy ? 0 : 1}]
+    set span [expr {max($dx, $dy)}]
+    set start [expr {$axis ? $y0 : $x0}]
+    set parts [expr {int(ceil(double($span) / $limit))}]
+    set groups [dict create]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set at [lindex [[$term getInst] getLocation] $axis]
+      set part [expr {min($parts - 1, int(double($at - $start) * $parts / $span))}]
+      dict lappend groups $part $term
+    }
+    set moved 0
+    dict for {part terms} $groups {
+      if {$part == [lindex [lsort -integer [dict keys $groups]] 0]} {
+        $driver setLocation {*}[centre $terms]
+        continue
+      }
+      set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_${part}_[$net getName]]
+      set part_net [odb::dbNet_create $block [$net getName]_split_$part]
+      $part_net setSigType CLOCK
+      [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+      [$buffer findITerm Y] connect $part_net
+      foreach term $terms {
+        $term disconnect
+        $term connect $part_net
+      }
+      $buffer setLocation {*}[centre $terms]
+      $buffer setPlacementStatus PLACED
+      incr moved [llength $terms]
+    }
+    puts [format "leaf %s spans %.1f x %.1f um: cut into %d stretches, %d registers moved to new buffers" \
+      [$net getName] [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}] [dict size $groups] $moved]
+    incr split
+  }
+  foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} continue
+    lassign [leaf_span $net] dx dy
+    if {max($dx, $dy) > $limit} {
+      error [format "leaf %s spans %.1f x %.1f um after the split, more than %s um" [$net getName] \
+        [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}] $limit_um]
+    }
+  }
+  puts "$split leaves split"
+}
+split_wide_leaves 50
+
 # Find the clock root that a clock net descends from
 proc tree_root {net} {
   while {1} {
