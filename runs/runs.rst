@@ -190,6 +190,18 @@ the flow's own timing with both corners loaded.
      - 0
      - not routed
      - ``r14-fanout-probe.rst``
+   * - 15
+     - commit 31fb746; flow 3668abf (fanout limit of 32), from an empty build folder, no swap
+     - every stage from synthesis, detailed route in the stepped schedule, ECO, finish, GDS, views and sign-off
+     - 153,142
+     - 169,311
+     - 57.9% (sign-off)
+     - +2.8, worst of the three clocks (sign-off, func, slow corner); -0.5 before the ECO
+     - 0 (extracted, after the ECO)
+     - func +2.3 ps fast, +22.2 ps slow; shift +2.3 ps fast, +7.5 ps slow (each corner alone)
+     - 0
+     - 0 after 7 passes, router peak 26.8 GB; sign-off failed clocks (3 register clock pins 60.6 ps at TT, limit 60)
+     - ``r15-fanout-signoff.rst``
    * - 16
      - commit 31fb746; flow of run 15 with the shift tree stage timing the gated registers
      - shift tree stage to the shift hold stage of global route, in a copy of run 15's folder, 4 threads

@@ -11,100 +11,118 @@ div2 and div4 clock, an asynchronous register ring and a scan shift mode.
 
 ![Routed twa_top](doc/figures/route.png)
 
-The picture is the routed and filled design of run 13
-(`runs/r13-route-memory.rst`), built by one `make signoff` on an empty build
-folder at commit 27920de (frozen RTL of commit 31fb746), as the finish stage
+The picture is the routed and filled design of run 15
+(`runs/r15-fanout-signoff.rst`), built by one `make signoff` on an empty build
+folder at commit 3668abf (frozen RTL of commit 31fb746), as the finish stage
 draws it, scaled to 600 pixels by `make figure`. The SRAM row stands along
 the south edge in three face-to-face pairs, the login SRAM above the
 exchange pair, and the keep-out fills the south-east corner.
 
 ## Status
 
-**The current layout is not signed off.** Run 13, one `make signoff` on an
-empty build folder at commit 27920de on a machine without swap, gave
-**SIGNOFF FAIL for `twa_top`: 27 checks passed, electrical failed** (frozen,
-antenna, rebuilt, levels, faults and record not applicable). Six pins at
-the slow corner read 0.3217 ns of slew against the limit of 0.32 ns, in
-both modes: they are loads of one net with 119 loads behind a single BUFx5
-placement buffer, which the ECO could only swap to SLVT. Every own check
-and the views passed in the same run, and the detailed router peaked at
-26.7 GB with no swap, against the aim of 40 GB.
+**The current layout is not signed off.** Run 15, one `make signoff` on an
+empty build folder at commit 3668abf on a machine without swap, gave
+**SIGNOFF FAIL for `twa_top`: 27 checks passed, clocks failed** (frozen,
+antenna, rebuilt, levels, faults and record not applicable). Three register
+clock pins read 60.6 ps of slew at the typical corner against the limit of
+60 ps, in both modes: they are the far loads of one leaf of the div4 tree,
+whose 26 registers the tree builder's clustering left in a column 81 um
+tall. The slew miss of run 13 is gone: the fanout limit of commit 02a1226
+left no pin over the 0.32 ns limit, and the electrical check passed. Every
+own check and the views passed in the same run, and the detailed router
+peaked at 26.8 GB with no swap.
+
+Commit 10bfbab cuts any leaf wider than the clustering's 50 um in the tree
+stage; run 17 is its build from the tree stage on and is not yet recorded.
 
 Release 1.1 (tag `v1.1`, run 12) is the last signed-off layout: SIGNOFF
 PASS, 28 checks, but from a copy of run 10's build up to global routing and
-with the router at 47.8 GB on a machine with swap added by hand. Run 13
-shows the empty-folder, no-swap build and misses on slew; no run has yet
-shown both together.
+with the router at 47.8 GB on a machine with swap added by hand.
 
-The margins are thin: setup +1.2 ps (func, SS) and hold +2.1 ps (FF) in
-run 13.
+The margins are thin: setup +2.8 ps (func, SS) and hold +2.3 ps (FF) in
+run 15.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 GHz, setup at SS 0.63 V 100 C and hold at SS and FF, 5% OCV, both modes | Sign-off: func setup +1.2 / +264.1 / +337.4 ps and hold +25.4 / +15.7 / +2.1 ps (SS / TT / FF); shift setup over +6.6 ns and hold +9.6 / +9.9 / +2.1 ps (run 12: setup +1.1 ps, hold +3.4 ps) | run 13, sign-off |
-| Insertion delay | at most 350 ps core, 420 ps div2 and div4, from `clk_core` | 314.7 / 322.1 / 303.9 ps at the slow corner, 222.2 / 208.5 / 199.1 at the fast one, 253.9 / 248.0 / 235.7 typical | run 13, `flow/check_clocks.tcl` |
-| Skew within each clock | at most 80 ps | 41.8 ps core, 33.6 div2, 19.9 div4, 5.3 ring (slow corner; at most 37.4 at the other corners) | run 13, `flow/check_clocks.tcl` |
-| Skew per crossing | at most 80 ps, per core-div2 and core-div4 crossing | worst register pair 30.7 / 32.1 / 25.2 ps core to div2, 39.0 / 35.2 / 28.4 div2 to core, 21.2 / 19.4 / 16.1 core to div4, 17.8 / 21.8 / 17.7 div4 to core (slow / fast / typical), every connected pair timed | run 13, `runs/r13-crossing-skew.rpt` |
-| Divided clocks balanced | mean arrivals within 20 ps (flow goal) | 310.4 / 314.6 / 304.4 ps core / div2 / div4 after the trees (slow) | run 10's trees, which run 12 keeps |
+| Core clock | 1.0 GHz, setup at SS 0.63 V 100 C and hold at SS and FF, 5% OCV, both modes | Sign-off: func setup +2.8 / +217.6 / +299.0 ps and hold +22.2 / +16.5 / +2.3 ps (SS / TT / FF); shift setup over +6.5 ns and hold +7.5 / +8.6 / +2.3 ps (run 12: setup +1.1 ps, hold +3.4 ps) | run 15, sign-off |
+| Insertion delay | at most 350 ps core, 420 ps div2 and div4, from `clk_core` | 314.8 / 321.9 / 308.8 ps at the slow corner, 222.2 / 207.6 / 202.5 at the fast one, 253.9 / 247.4 / 239.6 typical | run 15, `flow/check_clocks.tcl` |
+| Skew within each clock | at most 80 ps | 41.1 ps core, 33.3 div2, 25.5 div4, 6.4 ring (slow corner; at most 37.2 at the other corners) | run 15, `flow/check_clocks.tcl` |
+| Skew per crossing | at most 80 ps, per core-div2 and core-div4 crossing | worst register pair 30.4 / 31.6 / 24.7 ps core to div2, 41.4 / 35.7 / 29.2 div2 to core, 26.8 / 17.4 / 16.0 core to div4, 18.0 / 18.7 / 15.1 div4 to core (slow / fast / typical), every connected pair timed | run 15, `runs/r15-crossing-skew.rpt` |
+| Divided clocks balanced | mean arrivals within 20 ps (flow goal) | 310.4 / 314.6 / 304.4 ps core / div2 / div4 after the trees (slow) | run 15, tree stage |
 | False paths and clock groups among core, div2, div4 | none | none in `constraints/`; the clock check fails any connected pair left untimed | constraints, run 12 |
-| SLVT share | at most 32% of cells | 4.0% of 167,914 standard cells | run 13, `flow/check_clocks.tcl` |
-| Static IR drop | at most 3% per rail | 2.12% (14.8 mV) on the worse rail, fed at 90 bump points a rail (estimate: typical-only SRAM views) | run 13, sign-off |
-| Placed cells | about 155,000 (estimate), limit 310,000, `TAPE_STREAMS` 8 to 24 | 167,914 standard cells in the final layout (taps, fillers and decaps left out), 153,142 synthesized as the sign-off counts them, `TAPE_STREAMS` = 8 | run 12, sign-off |
+| SLVT share | at most 32% of cells | 4.5% of 169,311 standard cells | run 15, `flow/check_clocks.tcl` |
+| Static IR drop | at most 3% per rail | 2.13% (14.9 mV) on the worse rail, fed at 90 bump points a rail (estimate: typical-only SRAM views) | run 15, sign-off |
+| Placed cells | about 155,000 (estimate), limit 310,000, `TAPE_STREAMS` 8 to 24 | 169,311 standard cells in the final layout (taps, fillers and decaps left out), 153,142 synthesized as the sign-off counts them, `TAPE_STREAMS` = 8 | run 15, sign-off |
 | Outline | 232.74 x 255.96 um, fixed at the freeze (die area 59,500 to 59,650 um2) | 232.74 x 255.96 um, 59,572 um2, 53.2% starting utilization with scan flops | run 12 |
-| Routing | M1 to M7 signals, no DRC | global route: no overflow, M2 52.4%, M3 55.2% (run 10's); detailed route: 0 violations after 7 passes; sign-off routing, DRC and LVS pass | run 12 |
+| Routing | M1 to M7 signals, no DRC | global route: no overflow, M2 52.65%, M3 55.71%; detailed route: 0 violations after 7 passes; sign-off routing, DRC and LVS pass | run 15 |
 | Keep-out | 30 x 30 um in the south-east corner, no cells, no routing below M5 | clear of cells and macros, M1 to M4 blocked; the LEF leaves it free below M5, and the layout has nothing below M5 in it | run 12, `flow/check_floorplan.tcl`, `make views` |
-| Scan | eight chains, no chain across clock domains, shifted in simulation | 30,338 scan flops on 8 chains, one domain each; every chain flushed on the final netlist | run 12, `tests/scan_shift/` |
-| East throughput | at least 126 bits per core cycle | 126.85 | bench `+test=workload`, run 12's sign-off |
-| West throughput | at least 126 bits per core cycle | 127.07 | bench `+test=workload`, run 12's sign-off |
-| Engine rate | at least 1 event per div2 cycle | 1.0 | bench `+test=engine_rate`, run 12's sign-off |
-| Proxied transfer-ready latency | at most 20 core cycles | 16 | bench `+test=latency`, run 12's sign-off |
-| Coverage | 90% of lines and branches | 99.44% of lines, 99.16% of branches | run 12's sign-off |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | run 12's sign-off |
-| Dividers in fixed phase to core after `div_sync` | shown by a short simulation | div4 edges 5 + 4k and div2 edges 3 + 2k core edges after the sampling edge, for a sync in every phase (`make divider-phase`) | Icarus run, run 12's `make signoff` |
-| Control outputs known after reset, four-state | none unknown | none unknown (`make four-state`) | Icarus run, run 12's `make signoff` |
-| Detailed router memory | below 40 GB without swap (flow aim) | 26.7 GB peak at 8 threads (router's log), 27.3 GB maximum resident set of the whole `make signoff` (`/usr/bin/time -v`), no swap on the machine; 0 violations after 7 stepped passes, 50 minutes (run 12, stock schedule: 47.8 GB with swap) | run 13 |
+| Scan | eight chains, no chain across clock domains, shifted in simulation | 30,338 scan flops on 8 chains, one domain each; every chain flushed on the final netlist | run 15, `tests/scan_shift/` |
+| East throughput | at least 126 bits per core cycle | 126.85 | bench `+test=workload`, run 15's sign-off |
+| West throughput | at least 126 bits per core cycle | 127.07 | bench `+test=workload`, run 15's sign-off |
+| Engine rate | at least 1 event per div2 cycle | 1.0 | bench `+test=engine_rate`, run 15's sign-off |
+| Proxied transfer-ready latency | at most 20 core cycles | 16 | bench `+test=latency`, run 15's sign-off |
+| Coverage | 90% of lines and branches | 99.44% of lines, 99.16% of branches | run 15's sign-off |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | run 15's sign-off |
+| Dividers in fixed phase to core after `div_sync` | shown by a short simulation | div4 edges 5 + 4k and div2 edges 3 + 2k core edges after the sampling edge, for a sync in every phase (`make divider-phase`) | Icarus run, run 15's `make signoff` |
+| Control outputs known after reset, four-state | none unknown | none unknown (`make four-state`) | Icarus run, run 15's `make signoff` |
+| Detailed router memory | below 40 GB without swap (flow aim) | 26.8 GB peak at 8 threads (router's log), 27.4 GB maximum resident set of the whole `make signoff` (`/usr/bin/time -v`), no swap on the machine; 0 violations after 7 stepped passes, 53 minutes (run 13: 26.7 GB; run 12, stock schedule: 47.8 GB with swap) | run 15 |
 | Landing checks | `make check`, aim 20 minutes | passed in 23 min 25 s for `make check` on a clean clone of commit 1aece4d with an empty HOME, the machine otherwise idle (23 min 29 s by `.ci/run` for commit c734532) | `make check`, 2026-12-22 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed, electrical failed (6 pins 0.3217 ns against 0.32 ns of slew, SS); power 79.5 mW on the workload. Run 12: SIGNOFF PASS, 28 checks | run 13, `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed, clocks failed (3 register clock pins 60.6 ps against 60 ps of slew, TT); electrical passed; power 79.7 mW on the workload. Run 12: SIGNOFF PASS, 28 checks | run 15, `runs/signoff.csv` |
 
-The figures marked run 13 come from one `make signoff` on an empty build
-folder at commit 27920de (frozen RTL of commit 31fb746), 8 threads, on a
+The figures marked run 15 come from one `make signoff` on an empty build
+folder at commit 3668abf (frozen RTL of commit 31fb746), 8 threads, on a
 machine of 15 cores and 47 GB with no swap. The figures marked run 12 come
 from the build of the RTL of commit 31fb746 by the flow of commits 1f4ab9e
 to c734532, with run 10's stages (flow of commits 33fc42e to 36ad07b) up to
-global routing; the RTL and bench are the same in run 13, whose sign-off
+global routing; the RTL and bench are the same in run 15, whose sign-off
 passed the same bench, coverage and mutant checks.
 
 ## Open items
 
 `signoff/pending` is empty: no limit is waived. What stays open:
 
-- **slew at the slow corner (sign-off electrical, run 13):** six loads of
-  net `net33319`, 119 loads behind one BUFx5 placement buffer, read 0.3217
-  ns against 0.32 ns. Liberty and the SDC do not limit fanout, so the
-  repairs before routing leave such a net whole, and the ECO can only swap
-  the driver's threshold; its closing slew report does not stop the stage.
-  Commit 02a1226 sets a fanout limit of 32 before each repair ahead of
-  routing. Run 14 (`runs/r14-fanout-probe.rst`) took it to global route:
-  no net over 32 loads, no overflow, setup +2.0 / +2.7 / +45.9 ps on core,
-  div2 and div4 against run 13's +0.9 / +8.1 / +40.6; the routed and
-  signed-off result is not yet shown, and the README's other figures are
-  still run 13's, at commit 27920de. Not yet made: an ECO step that upsizes
-  or splits a driver that a swap cannot repair and fails on any slew left
-  over. Run 12 passed on run 13's placement with a different route;
+- **clock slew at the typical corner (sign-off clocks, run 15):** three
+  registers of `clknet_leaf_35_div4_clk` read 60.6 ps against 60 ps. The
+  tree builder's clustering, whose diameter of 50 um is an aim, left that
+  leaf's 26 registers in a column 81 um tall along the east edge; no other
+  leaf spans more than 49 um, and no other register reads more than
+  52.2 ps. Its driver is SLVT already, so the ECO's swaps cannot mend it.
+  Commit 10bfbab cuts any leaf wider than 50 um in the tree stage (on run
+  15's placement: one leaf cut in two, three registers moved); run 17
+  builds it from the tree stage on, and its result is not yet recorded;
 - SIGNOFF PASS from an empty build folder without swap, which follows from
-  the item above. The route-memory part is closed: the stepped pass
-  schedule in `flow/droute.tcl` peaked at 26.7 GB and converged to 0
-  violations in 7 passes (run 13);
+  the item above. Its other parts are shown: the route peaked at 26.8 GB
+  without swap and converged in 7 passes, and no pin was over the 0.32 ns
+  slew limit (run 15, with the fanout limit of 32 of commit 02a1226);
+- the ECO repairs slew only by threshold swaps: the driver, and since
+  commit 66fb498 the cell ahead of an SLVT buffer or inverter. It cannot
+  resize or split a driver, which needs a detailed route of the changed
+  nets; it now stops on any pin left over the slew limit (`make
+  eco-slew-bad` shows the stop failing at a limit of 150 ps). Its last
+  slow-corner session's slew and setup swaps are not timed at the fast
+  corner again before the sign-off;
 - the landing checks' time, 23.5 minutes on a clean clone against the aim
-  of 20, with synthesis and placement of 150,000 cells as most of it;
+  of 20. The flow part is the longest: synthesis 6.8 min, floorplan to
+  scan 4.3 min and placement 12.2 min in run 15, of which the
+  timing-driven global placement is about 7;
 - the shift tree stage still times the shift mode without the registers
   behind the div2 and div4 clock gates (the kit's ICG arcs are conditional
-  on the test enable), which the later stages and the sign-off time; its
-  fix needs a run from the tree stage; the guard at the end of the shift
-  hold stage reads the first path group's worst path, not the worst of all;
+  on the test enable), which the later stages and the sign-off time. Run 16
+  (`runs/r16-shift-tree-probe.rst`) gave it the libraries whose gates pass
+  the clock: the ring delay chain stayed at 12 buffers, but the fast
+  corner's shift hold at global route read -11.9 ps at the first stage of
+  the core reset echo synchronizer, which the shift hold stage does not
+  buffer, so the change was not taken. The guard at the end of that stage
+  now reads the worst path of all path groups (commit 8be2d61);
+- the four-state run (`make four-state`) prints seven messages of the
+  immediate assertion at `rtl/twa_engine.sv` line 313 (no two div2 edges
+  on consecutive core edges) in the first seven core cycles, while the
+  divider, which has no reset, is not yet synchronized and the core reset
+  is still unknown;
+  the check judges the outputs and passes;
 - the detailed route's pass schedule is the project's own, stepped through
   the router's Tcl interface; the router's stock passes on guides and
-  stubborn tiles cannot be stepped, and were not needed in run 13.
+  stubborn tiles cannot be stepped, and were not needed in runs 13 and 15.
 
 Known weaknesses of the function are listed in `doc/interface.rst` (section
 Limits). Among them, a host that sends frames far smaller than its login's
@@ -152,6 +170,7 @@ counts as signed off.
 | `make views` | GDS, LEF, Liberty per mode and corner, SPEF per corner, netlist, both SDCs and the crossing skew report into `build/views/`, with the checks of the abstract, the constraints and the model arcs |
 | `make check-clocks` | Insertion delay, skew per clock and per crossing at each corner, SLVT share and outline, with the crossing skew report; `make check-clocks-bad` shows it failing |
 | `make scan-shift` | Shifts a random pattern through every chain of the final netlist; `make scan-shift-bad` shows it failing |
+| `make eco-slew-bad` | Shows the ECO's stop on slew left over failing, on the ECO's database with the limit lowered to 150 ps (part of the own checks of `make signoff`) |
 | `make model` | Both Murphi models (not in CI) |
 | `make unit-size` | Five synthesis runs that give the size per unit in `doc/unit_size.rst` |
 | `make signoff` | Everything from the checkout to GDS, then the full sign-off run (with `--record`) beside the own checks and the views; it takes hours |
@@ -160,8 +179,8 @@ counts as signed off.
 and keeps the wires with their violations, for a first look at a full layout;
 the ECO stage is then left out, as it is with `ECO=0`. Both settings are part
 of their stages' inputs, so a later plain `make` runs those stages again. The
-detailed router runs at a fixed 8 threads and peaked at 26.7 GB in run 13.
-Run 13 was built with `make signoff` alone, in a build folder that started
-empty; run 12 with `make gds` and `make signoff` in a copy of run 10's
-folder.
+detailed router runs at a fixed 8 threads and peaked at 26.8 GB in run 15 (26.7 GB in run 13).
+Runs 13 and 15 were built with `make signoff` alone, in a build folder that
+started empty; run 12 with `make gds` and `make signoff` in a copy of run
+10's folder.
 The test command is `make check`.
