@@ -11,89 +11,78 @@ div2 and div4 clock, an asynchronous register ring and a scan shift mode.
 
 ![Routed twa_top](doc/figures/route.png)
 
-The picture is the routed and filled design of run 15
-(`runs/r15-fanout-signoff.rst`), built by one `make signoff` on an empty build
-folder at commit 3668abf (frozen RTL of commit 31fb746), as the finish stage
+The picture is the routed and filled design of run 17
+(`runs/r17-leaf-split-signoff.rst`), built by `make signoff` at commit 10bfbab
+(frozen RTL of commit 31fb746) from run 15's placement, as the finish stage
 draws it, scaled to 600 pixels by `make figure`. The SRAM row stands along
 the south edge in three face-to-face pairs, the login SRAM above the
 exchange pair, and the keep-out fills the south-east corner.
 
 ## Status
 
-**The current layout is not signed off.** Run 15, one `make signoff` on an
-empty build folder at commit 3668abf on a machine without swap, gave
-**SIGNOFF FAIL for `twa_top`: 27 checks passed, clocks failed** (frozen,
-antenna, rebuilt, levels, faults and record not applicable). Three register
-clock pins read 60.6 ps of slew at the typical corner against the limit of
-60 ps, in both modes: they are the far loads of one leaf of the div4 tree,
-whose 26 registers the tree builder's clustering left in a column 81 um
-tall. The slew miss of run 13 is gone: the fanout limit of commit 02a1226
-left no pin over the 0.32 ns limit, and the electrical check passed. Every
-own check and the views passed in the same run, and the detailed router
-peaked at 26.8 GB with no swap.
+**The current layout is signed off.** Run 17, `make signoff` at commit
+10bfbab on a machine without swap, gave **SIGNOFF PASS for `twa_top`: 28
+checks passed** (frozen, antenna, rebuilt, levels, faults and record not
+applicable), and every own check and the views passed in the same run. It
+ran the tree stage and all after it in a copy of run 15's build folder,
+whose synthesis to placement run 15 had built from an empty folder at
+commit 3668abf; commit 10bfbab changes no input of those stages. No single
+run has built commit 10bfbab from an empty folder.
 
-Commit 10bfbab cuts any leaf wider than the clustering's 50 um in the tree
-stage; run 17 is its build from the tree stage on and is not yet recorded.
+Run 15, the empty-folder build before it, failed only the clocks check:
+three registers of one div4 leaf, which the tree builder's clustering had
+left 81 um tall, read 60.6 ps of clock slew at the typical corner against
+60 ps. Commit 10bfbab cuts any leaf wider than 50 um in the tree stage; in
+run 17 the worst register clock slew is 51.3 ps.
 
-Release 1.1 (tag `v1.1`, run 12) is the last signed-off layout: SIGNOFF
-PASS, 28 checks, but from a copy of run 10's build up to global routing and
-with the router at 47.8 GB on a machine with swap added by hand.
-
-The margins are thin: setup +2.8 ps (func, SS) and hold +2.3 ps (FF) in
-run 15.
+The margins are thin: setup +8.5 ps (func, SS) and hold +4.3 ps (FF) in
+run 17.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 GHz, setup at SS 0.63 V 100 C and hold at SS and FF, 5% OCV, both modes | Sign-off: func setup +2.8 / +217.6 / +299.0 ps and hold +22.2 / +16.5 / +2.3 ps (SS / TT / FF); shift setup over +6.5 ns and hold +7.5 / +8.6 / +2.3 ps (run 12: setup +1.1 ps, hold +3.4 ps) | run 15, sign-off |
-| Insertion delay | at most 350 ps core, 420 ps div2 and div4, from `clk_core` | 314.8 / 321.9 / 308.8 ps at the slow corner, 222.2 / 207.6 / 202.5 at the fast one, 253.9 / 247.4 / 239.6 typical | run 15, `flow/check_clocks.tcl` |
-| Skew within each clock | at most 80 ps | 41.1 ps core, 33.3 div2, 25.5 div4, 6.4 ring (slow corner; at most 37.2 at the other corners) | run 15, `flow/check_clocks.tcl` |
-| Skew per crossing | at most 80 ps, per core-div2 and core-div4 crossing | worst register pair 30.4 / 31.6 / 24.7 ps core to div2, 41.4 / 35.7 / 29.2 div2 to core, 26.8 / 17.4 / 16.0 core to div4, 18.0 / 18.7 / 15.1 div4 to core (slow / fast / typical), every connected pair timed | run 15, `runs/r15-crossing-skew.rpt` |
-| Divided clocks balanced | mean arrivals within 20 ps (flow goal) | 310.4 / 314.6 / 304.4 ps core / div2 / div4 after the trees (slow) | run 15, tree stage |
+| Core clock | 1.0 GHz, setup at SS 0.63 V 100 C and hold at SS and FF, 5% OCV, both modes | Sign-off: func setup +8.5 / +217.3 / +298.9 ps and hold +21.8 / +17.2 / +4.3 ps (SS / TT / FF); shift setup over +6.5 ns and hold +8.7 / +8.8 / +4.3 ps (run 15: setup +2.8 ps, hold +2.3 ps) | run 17, sign-off |
+| Insertion delay | at most 350 ps core, 420 ps div2 and div4, from `clk_core` | 314.9 / 321.7 / 301.6 ps at the slow corner, 222.3 / 207.6 / 198.2 at the fast one, 254.0 / 247.3 / 234.4 typical | run 17, `flow/check_clocks.tcl` |
+| Skew within each clock | at most 80 ps | 41.3 ps core, 32.7 div2, 17.9 div4, 6.6 ring (slow corner; at most 37.3 at the other corners); register clock slew at most 51.3 ps at TT (limit 60) | run 17, `flow/check_clocks.tcl`, sign-off |
+| Skew per crossing | at most 80 ps, per core-div2 and core-div4 crossing | worst register pair 30.3 / 31.5 / 24.5 ps core to div2, 40.8 / 36.1 / 29.5 div2 to core, 18.4 / 17.3 / 13.4 core to div4, 18.5 / 17.5 / 13.8 div4 to core (slow / fast / typical), every connected pair timed | run 17, `runs/r17-crossing-skew.rpt` |
+| Divided clocks balanced | mean arrivals within 20 ps (flow goal) | 310.4 / 314.6 / 304.7 ps core / div2 / div4 after the trees (slow) | run 17, tree stage |
 | False paths and clock groups among core, div2, div4 | none | none in `constraints/`; the clock check fails any connected pair left untimed | constraints, run 12 |
-| SLVT share | at most 32% of cells | 4.5% of 169,311 standard cells | run 15, `flow/check_clocks.tcl` |
-| Static IR drop | at most 3% per rail | 2.13% (14.9 mV) on the worse rail, fed at 90 bump points a rail (estimate: typical-only SRAM views) | run 15, sign-off |
-| Placed cells | about 155,000 (estimate), limit 310,000, `TAPE_STREAMS` 8 to 24 | 169,311 standard cells in the final layout (taps, fillers and decaps left out), 153,142 synthesized as the sign-off counts them, `TAPE_STREAMS` = 8 | run 15, sign-off |
+| SLVT share | at most 32% of cells | 4.5% of 169,335 standard cells | run 17, `flow/check_clocks.tcl` |
+| Static IR drop | at most 3% per rail | 2.13% (14.9 mV) on the worse rail, fed at 90 bump points a rail (estimate: typical-only SRAM views) | run 17, sign-off |
+| Placed cells | about 155,000 (estimate), limit 310,000, `TAPE_STREAMS` 8 to 24 | 169,335 standard cells in the final layout (taps, fillers and decaps left out), 153,142 synthesized as the sign-off counts them, `TAPE_STREAMS` = 8 | run 17, sign-off |
 | Outline | 232.74 x 255.96 um, fixed at the freeze (die area 59,500 to 59,650 um2) | 232.74 x 255.96 um, 59,572 um2, 53.2% starting utilization with scan flops | run 12 |
-| Routing | M1 to M7 signals, no DRC | global route: no overflow, M2 52.65%, M3 55.71%; detailed route: 0 violations after 7 passes; sign-off routing, DRC and LVS pass | run 15 |
+| Routing | M1 to M7 signals, no DRC | global route: no overflow (M2 52.65%, M3 55.71% in run 15); detailed route: 0 violations after 4 passes; sign-off routing, DRC and LVS pass | run 17 |
 | Keep-out | 30 x 30 um in the south-east corner, no cells, no routing below M5 | clear of cells and macros, M1 to M4 blocked; the LEF leaves it free below M5, and the layout has nothing below M5 in it | run 12, `flow/check_floorplan.tcl`, `make views` |
-| Scan | eight chains, no chain across clock domains, shifted in simulation | 30,338 scan flops on 8 chains, one domain each; every chain flushed on the final netlist | run 15, `tests/scan_shift/` |
-| East throughput | at least 126 bits per core cycle | 126.85 | bench `+test=workload`, run 15's sign-off |
-| West throughput | at least 126 bits per core cycle | 127.07 | bench `+test=workload`, run 15's sign-off |
-| Engine rate | at least 1 event per div2 cycle | 1.0 | bench `+test=engine_rate`, run 15's sign-off |
-| Proxied transfer-ready latency | at most 20 core cycles | 16 | bench `+test=latency`, run 15's sign-off |
-| Coverage | 90% of lines and branches | 99.44% of lines, 99.16% of branches | run 15's sign-off |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | run 15's sign-off |
-| Dividers in fixed phase to core after `div_sync` | shown by a short simulation | div4 edges 5 + 4k and div2 edges 3 + 2k core edges after the sampling edge, for a sync in every phase (`make divider-phase`) | Icarus run, run 15's `make signoff` |
-| Control outputs known after reset, four-state | none unknown | none unknown (`make four-state`) | Icarus run, run 15's `make signoff` |
-| Detailed router memory | below 40 GB without swap (flow aim) | 26.8 GB peak at 8 threads (router's log), 27.4 GB maximum resident set of the whole `make signoff` (`/usr/bin/time -v`), no swap on the machine; 0 violations after 7 stepped passes, 53 minutes (run 13: 26.7 GB; run 12, stock schedule: 47.8 GB with swap) | run 15 |
+| Scan | eight chains, no chain across clock domains, shifted in simulation | 30,338 scan flops on 8 chains, one domain each; every chain flushed on the final netlist | run 17, `tests/scan_shift/` |
+| East throughput | at least 126 bits per core cycle | 126.85 | bench `+test=workload`, run 17's sign-off |
+| West throughput | at least 126 bits per core cycle | 127.07 | bench `+test=workload`, run 17's sign-off |
+| Engine rate | at least 1 event per div2 cycle | 1.0 | bench `+test=engine_rate`, run 17's sign-off |
+| Proxied transfer-ready latency | at most 20 core cycles | 16 | bench `+test=latency`, run 17's sign-off |
+| Coverage | 90% of lines and branches | 99.44% of lines, 99.16% of branches | run 17's sign-off |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | run 17's sign-off |
+| Dividers in fixed phase to core after `div_sync` | shown by a short simulation | div4 edges 5 + 4k and div2 edges 3 + 2k core edges after the sampling edge, for a sync in every phase (`make divider-phase`) | Icarus run, run 17's `make signoff` |
+| Control outputs known after reset, four-state | none unknown | none unknown (`make four-state`) | Icarus run, run 17's `make signoff` |
+| Detailed router memory | below 40 GB without swap (flow aim) | 26.8 GB peak at 8 threads (router's log), 27.4 GB maximum resident set of the whole `make signoff` (`/usr/bin/time -v`), no swap on the machine; 0 violations after 4 stepped passes, 57 minutes (run 15: the same peak, 7 passes; run 12, stock schedule: 47.8 GB with swap) | run 17 |
 | Landing checks | `make check`, aim 20 minutes | passed in 23 min 25 s for `make check` on a clean clone of commit 1aece4d with an empty HOME, the machine otherwise idle (23 min 29 s by `.ci/run` for commit c734532) | `make check`, 2026-12-22 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed, clocks failed (3 register clock pins 60.6 ps against 60 ps of slew, TT); electrical passed; power 79.7 mW on the workload. Run 12: SIGNOFF PASS, 28 checks | run 15, `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; power 79.7 mW on the workload (run 15, from an empty folder: SIGNOFF FAIL on clock slew) | run 17, `runs/signoff.csv` |
 
-The figures marked run 15 come from one `make signoff` on an empty build
-folder at commit 3668abf (frozen RTL of commit 31fb746), 8 threads, on a
-machine of 15 cores and 47 GB with no swap. The figures marked run 12 come
-from the build of the RTL of commit 31fb746 by the flow of commits 1f4ab9e
-to c734532, with run 10's stages (flow of commits 33fc42e to 36ad07b) up to
-global routing; the RTL and bench are the same in run 15, whose sign-off
-passed the same bench, coverage and mutant checks.
+The figures marked run 17 come from `make signoff` at commit 10bfbab (frozen
+RTL of commit 31fb746), 8 threads, on a machine of 15 cores and 47 GB with
+no swap, from the tree stage on, in a copy of run 15's folder, whose stages
+up to placement run 15 built from an empty folder at commit 3668abf. The
+figures marked run 12 come from the build of the RTL of commit 31fb746 by
+the flow of commits 1f4ab9e to c734532, with run 10's stages up to global
+routing.
 
 ## Open items
 
 `signoff/pending` is empty: no limit is waived. What stays open:
 
-- **clock slew at the typical corner (sign-off clocks, run 15):** three
-  registers of `clknet_leaf_35_div4_clk` read 60.6 ps against 60 ps. The
-  tree builder's clustering, whose diameter of 50 um is an aim, left that
-  leaf's 26 registers in a column 81 um tall along the east edge; no other
-  leaf spans more than 49 um, and no other register reads more than
-  52.2 ps. Its driver is SLVT already, so the ECO's swaps cannot mend it.
-  Commit 10bfbab cuts any leaf wider than 50 um in the tree stage (on run
-  15's placement: one leaf cut in two, three registers moved); run 17
-  builds it from the tree stage on, and its result is not yet recorded;
-- SIGNOFF PASS from an empty build folder without swap, which follows from
-  the item above. Its other parts are shown: the route peaked at 26.8 GB
-  without swap and converged in 7 passes, and no pin was over the 0.32 ns
-  slew limit (run 15, with the fanout limit of 32 of commit 02a1226);
+- a build of the signed-off commit from an empty folder: run 17 reused
+  run 15's synthesis to placement, which commit 10bfbab does not change;
+  a `make signoff` on an empty folder at the current commit (about 3 hours)
+  is the check still to run. Its parts are shown: run 15 built every stage
+  from an empty folder without swap (router 26.8 GB, 7 passes, no slew
+  miss), and failed only the clock slew that commit 10bfbab mends;
 - the ECO repairs slew only by threshold swaps: the driver, and since
   commit 66fb498 the cell ahead of an SLVT buffer or inverter. It cannot
   resize or split a driver, which needs a detailed route of the changed
@@ -182,5 +171,5 @@ of their stages' inputs, so a later plain `make` runs those stages again. The
 detailed router runs at a fixed 8 threads and peaked at 26.8 GB in run 15 (26.7 GB in run 13).
 Runs 13 and 15 were built with `make signoff` alone, in a build folder that
 started empty; run 12 with `make gds` and `make signoff` in a copy of run
-10's folder.
+10's folder; run 17 with `make signoff` in a copy of run 15's folder, from the tree stage on.
 The test command is `make check`.
