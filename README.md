@@ -27,7 +27,8 @@ applicable), and every own check and the views passed in the same run. It
 ran the tree stage and all after it in a copy of run 15's build folder,
 whose synthesis to placement run 15 had built from an empty folder at
 commit 3668abf; commit 10bfbab changes no input of those stages. No single
-run has built commit 10bfbab from an empty folder.
+run has built commit 10bfbab from an empty folder. Tag `v1.2` marks commit
+10bfbab, the flow of this layout.
 
 Run 15, the empty-folder build before it, failed only the clocks check:
 three registers of one div4 leaf, which the tree builder's clustering had
