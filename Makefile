@@ -18,10 +18,11 @@ include flow/unit_size.mk
 all: gds views
 
 # Run the landing checks
-# Four parts run side by side, with threads that add up to the machine's 15
-# cores: the sign-off's function checks (5 jobs), the flow to placement and
-# the checks on the placed design (8 threads), and the four-state and divider
-# simulations (one core each). Each part writes a log of its own in
+# Five parts run side by side, with threads that add up to about the
+# machine's 15 cores: the sign-off's function checks (5 jobs), the flow to
+# global placement and the checks on that database (8 threads), the
+# four-state and divider simulations (one core each) and the fc_tx handshake
+# check (2 threads). Each part writes a log of its own in
 # build/check and prints the end of it when it fails. The target fails when
 # any part fails, once all of them have finished.
 CHECK_LOGS := build/check
@@ -74,9 +75,12 @@ ci-function:
 
 # The checks on the placed design share one make, so that the flow's input
 # stamps are written by one process, and -O keeps each one's output together.
+# The early sign-off reads the scan stage's database, which has the taps,
+# chains and a first placement, and so runs beside the global placement.
 ci-flow:
-	$(call run_part,$(MAKE) --no-print-directory place THREADS=$(CHECK_FLOW_THREADS) \
-	  && $(MAKE) --no-print-directory -j 3 -O check-floorplan check-floorplan-bad early THREADS=3)
+	$(call run_part,$(MAKE) --no-print-directory $(FLOW_DIR)/2_5_scan.odb THREADS=$(CHECK_FLOW_THREADS) \
+	  && $(MAKE) --no-print-directory -j 3 -O check-floorplan check-floorplan-bad early \
+	  THREADS=$(CHECK_FLOW_THREADS) PLACED_ODB=3_1_gplace.odb EARLY_ODB=2_5_scan.odb)
 
 ci-four-state:
 	$(call run_part,$(MAKE) --no-print-directory four-state && $(MAKE) --no-print-directory four-state-bad)
@@ -106,8 +110,9 @@ fc-tx-checks-bad:
 	  echo "FAIL: the fc_tx checks failed for another reason"; exit 1; \
 	fi
 
-early: build/flow/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.odb
+EARLY_ODB ?= 3_place.odb
+early: $(FLOW_DIR)/$(EARLY_ODB)
+	signoff run $(SIGNOFF_CONFIG) --early $<
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench -j $(THREADS) --out build/signoff/bench
@@ -224,13 +229,15 @@ scan-shift-bad: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/platform.tcl
 	  echo "FAIL: the scan shift check failed for another reason"; exit 1; \
 	fi
 
-# The project's own checks on the final layout
+# The project's own checks on the placed and the final layout
 FINAL_SPEF := $(FLOW_DIR)/6_final.spef
 own-checks: $(FLOW_DIR)/6_final.odb
+	$(MAKE) check-floorplan
 	$(MAKE) check-clocks CLOCK_ODB=$(FLOW_DIR)/6_final.odb \
 	  CHECK_SPEF="slow $(CURDIR)/$(FINAL_SPEF) fast $(CURDIR)/$(FINAL_SPEF) typical $(CURDIR)/$(FINAL_SPEF)"
 	$(MAKE) check-clocks-bad
 	$(MAKE) eco-slew-bad
+	$(MAKE) eco-hold-bad
 	$(MAKE) scan-shift
 	$(MAKE) scan-shift-bad
 	$(MAKE) four-state

@@ -169,6 +169,20 @@ proc repair_slew_by_swaps {{keep {}}} {
   }
 }
 
+# Stop on a hold miss at the loaded corner
+proc stop_on_hold {} {
+  set worst [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
+  if {![llength $worst]} {
+    error "no hold path found"
+  }
+  set slack [get_property $worst slack]
+  if {$slack < 0} {
+    error [format "hold misses by %.2f ps at %s after the ECO's swaps" $slack \
+      [get_full_name [get_property $worst endpoint]]]
+  }
+  puts [format "hold: worst slack %.2f ps after every ECO swap" $slack]
+}
+
 # Stop the stage when any pin is over the slew limit
 proc stop_on_slew {} {
   set leftover [slew_violators]

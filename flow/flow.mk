@@ -54,11 +54,13 @@ $(STAMP_DIR)/%.sha: FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: synth floorplan place cts route gds views check-floorplan check-floorplan-bad eco-slew-bad flow-clean
+.PHONY: synth floorplan gplace place cts route gds views check-floorplan check-floorplan-bad eco-slew-bad eco-hold-bad \
+  flow-clean
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_4_pdn.odb
 place: $(FLOW_DIR)/3_place.odb
+gplace: $(FLOW_DIR)/3_1_gplace.odb
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_2_route.odb
 gds: $(FLOW_DIR)/6_final.gds
@@ -97,6 +99,10 @@ $(FLOW_DIR)/2_5_scan.odb: $(FLOW_DIR)/2_4_pdn.odb $(STAMP_DIR)/scan.sha
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_5_scan.odb $(STAMP_DIR)/place.sha
 	$(call RUN_STAGE,place)
+
+# Stop the placement stage after global placement, for the landing checks
+$(FLOW_DIR)/3_1_gplace.odb: $(FLOW_DIR)/2_5_scan.odb $(STAMP_DIR)/place.sha
+	$(call RUN_STAGE,place,,PLACE_GLOBAL_ONLY=1,gplace)
 
 # Clock trees
 $(FLOW_DIR)/4_1_tree.odb: $(FLOW_DIR)/3_place.odb $(STAMP_DIR)/cts.sha
@@ -146,8 +152,9 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_shift.odb $(STAMP_DIR)/droute.sha | $
 # A route stopped early by DROUTE_END_ITER keeps its violations, and the ECO,
 # which patches a clean route, is then left out. The first session edits at
 # the slow corner, the second at the fast corner, the third times the slow
-# corner again after the fast corner's hold swaps, and a fourth session with
-# no extraction applies their threshold swaps to the routed database.
+# corner again after the fast corner's hold swaps, a fourth times the fast
+# corner's hold with every swap, and a fifth session with no extraction
+# applies the threshold swaps to the routed database.
 # Two shift-mode sessions, one a corner, time the result.
 ECO ?= 1
 ifeq ($(DROUTE_END_ITER)$(ECO),1)
@@ -158,6 +165,8 @@ INPUTS_eco_route := flow/eco_route.tcl flow/eco_nets.tcl flow/parasitics.tcl flo
 INPUTS_eco += flow/eco_nets.tcl
 INPUTS_eco_check := flow/eco_check.tcl flow/eco_nets.tcl flow/parasitics.tcl flow/open.tcl flow/open_tree.tcl $(FUNC_SDC)
 INPUTS_eco_apply := flow/eco_apply.tcl flow/eco_nets.tcl
+INPUTS_eco_hold := flow/eco_hold.tcl flow/eco_nets.tcl flow/parasitics.tcl flow/open.tcl flow/open_tree.tcl $(FUNC_SDC)
+STAMP_VARS_eco_hold = DROUTE_END_ITER=$(DROUTE_END_ITER) ECO=$(ECO)
 STAMP_VARS_eco_route = DROUTE_END_ITER=$(DROUTE_END_ITER) ECO=$(ECO)
 STAMP_VARS_eco_check = DROUTE_END_ITER=$(DROUTE_END_ITER) ECO=$(ECO)
 
@@ -201,8 +210,31 @@ eco-slew-bad: $(FLOW_DIR)/5_3_eco_edit.odb $(FLOW_DIR)/platform.tcl
 	  echo "FAIL: the ECO's slew stop failed for another reason"; exit 1; \
 	fi
 
+# Time hold at the fast corner once more with every swap in place
+$(FLOW_DIR)/reports/5_3_eco_hold_fast.rpt: $(FLOW_DIR)/reports/5_3_eco_swaps.txt $(STAMP_DIR)/eco_hold.sha
+ifeq ($(RUN_ECO),1)
+	export FLOW_CORNERS=fast; $(call RUN_STAGE,eco_hold)
+else
+	echo "ECO left out: no swaps to time" > $@
+endif
+
+# Show the ECO's stop on hold failing with a hold uncertainty of 40 ps
+eco-hold-bad: $(FLOW_DIR)/reports/5_3_eco_swaps.txt $(FLOW_DIR)/platform.tcl
+	@mkdir -p $(FLOW_DIR)/tests $(FLOW_DIR)/logs; \
+	if FLOW_CORNERS=fast $(STAGE_ENV) $(OPENROAD) tests/cases/eco_hold_tight.tcl \
+	    > $(FLOW_DIR)/logs/eco_hold_tight.log 2>&1; then \
+	  echo "FAIL: the ECO's hold stop passed a hold uncertainty of 40 ps"; exit 1; \
+	fi; \
+	grep "hold misses by" $(FLOW_DIR)/logs/eco_hold_tight.log | head -1; \
+	if grep -q "hold misses by" $(FLOW_DIR)/logs/eco_hold_tight.log; then \
+	  echo "PASS: the ECO's hold stop failed with a hold uncertainty of 40 ps"; \
+	else \
+	  echo "FAIL: the ECO's hold stop failed for another reason"; exit 1; \
+	fi
+
 # The swaps go onto the routed database, which keeps the router's patches
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/reports/5_3_eco_swaps.txt $(STAMP_DIR)/eco_apply.sha
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/reports/5_3_eco_swaps.txt \
+    $(FLOW_DIR)/reports/5_3_eco_hold_fast.rpt $(STAMP_DIR)/eco_apply.sha
 	$(call RUN_STAGE,eco_apply)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb $(ECO_SHIFT_TIMING) $(STAMP_DIR)/finish.sha
@@ -223,15 +255,17 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(KLAYOUT_TECH)
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/logs/gds.log
 
-# Floorplan and scan check on the placed design
-check-floorplan: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/platform.tcl
+# Floorplan and scan check on the placed design, or on the one that
+# PLACED_ODB names
+PLACED_ODB ?= 3_place.odb
+check-floorplan: $(FLOW_DIR)/$(PLACED_ODB) $(FLOW_DIR)/platform.tcl
 	set -o pipefail; $(STAGE_ENV) CHECK_ODB=$(CURDIR)/$< $(OPENROAD) flow/check_floorplan.tcl 2>&1 \
 	  | tee $(FLOW_DIR)/logs/check_floorplan.log
 
 # Show the check failing on a database with an SRAM moved into the keep-out
-check-floorplan-bad: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/platform.tcl
+check-floorplan-bad: $(FLOW_DIR)/$(PLACED_ODB) $(FLOW_DIR)/platform.tcl
 	set -o pipefail; mkdir -p $(FLOW_DIR)/tests $(FLOW_DIR)/logs; \
-	  $(STAGE_ENV) $(OPENROAD) tests/cases/floorplan_macro_in_keepout.tcl 2>&1 | tee $(FLOW_DIR)/logs/bad_case.log
+	  $(STAGE_ENV) CHECK_ODB=$(CURDIR)/$< $(OPENROAD) tests/cases/floorplan_macro_in_keepout.tcl 2>&1 | tee $(FLOW_DIR)/logs/bad_case.log
 	@if $(STAGE_ENV) CHECK_ODB=$(CURDIR)/$(FLOW_DIR)/tests/macro_in_keepout.odb \
 	    $(OPENROAD) flow/check_floorplan.tcl > $(FLOW_DIR)/logs/check_bad_case.log 2>&1; then \
 	  echo "FAIL: the floorplan check passed an SRAM in the keep-out"; exit 1; \

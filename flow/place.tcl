@@ -4,8 +4,31 @@ source flow/open.tcl
 open_stage 2_5_scan.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Stop on an unconnected supply or an unconstrained endpoint
+proc stop_on_open_ends {} {
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+  utl::redirectStringBegin
+  check_setup -verbose -unconstrained_endpoints
+  set problems [utl::redirectStringEnd]
+  if {$problems ne ""} {
+    puts $problems
+    error "the constraints leave endpoints untimed"
+  }
+}
+
 # Place globally from the rough placement of the scan stage
 global_placement -skip_initial_place -timing_driven -routability_driven -density 0.60
+
+# Stop here for the landing checks
+# The cells are legalized first, since the supply check counts a cell off
+# its row as unconnected.
+if {[info exists ::env(PLACE_GLOBAL_ONLY)]} {
+  detailed_placement
+  stop_on_open_ends
+  write_db $flow_dir/3_1_gplace.odb
+  exit
+}
 
 # Buffer the ports
 # buffer_ports skips test_mode, which is under case analysis, so it gets its
@@ -33,16 +56,8 @@ repair_timing -setup -setup_margin 50 -repair_tns 100 -skip_last_gasp
 detailed_placement
 check_placement -verbose
 
-# Stop on an unconnected supply or an unconstrained endpoint
-check_power_grid -net VDD
-check_power_grid -net VSS
-utl::redirectStringBegin
-check_setup -verbose -unconstrained_endpoints
-set problems [utl::redirectStringEnd]
-if {$problems ne ""} {
-  puts $problems
-  error "the constraints leave endpoints untimed"
-}
+# Check the placed design again
+stop_on_open_ends
 
 estimate_parasitics -placement
 report_stage 3_place

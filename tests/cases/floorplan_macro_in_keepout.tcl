@@ -1,7 +1,7 @@
 # Placed design with an SRAM in the keep-out
 
 # Move the east SRAM of the last data pair into the south-east corner
-read_db $::env(FLOW_DIR)/3_place.odb
+read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set sram [$block findInst u_data_buffer.u_dbuf_bank3.u_macro]

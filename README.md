@@ -155,12 +155,14 @@ counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make check` | The landing checks, run by CI, in five parts side by side: `signoff run --only lock,design,bench,mutants,coverage`; the flow through placement with the floorplan check and its failing case and `signoff run --early` on the placed database; the four-state run, the divider-phase run and the fc_tx handshake check, each with its failing case |
+| `make check` | The landing checks, run by CI, in five parts side by side: `signoff run --only lock,design,bench,mutants,coverage`; the flow through global placement (`make gplace`) with the floorplan check and its failing case on that database, and `signoff run --early` on the scan stage's database beside the global placement; the four-state run, the divider-phase run and the fc_tx handshake check, each with its failing case |
 | `make place`, `make cts`, `make route`, `make gds` | The flow into `build/flow/`, up to the stage named; a stage runs again when the content of its scripts or constraints changes |
+| `make gplace` | The placement stage stopped after global placement and legalization, with its supply and constraint checks, into `build/flow/3_1_gplace.odb` |
 | `make views` | GDS, LEF, Liberty per mode and corner, SPEF per corner, netlist, both SDCs and the crossing skew report into `build/views/`, with the checks of the abstract, the constraints and the model arcs |
 | `make check-clocks` | Insertion delay, skew per clock and per crossing at each corner, SLVT share and outline, with the crossing skew report; `make check-clocks-bad` shows it failing |
 | `make scan-shift` | Shifts a random pattern through every chain of the final netlist; `make scan-shift-bad` shows it failing |
 | `make eco-slew-bad` | Shows the ECO's stop on slew left over failing, on the ECO's database with the limit lowered to 150 ps (part of the own checks of `make signoff`) |
+| `make eco-hold-bad` | Shows the ECO's stop on a fast-corner hold miss failing, on the ECO's database with every swap and a hold uncertainty of 40 ps (part of the own checks of `make signoff`) |
 | `make model` | Both Murphi models (not in CI) |
 | `make unit-size` | Five synthesis runs that give the size per unit in `doc/unit_size.rst` |
 | `make signoff` | Everything from the checkout to GDS, then the full sign-off run (with `--record`) beside the own checks and the views; it takes hours |
