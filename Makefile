@@ -126,7 +126,7 @@ four-state:
 
 # Show the four-state check failing when the divider is never synced
 four-state-bad:
-	@if bash tests/four_state/run.sh +skip_sync; then \
+	@if FOUR_STATE_OUT=build/four_state_bad bash tests/four_state/run.sh +skip_sync; then \
 	  echo "FAIL: the four-state check passed with the divider left unknown"; exit 1; \
 	else \
 	  echo "PASS: the four-state check rejected the run with the divider left unknown"; \
@@ -138,7 +138,7 @@ divider-phase:
 
 # Show the divider check failing on a generator whose sync loads the wrong phase
 divider-phase-bad:
-	@if bash tests/divider_phase/run.sh tests/cases/clock_gen_sync_to_phase2.sv; then \
+	@if DIVIDER_PHASE_OUT=build/divider_phase_bad bash tests/divider_phase/run.sh tests/cases/clock_gen_sync_to_phase2.sv; then \
 	  echo "FAIL: the divider check passed a generator that syncs to the wrong phase"; exit 1; \
 	else \
 	  echo "PASS: the divider check rejected a generator that syncs to the wrong phase"; \
@@ -250,9 +250,14 @@ own-checks: $(FLOW_DIR)/6_final.odb
 # Rebuild every result from the checkout to GDS and run the sign-off
 # The sign-off runs beside the own checks and the views, which follow the
 # clock check since they deliver its crossing report. Each runs to its end
-# even when another fails, and the target fails if any of them failed.
+# even when another fails, and the target fails if any of them failed. The
+# views' constraint check runs again once the sign-off has written its
+# record, so that the delivered SDCs are held to the files that it read.
 signoff: gds
-	$(MAKE) -k -j 2 signoff-run own-checks-views
+	status=0; \
+	$(MAKE) -k -j 2 signoff-run own-checks-views || status=1; \
+	$(MAKE) views-check-sdc || status=1; \
+	exit $$status
 
 # The run records its main figures in runs/signoff.csv, to be committed with
 # the layout's records.

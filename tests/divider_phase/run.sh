@@ -2,7 +2,7 @@
 # Divider phase check in Icarus; a first argument names another clock generator
 set -euo pipefail
 cd "$(dirname "$0")/../.."
-out=build/divider_phase
+out=${DIVIDER_PHASE_OUT:-build/divider_phase}
 mkdir -p "$out"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 generator=${1:-rtl/twa_clock_gen.sv}

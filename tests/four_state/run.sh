@@ -2,7 +2,7 @@
 # Four-state run of the top in Icarus
 set -euo pipefail
 cd "$(dirname "$0")/../.."
-out=build/four_state
+out=${FOUR_STATE_OUT:-build/four_state}
 mkdir -p "$out"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 rtl="rtl/twa_pkg.sv rtl/twa_engine_pkg.sv $(ls rtl/*.sv | grep -v -E 'twa_pkg.sv|twa_engine_pkg.sv' | tr '\n' ' ')"

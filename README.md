@@ -87,14 +87,19 @@ routing.
 - the ECO repairs slew only by threshold swaps: the driver, and since
   commit 66fb498 the cell ahead of an SLVT buffer or inverter. It cannot
   resize or split a driver, which needs a detailed route of the changed
-  nets; it now stops on any pin left over the slew limit (`make
-  eco-slew-bad` shows the stop failing at a limit of 150 ps). Its last
-  slow-corner session's slew and setup swaps are not timed at the fast
-  corner again before the sign-off;
-- the landing checks' time, 23.5 minutes on a clean clone against the aim
-  of 20. The flow part is the longest: synthesis 6.8 min, floorplan to
-  scan 4.3 min and placement 12.2 min in run 15, of which the
-  timing-driven global placement is about 7;
+  nets. It stops on any pin left over the slew limit (`make
+  eco-slew-bad` shows the stop failing at a limit of 150 ps), and since
+  commit c77ca57 a last session times hold at the fast corner with every
+  swap in place and stops on a miss (`make eco-hold-bad`);
+- the landing checks' time against the aim of 20 minutes. Since commit
+  c77ca57 the flow part stops after global placement and runs the early
+  sign-off beside it. A clean clone of that commit passed `make check` in
+  23 min 39 s, with run 18's detailed route (8 threads) running beside it
+  on the same 15 cores, so the time alone was not measured. The flow part
+  is the longest: synthesis 7.1 min, floorplan to scan 5.1 min and the
+  stopped placement stage 11.3 min in that run (9.7 min in an earlier
+  trial with less load), where the whole placement stage took 12.2 min in
+  run 15;
 - the shift tree stage still times the shift mode without the registers
   behind the div2 and div4 clock gates (the kit's ICG arcs are conditional
   on the test enable), which the later stages and the sign-off time. Run 16
