@@ -10,7 +10,8 @@ ports is specified in the interface document.
 
 Every measured figure below is from run 17, the layout that ``make signoff``
 built at commit 10bfbab (tag ``v1.2``), and is marked so in its table. That
-layout is signed off (SIGNOFF PASS), and ``make views`` builds its views.
+layout is signed off (SIGNOFF PASS). Run 18 built it again from an empty
+folder, with the same databases, and ``make views`` builds its views.
 Limits are the specification's.
 
 

@@ -20,15 +20,16 @@ exchange pair, and the keep-out fills the south-east corner.
 
 ## Status
 
-**The current layout is signed off.** Run 17, `make signoff` at commit
-10bfbab on a machine without swap, gave **SIGNOFF PASS for `twa_top`: 28
-checks passed** (frozen, antenna, rebuilt, levels, faults and record not
-applicable), and every own check and the views passed in the same run. It
-ran the tree stage and all after it in a copy of run 15's build folder,
-whose synthesis to placement run 15 had built from an empty folder at
-commit 3668abf; commit 10bfbab changes no input of those stages. No single
-run has built commit 10bfbab from an empty folder. Tag `v1.2` marks commit
-10bfbab, the flow of this layout.
+**The current layout is signed off, built from an empty folder.** Run 18,
+`make signoff` at commit c782277 (the flow of commit 10bfbab, tag `v1.2`)
+in a build folder that started empty, on a machine of 15 cores and 47 GB
+without swap, gave **SIGNOFF PASS for `twa_top`: 28 checks passed**
+(frozen, antenna, rebuilt, levels, faults and record not applicable), and
+every own check, failing case and view passed in the same run, in 3 h 2
+min. Its databases are the same files, byte for byte, as those of run 17
+(the first SIGNOFF PASS, which reused run 15's placement), and its GDS
+differs from run 17's only in the date fields, so the figures below, read
+from run 17, are run 18's too.
 
 Run 15, the empty-folder build before it, failed only the clocks check:
 three registers of one div4 leaf, which the tree builder's clustering had
@@ -62,15 +63,17 @@ run 17.
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | run 17's sign-off |
 | Dividers in fixed phase to core after `div_sync` | shown by a short simulation | div4 edges 5 + 4k and div2 edges 3 + 2k core edges after the sampling edge, for a sync in every phase (`make divider-phase`) | Icarus run, run 17's `make signoff` |
 | Control outputs known after reset, four-state | none unknown | none unknown (`make four-state`) | Icarus run, run 17's `make signoff` |
-| Detailed router memory | below 40 GB without swap (flow aim) | 26.8 GB peak at 8 threads (router's log), 27.4 GB maximum resident set of the whole `make signoff` (`/usr/bin/time -v`), no swap on the machine; 0 violations after 4 stepped passes, 57 minutes (run 15: the same peak, 7 passes; run 12, stock schedule: 47.8 GB with swap) | run 17 |
-| Landing checks | `make check`, aim 20 minutes | passed in 23 min 25 s for `make check` on a clean clone of commit 1aece4d with an empty HOME, the machine otherwise idle (23 min 29 s by `.ci/run` for commit c734532) | `make check`, 2026-12-22 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; power 79.7 mW on the workload (run 15, from an empty folder: SIGNOFF FAIL on clock slew) | run 17, `runs/signoff.csv` |
+| Detailed router memory | below 40 GB without swap (flow aim) | 26.8 GB peak at 8 threads (router's log), 27.4 GB maximum resident set of the whole `make signoff` (`/usr/bin/time -v`), no swap on the machine; 0 violations after 4 stepped passes, 57 minutes (run 18 from an empty folder: 26.8 GB, 27.4 GB for the whole run, 0 swaps; run 15: the same peak, 7 passes; run 12, stock schedule: 47.8 GB with swap) | runs 17 and 18 |
+| Landing checks | `make check`, aim 20 minutes | passed in 23 min 39 s by `.ci/run` on a clean clone of commit c77ca57 with an empty HOME, with run 18's detailed route (8 threads) beside it; 23 min 25 s for commit 1aece4d on an otherwise idle machine, before the flow part stopped at global placement | `.ci/run`, 2026-12-22 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in run 17 and again in run 18 from an empty folder; power 79.7 mW on the workload (run 15, from an empty folder: SIGNOFF FAIL on clock slew) | runs 17 and 18, `runs/signoff.csv` |
 
 The figures marked run 17 come from `make signoff` at commit 10bfbab (frozen
 RTL of commit 31fb746), 8 threads, on a machine of 15 cores and 47 GB with
 no swap, from the tree stage on, in a copy of run 15's folder, whose stages
-up to placement run 15 built from an empty folder at commit 3668abf. The
-figures marked run 12 come from the build of the RTL of commit 31fb746 by
+up to placement run 15 built from an empty folder at commit 3668abf. Run
+18, `make signoff` at commit c782277 from an empty folder, wrote the same
+databases and the same sign-off figures (`runs/r18-empty-folder-signoff.rst`).
+The figures marked run 12 come from the build of the RTL of commit 31fb746 by
 the flow of commits 1f4ab9e to c734532, with run 10's stages up to global
 routing.
 
@@ -78,12 +81,11 @@ routing.
 
 `signoff/pending` is empty: no limit is waived. What stays open:
 
-- a build of the signed-off commit from an empty folder: run 17 reused
-  run 15's synthesis to placement, which commit 10bfbab does not change;
-  a `make signoff` on an empty folder at the current commit (about 3 hours)
-  is the check still to run. Its parts are shown: run 15 built every stage
-  from an empty folder without swap (router 26.8 GB, 7 passes, no slew
-  miss), and failed only the clock slew that commit 10bfbab mends;
+- the flow of commit c77ca57 and later (the landing checks' stop after
+  global placement, the ECO's fast-corner hold session and the floorplan
+  check in `make signoff`) gives the same placement database as run 18
+  (md5), but its own `make signoff` from an empty folder, run 19, had not
+  ended when this was written;
 - the ECO repairs slew only by threshold swaps: the driver, and since
   commit 66fb498 the cell ahead of an SLVT buffer or inverter. It cannot
   resize or split a driver, which needs a detailed route of the changed
@@ -179,5 +181,6 @@ of their stages' inputs, so a later plain `make` runs those stages again. The
 detailed router runs at a fixed 8 threads and peaked at 26.8 GB in run 15 (26.7 GB in run 13).
 Runs 13 and 15 were built with `make signoff` alone, in a build folder that
 started empty; run 12 with `make gds` and `make signoff` in a copy of run
-10's folder; run 17 with `make signoff` in a copy of run 15's folder, from the tree stage on.
+10's folder; run 17 with `make signoff` in a copy of run 15's folder, from the tree stage on;
+run 18 with `make signoff` alone, in a build folder that started empty.
 The test command is `make check`.
