@@ -457,6 +457,10 @@ WAN and ring ports and ``div_sync`` in ``func``, the scan ports in ``shift``),
 views-check-arcs-bad`` shows this check failing on a copy of a ``func`` model
 without its WAN arcs.
 
+The ``func`` models also carry a ``clk_core`` arc on each ``scan_out`` pin,
+although the ``func`` constraints set a false path to those pins. Ignore
+these arcs in ``func``, since ``scan_out`` is not read there.
+
 Use the delivered SDC unchanged. In ``func`` it defines ``clk_core``,
 ``clk_div2``, ``clk_div4`` and ``clk_ring`` with the port budgets above and no
 false path or clock group among core, div2 and div4. Its only exceptions are
