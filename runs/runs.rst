@@ -238,3 +238,15 @@ the flow's own timing with both corners loaded.
      - 0
      - 0 after 4 passes, router peak 26.8 GB; SIGNOFF PASS, 28 checks
      - ``r18-empty-folder-signoff.rst``
+   * - 19
+     - commit 31fb746; flow of commit 323d193 (landing checks' stop after global placement, fast-corner ECO hold session), from an empty build folder, no swap
+     - every stage from synthesis, detailed route in the stepped schedule, ECO, finish, GDS, views and sign-off; every database equal to run 18's
+     - 153,142
+     - 169,335
+     - 57.9% (sign-off)
+     - +8.5, worst of the three clocks (sign-off, func, slow corner)
+     - 0 (extracted, after the ECO)
+     - func +4.3 ps fast, +21.8 ps slow; shift +4.3 ps fast, +8.7 ps slow (each corner alone)
+     - 0
+     - 0 after 4 passes, router peak 26.8 GB; SIGNOFF PASS, 28 checks
+     - ``r19-current-flow-signoff.rst``

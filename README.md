@@ -20,18 +20,19 @@ exchange pair, and the keep-out fills the south-east corner.
 
 ## Status
 
-**The current layout is signed off, built from an empty folder.** Run 18,
-`make signoff` at commit c782277 (the flow of commit 10bfbab, tag `v1.2`)
-in a build folder that started empty, on a machine of 15 cores and 47 GB
-without swap, gave **SIGNOFF PASS for `twa_top`: 28 checks passed**
-(frozen, antenna, rebuilt, levels, faults and record not applicable), and
-every own check, failing case and view passed in the same run, in 3 h 2
-min. Its databases are the same files, byte for byte, as those of run 17
-(the first SIGNOFF PASS, which reused run 15's placement), and its GDS
-differs from run 17's only in the date fields, so the figures below, read
-from run 17, are run 18's too.
+**The current layout is signed off, built from an empty folder by the
+current flow.** Run 19, `make signoff` at commit 323d193 in a build folder
+that started empty, on a machine of 15 cores and 47 GB without swap, gave
+**SIGNOFF PASS for `twa_top`: 28 checks passed** (frozen, antenna, rebuilt,
+levels, faults and record not applicable), and every own check, failing
+case and view passed in the same run, in 3 h 0 min. Later commits change
+no flow input. Run 18 did the same at commit c782277 (the flow of commit
+10bfbab). The databases of runs 17, 18 and 19 are the same files, byte for
+byte, and their GDS files differ only in date fields, so the figures below,
+read from run 17, are those of runs 18 and 19 too. Tag `v1.3` marks commit
+323d193, and tag `v1.2` commit 10bfbab.
 
-Run 15, the empty-folder build before it, failed only the clocks check:
+Run 15, the empty-folder build before them, failed only the clocks check:
 three registers of one div4 leaf, which the tree builder's clustering had
 left 81 um tall, read 60.6 ps of clock slew at the typical corner against
 60 ps. Commit 10bfbab cuts any leaf wider than 50 um in the tree stage; in
@@ -63,16 +64,17 @@ run 17.
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | run 17's sign-off |
 | Dividers in fixed phase to core after `div_sync` | shown by a short simulation | div4 edges 5 + 4k and div2 edges 3 + 2k core edges after the sampling edge, for a sync in every phase (`make divider-phase`) | Icarus run, run 17's `make signoff` |
 | Control outputs known after reset, four-state | none unknown | none unknown (`make four-state`) | Icarus run, run 17's `make signoff` |
-| Detailed router memory | below 40 GB without swap (flow aim) | 26.8 GB peak at 8 threads (router's log), 27.4 GB maximum resident set of the whole `make signoff` (`/usr/bin/time -v`), no swap on the machine; 0 violations after 4 stepped passes, 57 minutes (run 18 from an empty folder: 26.8 GB, 27.4 GB for the whole run, 0 swaps; run 15: the same peak, 7 passes; run 12, stock schedule: 47.8 GB with swap) | runs 17 and 18 |
+| Detailed router memory | below 40 GB without swap (flow aim) | 26.8 GB peak at 8 threads (router's log), 27.4 GB maximum resident set of the whole `make signoff` (`/usr/bin/time -v`), no swap on the machine; 0 violations after 4 stepped passes, 57 minutes (runs 18 and 19 from an empty folder: 26.8 GB, 27.4 GB for the whole run, 0 swaps; run 15: the same peak, 7 passes; run 12, stock schedule: 47.8 GB with swap) | runs 17 to 19 |
 | Landing checks | `make check`, aim 20 minutes | passed in 23 min 39 s by `.ci/run` on a clean clone of commit c77ca57 with an empty HOME, with run 18's detailed route (8 threads) beside it; 23 min 25 s for commit 1aece4d on an otherwise idle machine, before the flow part stopped at global placement | `.ci/run`, 2026-12-22 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in run 17 and again in run 18 from an empty folder; power 79.7 mW on the workload (run 15, from an empty folder: SIGNOFF FAIL on clock slew) | runs 17 and 18, `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in run 17 and again in runs 18 and 19 from an empty folder; power 79.7 mW on the workload (run 15, from an empty folder: SIGNOFF FAIL on clock slew) | runs 17 to 19, `runs/signoff.csv` |
 
 The figures marked run 17 come from `make signoff` at commit 10bfbab (frozen
 RTL of commit 31fb746), 8 threads, on a machine of 15 cores and 47 GB with
 no swap, from the tree stage on, in a copy of run 15's folder, whose stages
 up to placement run 15 built from an empty folder at commit 3668abf. Run
 18, `make signoff` at commit c782277 from an empty folder, wrote the same
-databases and the same sign-off figures (`runs/r18-empty-folder-signoff.rst`).
+databases and the same sign-off figures (`runs/r18-empty-folder-signoff.rst`),
+as did run 19 at commit 323d193 (`runs/r19-current-flow-signoff.rst`).
 The figures marked run 12 come from the build of the RTL of commit 31fb746 by
 the flow of commits 1f4ab9e to c734532, with run 10's stages up to global
 routing.
@@ -81,11 +83,6 @@ routing.
 
 `signoff/pending` is empty: no limit is waived. What stays open:
 
-- the flow of commit c77ca57 and later (the landing checks' stop after
-  global placement, the ECO's fast-corner hold session and the floorplan
-  check in `make signoff`) gives the same placement database as run 18
-  (md5), but its own `make signoff` from an empty folder, run 19, had not
-  ended when this was written;
 - the ECO repairs slew only by threshold swaps: the driver, and since
   commit 66fb498 the cell ahead of an SLVT buffer or inverter. It cannot
   resize or split a driver, which needs a detailed route of the changed
@@ -182,5 +179,5 @@ detailed router runs at a fixed 8 threads and peaked at 26.8 GB in run 15 (26.7 
 Runs 13 and 15 were built with `make signoff` alone, in a build folder that
 started empty; run 12 with `make gds` and `make signoff` in a copy of run
 10's folder; run 17 with `make signoff` in a copy of run 15's folder, from the tree stage on;
-run 18 with `make signoff` alone, in a build folder that started empty.
+runs 18 and 19 with `make signoff` alone, in a build folder that started empty.
 The test command is `make check`.
