@@ -65,7 +65,7 @@ run 17.
 | Dividers in fixed phase to core after `div_sync` | shown by a short simulation | div4 edges 5 + 4k and div2 edges 3 + 2k core edges after the sampling edge, for a sync in every phase (`make divider-phase`) | Icarus run, run 17's `make signoff` |
 | Control outputs known after reset, four-state | none unknown | none unknown (`make four-state`) | Icarus run, run 17's `make signoff` |
 | Detailed router memory | below 40 GB without swap (flow aim) | 26.8 GB peak at 8 threads (router's log), 27.4 GB maximum resident set of the whole `make signoff` (`/usr/bin/time -v`), no swap on the machine; 0 violations after 4 stepped passes, 57 minutes (runs 18 and 19 from an empty folder: 26.8 GB, 27.4 GB for the whole run, 0 swaps; run 15: the same peak, 7 passes; run 12, stock schedule: 47.8 GB with swap) | runs 17 to 19 |
-| Landing checks | `make check`, aim 20 minutes | passed in 23 min 39 s by `.ci/run` on a clean clone of commit c77ca57 with an empty HOME, with run 18's detailed route (8 threads) beside it; 23 min 25 s for commit 1aece4d on an otherwise idle machine, before the flow part stopped at global placement | `.ci/run`, 2026-12-22 |
+| Landing checks | `make check`, aim 20 minutes | passed in 23 min 18 s by `.ci/run` on a clean clone of commit eb84a3e with an empty HOME, the machine otherwise idle (aim missed) | `.ci/run`, 2026-12-23 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in run 17 and again in runs 18 and 19 from an empty folder; power 79.7 mW on the workload (run 15, from an empty folder: SIGNOFF FAIL on clock slew) | runs 17 to 19, `runs/signoff.csv` |
 
 The figures marked run 17 come from `make signoff` at commit 10bfbab (frozen
@@ -92,13 +92,12 @@ routing.
   swap in place and stops on a miss (`make eco-hold-bad`);
 - the landing checks' time against the aim of 20 minutes. Since commit
   c77ca57 the flow part stops after global placement and runs the early
-  sign-off beside it. A clean clone of that commit passed `make check` in
-  23 min 39 s, with run 18's detailed route (8 threads) running beside it
-  on the same 15 cores, so the time alone was not measured. The flow part
-  is the longest: synthesis 7.1 min, floorplan to scan 5.1 min and the
-  stopped placement stage 11.3 min in that run (9.7 min in an earlier
-  trial with less load), where the whole placement stage took 12.2 min in
-  run 15;
+  sign-off beside it, which saved little: a clean clone of commit eb84a3e
+  passed `make check` in 23 min 18 s by `.ci/run` on an otherwise idle
+  machine (23 min 25 s for commit 1aece4d before the change). The flow
+  part is the longest: synthesis 7.0 min, floorplan to scan 5.1 min and
+  the stopped placement stage 10.9 min, since the timing-driven global
+  placement, with its two repair rounds, is most of the placement stage;
 - the shift tree stage still times the shift mode without the registers
   behind the div2 and div4 clock gates (the kit's ICG arcs are conditional
   on the test enable), which the later stages and the sign-off time. Run 16
