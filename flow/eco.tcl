@@ -27,11 +27,12 @@ set masters [cell_masters]
 # cell and a first pass at 40 GB. The three flavours of a cell share one
 # layout, so swaps among them keep every wire. Slew is repaired by speeding up
 # drivers, setup by the resizer's threshold swaps, and hold by slowing down
-# the failing paths' cells, each to the sign-off's own limits with 2 ps of
-# hold margin, where sign-off read 1.6 ps worse than the flow on run 8. The
-# swaps are made here and not by repair_timing, whose threshold swaps
-# crashed (SIGSEGV in the global router's callback on swapMaster) on this
-# database read back from disk.
+# the failing paths' cells, each to the sign-off's own limits. Hold is
+# repaired to 8 ps: the chip times its four instances flat, where hold inside
+# an ASAP7 block read 4 to 6 ps worse than in the block alone, and sign-off
+# read 1.6 ps worse than the flow on run 8. The swaps are made here and not by
+# repair_timing, whose threshold swaps crashed (SIGSEGV in the global
+# router's callback on swapMaster) on this database read back from disk.
 repair_slew_by_swaps
 # A swap to a faster flavour can slow the paths through its inputs a little,
 # so setup is repaired in rounds: run 12's single round left -0.39 ps at an
@@ -42,7 +43,7 @@ for {set round 1} {$round <= 4} {incr round} {
   puts "setup round $round"
   repair_setup_by_swaps 1.0
 }
-repair_hold_by_swaps 2
+repair_hold_by_swaps 8
 strip_changed_wires $before
 
 report_worst_slack -max

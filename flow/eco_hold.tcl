@@ -27,4 +27,6 @@ report_worst_slack -min
 stop_on_hold
 set channel [open $flow_dir/reports/5_3_eco_hold_fast.rpt w]
 puts $channel [format "worst hold slack %.2f ps at the fast corner after every ECO swap" [worst_slack -min]]
+set below [llength [find_timing_paths -path_delay min -slack_max 8 -group_path_count 10000 -endpoint_path_count 1]]
+puts $channel "$below endpoints below the ECO's hold margin of 8 ps"
 close $channel

@@ -14,10 +14,11 @@ annotate_corners 5_3_eco_fast
 report_worst_slack -min
 
 # Repair slew and hold at the fast corner by threshold swaps
+# Hold gets the slow session's margin of 8 ps (flow/eco.tcl).
 set before [net_pins]
 set masters [cell_masters]
 repair_slew_by_swaps
-repair_hold_by_swaps 2
+repair_hold_by_swaps 8
 strip_changed_wires $before
 
 # Write this session's swaps; flow/eco_check.tcl times them at the slow corner
