@@ -250,3 +250,27 @@ the flow's own timing with both corners loaded.
      - 0
      - 0 after 4 passes, router peak 26.8 GB; SIGNOFF PASS, 28 checks
      - ``r19-current-flow-signoff.rst``
+   * - 20
+     - commit 31fb746; flow of commit f7bb974 on a new, slower machine, from an empty build folder, no swap
+     - every stage from synthesis to the GDS with run 19's figures; stopped 9 minutes into the sign-off to give the machine to run 21
+     - 153,142
+     - 169,335
+     - not read (sign-off stopped)
+     - +8.5, worst of the three clocks (ECO, func, slow corner)
+     - 0 (extracted, after the ECO)
+     - func +4.30 ps fast after the ECO's swaps (ECO's fast hold session)
+     - 0
+     - 0 after 4 passes, router peak 26.8 GB; sign-off not completed
+     - ``r20-new-machine-rebuild.rst``
+   * - 21
+     - commit 31fb746; flow of commit bc92021 (ECO hold repaired to 8 ps), in a copy of run 20's folder, no swap
+     - ECO, finish, GDS, views and sign-off on run 20's routed database
+     - 153,142
+     - 169,335
+     - 57.9% (sign-off)
+     - +8.5, worst of the three clocks (sign-off, func, slow corner)
+     - 0 (extracted, after the ECO)
+     - func +8.1 ps fast, +21.8 ps slow; shift +8.1 ps fast, +8.7 ps slow (each corner alone)
+     - 0
+     - 0 after 4 passes, router peak 26.8 GB; SIGNOFF PASS, 28 checks
+     - ``r21-eco-hold-margin-signoff.rst``

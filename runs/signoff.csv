@@ -8,10 +8,10 @@ twa_top,core_area_um2,59045.5
 twa_top,die_area_um2,59572.1
 twa_top,excepted_endpoints,286
 twa_top,exceptions,17
-twa_top,hold_slack_ns,0.004302
+twa_top,hold_slack_ns,0.008057
 twa_top,max_delays_ns,1
 twa_top,period_ns,1
-twa_top,power_mw,79.729
+twa_top,power_mw,79.7288
 twa_top,setup_slack_ns,0.008529
 twa_top,synth_cells,153142
 twa_top,timed_endpoints,124556

@@ -20,30 +20,25 @@ exchange pair, and the keep-out fills the south-east corner.
 
 ## Status
 
-**The current layout is signed off, built from an empty folder by the
-current flow.** Run 19, `make signoff` at commit 323d193 in a build folder
-that started empty, on a machine of 15 cores and 47 GB without swap, gave
-**SIGNOFF PASS for `twa_top`: 28 checks passed** (frozen, antenna, rebuilt,
-levels, faults and record not applicable), and every own check, failing
-case and view passed in the same run, in 3 h 0 min. Later commits change
-no flow input. Run 18 did the same at commit c782277 (the flow of commit
-10bfbab). The databases of runs 17, 18 and 19 are the same files, byte for
-byte, and their GDS files differ only in date fields, so the figures below,
-read from run 17, are those of runs 18 and 19 too. Tag `v1.3` marks commit
-323d193, and tag `v1.2` commit 10bfbab.
+**The current layout is signed off.** Run 21, `make signoff` at commit
+bc92021 on a machine of 15 cores and 47 GB without swap, with sign-off
+version 1.6d, gave **SIGNOFF PASS for `twa_top`: 28 checks passed**
+(frozen, antenna, rebuilt, levels, faults and record not applicable), and
+every own check, failing case and view passed in the same run
+(`runs/r21-eco-hold-margin-signoff.rst`). Its stages up to the routed
+database come from run 20, which built them from an empty folder at commit
+f7bb974 with run 19's figures (`runs/r20-new-machine-rebuild.rst`);
+commit bc92021 changes only the ECO's scripts. Runs 18 and 19 had signed
+off the layout before that change from an empty folder. Tag `v1.3` marks
+commit 323d193, and tag `v1.2` commit 10bfbab.
 
-Run 15, the empty-folder build before them, failed only the clocks check:
-three registers of one div4 leaf, which the tree builder's clustering had
-left 81 um tall, read 60.6 ps of clock slew at the typical corner against
-60 ps. Commit 10bfbab cuts any leaf wider than 50 um in the tree stage; in
-run 17 the worst register clock slew is 51.3 ps.
-
-The margins are thin: setup +8.5 ps (func, SS) and hold +4.3 ps (FF) in
-run 17.
+The ECO repairs hold to 8 ps, since the chip times its four instances
+flat and hold inside an ASAP7 block has read 4 to 6 ps worse there than in
+the block alone. Setup keeps a thin margin of +8.5 ps (func, SS).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 GHz, setup at SS 0.63 V 100 C and hold at SS and FF, 5% OCV, both modes | Sign-off: func setup +8.5 / +217.3 / +298.9 ps and hold +21.8 / +17.2 / +4.3 ps (SS / TT / FF); shift setup over +6.5 ns and hold +8.7 / +8.8 / +4.3 ps (run 15: setup +2.8 ps, hold +2.3 ps) | run 17, sign-off |
+| Core clock | 1.0 GHz, setup at SS 0.63 V 100 C and hold at SS and FF, 5% OCV, both modes | Sign-off: func setup +8.5 / +217.3 / +298.9 ps and hold +21.8 / +17.2 / +8.1 ps (SS / TT / FF); shift setup over +6.5 ns and hold +8.7 / +8.8 / +8.1 ps (runs 17 to 19: hold +4.3 ps at FF) | run 21, sign-off |
 | Insertion delay | at most 350 ps core, 420 ps div2 and div4, from `clk_core` | 314.9 / 321.7 / 301.6 ps at the slow corner, 222.3 / 207.6 / 198.2 at the fast one, 254.0 / 247.3 / 234.4 typical | run 17, `flow/check_clocks.tcl` |
 | Skew within each clock | at most 80 ps | 41.3 ps core, 32.7 div2, 17.9 div4, 6.6 ring (slow corner; at most 37.3 at the other corners); register clock slew at most 51.3 ps at TT (limit 60) | run 17, `flow/check_clocks.tcl`, sign-off |
 | Skew per crossing | at most 80 ps, per core-div2 and core-div4 crossing | worst register pair 30.3 / 31.5 / 24.5 ps core to div2, 40.8 / 36.1 / 29.5 div2 to core, 18.4 / 17.3 / 13.4 core to div4, 18.5 / 17.5 / 13.8 div4 to core (slow / fast / typical), every connected pair timed | run 17, `runs/r17-crossing-skew.rpt` |
@@ -66,9 +61,10 @@ run 17.
 | Control outputs known after reset, four-state | none unknown | none unknown (`make four-state`) | Icarus run, run 17's `make signoff` |
 | Detailed router memory | below 40 GB without swap (flow aim) | 26.8 GB peak at 8 threads (router's log), 27.4 GB maximum resident set of the whole `make signoff` (`/usr/bin/time -v`), no swap on the machine; 0 violations after 4 stepped passes, 57 minutes (runs 18 and 19 from an empty folder: 26.8 GB, 27.4 GB for the whole run, 0 swaps; run 15: the same peak, 7 passes; run 12, stock schedule: 47.8 GB with swap) | runs 17 to 19 |
 | Landing checks | `make check`, aim 20 minutes | passed in 23 min 18 s by `.ci/run` on a clean clone of commit eb84a3e with an empty HOME, the machine otherwise idle (aim missed) | `.ci/run`, 2026-12-23 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in run 17 and again in runs 18 and 19 from an empty folder; power 79.7 mW on the workload (run 15, from an empty folder: SIGNOFF FAIL on clock slew) | runs 17 to 19, `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in runs 17 to 19 and, with the ECO's hold at 8 ps, in run 21; power 79.7 mW on the workload (run 15, from an empty folder: SIGNOFF FAIL on clock slew) | runs 17 to 21, `runs/signoff.csv` |
 
-The figures marked run 17 come from `make signoff` at commit 10bfbab (frozen
+Run 21's swaps touch no clock net and change no other figure of the
+table, so the figures marked run 17 stand for run 21 too. The figures marked run 17 come from `make signoff` at commit 10bfbab (frozen
 RTL of commit 31fb746), 8 threads, on a machine of 15 cores and 47 GB with
 no swap, from the tree stage on, in a copy of run 15's folder, whose stages
 up to placement run 15 built from an empty folder at commit 3668abf. Run
@@ -97,7 +93,9 @@ routing.
   machine (23 min 25 s for commit 1aece4d before the change). The flow
   part is the longest: synthesis 7.0 min, floorplan to scan 5.1 min and
   the stopped placement stage 10.9 min, since the timing-driven global
-  placement, with its two repair rounds, is most of the placement stage;
+  placement, with its two repair rounds, is most of the placement stage
+  (run 20's trace: the two single-threaded repair rounds took 9.9 of its
+  14 minutes, the Nesterov iterations about 4);
 - the shift tree stage still times the shift mode without the registers
   behind the div2 and div4 clock gates (the kit's ICG arcs are conditional
   on the test enable), which the later stages and the sign-off time. Run 16
