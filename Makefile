@@ -9,11 +9,12 @@ export THREADS
 include flow/flow.mk
 include flow/views.mk
 include flow/unit_size.mk
+include flow/census.mk
 
 .PHONY: all ci check ci-function ci-flow ci-four-state ci-divider-phase bench model signoff early \
   four-state four-state-bad divider-phase divider-phase-bad check-clocks check-clocks-bad check-clocks-bad-late \
   check-clocks-bad-exceptions scan-shift scan-shift-bad views own-checks ci-fc-tx fc-tx-checks fc-tx-checks-bad \
-  signoff-run own-checks-views figure
+  signoff-run own-checks-views figure layout-reports paths congestion-figure
 
 all: gds views
 
@@ -257,7 +258,34 @@ signoff: gds
 	status=0; \
 	$(MAKE) -k -j 2 signoff-run own-checks-views || status=1; \
 	$(MAKE) views-check-sdc || status=1; \
+	$(MAKE) -k layout-reports || status=1; \
 	exit $$status
+
+# Reports of the signed-off layout for its run record: the cell census with
+# the sign-off's power by group (after the sign-off, whose table of
+# instances it reads), its failing case, and the worst paths of each mode at
+# both corners
+layout-reports: census census-bad paths congestion-figure
+
+# Picture of the global route's congestion (flow/congestion_figure.tcl),
+# in a GUI session of its own, offscreen
+CONGESTION_FIGURE := build/figures/groute_congestion.png
+congestion-figure: $(CONGESTION_FIGURE)
+$(CONGESTION_FIGURE): $(FLOW_DIR)/5_1_groute.odb $(FLOW_DIR)/platform.tcl flow/congestion_figure.tcl
+	@mkdir -p build/figures
+	$(STAGE_ENV) CONGESTION_OUT=$(CURDIR)/$@ openroad -gui -no_init -no_splash -threads $(THREADS) \
+	  flow/congestion_figure.tcl > build/figures/congestion.log 2>&1 || { tail -20 build/figures/congestion.log; exit 1; }
+	@tail -1 build/figures/congestion.log
+
+# Worst paths of the final layout (flow/path_report.tcl), one session for
+# each mode and corner
+PATH_REPORTS := $(foreach run,func_slow func_fast shift_slow shift_fast,build/paths/$(run).rpt)
+build/paths/%.rpt: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/platform.tcl flow/path_report.tcl
+	@mkdir -p build/paths
+	$(STAGE_ENV) FLOW_CORNERS=$(word 2,$(subst _, ,$*)) PATH_MODE=$(word 1,$(subst _, ,$*)) PATH_OUT=$(CURDIR)/$@ \
+	  $(OPENROAD) flow/path_report.tcl > build/paths/$*.log 2>&1 || { tail -20 build/paths/$*.log; exit 1; }
+
+paths: $(PATH_REPORTS)
 
 # The run records its main figures in runs/signoff.csv, to be committed with
 # the layout's records.
@@ -271,5 +299,6 @@ own-checks-views: $(FLOW_DIR)/6_final.gds
 	exit $$status
 
 # Scale the finish stage's picture of the layout for the README
-figure: $(FLOW_DIR)/6_final.odb
+figure: $(FLOW_DIR)/6_final.odb $(CONGESTION_FIGURE)
 	convert $(FLOW_DIR)/reports/6_final.png -resize 600x doc/figures/route.png
+	cp $(CONGESTION_FIGURE) doc/figures/groute_congestion.png

@@ -6,6 +6,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Order the scan chains again on the detailed placement
+# The scan stage ordered them on a rough global placement; this shortens the
+# chain wires before the tree builder and the repairs see them.
+source flow/scan_order.tcl
+reorder_chains location $flow_dir/reports/4_1_scan_order_placed.rpt
+
 # Estimate clock wires on M5, where the tree is routed
 # The platform's default of 51 ohm/um is the M2 figure and makes every tree
 # deeper than it needs to be.
@@ -351,5 +357,12 @@ foreach cell {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} {
     dict set steps $cell [expr {$gained / $count}]
   }
 }
+
+# Order the scan chains by clock leaf
+# A chain link whose two registers hang on one leaf sees almost no skew in
+# the shift mode, where a link between two leaves pays their skew in hold
+# buffers. Each chain now takes the registers of a leaf one after another,
+# and the leaves in the order of a walk down the tree.
+reorder_chains leaf $flow_dir/reports/4_1_scan_chains.rpt
 
 write_db $flow_dir/4_1_tree.odb

@@ -11,10 +11,15 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_worst_slack -min
 
-# Repair hold with the same margin as at the slow corner
+# Repair hold with this corner's margin (flow/hold_margins.tcl), the scan
+# inputs left to the shift hold stages and the HB delay cells allowed
+source flow/hold_margins.tcl
+skip_scan_input_hold
+allow_delay_cells
+set margin [hold_margin func fast]
 set hold_before [llength [get_cells -quiet hold*]]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 10
-puts "hold buffers at the fast corner: $hold_before before, [llength [get_cells -quiet hold*]] after"
+repair_timing -hold -hold_margin $margin -max_buffer_percent 10
+puts "hold buffers at the fast corner, margin $margin ps: $hold_before before, [llength [get_cells -quiet hold*]] after"
 detailed_placement
 check_placement -verbose
 

@@ -19,12 +19,15 @@ repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 40 -repair_tns 100
 
 # Repair hold at the slow corner
-# The margin covers the change from estimated to extracted wires and the
-# fc_rx inputs' misses at sign-off on run 8 (2.8 ps at this corner, 7.8 ps at
-# the fast one).
+# The margin is derived in flow/hold_margins.tcl. The scan inputs are left to
+# the shift hold stages, and the HB delay cells are allowed.
+source flow/hold_margins.tcl
+skip_scan_input_hold
+allow_delay_cells
+set margin [hold_margin func slow]
 set hold_before [llength [get_cells -quiet hold*]]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 10
-puts "hold buffers at the slow corner: $hold_before before, [llength [get_cells -quiet hold*]] after"
+repair_timing -hold -hold_margin $margin -max_buffer_percent 10
+puts "hold buffers at the slow corner, margin $margin ps: $hold_before before, [llength [get_cells -quiet hold*]] after"
 detailed_placement
 check_placement -verbose
 

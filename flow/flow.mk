@@ -33,11 +33,15 @@ $(foreach stage,floorplan macros pins pdn scan place cts,\
   $(eval INPUTS_$(stage) := $(call STAGE_INPUTS,$(stage))))
 $(foreach stage,cts_repair cts_hold groute droute eco finish,\
   $(eval INPUTS_$(stage) := $(call STAGE_INPUTS,$(stage)) flow/open_tree.tcl))
+INPUTS_cts_repair += flow/hold_margins.tcl
+INPUTS_cts_hold += flow/hold_margins.tcl
 
+INPUTS_cts += flow/scan_order.tcl
 INPUTS_eco += flow/ring_delay.tcl flow/parasitics.tcl
 SHIFT_INPUTS := flow/open_shift.tcl flow/ring_delay.tcl flow/parasitics.tcl constraints/twa_top.shift.sdc
 INPUTS_shift_tree := flow/shift_tree.tcl $(SHIFT_INPUTS)
 SHIFT_LATE_INPUTS := flow/shift_session.tcl flow/parasitics.tcl constraints/twa_top.shift.sdc
+INPUTS_shift_hold := flow/shift_hold.tcl flow/hold_margins.tcl $(SHIFT_LATE_INPUTS)
 INPUTS_groute_shift := flow/groute_shift.tcl flow/shift_buffers.tcl $(SHIFT_LATE_INPUTS)
 INPUTS_shift_report := flow/shift_report.tcl $(SHIFT_LATE_INPUTS)
 
@@ -108,8 +112,17 @@ $(FLOW_DIR)/3_1_gplace.odb: $(FLOW_DIR)/2_5_scan.odb $(STAMP_DIR)/place.sha
 $(FLOW_DIR)/4_1_tree.odb: $(FLOW_DIR)/3_place.odb $(STAMP_DIR)/cts.sha
 	$(call RUN_STAGE,cts)
 
-$(FLOW_DIR)/4_2_shift.odb: $(FLOW_DIR)/4_1_tree.odb $(STAMP_DIR)/shift_tree.sha
+$(FLOW_DIR)/4_2_ring.odb: $(FLOW_DIR)/4_1_tree.odb $(STAMP_DIR)/shift_tree.sha
 	$(call RUN_STAGE,shift_tree)
+
+# Shift-mode hold repair, slow corner first, then fast, each alone
+$(FLOW_DIR)/4_2_shift_slow.odb: $(FLOW_DIR)/4_2_ring.odb $(STAMP_DIR)/shift_hold.sha
+	export FLOW_CORNERS=slow SHIFT_IN=4_2_ring.odb SHIFT_OUT=4_2_shift_slow.odb; \
+	  $(call RUN_STAGE,shift_hold,,,shift_hold_slow)
+
+$(FLOW_DIR)/4_2_shift.odb: $(FLOW_DIR)/4_2_shift_slow.odb $(STAMP_DIR)/shift_hold.sha
+	export FLOW_CORNERS=fast SHIFT_IN=4_2_shift_slow.odb SHIFT_OUT=4_2_shift.odb; \
+	  $(call RUN_STAGE,shift_hold,,,shift_hold_fast)
 
 # Setup and slow-corner hold, then fast-corner hold, each with its corner alone
 $(FLOW_DIR)/4_3_setup.odb: $(FLOW_DIR)/4_2_shift.odb $(STAMP_DIR)/cts_repair.sha

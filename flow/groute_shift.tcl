@@ -31,9 +31,13 @@ set port_margin 30.0
 puts "before the shift hold buffers ($corner):"
 report_worst_slack -min
 
-# One buffer at a time in front of each SI pin below the margin, up to four
-# rounds. A pin of another kind below the margin is listed; one below zero
-# stops the stage.
+# One buffer at a time in front of each SI pin or SRAM input below the
+# margin, up to four rounds. The SRAM inputs share their paths with the func
+# mode, where every one of them had at least 103 ps of setup slack at the
+# slow corner on run 22's global routes, and their hold moved most from the
+# placement estimates to the global routes (up to 16 ps worse, at the
+# exchange SRAMs' pins). A pin of another kind below the margin is listed;
+# one below zero stops the stage.
 set buffers [dict create]
 init_placer
 for {set round 1} {$round <= 4} {incr round} {
@@ -45,14 +49,18 @@ for {set round 1} {$round <= 4} {incr round} {
     set slack [get_property $path slack]
     set from_port [get_property [get_property $path startpoint] is_port]
     if {$slack >= ($from_port ? $port_margin : $margin)} continue
-    if {![regexp {^(.*)/SI$} $name -> flop]} {
+    if {[regexp {^(.*)/SI$} $name -> flop]} {
+      set pin SI
+    } elseif {[regexp {^(.*\.u_macro)/((addr|wd|we|ce)_in)(\[\d+\])?$} $name -> flop base - index]} {
+      set pin $base$index
+    } else {
       lappend others [list $name $slack]
       continue
     }
     puts [format "round %d: %s at %.1f ps from %s" $round $name $slack \
       [get_full_name [get_property $path startpoint]]]
-    add_shift_buffers $flop 1
-    dict incr buffers $flop
+    add_shift_buffers $flop 1 $pin
+    dict incr buffers [expr {$pin eq "SI" ? $flop : "$flop/$pin"}]
     incr added
   }
   if {!$added} break

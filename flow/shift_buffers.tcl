@@ -14,9 +14,11 @@ proc write_shift_buffers {buffers file} {
   puts "[dict size $buffers] flops with shift hold buffers written to $file"
 }
 
-# Put count buffers in front of the flop's SI pin, each next to the flop
-# This runs before detailed routing: the nets have global routes only.
-proc add_shift_buffers {flop count} {
+# Put count buffers in front of a pin, SI by default, each next to it
+# A flop's buffers stand at its corner, an SRAM's at the pin, from where the
+# legalizer moves them out of the macro to the nearest free site. This runs
+# before detailed routing: the nets have global routes only.
+proc add_shift_buffers {flop count {pin SI}} {
   set block [ord::get_db_block]
   # The database keeps a backslash before each bracket of a flat name
   set inst [$block findInst $flop]
@@ -24,20 +26,29 @@ proc add_shift_buffers {flop count} {
     set inst [$block findInst [regsub -all {([][])} $flop {\\\1}]]
   }
   if {$inst eq "NULL"} {
-    error "shift hold buffer: no flop $flop"
+    error "shift hold buffer: no instance $flop"
   }
-  set iterm [$inst findITerm SI]
+  set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
-    error "shift hold buffer: $flop has no SI pin"
+    error "shift hold buffer: $flop has no $pin pin"
   }
-  set box [$inst getBBox]
   set dbu [[$block getTech] getDbUnitsPerMicron]
-  set x [expr {double([$box xMin]) / $dbu}]
-  set y [expr {double([$box yMin]) / $dbu}]
+  if {[[$inst getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found px py
+    if {!$found} {
+      error "shift hold buffer: no location for $flop/$pin"
+    }
+    set x [expr {double($px) / $dbu}]
+    set y [expr {double($py) / $dbu}]
+  } else {
+    set box [$inst getBBox]
+    set x [expr {double([$box xMin]) / $dbu}]
+    set y [expr {double([$box yMin]) / $dbu}]
+  }
   for {set i 0} {$i < $count} {incr i} {
     # insert_buffer appends a number to the names given, which keeps them apart
     set name shift_hold_$::corner
-    insert_buffer -buffer_cell $::shift_buffer_cell -load_pins [get_pins [regsub -all {([][])} $flop/SI {\\\1}]] \
+    insert_buffer -buffer_cell $::shift_buffer_cell -load_pins [get_pins [regsub -all {([][])} $flop/$pin {\\\1}]] \
       -location [list $x $y] -buffer_name $name -net_name ${name}_net
   }
 }

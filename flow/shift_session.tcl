@@ -88,7 +88,9 @@ source flow/parasitics.tcl
 # parasitics "extracted" the routed wires are extracted; with
 # "global_routing" the global routes kept in the database are loaded by an
 # incremental global route, which stays open for the caller to end, and the
-# parasitics are estimated from them.
+# parasitics are estimated from them; with "placement" they are estimated
+# from the placement, clock nets on M5 as in the tree stage; with "spef:FILE"
+# the file is read.
 proc open_shift_late {odb {edits {}} {parasitics extracted}} {
   puts "== reading $odb in the shift mode, $::corner corner alone"
   read_db $::flow_dir/$odb
@@ -108,6 +110,12 @@ proc open_shift_late {odb {edits {}} {parasitics extracted}} {
     set_global_routing_layer_adjustment M4-M7 0.20
     global_route -start_incremental
     estimate_parasitics -global_routing
+  } elseif {$parasitics eq "placement"} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  } elseif {[string match spef:* $parasitics]} {
+    read_spef -corner $::corner [string range $parasitics 5 end]
   } else {
     error "open_shift_late: unknown parasitics '$parasitics'"
   }

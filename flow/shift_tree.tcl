@@ -93,19 +93,6 @@ puts $line
 puts $report $line
 close $report
 
-# Repair hold in the shift mode at both corners
-# The shift mode has the scan clock alone, so both corners can be loaded.
-# Most misses are on the chains' links from one flop's output to the next
-# one's scan input, which the func mode's repair would also see with scan_en
-# free. A trial on the landing commit's placement took 9,740 buffers.
-report_worst_slack -min
-set hold_before [llength [get_cells -quiet hold*]]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 10
-puts "hold buffers in the shift mode: $hold_before before, [llength [get_cells -quiet hold*]] after"
-
-detailed_placement
-estimate_parasitics -placement
-report_worst_slack -min
-report_worst_slack -max
-
-write_db $flow_dir/4_2_shift.odb
+# The shift mode's hold is repaired by the shift hold stage that follows
+# (flow/shift_hold.tcl), one corner a session, with the gated registers timed.
+write_db $flow_dir/4_2_ring.odb

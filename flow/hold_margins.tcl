@@ -1,0 +1,68 @@
+# Hold repair margins before detailed routing, in ps, by mode and corner
+#
+# The hold repairs of the setup, hold and shift hold stages time the wires by
+# placement estimates. Each margin is the slack that the sign-off asks at its
+# corner plus the worsening of hold slack from the placement estimates to the
+# extracted route, measured endpoint by endpoint on the release layout's
+# netlist before detailed routing (run 22: flow/hold_drift.tcl on
+# 5_1_shift.odb and 5_2_route.odb, flow/hold_drift_report.tcl):
+#
+#   corner  mode   endpoints  worsening seen by 1 in 100 / 1 in 1000
+#   fast    func   39,560     3.7 / 7.1 ps   (endpoints under 30 ps)
+#   fast    shift  39,732     3.7 / 7.5 ps   (endpoints under 30 ps)
+#   slow    func   52,970     5.5 / 11.6 ps  (endpoints under 100 ps)
+#   slow    shift  53,081     5.9 / 23.0 ps  (endpoints under 100 ps)
+#
+# At the fast corner the aim is 8 ps, since the chip times the block flat,
+# and the ECO's threshold swaps can mend a few tens of endpoints only, so the
+# margin covers all but 1 endpoint in 1000: 8 + 7.5, rounded up to 16 ps in
+# both modes. At the slow corner the sign-off asks 0 ps and the release had
+# +21.8 ps there, so the margin covers all but 1 in 100: 5.9, rounded up to
+# 6 ps in both modes (its 1-in-1000 tail in the shift mode is the ring's
+# registers, up to 31.6 ps worse, whose scan clock comes through the ring
+# delay chain sized on the placement estimates). The endpoints that drift further are left to
+# the shift hold stage at global route (scan inputs and SRAM inputs) and to
+# the ECO's threshold swaps.
+set hold_margins [dict create \
+  func,slow  6.0 \
+  func,fast  16.0 \
+  shift,slow 6.0 \
+  shift,fast 16.0]
+
+proc hold_margin {mode corner} {
+  if {![dict exists $::hold_margins $mode,$corner]} {
+    error "no hold margin for the $mode mode at the $corner corner"
+  }
+  return [dict get $::hold_margins $mode,$corner]
+}
+
+# Delay cells for the hold repairs
+# Synthesis and the other repairs bar every *xp* cell, and with it the kit's
+# HB delay cells. On the release run's database before the hold stage, the
+# fast corner's func-mode repair had 322 SRAM write-data pins to mend by 37 ps
+# each on average (worst -44.5 ps) and 536 div4 data pins by 14 ps each
+# (flow/hold_endpoints.tcl), several buffers' delay on one path; the same
+# repair with the RVT HB cells allowed took 3,503 HB4xp67 cells where it had
+# taken 4,501 BUFx2 (run 22). The hold repairs alone may use them; the slew
+# repair at global route and the sign-off's slew limit still hold them.
+proc allow_delay_cells {} {
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+}
+
+# Leave the scan inputs out of a func-mode hold repair
+# The flow's func-mode sessions leave scan_en free (flow/open.tcl), so they
+# time the chain links too, with the func mode's clocks. The sign-off's func
+# mode holds scan_en at 0, where no SI pin is read; the shift hold stages
+# repair the links in the shift mode's own timing, with the gated registers
+# (flow/shift_hold.tcl). Timed in both, a link got buffers from whichever
+# view saw it worse: 2,495 SI pins were below the hold stage's margin on the
+# release run. Only the hold check of the SI pins is left out, and only in
+# the func-mode repair sessions; setup and the sign-off are unchanged.
+proc skip_scan_input_hold {} {
+  set pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SI"]
+  if {![llength $pins]} {
+    error "skip_scan_input_hold: no SI pins found"
+  }
+  set_false_path -hold -to $pins
+  puts "hold of [llength $pins] SI pins left to the shift mode's stages"
+}
