@@ -45,10 +45,16 @@ proc add_shift_buffers {flop count {pin SI}} {
     set x [expr {double([$box xMin]) / $dbu}]
     set y [expr {double([$box yMin]) / $dbu}]
   }
+  # The timer's name of the pin: the instance's brackets escaped, a bus
+  # pin's index not (an escaped index finds no SRAM pin)
+  set load [get_pins -quiet "[regsub -all {([][])} $flop {\\\1}]/$pin"]
+  if {[llength $load] != 1} {
+    error "shift hold buffer: the timer finds [llength $load] pins for $flop/$pin"
+  }
   for {set i 0} {$i < $count} {incr i} {
     # insert_buffer appends a number to the names given, which keeps them apart
     set name shift_hold_$::corner
-    insert_buffer -buffer_cell $::shift_buffer_cell -load_pins [get_pins [regsub -all {([][])} $flop/$pin {\\\1}]] \
+    insert_buffer -buffer_cell $::shift_buffer_cell -load_pins $load \
       -location [list $x $y] -buffer_name $name -net_name ${name}_net
   }
 }
