@@ -68,6 +68,7 @@ foreach {stage file} $stages {
   set count 0
   foreach line [read_list $file] {
     if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[lindex $line 0] in {link head}} continue
     if {[lindex $line 0] ne "inst" || [llength $line] != 3} {
       fail "$file: unparsed line: $line"
     }
@@ -126,12 +127,14 @@ proc kind_of {stage name master} {
       if {[regexp {^(input|output)\d+$} $name] || $name eq "test_mode_buffer"} {
         return port_buffer
       }
-      if {!$hold && [is_buffer $master]} {
+      if {!$hold && ([is_buffer $master] || [regexp {^clone\d+$} $name])} {
         return repair_place
       }
     }
     tree {
-      if {[is_buffer $master] && !$hold} {
+      # Tree buffers, and the tree builder's dummy loads (clkload*, clock
+      # inverters that balance a leaf)
+      if {([is_buffer $master] || [string match clkload* $name]) && !$hold} {
         return clock_tree
       }
     }
@@ -162,7 +165,7 @@ proc kind_of {stage name master} {
       if {$hold} {
         return hold_setup_func_slow
       }
-      if {[is_buffer $master]} {
+      if {[is_buffer $master] || [regexp {^clone\d+$} $name]} {
         return repair_setup
       }
     }
@@ -175,7 +178,7 @@ proc kind_of {stage name master} {
       if {$hold} {
         return hold_groute_func_slow
       }
-      if {[is_buffer $master]} {
+      if {[is_buffer $master] || [regexp {^clone\d+$} $name]} {
         return repair_groute
       }
     }
@@ -211,6 +214,8 @@ foreach line [read_list $final] {
       set kind [kind_of [dict get $first $name] $name $master]
       dict incr kinds $kind
       dict set kind_of_cell $name $kind
+      # The sign-off's tables name cells without the database's backslashes
+      dict set kind_of_cell [string map {\\ ""} $name] $kind
       if {$kind ni {tap filler decap sram}} {
         incr standard
         if {[string match *_SL $master]} {
@@ -252,9 +257,9 @@ set labels {
   hold_groute_func_slow "hold buffers: global route, func mode, slow corner"
   hold_groute_shift_slow "hold buffers: global route, shift mode, slow corner"
   hold_groute_shift_fast "hold buffers: global route, shift mode, fast corner"
-  repair_place "other repair buffers: placement"
-  repair_setup "other repair buffers: setup stage"
-  repair_groute "other repair buffers: global route"
+  repair_place "other repair buffers and gate clones: placement"
+  repair_setup "other repair buffers and gate clones: setup stage"
+  repair_groute "other repair buffers and gate clones: global route"
   port_buffer "port buffers"
 }
 set hold_total 0
@@ -320,7 +325,7 @@ if {$power_table ne ""} {
   set lines [read_list $power_table]
   set header [split [lindex $lines 0] "\t"]
   foreach column {instance internal switching leakage total} {
-    set at [lsearch -glob $header "$column*"]
+    set at [lsearch -exact $header [expr {$column eq "instance" ? $column : "${column}_w"}]]
     if {$at < 0} {
       fail "$power_table has no column $column in its header: $header"
     }
@@ -338,12 +343,7 @@ if {$power_table ne ""} {
     set fields [split $line "\t"]
     set name [lindex $fields $col(instance)]
     if {![dict exists $kind_of_cell $name]} {
-      # The power table may quote bracketed names differently
-      set plain [string map {\\ ""} $name]
-      if {![dict exists $kind_of_cell $plain]} {
-        fail "power table instance $name is not in the final list"
-      }
-      set name $plain
+      fail "power table instance $name is not in the final list"
     }
     set kind [dict get $kind_of_cell $name]
     switch -glob -- $kind {
@@ -358,7 +358,7 @@ if {$power_table ne ""} {
       if {![string is double -strict $value]} {
         fail "$power_table: unparsed $part figure $value for $name"
       }
-      set sum($group,$part) [expr {$sum($group,$part) + $value}]
+      set sum($group,$part) [expr {$sum($group,$part) + 1000.0 * $value}]
     }
     incr rows
   }
@@ -366,19 +366,20 @@ if {$power_table ne ""} {
     fail "$power_table lists no instance"
   }
   puts $out ""
-  puts $out "Power by group from the sign-off's table of $rows instances (units of the table)"
+  puts $out "Power by group in mW from the sign-off's table of $rows instances (power/instances.tsv)"
+  puts $out "(the table leaves out the sign-off's power.macro_mw, which its total adds)"
   puts $out [format "  %-22s %12s %12s %12s %12s" group internal switching leakage total]
   foreach part {internal switching leakage total} {
     set all($part) 0.0
   }
   foreach {group label} $groups {
-    puts $out [format "  %-22s %12.4g %12.4g %12.4g %12.4g" $label $sum($group,internal) $sum($group,switching) \
+    puts $out [format "  %-22s %12.3f %12.3f %12.3f %12.3f" $label $sum($group,internal) $sum($group,switching) \
       $sum($group,leakage) $sum($group,total)]
     foreach part {internal switching leakage total} {
       set all($part) [expr {$all($part) + $sum($group,$part)}]
     }
   }
-  puts $out [format "  %-22s %12.4g %12.4g %12.4g %12.4g" all $all(internal) $all(switching) $all(leakage) $all(total)]
+  puts $out [format "  %-22s %12.3f %12.3f %12.3f %12.3f" all $all(internal) $all(switching) $all(leakage) $all(total)]
 }
 close $out
 puts [string trimright [exec cat $report]]

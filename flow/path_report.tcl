@@ -66,7 +66,7 @@ proc endpoint_table {channel kind count} {
 
 set channel [open $out w]
 puts $channel "Worst paths of 6_final.odb with 6_final.spef, $mode mode, $corner corner (flow/path_report.tcl)"
-puts $channel "Units: ps. Cells: cells on the data path. Data: arrival at the endpoint less the launch clock edge's arrival at the startpoint."
+puts $channel "Units: ps. Cells: cells after the startpoint. Data: delay from the startpoint's output (or input port) to the endpoint, clock-to-output not included."
 close $channel
 if {$corner eq "slow"} {
   set kind max
