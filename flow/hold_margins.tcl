@@ -50,14 +50,17 @@ proc allow_delay_cells {} {
 }
 
 # Leave the scan inputs out of a func-mode hold repair
-# The flow's func-mode sessions leave scan_en free (flow/open.tcl), so they
-# time the chain links too, with the func mode's clocks. The sign-off's func
-# mode holds scan_en at 0, where no SI pin is read; the shift hold stages
-# repair the links in the shift mode's own timing, with the gated registers
-# (flow/shift_hold.tcl). Timed in both, a link got buffers from whichever
-# view saw it worse: 2,495 SI pins were below the hold stage's margin on the
-# release run. Only the hold check of the SI pins is left out, and only in
-# the func-mode repair sessions; setup and the sign-off are unchanged.
+# The func-mode sessions time the chain links too: the flow leaves scan_en
+# free (flow/open.tcl), and even with scan_en held at 0, as in the
+# sign-off's func mode, the timer still checks hold at the SI pins (run 23's
+# func-mode path report at the fast corner lists them). Below the clock
+# multiplexers a link has the same registers, wires and tree in both modes,
+# and the shift hold stages repair the links in the shift mode's timing, with
+# the gated registers (flow/shift_hold.tcl). Repaired in both views, a link
+# got buffers from whichever saw it worse: 2,495 SI pins were below the hold
+# stage's margin on the release run (run 22). Only the hold check of the SI
+# pins is left out, and only in the func-mode repair sessions; setup and the
+# sign-off are unchanged.
 proc skip_scan_input_hold {} {
   set pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SI"]
   if {![llength $pins]} {

@@ -59,9 +59,15 @@ proc scan_order_trace {} {
   for {set index 0} {$index < 8} {incr index} {
     set port [$block findBTerm "scan_out\[$index\]"]
     set start [[$block findBTerm "scan_in\[$index\]"] getNet]
-    # The load on the last register's output that leads to the port
+    # The load that leads to the port alone: step back from the port through
+    # buffers while the buffer's input net has no other load. A buffer whose
+    # input net feeds other pins too also carries the last register's
+    # functional fanout (placement's repair buffers do), and must stay on
+    # that register; run 23 moved such a buffer to the new last register
+    # and changed the function (the sign-off's rtl check found it).
     set tail $port
     set net [$port getNet]
+    set exclusive 1
     while {1} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} {
@@ -69,8 +75,13 @@ proc scan_order_trace {} {
       }
       set inst [$driver getInst]
       if {![string match BUF* [[$inst getMaster] getName]]} break
-      set tail [$inst findITerm A]
-      set net [$tail getNet]
+      set input [$inst findITerm A]
+      set net [$input getNet]
+      if {$exclusive && [llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
+        set tail $input
+      } else {
+        set exclusive 0
+      }
     }
     set flops {}
     lassign [scan_order_source $net] kind source
@@ -316,9 +327,50 @@ proc scan_order_prune {candidates} {
 
 # Reorder the chains; mode is location (detailed placement) or leaf (after
 # the clock trees). Writes the order and a summary to the report named.
+# The source of every input pin of a cell that is not a buffer, SI pins
+# aside, and of every output port but scan_out, past buffers: a list of pin
+# and source names, for the check that the reorder changes no function
+proc scan_order_source_name {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "port [lsort [lmap b [$net getBTerms] {$b getName}]]"
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]/[[$driver getMTerm] getName]
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return "open input of [$inst getName]"
+    }
+  }
+}
+proc scan_order_drivers {} {
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach inst [$block getInsts] {
+    if {[string match BUF* [[$inst getMaster] getName]]} continue
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal] || [[$term getMTerm] getName] eq "SI"} continue
+      set net [$term getNet]
+      if {$net eq "NULL"} continue
+      lappend drivers [list [$inst getName]/[[$term getMTerm] getName] [scan_order_source_name $net]]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    lappend drivers [list port:[$bterm getName] [scan_order_source_name $net]]
+  }
+  return $drivers
+}
+
 proc reorder_chains {mode report} {
   set block [ord::get_db_block]
   set chains [scan_order_trace]
+  set drivers_before [scan_order_drivers]
 
   # Pool the chains by domain, keeping their order and lengths
   set domains [dict create]
@@ -433,6 +485,29 @@ proc reorder_chains {mode report} {
   }
   set pruned [scan_order_prune [lsort -unique $pruned_candidates]]
 
+  # Check that no pin but an SI pin, and no port but scan_out, is fed from
+  # another cell or port than before, past buffers
+  set drivers_after [dict create]
+  foreach entry [scan_order_drivers] {
+    dict set drivers_after [lindex $entry 0] [lindex $entry 1]
+  }
+  set changed 0
+  foreach entry $drivers_before {
+    set pin [lindex $entry 0]
+    if {![dict exists $drivers_after $pin]} {
+      error "scan order: pin $pin is gone after the reorder"
+    }
+    if {[dict get $drivers_after $pin] ne [lindex $entry 1]} {
+      if {$changed < 5} {
+        puts "scan order: $pin was fed from [lindex $entry 1], now from [dict get $drivers_after $pin]"
+      }
+      incr changed
+    }
+  }
+  if {$changed} {
+    error "the scan reorder changed the source of $changed pins other than SI pins"
+  }
+
   # Check the result by tracing it again
   set traced [scan_order_trace]
   foreach chain $new_chains traced_chain $traced {
@@ -453,8 +528,9 @@ proc reorder_chains {mode report} {
     set chain_same [scan_order_same_leaf $flops]
     incr same $chain_same
     incr same_before [dict get $chain same_before]
+    set root_driver [[[$block findNet [dict get $chain root]] getFirstOutput] getInst]
     puts $channel [format "chain %d domain %s flops %d link length %.0f um (was %.0f) same-clock-net links %d of %d (was %d) first %s last %s" \
-      [dict get $chain index] [dict get $chain root] $count [scan_order_length $flops] [dict get $chain before] \
+      [dict get $chain index] [$root_driver getName] $count [scan_order_length $flops] [dict get $chain before] \
       $chain_same [expr {$count - 1}] [dict get $chain same_before] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
   }
   set line [format "total link length %.0f um (was %.0f); links within one clock net %d of %d (was %d); %d buffers left without load removed" \
