@@ -274,3 +274,27 @@ the flow's own timing with both corners loaded.
      - 0
      - 0 after 4 passes, router peak 26.8 GB; SIGNOFF PASS, 28 checks
      - ``r21-eco-hold-margin-signoff.rst``
+   * - 22
+     - commit 31fb746; flow of commit c441ca2 (the release) on a new machine (AMD EPYC, 15 cores, 47 GB, no swap), from an empty build folder
+     - GDS, and the sign-off's power check alone; trials A and B at global route from its placement
+     - 153,142
+     - 169,335 (15,443 hold buffers)
+     - not read
+     - +8.5, worst of the three clocks (ECO, func, slow corner)
+     - 0 (extracted, after the ECO)
+     - routed database with run 20's md5; power 79.729 mW
+     - 0
+     - 0 after 4 passes, router 51 min, largest resident set 27.4 GB; no full sign-off
+     - ``r22-release-baseline.rst``
+   * - 23
+     - commit 31fb746; flow of commit f7816f6 (scan chains by clock leaf, shift hold per corner, margins 16/6 ps, HB cells), from an empty build folder
+     - sign-off: SIGNOFF FAIL on equiv and rtl (a buffer shared with function moved by the reorder) and shift hold at SS
+     - 153,142
+     - 162,852 (8,948 hold buffers)
+     - not read
+     - +2.0, worst of the three clocks (sign-off, func, slow corner)
+     - 0 (extracted, after the ECO)
+     - func +8.3 ps fast, +24.9 ps slow; shift +6.6 ps fast, -5.6 ps slow (each corner alone)
+     - 0
+     - 0 after 6 passes, router peak 27.1 GB; power 79.420 mW
+     - ``r23-scan-order-attempt1.rst``

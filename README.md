@@ -32,6 +32,36 @@ commit bc92021 changes only the ECO's scripts. Runs 18 and 19 had signed
 off the layout before that change from an empty folder. Tag `v1.3` marks
 commit 323d193, and tag `v1.2` commit 10bfbab.
 
+Run 22 rebuilt that release (commit c441ca2) from an empty folder on a new
+machine (AMD EPYC, 15 cores, 47 GB, no swap) in 2 h 01 min, with run 20's
+routed database, and measured it: 15,443 of its 169,335 standard cells are
+hold buffers, drawing 0.57 of its 79.729 mW
+(`runs/r22-release-baseline.rst`). Run 23, the first attempt at taking that
+waste out (commit f7816f6: scan chains ordered by clock leaf, the shift
+mode's hold repaired one corner a session with the gated registers, margins
+from the measured hold drift, HB delay cells), came to 8,948 hold buffers,
+162,852 cells and 79.420 mW, but **failed its sign-off** (equiv and rtl: the
+reorder moved a buffer that also fed function; shift hold -5.6 ps at SS)
+and is no release (`runs/r23-scan-order-attempt1.rst`). Commit bc184e7
+fixes the reorder and makes it stop on any changed function; the flow at
+the head of `main` has not been through a full build. Every figure below is
+the release's.
+
+## Releases
+
+Each release is named by the commit whose flow built its layout; the tags
+are a convenience that a clone may not carry.
+
+| Release | Commit | Run | Verdict | What changed |
+|---|---|---|---|---|
+| 1.0 | 47d4255 | 10 | not signed off: SIGNOFF FAIL (routing, DRC and LVS on an ECO database that had lost the router's patches; shift hold -11.4 ps at two scan inputs) | the first complete layout: timing closed before routing, a converged route, a threshold-voltage ECO |
+| 1.1 | c734532 | 12 | SIGNOFF PASS | shift-mode hold buffers at scan inputs before detailed routing; the ECO writes its database before extraction |
+| 1.2 | 10bfbab (tag v1.2) | 17 | SIGNOFF PASS (runs 18 and 19 rebuilt it from an empty folder) | fanout limit of 32, wide clock leaves cut in the tree stage, detailed route below 40 GB |
+| 1.3 | 323d193 (tag v1.3) | 19 | SIGNOFF PASS | failing cases' logs kept apart, the views' SDCs held to the sign-off record |
+| 1.4 | bc92021 (tag v1.4) | 21 (rebuilt as run 22) | SIGNOFF PASS | the ECO repairs hold to 8 ps |
+
+Run 23 (commit f7816f6) is not a release: SIGNOFF FAIL.
+
 The ECO repairs hold to 8 ps, since the chip times its four instances
 flat and hold inside an ASAP7 block has read 4 to 6 ps worse there than in
 the block alone. Setup keeps a thin margin of +8.5 ps (func, SS).
@@ -79,6 +109,19 @@ routing.
 
 `signoff/pending` is empty: no limit is waived. What stays open:
 
+- the hold buffer and power work (`runs/r22-release-baseline.rst`,
+  `runs/r23-scan-order-attempt1.rst`), one attempt of three made. Its
+  targets against the release, with run 23's figures: hold buffers at most
+  7,722 (run 23: 8,948, missed; trial C at global route with a fast margin
+  of 12 ps: 2,348); standard cells below 169,335 by at least the buffers
+  removed less any added (162,852, met); power below 79.729 mW (79.420,
+  met); setup at SS not below +8.5 ps (+2.0, missed: the route came out at
+  +2.0 and the ECO's setup aim is 1 ps); hold at FF not below +8 ps in both
+  modes (func +8.3, shift +6.6, missed); SIGNOFF PASS (failed: equiv and
+  rtl, fixed in commit bc184e7 but not yet rebuilt; shift hold -5.6 ps at SS
+  from `scan_in[5]` to the ring chain's first register). The flow at the
+  head of `main` carries these changes and has passed no sign-off;
+
 - the ECO repairs slew only by threshold swaps: the driver, and since
   commit 66fb498 the cell ahead of an SLVT buffer or inverter. It cannot
   resize or split a driver, which needs a detailed route of the changed
@@ -96,8 +139,10 @@ routing.
   placement, with its two repair rounds, is most of the placement stage
   (run 20's trace: the two single-threaded repair rounds took 9.9 of its
   14 minutes, the Nesterov iterations about 4);
-- the shift tree stage still times the shift mode without the registers
-  behind the div2 and div4 clock gates (the kit's ICG arcs are conditional
+- in the release's flow, the shift tree stage times the shift mode without
+  the registers behind the div2 and div4 clock gates (since commit f7816f6
+  the shift hold stage repairs them, one corner a session, and only the ring
+  delay's sizing leaves them out; not yet in a signed-off layout) (the kit's ICG arcs are conditional
   on the test enable), which the later stages and the sign-off time. Run 16
   (`runs/r16-shift-tree-probe.rst`) gave it the libraries whose gates pass
   the clock: the ring delay chain stayed at 12 buffers, but the fast
@@ -164,6 +209,8 @@ counts as signed off.
 | `make scan-shift` | Shifts a random pattern through every chain of the final netlist; `make scan-shift-bad` shows it failing |
 | `make eco-slew-bad` | Shows the ECO's stop on slew left over failing, on the ECO's database with the limit lowered to 150 ps (part of the own checks of `make signoff`) |
 | `make eco-hold-bad` | Shows the ECO's stop on a fast-corner hold miss failing, on the ECO's database with every swap and a hold uncertainty of 40 ps (part of the own checks of `make signoff`) |
+| `make census` | Counts the final layout's standard cells by kind and by the stage that inserted them, the SLVT share, the chain links within and across clock leaves, and, after a sign-off, the power by group from the sign-off's instance table (`flow/census.tcl`); `make census-bad` shows it stopping on a hold buffer it cannot place |
+| `make paths`, `make congestion-figure` | The 20 worst endpoints and the worst paths of each mode at both corners from the final SPEF (`flow/path_report.tcl`), and a picture of the global route's congestion (`flow/congestion_figure.tcl`); `make signoff` runs both and the census after the sign-off (`make layout-reports`) |
 | `make model` | Both Murphi models (not in CI) |
 | `make unit-size` | Five synthesis runs that give the size per unit in `doc/unit_size.rst` |
 | `make signoff` | Everything from the checkout to GDS, then the full sign-off run (with `--record`) beside the own checks and the views; it takes hours |
