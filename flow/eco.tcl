@@ -36,12 +36,20 @@ set masters [cell_masters]
 repair_slew_by_swaps
 # A swap to a faster flavour can slow the paths through its inputs a little,
 # so setup is repaired in rounds: run 12's single round left -0.39 ps at an
-# endpoint that had passed before it. Each round aims at 1 ps.
+# endpoint that had passed before it. Each round aims at 9 ps: the release
+# signed off at +8.5 ps at the slow corner, where its route alone had come
+# out at +8.53 ps, and run 23's route came out at +2.04 ps, which an aim of
+# 1 ps left as it was. Its worst 20 endpoints had 7 below 8.5 ps, all on
+# clk_core paths of 10 to 15 cells into u_data_buffer (run 23's path
+# report), and the SLVT share was 4.7% of the 32% allowed. The half ps over
+# 8.5 allows for the sign-off's own extraction and for the check session's
+# setup after the fast corner's hold swaps (flow/eco_check.tcl).
+set ::setup_aim 9.0
 for {set round 1} {$round <= 4} {incr round} {
   set worst [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
-  if {![llength $worst] || [get_property $worst slack] >= 1.0} break
+  if {![llength $worst] || [get_property $worst slack] >= $::setup_aim} break
   puts "setup round $round"
-  repair_setup_by_swaps 1.0
+  repair_setup_by_swaps $::setup_aim
 }
 repair_hold_by_swaps 8
 strip_changed_wires $before

@@ -28,11 +28,13 @@ set keep [swapped_cells $fast_file]
 # setup swaps below, these speed cells up after the fast corner's hold was
 # timed, and no session of the flow times that corner again; the sign-off does.
 repair_slew_by_swaps $keep
+# The same setup aim as flow/eco.tcl
+set ::setup_aim 9.0
 for {set round 1} {$round <= 4} {incr round} {
   set worst [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
-  if {![llength $worst] || [get_property $worst slack] >= 1.0} break
+  if {![llength $worst] || [get_property $worst slack] >= $::setup_aim} break
   puts "setup round $round"
-  repair_setup_by_swaps 1.0 $keep
+  repair_setup_by_swaps $::setup_aim $keep
 }
 report_worst_slack -max
 report_worst_slack -min

@@ -20,14 +20,18 @@ set block [ord::get_db_block]
 
 # Hold margins in ps on SI pins. A path from a flop has 10 ps, for the
 # difference between global routes and extracted wires and the ECO's later
-# threshold swaps. A path from a scan_in port has 30: its input budget counts
+# threshold swaps. A path from a scan_in port has 45: its input budget counts
 # from the register nearest the mean clock arrival, which moves with the
-# estimate of every clock net (on run 10's global routes the slow corner read
-# scan_in[6] at +9.7 ps, where the sign-off read -9.2 ps on the extracted
-# wires), and a buffer more on one of the eight scan inputs costs nothing in
-# the shift mode's 10 ns period.
+# estimate of every clock net, and its wire from the port's buffer can be
+# long. On run 10's global routes the slow corner read scan_in[6] at +9.7 ps,
+# where the sign-off read -9.2 ps on the extracted wires (18.9 ps worse); on
+# run 23's, scan_in[5] at +34.7 ps, where the sign-off read -5.6 ps (40.3 ps
+# worse: 29 ps from its 97 ps of port, buffer and wire, which the extracted
+# wires made 68, and 11 ps from the clocks), and +6.6 ps at the fast corner
+# against the aim of 8. A buffer more on one of the eight scan inputs costs
+# nothing in the shift mode's 10 ns period.
 set margin 10.0
-set port_margin 30.0
+set port_margin 45.0
 puts "before the shift hold buffers ($corner):"
 report_worst_slack -min
 

@@ -13,21 +13,27 @@
 #   slow    func   52,970     5.5 / 11.6 ps  (endpoints under 100 ps)
 #   slow    shift  53,081     5.9 / 23.0 ps  (endpoints under 100 ps)
 #
-# At the fast corner the aim is 8 ps, since the chip times the block flat,
-# and the ECO's threshold swaps can mend a few tens of endpoints only, so the
-# margin covers all but 1 endpoint in 1000: 8 + 7.5, rounded up to 16 ps in
-# both modes. At the slow corner the sign-off asks 0 ps and the release had
-# +21.8 ps there, so the margin covers all but 1 in 100: 5.9, rounded up to
-# 6 ps in both modes (its 1-in-1000 tail in the shift mode is the ring's
-# registers, up to 31.6 ps worse, whose scan clock comes through the ring
-# delay chain sized on the placement estimates). The endpoints that drift further are left to
-# the shift hold stage at global route (scan inputs and SRAM inputs) and to
-# the ECO's threshold swaps.
+# At the fast corner the aim is 8 ps, since the chip times the block flat.
+# Run 23 covered all but 1 endpoint in 1000 (8 + 7.5, rounded up to 16 ps)
+# and its fast shift session put 8,200 delay cells on chain links, most of
+# them links within one clock leaf whose slack on the placement estimates
+# lay between 12 and 16 ps; a trial at 12 ps on the same flow took 1,585. The
+# margin now covers all but 1 endpoint in 100 (8 + 3.7, rounded up to 12 ps
+# in both modes): the fast shift stage at global route then buffers the
+# scan inputs and SRAM inputs that drift further, and the ECO's hold swaps
+# (flow/eco.tcl, to 8 ps on the extracted wires) mend the endpoints that are
+# left. At the slow corner the sign-off asks 0 ps and the
+# release had +21.8 ps there, so the margin covers all but 1 in 100: 5.9,
+# rounded up to 6 ps in both modes (its 1-in-1000 tail in the shift mode is
+# the ring's registers, up to 31.6 ps worse, whose scan clock comes through
+# the ring delay chain sized on the placement estimates; the shift stage at
+# global route gives the ring's scan input paths their own margin,
+# flow/groute_shift.tcl).
 set hold_margins [dict create \
   func,slow  6.0 \
-  func,fast  16.0 \
+  func,fast  12.0 \
   shift,slow 6.0 \
-  shift,fast 16.0]
+  shift,fast 12.0]
 
 proc hold_margin {mode corner} {
   if {![dict exists $::hold_margins $mode,$corner]} {

@@ -230,6 +230,23 @@ proc scan_order_centre {net members} {
   return [list [expr {$sx / $count}] [expr {$sy / $count}] $count]
 }
 
+# The point where a chain's scan input enters it: the cell that drives the
+# first register's SI net (a port buffer, as a rule), or else the input
+# port's pin
+proc scan_order_head_point {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [[$driver getInst] getLocation]
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set box [$bterm getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  error "scan chain head net [$net getName] has no driver and no input port"
+}
+
 # Walk a clock tree depth first: the registers of each leaf one after another
 # by nearest neighbour, and at each level the subtree whose registers' centre
 # lies nearest the point where the walk stands next. Registers outside the
@@ -399,9 +416,14 @@ proc reorder_chains {mode report} {
       }
     }
     if {$mode eq "leaf"} {
+      # The walk starts where the domain's first chain's scan input enters
+      # it, so that the chain's first leaf lies nearest its port. Run 23
+      # started it at the clock root: the ring chain's new first register lay
+      # far from scan_in[5]'s port buffer: port, buffer and wire took 97 ps
+      # at the slow corner on the global routes and 68 ps on the extracted
+      # wires, and that path's hold slack fell from +34.7 ps to -5.6 ps.
       set root_net [$block findNet $root]
-      set first [[$root_net getFirstOutput] getInst]
-      lassign [$first getLocation] x y
+      lassign [scan_order_head_point [dict get [lindex $members 0] head]] x y
       lassign [scan_order_walk $root_net in_pool $x $y] ordered
       if {[llength $ordered] != [llength $pool] || [llength [lsort -unique $ordered]] != [llength $pool]} {
         error "the walk of $root reached [llength $ordered] of its [llength $pool] scan registers"
