@@ -1,6 +1,6 @@
 # Timing ECO on the routed design, slow corner again
-# The fast session's hold swaps slow down cells that setup paths may share,
-# and the slow session never saw them. This session applies them, times the
+# The fast and shift sessions' hold swaps slow down cells that setup paths
+# may share, and the slow session never saw them. This session applies them, times the
 # slow corner again and repairs setup by threshold swaps that leave the hold
 # swaps alone. It then writes every swap of the three sessions for
 # flow/eco_apply.tcl.
@@ -12,7 +12,9 @@ source flow/eco_nets.tcl
 source flow/parasitics.tcl
 
 set fast_file $flow_dir/reports/5_3_eco_swaps_fast.txt
+set shift_file $flow_dir/reports/5_3_eco_swaps_shift.txt
 puts "[apply_swaps $fast_file] fast-corner swaps applied"
+puts "[apply_swaps $shift_file] shift-mode swaps applied"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 annotate_corners 5_3_eco_check
@@ -21,7 +23,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 set masters [cell_masters]
-set keep [swapped_cells $fast_file]
+set keep [concat [swapped_cells $fast_file] [swapped_cells $shift_file]]
 
 # The fast session's hold swaps slow some drivers down, which the slow corner's
 # slew feels most: repair slew again, leaving those swaps alone. Like the
@@ -48,7 +50,7 @@ stop_on_slew
 
 # Every swap, in the order made
 set all {}
-foreach name {slow fast check} {
+foreach name {slow fast shift check} {
   set channel [open $flow_dir/reports/5_3_eco_swaps_$name.txt]
   append all [read $channel]
   close $channel

@@ -11,7 +11,7 @@ source flow/parasitics.tcl
 
 # Apply the swaps of the later sessions
 # The database holds the slow session's swaps already.
-foreach name {fast check} {
+foreach name {fast shift check} {
   set count [apply_swaps $flow_dir/reports/5_3_eco_swaps_$name.txt]
   puts "$count swaps of the $name session applied"
 }

@@ -164,10 +164,11 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_shift.odb $(STAMP_DIR)/droute.sha | $
 # Timing ECO on the routed wires
 # A route stopped early by DROUTE_END_ITER keeps its violations, and the ECO,
 # which patches a clean route, is then left out. The first session edits at
-# the slow corner, the second at the fast corner, the third times the slow
-# corner again after the fast corner's hold swaps, a fourth times the fast
-# corner's hold with every swap, and a fifth session with no extraction
-# applies the threshold swaps to the routed database.
+# the slow corner, the second at the fast corner, the third repairs the shift
+# mode's hold at the fast corner, the fourth times the slow corner again
+# after those hold swaps, a fifth times the fast corner's hold with every
+# swap, and a sixth session with no extraction applies the threshold swaps
+# to the routed database.
 # Two shift-mode sessions, one a corner, time the result.
 ECO ?= 1
 ifeq ($(DROUTE_END_ITER)$(ECO),1)
@@ -182,6 +183,8 @@ INPUTS_eco_hold := flow/eco_hold.tcl flow/eco_nets.tcl flow/parasitics.tcl flow/
 STAMP_VARS_eco_hold = DROUTE_END_ITER=$(DROUTE_END_ITER) ECO=$(ECO)
 STAMP_VARS_eco_route = DROUTE_END_ITER=$(DROUTE_END_ITER) ECO=$(ECO)
 STAMP_VARS_eco_check = DROUTE_END_ITER=$(DROUTE_END_ITER) ECO=$(ECO)
+INPUTS_eco_shift := flow/eco_shift.tcl flow/eco_nets.tcl $(SHIFT_LATE_INPUTS)
+STAMP_VARS_eco_shift = DROUTE_END_ITER=$(DROUTE_END_ITER) ECO=$(ECO)
 
 $(FLOW_DIR)/reports/5_3_shift_timing_%.rpt: $(FLOW_DIR)/5_3_eco.odb $(STAMP_DIR)/shift_report.sha
 	export FLOW_CORNERS=$*; $(call RUN_STAGE,shift_report,,,shift_report_$*)
@@ -202,11 +205,18 @@ else
 	: > $@
 endif
 
-$(FLOW_DIR)/reports/5_3_eco_swaps.txt: $(FLOW_DIR)/reports/5_3_eco_swaps_fast.txt $(STAMP_DIR)/eco_check.sha
+$(FLOW_DIR)/reports/5_3_eco_swaps_shift.txt: $(FLOW_DIR)/reports/5_3_eco_swaps_fast.txt $(STAMP_DIR)/eco_shift.sha
+ifeq ($(RUN_ECO),1)
+	export FLOW_CORNERS=fast; $(call RUN_STAGE,eco_shift)
+else
+	: > $@
+endif
+
+$(FLOW_DIR)/reports/5_3_eco_swaps.txt: $(FLOW_DIR)/reports/5_3_eco_swaps_shift.txt $(STAMP_DIR)/eco_check.sha
 ifeq ($(RUN_ECO),1)
 	export FLOW_CORNERS=slow; $(call RUN_STAGE,eco_check)
 else
-	cat $(FLOW_DIR)/reports/5_3_eco_swaps_slow.txt $< > $@
+	cat $(FLOW_DIR)/reports/5_3_eco_swaps_slow.txt $(FLOW_DIR)/reports/5_3_eco_swaps_fast.txt $< > $@
 endif
 
 # Show the ECO's stop on slew left over failing on a slew limit of 150 ps

@@ -7,7 +7,7 @@ source flow/open_tree.tcl
 open_tree_stage 5_3_eco_edit.odb
 source flow/eco_nets.tcl
 source flow/parasitics.tcl
-foreach name {fast check} {
+foreach name {fast shift check} {
   apply_swaps $flow_dir/reports/5_3_eco_swaps_$name.txt
 }
 define_process_corner -ext_model_index 0 X
