@@ -298,7 +298,8 @@ own-checks-views: $(FLOW_DIR)/6_final.gds
 	$(MAKE) views || status=1; \
 	exit $$status
 
-# Scale the finish stage's picture of the layout for the README
+# Scale the finish stage's picture of the layout for the README, and reduce
+# the congestion picture to 64 colours
 figure: $(FLOW_DIR)/6_final.odb $(CONGESTION_FIGURE)
 	convert $(FLOW_DIR)/reports/6_final.png -resize 600x doc/figures/route.png
-	cp $(CONGESTION_FIGURE) doc/figures/groute_congestion.png
+	convert $(CONGESTION_FIGURE) -colors 64 doc/figures/groute_congestion.png
