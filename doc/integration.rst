@@ -8,10 +8,9 @@ controls and register ring on the north edge. These notes give what you need
 to place, connect, time and check one instance. What the block does at its
 ports is specified in the interface document.
 
-Every measured figure below is from run 17, the layout that ``make signoff``
-built at commit 10bfbab (tag ``v1.2``), and is marked so in its table. That
-layout is signed off (SIGNOFF PASS). Run 18 built it again from an empty
-folder, with the same databases, and ``make views`` builds its views.
+Every measured figure below is from run 25, the layout that ``make signoff``
+built at commit 433e19e (release 1.5), and is marked so in its table. That
+layout is signed off (SIGNOFF PASS), and ``make views`` builds its views.
 Limits are the specification's.
 
 
@@ -26,7 +25,7 @@ dictionary order of their names, from south to north on the east and west
 edges and from west to east on the north edge, so bit 0 of a bus is at the
 southern or western end.
 
-.. list-table:: Outline and pins (run 17)
+.. list-table:: Outline and pins (run 25)
    :header-rows: 1
    :widths: 18 10 8 8 20 36
 
@@ -101,7 +100,7 @@ Keep-out
 The south-east corner of every instance, x 202.74 to 232.74 um and y 0 to
 30 um, is kept free for the chip's process monitor. The block places no cell
 there and draws nothing below M5 there, neither wires nor vias to M5. Its
-supply straps on M5 to M9 cross it, and in run 17 no signal wire does. The
+supply straps on M5 to M9 cross it, and in run 25 no signal wire does. The
 LEF therefore obstructs M5 to M9 over the keep-out and leaves M1 to M4 and the
 implant layers free there. Reach the monitor on M1 to M4 from outside the
 block, across its south or east edge, because the block obstructs every layer
@@ -126,7 +125,7 @@ pin as a sink with this insertion behind it, so that the chip's registers
 that exchange data with the block are balanced against the block's port
 registers, not against the pin.
 
-.. list-table:: Insertion in the Liberty models, rising edge, in ps (run 17)
+.. list-table:: Insertion in the Liberty models, rising edge, in ps (run 25)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -137,25 +136,25 @@ registers, not against the pin.
      - Fast, min to max
    * - ``clk_core``
      - ``func``
-     - 258.8 to 324.3
-     - 206.5 to 256.6
-     - 175.7 to 225.0
+     - 257.6 to 322.7
+     - 205.9 to 253.8
+     - 174.8 to 222.4
    * - ``clk_ring``
      - ``func``
-     - 91.1 to 105.8
-     - 70.5 to 81.7
-     - 59.6 to 69.1
+     - 90.8 to 104.5
+     - 70.2 to 81.1
+     - 59.3 to 68.8
    * - ``scan_clk``
      - ``shift``
-     - 293.8 to 359.5
-     - 229.7 to 279.6
-     - 190.7 to 241.1
+     - 293.5 to 358.7
+     - 229.6 to 277.3
+     - 191.1 to 238.8
 
 In ``shift`` the ring's own tree is far shorter than the core's. The clock
 tree stage therefore builds a delay chain of 12 SLVT buffers
 (``BUFx2_ASAP7_75t_SL``) on the scan input of the ring clock multiplexer,
-which ``func`` does not use. In run 17 the mean arrival at the ring registers
-in ``shift`` is within about 4 ps (slow) and 13 ps (fast) of that at the
+which ``func`` does not use. In run 25 the mean arrival at the ring registers
+in ``shift`` is within about 1 ps (slow) and 15 ps (fast) of that at the
 other registers, against 197 ps and 139 ps without the chain. The range at
 ``scan_clk`` is therefore about as wide as at ``clk_core``.
 
@@ -166,7 +165,7 @@ late value, counted from the ``clk_core`` or ``clk_ring`` pin. The
 specification limits the insertion to 350 ps on core and 420 ps on div2 and
 div4, and the skew to 80 ps within each clock and across each crossing.
 
-.. list-table:: Arrival at the registers in ps, mean and latest (run 17)
+.. list-table:: Arrival at the registers in ps, mean and latest (run 25)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -175,21 +174,21 @@ div4, and the skew to 80 ps within each clock and across each crossing.
      - Typical
      - Fast
    * - ``clk_core``
-     - 287.8, 314.9
-     - 228.1, 254.0
-     - 196.8, 222.3
+     - 290.8, 311.8
+     - 231.0, 251.2
+     - 199.5, 219.6
    * - ``clk_div2``
-     - 301.4, 321.7
-     - 230.4, 247.3
-     - 192.2, 207.6
+     - 301.1, 320.1
+     - 230.2, 245.8
+     - 192.1, 206.8
    * - ``clk_div4``
-     - 293.3, 301.6
-     - 226.5, 234.4
-     - 190.6, 198.2
+     - 291.2, 298.2
+     - 224.6, 231.3
+     - 188.9, 195.4
    * - ``clk_ring``
-     - 114.6, 118.5
-     - 86.0, 89.2
-     - 70.8, 73.7
+     - 113.7, 116.4
+     - 85.5, 88.1
+     - 70.4, 73.1
 
 
 Divided clocks and ``div_sync``
@@ -262,7 +261,7 @@ Port budgets
 Each budget is the delay outside the block, against the mean clock arrival at
 the block's port registers. Every input goes straight to a register and every
 output comes from one. Minimum delays are 0 on every port, and hold at the
-port registers is timed against that. In run 17 every port meets it in both
+port registers is timed against that. In run 25 every port meets it in both
 modes at every corner. Drivers are BUFx2 and loads 4 fF, 8 fF on the east
 edge. ``clk_core``, ``clk_ring`` and ``scan_clk`` are clocks, ``rst_core_n``
 and ``rst_ring_n`` are asynchronous, and ``test_mode`` and ``scan_en`` are
@@ -309,13 +308,15 @@ In ``shift`` hold ``test_mode`` and ``scan_en`` at 1 and both resets at 1.
 ``scan_clk`` (100 MHz) then clocks every scan flop through the block's clock
 multiplexers and both divider gates. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]`` and holds flops of one clock domain only. Each ``scan_in``
-pin drives the input of one buffer (``BUFx2_ASAP7_75t_R``). The scan flops
-have only an inverted output, so each chain inverts from flop to flop, and a
-chain of odd length gives its pattern back inverted. ``make scan-shift``
+pin drives the input of one cell. In run 25 that is a buffer
+(``BUFx2_ASAP7_75t_R``) on ``scan_in[1]`` to ``[5]`` and a hold cell
+(``HB4xp67_ASAP7_75t_R``) on ``scan_in[0]``, ``[6]`` and ``[7]``. The scan
+flops have only an inverted output, so each chain inverts from flop to flop,
+and a chain of odd length gives its pattern back inverted. ``make scan-shift``
 traces each chain's length and polarity from the final netlist and shifts a
 random pattern through all eight.
 
-.. list-table:: Scan chains (run 17)
+.. list-table:: Scan chains (run 25)
    :header-rows: 1
    :widths: 12 20 20 30
 
@@ -371,7 +372,7 @@ block's analysis covers that whole path within the block, so the chip's share
 is what is left for the package and for any chip metal between the bumps and
 the block's M9.
 
-.. list-table:: Power and drop (run 17)
+.. list-table:: Power and drop (run 25)
    :header-rows: 1
    :widths: 50 50
 
@@ -379,13 +380,13 @@ the block's M9.
      - Value
    * - Power on the workload (``func``, typical corner, 1.0 GHz, 19 us of
        sustained traffic)
-     - 79.7 mW, of which SRAMs 21.3 mW and clock network 15.7 mW
+     - 79.3 mW, of which SRAMs 21.3 mW and clock network 15.7 mW
    * - Static drop on VDD
-     - 2.13% (14.9 mV of 0.7 V)
+     - 2.04% (14.3 mV of 0.7 V)
    * - Static drop on VSS
-     - 2.04% (14.3 mV)
+     - 1.97% (13.8 mV)
    * - Left for the chip within 3%
-     - 0.87% on VDD, 0.96% on VSS
+     - 0.96% on VDD, 1.03% on VSS
 
 The SRAM power is the kit's typical-only Liberty figure, raised where needed
 so that each SRAM carries at least the requirements' estimate (3 mW for each
@@ -429,7 +430,7 @@ output folder as ``VIEW_DIR``.
 
 The platform has one set of extraction rules, so the three SPEF files are one
 extraction under three names. Sign-off extracts with the same rules and via
-resistances, and its SPEF of run 17 differed from these only in the date line.
+resistances, and its SPEF of run 25 differed from these only in the date line.
 
 Each timing model is written by ``write_timing_model`` in an OpenROAD session
 that loads that corner's libraries alone, with the SPEF. The typical corner
@@ -452,7 +453,7 @@ changes:
 
 Each session then requires an arc on every port that its mode times (the FC,
 WAN and ring ports and ``div_sync`` in ``func``, the scan ports in ``shift``),
-``wan_rx_sof`` included, and delivers no model that lacks one. In run 17
+``wan_rx_sof`` included, and delivers no model that lacks one. In run 25
 ``wan_rx_sof`` has arcs like the other WAN inputs. ``make
 views-check-arcs-bad`` shows this check failing on a copy of a ``func`` model
 without its WAN arcs.
@@ -477,9 +478,9 @@ all four clocks.
   is none newer, the check says that this comparison was not made, so run
   ``make views`` again after the sign-off run to make it. ``make signoff``
   runs the check again itself once the sign-off has written its report. In
-  run 17, which predates that step, the check did not make this comparison,
-  and both delivered SDCs were compared with the report's SHA-256 values
-  afterwards and match them.
+  run 25 the check made this comparison after the sign-off had written its
+  report. Both delivered SDCs match their files in ``constraints/`` byte for
+  byte and have the SHA-256 values that the report records.
   ``make views-check-sdc-bad`` shows it failing on a copy with one budget
   changed.
 * ``views-check-lef`` compares the LEF with the database: macro name,

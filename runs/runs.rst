@@ -298,3 +298,27 @@ the flow's own timing with both corners loaded.
      - 0
      - 0 after 6 passes, router peak 27.1 GB; power 79.420 mW
      - ``r23-scan-order-attempt1.rst``
+   * - 24
+     - commit 31fb746; flow of commit ef240a7 (fast hold margin 12 ps, leaf order from the scan input, scan-input margin 45 ps at global route, ECO setup aim 9 ps), from an empty build folder
+     - GDS; stopped in its sign-off after the flow's shift report read hold +5.36 ps at FF
+     - 153,142
+     - 156,273 (2,362 hold buffers)
+     - not read
+     - +10.7, worst of the three clocks (ECO, func, slow corner)
+     - 0 (extracted, after the ECO)
+     - func +8.03 ps fast; shift +5.36 ps fast, +13.3 ps slow (flow's reports after the ECO)
+     - 0
+     - 0 after 8 passes, router 49 min, peak 26.2 GB (26.8 GB resident set)
+     - ``r25-hold-buffer-release.rst``
+   * - 25
+     - commit 31fb746; flow of commit 433e19e (a shift-mode ECO session at the fast corner), in run 24's build folder, from the ECO's shift session on
+     - sign-off: SIGNOFF PASS, 28 checks (release 1.5)
+     - 153,142
+     - 156,273 (2,362 hold buffers)
+     - not read
+     - +10.7, worst of the three clocks (sign-off, func, slow corner)
+     - 0 (extracted, after the ECO)
+     - func +8.0 ps fast, +24.0 ps slow; shift +8.0 ps fast, +13.3 ps slow (each corner alone)
+     - 0
+     - power 79.344 mW, IR drop 2.04%
+     - ``r25-hold-buffer-release.rst``

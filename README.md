@@ -9,43 +9,45 @@ does, keeping each stream in order and turning a remote error into a deferred
 error. It is built flat in ASAP7 at 1.0 GHz with seven SRAM macros, a divided
 div2 and div4 clock, an asynchronous register ring and a scan shift mode.
 
-![Routed twa_top](doc/figures/route.png)
+![Routed twa_top](doc/figures/route.png) ![Global-route congestion of twa_top](doc/figures/groute_congestion.png)
 
-The picture is the routed and filled design of run 17
-(`runs/r17-leaf-split-signoff.rst`), built by `make signoff` at commit 10bfbab
-(frozen RTL of commit 31fb746) from run 15's placement, as the finish stage
-draws it, scaled to 600 pixels by `make figure`. The SRAM row stands along
-the south edge in three face-to-face pairs, the login SRAM above the
-exchange pair, and the keep-out fills the south-east corner.
+The left picture is the routed and filled design of run 25
+(`runs/r25-hold-buffer-release.rst`), built by `make signoff` at commit
+433e19e, as the finish stage draws it, scaled to 600 pixels by `make
+figure`. The SRAM row stands along the south edge in three face-to-face
+pairs, the login SRAM above the exchange pair, and the keep-out fills the
+south-east corner. The right picture is the same run's global-route
+congestion (`flow/congestion_figure.tcl` on `5_1_groute.odb`), with the
+SRAMs outlined in white. The global route has no overflow (M2 52.4% and M3
+54.3% used); the SRAMs and the keep-out, whose lower layers are blocked,
+show as full. The worst paths of that run are in
+`runs/r25-paths-func-slow.rpt` (20 worst setup endpoints at SS and the
+worst path of each clock), `runs/r25-paths-func-fast.rpt` and
+`runs/r25-paths-shift-fast.rpt` (worst hold at FF), and its record says
+what limits them.
 
 ## Status
 
-**The current layout is signed off.** Run 21, `make signoff` at commit
-bc92021 on a machine of 15 cores and 47 GB without swap, with sign-off
-version 1.6d, gave **SIGNOFF PASS for `twa_top`: 28 checks passed**
-(frozen, antenna, rebuilt, levels, faults and record not applicable), and
-every own check, failing case and view passed in the same run
-(`runs/r21-eco-hold-margin-signoff.rst`). Its stages up to the routed
-database come from run 20, which built them from an empty folder at commit
-f7bb974 with run 19's figures (`runs/r20-new-machine-rebuild.rst`);
-commit bc92021 changes only the ECO's scripts. Runs 18 and 19 had signed
-off the layout before that change from an empty folder. Tag `v1.3` marks
-commit 323d193, and tag `v1.2` commit 10bfbab.
+**The current layout is signed off.** Run 25, `make signoff` at commit
+433e19e on a machine of 15 cores and 47 GB without swap (AMD EPYC), gave
+**SIGNOFF PASS for `twa_top`: 28 checks passed** (frozen, antenna, rebuilt,
+levels, faults and record not applicable), and every own check, failing
+case, view and layout report passed in the same run
+(`runs/r25-hold-buffer-release.rst`). This is release 1.5. Run 25 ran in
+the build folder of run 24, which had built every stage from an empty
+folder at commit ef240a7; the stage inputs up to the ECO's fast-corner
+session are the same at both commits, so run 25 kept those databases and
+ran the ECO's later sessions, finish, GDS and the sign-off. Commit 433e19e
+itself has not been built from an empty folder.
 
-Run 22 rebuilt that release (commit c441ca2) from an empty folder on a new
-machine (AMD EPYC, 15 cores, 47 GB, no swap) in 2 h 01 min, with run 20's
-routed database, and measured it: 15,443 of its 169,335 standard cells are
-hold buffers, drawing 0.57 of its 79.729 mW
-(`runs/r22-release-baseline.rst`). Run 23, the first attempt at taking that
-waste out (commit f7816f6: scan chains ordered by clock leaf, the shift
-mode's hold repaired one corner a session with the gated registers, margins
-from the measured hold drift, HB delay cells), came to 8,948 hold buffers,
-162,852 cells and 79.420 mW, but **failed its sign-off** (equiv and rtl: the
-reorder moved a buffer that also fed function; shift hold -5.6 ps at SS)
-and is no release (`runs/r23-scan-order-attempt1.rst`). Commit bc184e7
-fixes the reorder and makes it stop on any changed function; the flow at
-the head of `main` has not been through a full build. Every figure below is
-the release's.
+Against release 1.4 (run 22's measurement of it, `runs/r22-release-baseline.rst`),
+release 1.5 carries 2,362 hold buffers instead of 15,443, 156,273 standard
+cells instead of 169,335, and draws 79.344 mW instead of 79.729 mW on the
+workload, with setup at +10.7 ps (SS) and hold at +8.0 ps (FF) in both
+modes. The scan chains are ordered by clock leaf after the trees, the shift
+mode's hold is repaired one corner a session with the gated registers, the
+hold margins come from the measured drift, and the ECO times the shift mode
+too. Every figure below is release 1.5's unless marked otherwise.
 
 ## Releases
 
@@ -59,69 +61,68 @@ are a convenience that a clone may not carry.
 | 1.2 | 10bfbab (tag v1.2) | 17 | SIGNOFF PASS (runs 18 and 19 rebuilt it from an empty folder) | fanout limit of 32, wide clock leaves cut in the tree stage, detailed route below 40 GB |
 | 1.3 | 323d193 (tag v1.3) | 19 | SIGNOFF PASS | failing cases' logs kept apart, the views' SDCs held to the sign-off record |
 | 1.4 | bc92021 (tag v1.4) | 21 (rebuilt as run 22) | SIGNOFF PASS | the ECO repairs hold to 8 ps |
+| 1.5 | 433e19e | 25 (stages up to the ECO from run 24, commit ef240a7) | SIGNOFF PASS | scan chains ordered by clock leaf, shift-mode hold repaired per corner with the gated registers, hold margins from the measured drift, a shift-mode ECO session; 2,362 hold buffers in place of 15,443 |
 
-Run 23 (commit f7816f6) is not a release: SIGNOFF FAIL.
+Run 23 (commit f7816f6) is not a release: SIGNOFF FAIL. Run 24 (commit
+ef240a7) was stopped in its sign-off, since its shift-mode hold at FF read
++5.36 ps in the flow's own report, below the 8 ps aim.
 
-The ECO repairs hold to 8 ps, since the chip times its four instances
-flat and hold inside an ASAP7 block has read 4 to 6 ps worse there than in
-the block alone. Setup keeps a thin margin of +8.5 ps (func, SS).
+The ECO repairs hold to 8 ps in both modes, since the chip times its four
+instances flat and hold inside an ASAP7 block has read 4 to 6 ps worse
+there than in the block alone, and setup to 9 ps at SS by threshold swaps.
+Setup keeps a thin margin of +10.7 ps (func, SS).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 GHz, setup at SS 0.63 V 100 C and hold at SS and FF, 5% OCV, both modes | Sign-off: func setup +8.5 / +217.3 / +298.9 ps and hold +21.8 / +17.2 / +8.1 ps (SS / TT / FF); shift setup over +6.5 ns and hold +8.7 / +8.8 / +8.1 ps (runs 17 to 19: hold +4.3 ps at FF) | run 21, sign-off |
-| Insertion delay | at most 350 ps core, 420 ps div2 and div4, from `clk_core` | 314.9 / 321.7 / 301.6 ps at the slow corner, 222.3 / 207.6 / 198.2 at the fast one, 254.0 / 247.3 / 234.4 typical | run 17, `flow/check_clocks.tcl` |
-| Skew within each clock | at most 80 ps | 41.3 ps core, 32.7 div2, 17.9 div4, 6.6 ring (slow corner; at most 37.3 at the other corners); register clock slew at most 51.3 ps at TT (limit 60) | run 17, `flow/check_clocks.tcl`, sign-off |
-| Skew per crossing | at most 80 ps, per core-div2 and core-div4 crossing | worst register pair 30.3 / 31.5 / 24.5 ps core to div2, 40.8 / 36.1 / 29.5 div2 to core, 18.4 / 17.3 / 13.4 core to div4, 18.5 / 17.5 / 13.8 div4 to core (slow / fast / typical), every connected pair timed | run 17, `runs/r17-crossing-skew.rpt` |
-| Divided clocks balanced | mean arrivals within 20 ps (flow goal) | 310.4 / 314.6 / 304.7 ps core / div2 / div4 after the trees (slow) | run 17, tree stage |
+| Core clock | 1.0 GHz, setup at SS 0.63 V 100 C and hold at SS and FF, 5% OCV, both modes | Sign-off: func setup +10.7 / +207.9 / +293.5 ps and hold +24.0 / +18.5 / +8.0 ps (SS / TT / FF); shift setup over +6.5 ns and hold +13.3 / +11.3 / +8.0 ps (release 1.4: setup +8.5 ps, hold +8.1 ps at FF) | run 25, sign-off |
+| Insertion delay | at most 350 ps core, 420 ps div2 and div4, from `clk_core` | 311.8 / 320.1 / 298.2 ps at the slow corner, 219.6 / 206.8 / 195.4 at the fast one, 251.2 / 245.8 / 231.3 typical | run 25, `flow/check_clocks.tcl` |
+| Skew within each clock | at most 80 ps | 39.4 ps core, 31.7 div2, 14.7 div4, 5.6 ring (slow corner; at most 35.1 at the other corners); register clock slew at most 50.1 ps at TT (limit 60) | run 25, `flow/check_clocks.tcl`, sign-off |
+| Skew per crossing | at most 80 ps, per core-div2 and core-div4 crossing | worst register pair 27.5 / 30.4 / 23.7 ps core to div2, 34.7 / 32.9 / 25.7 div2 to core, 12.5 / 22.0 / 17.3 core to div4, 17.3 / 24.1 / 20.1 div4 to core (slow / fast / typical), every connected pair timed | run 25, `runs/r25-crossing-skew.rpt` |
+| Divided clocks balanced | mean arrivals within 20 ps (flow goal) | 310.4 / 314.6 / 304.7 ps core / div2 / div4 after the trees (slow) | run 24, tree stage |
 | False paths and clock groups among core, div2, div4 | none | none in `constraints/`; the clock check fails any connected pair left untimed | constraints, run 12 |
-| SLVT share | at most 32% of cells | 4.5% of 169,335 standard cells | run 17, `flow/check_clocks.tcl` |
-| Static IR drop | at most 3% per rail | 2.13% (14.9 mV) on the worse rail, fed at 90 bump points a rail (estimate: typical-only SRAM views) | run 17, sign-off |
-| Placed cells | about 155,000 (estimate), limit 310,000, `TAPE_STREAMS` 8 to 24 | 169,335 standard cells in the final layout (taps, fillers and decaps left out), 153,142 synthesized as the sign-off counts them, `TAPE_STREAMS` = 8 | run 17, sign-off |
+| SLVT share | at most 32% of cells | 4.9% of 156,273 standard cells | run 25, `flow/check_clocks.tcl` |
+| Static IR drop | at most 3% per rail | 2.04% (14.3 mV) on the worse rail, fed at 90 bump points a rail (estimate: typical-only SRAM views) | run 25, sign-off |
+| Placed cells | about 155,000 (estimate), limit 310,000, `TAPE_STREAMS` 8 to 24 | 156,273 standard cells in the final layout (taps, fillers and decaps left out), 2,362 of them hold buffers; 153,142 synthesized as the sign-off counts them, `TAPE_STREAMS` = 8 | run 25, sign-off, `make census` |
 | Outline | 232.74 x 255.96 um, fixed at the freeze (die area 59,500 to 59,650 um2) | 232.74 x 255.96 um, 59,572 um2, 53.2% starting utilization with scan flops | run 12 |
-| Routing | M1 to M7 signals, no DRC | global route: no overflow (M2 52.65%, M3 55.71% in run 15); detailed route: 0 violations after 4 passes; sign-off routing, DRC and LVS pass | run 17 |
+| Routing | M1 to M7 signals, no DRC | global route: no overflow (M2 52.42%, M3 54.30%); detailed route: 0 violations after 8 passes; sign-off routing, DRC and LVS pass | runs 24 and 25 |
 | Keep-out | 30 x 30 um in the south-east corner, no cells, no routing below M5 | clear of cells and macros, M1 to M4 blocked; the LEF leaves it free below M5, and the layout has nothing below M5 in it | run 12, `flow/check_floorplan.tcl`, `make views` |
-| Scan | eight chains, no chain across clock domains, shifted in simulation | 30,338 scan flops on 8 chains, one domain each; every chain flushed on the final netlist | run 17, `tests/scan_shift/` |
-| East throughput | at least 126 bits per core cycle | 126.85 | bench `+test=workload`, run 17's sign-off |
-| West throughput | at least 126 bits per core cycle | 127.07 | bench `+test=workload`, run 17's sign-off |
-| Engine rate | at least 1 event per div2 cycle | 1.0 | bench `+test=engine_rate`, run 17's sign-off |
-| Proxied transfer-ready latency | at most 20 core cycles | 16 | bench `+test=latency`, run 17's sign-off |
-| Coverage | 90% of lines and branches | 99.44% of lines, 99.16% of branches | run 17's sign-off |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | run 17's sign-off |
-| Dividers in fixed phase to core after `div_sync` | shown by a short simulation | div4 edges 5 + 4k and div2 edges 3 + 2k core edges after the sampling edge, for a sync in every phase (`make divider-phase`) | Icarus run, run 17's `make signoff` |
-| Control outputs known after reset, four-state | none unknown | none unknown (`make four-state`) | Icarus run, run 17's `make signoff` |
-| Detailed router memory | below 40 GB without swap (flow aim) | 26.8 GB peak at 8 threads (router's log), 27.4 GB maximum resident set of the whole `make signoff` (`/usr/bin/time -v`), no swap on the machine; 0 violations after 4 stepped passes, 57 minutes (runs 18 and 19 from an empty folder: 26.8 GB, 27.4 GB for the whole run, 0 swaps; run 15: the same peak, 7 passes; run 12, stock schedule: 47.8 GB with swap) | runs 17 to 19 |
+| Scan | eight chains, no chain across clock domains, shifted in simulation | 30,338 scan flops on 8 chains, one domain each, ordered by clock leaf (29,317 of 30,330 links within one leaf); every chain flushed on the final netlist | run 25, `tests/scan_shift/` |
+| East throughput | at least 126 bits per core cycle | 126.85 | bench `+test=workload`, run 25's sign-off |
+| West throughput | at least 126 bits per core cycle | 127.07 | bench `+test=workload`, run 25's sign-off |
+| Engine rate | at least 1 event per div2 cycle | 1.0 | bench `+test=engine_rate`, run 25's sign-off |
+| Proxied transfer-ready latency | at most 20 core cycles | 16 | bench `+test=latency`, run 25's sign-off |
+| Coverage | 90% of lines and branches | 99.44% of lines, 99.16% of branches | run 25's sign-off |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | run 25's sign-off |
+| Dividers in fixed phase to core after `div_sync` | shown by a short simulation | div4 edges 5 + 4k and div2 edges 3 + 2k core edges after the sampling edge, for a sync in every phase (`make divider-phase`) | Icarus run, run 25's `make signoff` |
+| Control outputs known after reset, four-state | none unknown | none unknown (`make four-state`) | Icarus run, run 25's `make signoff` |
+| Detailed router memory | below 40 GB without swap (flow aim) | 26.2 GB peak at 8 threads (router's log), 26.8 GB maximum resident set of the routing stage (`/usr/bin/time -v`), no swap on the machine; 0 violations after 8 stepped passes, 49 minutes (release 1.4, runs 18 to 22: 26.8 GB peak, 27.4 GB for the whole `make signoff`, 4 passes; run 12, stock schedule: 47.8 GB with swap) | run 24 |
 | Landing checks | `make check`, aim 20 minutes | passed in 23 min 18 s by `.ci/run` on a clean clone of commit eb84a3e with an empty HOME, the machine otherwise idle (aim missed) | `.ci/run`, 2026-12-23 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in runs 17 to 19 and, with the ECO's hold at 8 ps, in run 21; power 79.7 mW on the workload (run 15, from an empty folder: SIGNOFF FAIL on clock slew) | runs 17 to 21, `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in run 25 (release 1.5), and before it in runs 17 to 19 and 21 (releases 1.2 to 1.4); power 79.3 mW on the workload (run 15, from an empty folder: SIGNOFF FAIL on clock slew; run 23: SIGNOFF FAIL) | run 25, `runs/signoff.csv` |
 
-Run 21's swaps touch no clock net and change no other figure of the
-table, so the figures marked run 17 stand for run 21 too. The figures marked run 17 come from `make signoff` at commit 10bfbab (frozen
-RTL of commit 31fb746), 8 threads, on a machine of 15 cores and 47 GB with
-no swap, from the tree stage on, in a copy of run 15's folder, whose stages
-up to placement run 15 built from an empty folder at commit 3668abf. Run
-18, `make signoff` at commit c782277 from an empty folder, wrote the same
-databases and the same sign-off figures (`runs/r18-empty-folder-signoff.rst`),
-as did run 19 at commit 323d193 (`runs/r19-current-flow-signoff.rst`).
-The figures marked run 12 come from the build of the RTL of commit 31fb746 by
-the flow of commits 1f4ab9e to c734532, with run 10's stages up to global
-routing.
+The figures marked run 25 come from `make signoff` at commit 433e19e
+(frozen RTL of commit 31fb746), 8 threads, on a machine of 15 cores and
+47 GB without swap, in the build folder of run 24, which built every stage
+up to the ECO from an empty folder at commit ef240a7; those marked run 24
+come from that build. The figures marked run 12 come from the build of the
+RTL of commit 31fb746 by the flow of commits 1f4ab9e to c734532, with run
+10's stages up to global routing; the outline and keep-out have not changed
+since.
 
 ## Open items
 
 `signoff/pending` is empty: no limit is waived. What stays open:
 
-- the hold buffer and power work (`runs/r22-release-baseline.rst`,
-  `runs/r23-scan-order-attempt1.rst`), one attempt of three made. Its
-  targets against the release, with run 23's figures: hold buffers at most
-  7,722 (run 23: 8,948, missed; trial C at global route with a fast margin
-  of 12 ps: 2,348); standard cells below 169,335 by at least the buffers
-  removed less any added (162,852, met); power below 79.729 mW (79.420,
-  met); setup at SS not below +8.5 ps (+2.0, missed: the route came out at
-  +2.0 and the ECO's setup aim is 1 ps); hold at FF not below +8 ps in both
-  modes (func +8.3, shift +6.6, missed); SIGNOFF PASS (failed: equiv and
-  rtl, fixed in commit bc184e7 but not yet rebuilt; shift hold -5.6 ps at SS
-  from `scan_in[5]` to the ring chain's first register). The flow at the
-  head of `main` carries these changes and has passed no sign-off;
-
+- the hold buffer and power work is done in release 1.5
+  (`runs/r22-release-baseline.rst`, `runs/r23-scan-order-attempt1.rst`,
+  `runs/r25-hold-buffer-release.rst`), with every target met against
+  release 1.4: hold buffers 2,362 (at most 7,721), standard cells 156,273
+  (below 169,335 by 13,062, the 13,081 hold buffers removed less 19 other
+  repair cells added), power 79.344 mW (below 79.729), setup at SS +10.7 ps
+  (at least +8.5), hold at FF +8.0 ps in both modes (at least +8). What
+  is left: commit 433e19e has not been built from an empty folder (run 25
+  reused run 24's stages up to the ECO, whose inputs are the same), and the
+  sign-off's count of excepted endpoints rose from 286 to 288 with the same
+  17 exceptions, which was not traced;
 - the ECO repairs slew only by threshold swaps: the driver, and since
   commit 66fb498 the cell ahead of an SLVT buffer or inverter. It cannot
   resize or split a driver, which needs a detailed route of the changed
@@ -139,17 +140,19 @@ routing.
   placement, with its two repair rounds, is most of the placement stage
   (run 20's trace: the two single-threaded repair rounds took 9.9 of its
   14 minutes, the Nesterov iterations about 4);
-- in the release's flow, the shift tree stage times the shift mode without
-  the registers behind the div2 and div4 clock gates (since commit f7816f6
-  the shift hold stage repairs them, one corner a session, and only the ring
-  delay's sizing leaves them out; not yet in a signed-off layout) (the kit's ICG arcs are conditional
-  on the test enable), which the later stages and the sign-off time. Run 16
-  (`runs/r16-shift-tree-probe.rst`) gave it the libraries whose gates pass
-  the clock: the ring delay chain stayed at 12 buffers, but the fast
-  corner's shift hold at global route read -11.9 ps at the first stage of
-  the core reset echo synchronizer, which the shift hold stage does not
-  buffer, so the change was not taken. The guard at the end of that stage
-  now reads the worst path of all path groups (commit 8be2d61);
+- the ring's scan clock delay (`flow/shift_tree.tcl`) is still sized on
+  the placement estimates from the core registers' mean arrival, without
+  the registers behind the div2 and div4 clock gates (the kit's ICG arcs
+  are conditional on the test enable). Since release 1.5 the shift-mode
+  hold repairs, the ECO and the sign-off time those registers, one corner a
+  session, so this is left to the sizing alone: on run 25's route the ring
+  registers' mean arrival in the shift mode is 329.2 ps against 327.8 ps
+  for all the others at the slow corner, and 198.8 against 214.0 ps at the
+  fast one. Run 16 (`runs/r16-shift-tree-probe.rst`) gave the stage the
+  libraries whose gates pass the clock: the chain stayed at 12 buffers, but
+  the fast corner's shift hold at global route then read -11.9 ps at a
+  synchronizer's first stage, which that flow's shift stage did not buffer,
+  so the change was not taken;
 - the four-state run (`make four-state`) prints seven messages of the
   immediate assertion at `rtl/twa_engine.sv` line 313 (no two div2 edges
   on consecutive core edges) in the first seven core cycles, while the
@@ -210,7 +213,7 @@ counts as signed off.
 | `make eco-slew-bad` | Shows the ECO's stop on slew left over failing, on the ECO's database with the limit lowered to 150 ps (part of the own checks of `make signoff`) |
 | `make eco-hold-bad` | Shows the ECO's stop on a fast-corner hold miss failing, on the ECO's database with every swap and a hold uncertainty of 40 ps (part of the own checks of `make signoff`) |
 | `make census` | Counts the final layout's standard cells by kind and by the stage that inserted them, the SLVT share, the chain links within and across clock leaves, and, after a sign-off, the power by group from the sign-off's instance table (`flow/census.tcl`); `make census-bad` shows it stopping on a hold buffer it cannot place |
-| `make paths`, `make congestion-figure` | The 20 worst endpoints and the worst paths of each mode at both corners from the final SPEF (`flow/path_report.tcl`), and a picture of the global route's congestion (`flow/congestion_figure.tcl`); `make signoff` runs both and the census after the sign-off (`make layout-reports`) |
+| `make paths`, `make congestion-figure` | The 20 worst endpoints and the worst paths of each mode at both corners from the final SPEF (`flow/path_report.tcl`), and a picture of the global route's congestion (`flow/congestion_figure.tcl`); `make signoff` runs both and the census after the sign-off (`make layout-reports`), and `make figure` copies the layout picture and the congestion picture into `doc/figures/` |
 | `make model` | Both Murphi models (not in CI) |
 | `make unit-size` | Five synthesis runs that give the size per unit in `doc/unit_size.rst` |
 | `make signoff` | Everything from the checkout to GDS, then the full sign-off run (with `--record`) beside the own checks and the views; it takes hours |
@@ -219,9 +222,10 @@ counts as signed off.
 and keeps the wires with their violations, for a first look at a full layout;
 the ECO stage is then left out, as it is with `ECO=0`. Both settings are part
 of their stages' inputs, so a later plain `make` runs those stages again. The
-detailed router runs at a fixed 8 threads and peaked at 26.8 GB in run 15 (26.7 GB in run 13).
+detailed router runs at a fixed 8 threads and peaked at 26.2 GB in run 24 (26.8 GB in runs 15 to 22).
 Runs 13 and 15 were built with `make signoff` alone, in a build folder that
 started empty; run 12 with `make gds` and `make signoff` in a copy of run
 10's folder; run 17 with `make signoff` in a copy of run 15's folder, from the tree stage on;
-runs 18 and 19 with `make signoff` alone, in a build folder that started empty.
+runs 18 and 19 with `make signoff` alone, in a build folder that started empty;
+run 25 with `make signoff` in run 24's folder, which `make signoff` had filled from empty up to the sign-off.
 The test command is `make check`.
