@@ -74,7 +74,8 @@ signoff``. Its ``--record`` rewrote ``runs/signoff.csv``, committed with
 this record: cell area 25,181.1 to 24,299.3 um2, power 79.7288 to
 79.3437 mW, setup +8.529 to +10.736 ps, hold +8.057 to +8.030 ps, wire
 length 1,252,500 to 1,230,290 um, and excepted endpoints 286 to 288 with
-the same 17 exceptions (the two endpoints were not traced).
+the same 17 exceptions. Run 23's sign-off, with chains ordered the same
+way, also counted 288; the two endpoints were not traced.
 
 .. code-block:: text
 
@@ -180,8 +181,9 @@ What is not settled
 
 - Run 25 reused run 24's stages up to the ECO's fast session; commit
   433e19e has not been built from an empty folder.
-- The excepted endpoint count rose by two with the same exceptions; the
-  endpoints were not traced.
+- The excepted endpoint count rose by two with the same exceptions, as in
+  run 23, so it comes with the new chain order; the endpoints were not
+  traced.
 - The ring's scan clock delay is still sized on the placement estimates
   over the core registers alone (``flow/shift_tree.tcl``); the shift hold
   stages and the sign-off time the registers behind the div2 and div4

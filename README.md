@@ -122,7 +122,8 @@ since.
   is left: commit 433e19e has not been built from an empty folder (run 25
   reused run 24's stages up to the ECO, whose inputs are the same), and the
   sign-off's count of excepted endpoints rose from 286 to 288 with the same
-  17 exceptions, which was not traced;
+  17 exceptions (as in run 23, so with the new chain order), which was not
+  traced;
 - the ECO repairs slew only by threshold swaps: the driver, and since
   commit 66fb498 the cell ahead of an SLVT buffer or inverter. It cannot
   resize or split a driver, which needs a detailed route of the changed
