@@ -180,7 +180,20 @@ What is not settled
 -------------------
 
 - Run 25 reused run 24's stages up to the ECO's fast session; commit
-  433e19e has not been built from an empty folder.
+  433e19e has not been built from an empty folder to the end. A partial
+  rebuild at commit 6b6db4f (the flow of 433e19e) from an empty folder,
+  ``make build/flow/5_3_eco.odb``, started at 05:02 and was stopped at
+  06:46 in detailed routing to land this record. Its scan stage and
+  placement databases have run 24's md5. From the tree stage on the
+  databases differ byte for byte, although the tree stage's DEF is
+  identical to run 24's (``write_def`` of both, ``diff`` empty), and every
+  log figure up to global route is the same: 737 and 1,599 shift hold
+  cells, global route setup -22.30 ps before repair and +4.20 ps after,
+  hold +12.58 ps, 1,552,694 um, 23 buffers at the fast shift stage. The
+  detailed router's first pass then left 29,614 violations against run
+  24's 29,499, so the route does not repeat exactly. Release 1.4's flow
+  did repeat to the routed database's md5 (runs 20 and 22); what in the
+  databases differs since the tree stage was not found.
 - The excepted endpoint count rose by two with the same exceptions, as in
   run 23, so it comes with the new chain order; the endpoints were not
   traced.

@@ -119,8 +119,13 @@ since.
   (below 169,335 by 13,062, the 13,081 hold buffers removed less 19 other
   repair cells added), power 79.344 mW (below 79.729), setup at SS +10.7 ps
   (at least +8.5), hold at FF +8.0 ps in both modes (at least +8). What
-  is left: commit 433e19e has not been built from an empty folder (run 25
-  reused run 24's stages up to the ECO, whose inputs are the same), and the
+  is left: commit 433e19e has not been built from an empty folder to the
+  end (run 25 reused run 24's stages up to the ECO, whose inputs are the
+  same). A partial rebuild from an empty folder matched run 24's figures
+  up to global route, but its databases differ byte for byte from the tree
+  stage on (the tree stage's DEF is identical) and its detailed route took
+  another course (29,614 violations after the first pass against 29,499),
+  so this flow no longer repeats to the byte as release 1.4's did; and the
   sign-off's count of excepted endpoints rose from 286 to 288 with the same
   17 exceptions (as in run 23, so with the new chain order), which was not
   traced;
