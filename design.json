@@ -69,7 +69,9 @@
       "tb/twa_agents.sv",
       "tb/twa_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -83,7 +85,8 @@
       "+test=sync",
       "+test=limits",
       "+test=ring",
-      "+test=lengths"
+      "+test=lengths",
+      "+test=repairs"
     ],
     "timescale": "1ns/1ps"
   },
