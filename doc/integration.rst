@@ -250,9 +250,11 @@ sees.
        fourth.
 
 While the core is in reset, the ring node keeps forwarding and answers
-requests for this block with error responses. A frame cut by a core reset
-ends without an eof on ``fc_tx`` or ``wan_tx``, so the port logic and the
-tunnel engine must drop a frame that ends without one.
+requests for this block with error responses. The node treats the core as in
+reset from the first ``clk_ring`` edge after ``rst_core_n`` falls to the third
+or fourth ``clk_ring`` edge after the core logic leaves reset. A frame cut by
+a core reset ends without an eof on ``fc_tx`` or ``wan_tx``, so the port
+logic and the tunnel engine must drop a frame that ends without one.
 
 
 Port budgets

@@ -251,8 +251,7 @@ port (D_ID of east frames) and a local port (S_ID of east frames). The login
 table has 128 entries, direct mapped, at index
 ``x[6:0] ^ x[13:7] ^ x[20:14] ^ {4'b0, x[23:21]}`` with ``x = remote_did ^ local_sid``.
 A frame hits a login when the entry at its index is valid and holds its remote
-and local port IDs. The FC port is not compared. It names the port of the
-frames that the block builds for a login. A login is accelerated when its
+and local port IDs. The FC port is not compared. A login is accelerated when its
 write acceleration flag or its tape flag is set. Writes are proxied only with
 write acceleration, and tape streams need both flags.
 
@@ -304,6 +303,8 @@ generated.
      - Unchanged, also with a bad CRC.
    * - FCP_CMND, FCP_DATA or ABTS with a bad CRC
      - Dropped. It changes no state.
+   * - Any other frame of an accelerated login with a bad CRC
+     - Unchanged.
    * - FCP_CMND whose key matches a host-open exchange
      - Unchanged. Counted in DUPLICATE.
    * - FCP_CMND whose (login, LUN) stream is deferred
@@ -349,9 +350,10 @@ generated.
        and the exchange closes.
    * - ABTS of any other host-open exchange
      - Leaves with the proxy OX_ID, and for a proxied write with RX_ID set to
-       the remote's (0xFFFF before the remote has sent one). Held data is
-       dropped, promised rows are returned and the host side closes. The
-       exchange stays until the remote's BA_ACC or BA_RJT.
+       the remote's (0xFFFF before the remote has sent one). Data frames
+       that a remote burst has already released leave before the ABTS. Held
+       data is dropped, promised rows are returned and the host side closes.
+       The exchange stays until the remote's BA_ACC or BA_RJT.
    * - Other FCP frame of a table exchange
      - Leaves with the proxy OX_ID.
    * - Any other frame
@@ -438,21 +440,21 @@ deferral, these steps follow:
   window one at a time from its head. Each one's held command and data are
   dropped, its rows and promised rows are returned, and its exchange closes.
   None of them reaches the remote.
-* An aborted write whose host side is still open is answered at its next data
-  frame or when it leaves the window, whichever comes first. It gets the
-  deferred CHECK CONDITION if the stream is still deferred, and BUSY
-  otherwise. That data frame and all later ones are dropped and counted in
-  OUT_OF_ORDER.
+* An aborted command whose host side is still open is answered at its next
+  data frame (a write) or when it leaves the window, whichever comes first.
+  It gets the deferred CHECK CONDITION if the stream is still deferred, and
+  BUSY otherwise. That data frame and all later ones are dropped and counted
+  in OUT_OF_ORDER.
 * While aborted commands lead the window, a new command on the stream gets
   BUSY, unless the stream is still deferred.
 
 The stream stays deferred, and allocated, until one deferred CHECK CONDITION
-has been sent, to an aborted write as above or to the next FCP_CMND on the
+has been sent, to an aborted command as above or to the next FCP_CMND on the
 stream, even when its window is already empty. That command is dropped and the
 stream returns to normal. Each remote error therefore gives one deferred
 error, counted in DEFERRED. The sense key of the deferred error is the
 remote's when its status carried sense data with a key other than 0, and 0x4
-(HARDWARE ERROR) otherwise.
+(HARDWARE ERROR) otherwise and whenever the absorbed status had a bad CRC.
 
 
 Grants
@@ -594,7 +596,7 @@ testbench must accept either outcome.
      - Either order. If the error is taken first, the command gets the
        deferred CHECK CONDITION. If the command is taken first, it joins the
        window and is aborted, and the deferred CHECK CONDITION goes to the
-       first aborted write that is answered, or to the next command. A good
+       first aborted command that is answered, or to the next command. A good
        status retires the oldest command in both orders.
    * - A data frame of a host-open tape write and a remote error of an older
        write on its stream
@@ -618,9 +620,9 @@ testbench must accept either outcome.
    * - A login write while a command of that login is on its way
      - A command whose FCP_CMND ends on ``fc_rx`` after the LOGIN_COMMAND write
        response has left the node sees the new login. One that ends earlier
-       can see either. Open exchanges need their login to stay, so you must
-       not invalidate a login with open exchanges, nor replace it by another
-       pair.
+       can see either. Open exchanges need their login to stay as it was, so
+       you must not invalidate a login with open exchanges, replace it by
+       another pair, or add a login for a pair that has exchanges open.
    * - Three writes from one host with one OX_ID
      - They share one set of two ways, so at most two are in flight. The third
        gets BUSY until one of them ends.
@@ -686,9 +688,12 @@ edges.
        at the fourth edge is the first that is forwarded.
 
 While the core is in reset, the ring node keeps forwarding and answers every
-request for this node with an error response. A request that was already
-inside the core when the core reset began gets no response. No port accepts a
-transfer while the logic behind it is in reset.
+request for this node with an error response. The node treats the core as in
+reset from the first ``clk_ring`` edge after ``rst_core_n`` falls to the third
+or fourth ``clk_ring`` edge after the core logic leaves reset. A request whose
+last flit reaches the node at or before the first ``clk_ring`` edge after
+``rst_core_n`` falls, and that is not yet answered, may get no response. No
+port accepts a transfer while the logic behind it is in reset.
 
 
 Register ring
@@ -769,7 +774,8 @@ wrap at 2^32.
      - LOGIN_LOCAL
      - RW
      - 0
-     - [23:0] local port ID, [24] FC port
+     - [23:0] local port ID, [24] FC port on which the local port's frames
+       arrive. Frames built for the login leave on it.
    * - 0x0018
      - LOGIN_FLAGS
      - RW
@@ -870,7 +876,8 @@ compares it with the specification's goal.
        offer back-to-back 7-word frames of open table exchanges (for example
        FCP_DATA without payload of a read and of a write that is not proxied),
        which is twice what the engine can take. The window opens 1,000 div2
-       cycles after the traffic starts.
+       cycles after the traffic starts. A frame counts in the window in which
+       its last beat is accepted.
 
 In the workload run, both inputs stay valid and both outputs stay ready. The
 traffic mixes proxied disk writes, tape writes and reads of table exchanges,
@@ -887,7 +894,9 @@ These are the specification's limits on the block's function:
   bytes, and while fewer than 16 proxied writes expect data from their hosts.
 * SEQ_CNT counts modulo 256 within a remote burst, so a burst of more than 256
   frames repeats SEQ_CNT values. Frames of 1 KB or more cannot reach this.
-* At most 122 frames of one exchange are held in the buffer at a time. While an
+* At most 122 frames of one exchange are held in the buffer at a time,
+  counting the frames that the engine has decided to hold. Up to five frames
+  that ``fc_rx`` has taken and not yet decided come on top. While an
   exchange holds 120 or more, every east frame waits, so ``fc_rx_ready`` falls
   for all hosts until the remote asks for that data or the exchange ends. A
   younger tape write that reaches this point while an older write of its

@@ -118,8 +118,13 @@ the east scheduler to send it, drop it, or hold it on its exchange's chain. The
 scheduler reads rows, rewrites the header where the engine says so, and passes
 beats to the gearbox. A row returns to the free list when the scheduler has
 read it. ``fc_rx_ready`` falls only when the free list is empty or the engine's
-east event queue is full. The grant reserves keep rows free for pass-through
-frames in normal operation.
+east event queue is full. While the engine takes no east event, FC receive
+still holds up to five frames that the engine has not decided. Two wait in its
+event queue and a third waits with its CRC result for room there. Its
+three-beat skid buffer then holds the eof beat of a fourth frame and both
+beats of a fifth, when frames have the shortest length of two beats. These
+five come on top of the held-frame limit (interface document, Limits). The
+grant reserves keep rows free for pass-through frames in normal operation.
 
 The data buffer has a write slot and a read slot on alternate core cycles. Each
 slot reaches all four banks, so each side has 512 bits every two cycles, twice
@@ -269,12 +274,13 @@ younger commands in the window, defers the stream. A bad CRC on an absorbed
 status counts as an error, because the remote will not send it again. The
 failed write's held data is dropped, and every younger command is aborted. The
 aborted commands leave the window one at a time. Their held commands and data
-are dropped, and their rows and promised rows returned. An aborted write whose
-host side is still open is answered at its next data frame or when it leaves
-the window. The stream stays deferred, even with an empty window, until one
-deferred CHECK CONDITION has been sent, to such a write or to the host's next
-command on the stream. Each remote error therefore gives one deferred error,
-and every other aborted write that still waits gets BUSY.
+are dropped, and their rows and promised rows returned. An aborted command
+whose host side is still open is answered at its next data frame (a write) or
+when it leaves the window. The stream stays deferred, even with an empty
+window, until one deferred CHECK CONDITION has been sent, to such a command or
+to the host's next command on the stream. Each remote error therefore gives
+one deferred error, and every other aborted command that still waits gets
+BUSY.
 
 
 Aborts
