@@ -149,8 +149,10 @@ Events come from six queues: east frames from FC receive, west frames from WAN
 receive, release reports from the scheduler, login writes from the register
 file, and two that the engine raises itself, grant retries and window steps.
 The engine takes one event per div2 cycle from the queues in turn. An event is
-taken only when the decision queues have room for what it can produce.
-Decisions return to the core units through their own queues.
+taken only when the decision queues have room for what it can produce. A
+chained release keeps its entry in the command queue until its report is
+taken, so a release report always has room. Decisions return to the core units
+through their own queues.
 
 The pipeline runs in div2 cycles:
 

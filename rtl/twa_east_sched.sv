@@ -326,6 +326,7 @@ module twa_east_sched
       done_data.xchg <= walk_xchg;
       done_data.frames_sent <= frames_sent;
       done_data.next_head <= done_next;
+      done_data.burst_end_words <= walk_rewrite.burst_end[17:2];
     end
   end
 

@@ -245,6 +245,10 @@ module twa_engine
   // An event taken at a div2 edge pushes in the third div2 cycle after it, the
   // second command at the end of that cycle, so its claim is kept for three
   // div2 edges. A pushed entry is counted twice until the claim ends.
+  // A chained release stays counted after the scheduler takes it, until the
+  // engine takes its report, whose one command then uses that entry. The
+  // report therefore needs no room, because the scheduler takes no command
+  // while its report waits.
   logic [2:0][1:0] command_claims;
   logic [2:0] decision_claims;
   logic [2:0] proxy_claims;
@@ -264,6 +268,7 @@ module twa_engine
   logic [DECISION_COUNT_W-1:0] decision_held_popped;
   logic [PROXY_COUNT_W-1:0] proxy_held_popped;
   logic command_pop;
+  logic command_reports;
   logic decision_pop;
   logic proxy_pop;
 
@@ -293,7 +298,7 @@ module twa_engine
       decision_claim_end <= 1'b0;
       proxy_claim_end <= 1'b0;
     end else begin
-      command_claim_start <= command_need;
+      command_claim_start <= done_ready ? 2'd0 : command_need;
       decision_claim_start <= decision_need;
       proxy_claim_start <= proxy_need;
       command_claim_end <= div2_end ? command_claims[2] : 2'd0;
@@ -326,9 +331,12 @@ module twa_engine
   assign command_held_popped = command_held - 1'b1;
   assign decision_held_popped = decision_held - 1'b1;
   assign proxy_held_popped = proxy_held - 1'b1;
-  assign command_pop = cmd_valid && cmd_ready;
+  assign command_pop = cmd_valid && cmd_ready && !command_reports;
   assign decision_pop = decision_valid && decision_ready;
   assign proxy_pop = proxy_valid && proxy_ready;
+
+  // Keep the entry of a chained release until its report
+  assign command_reports = command_head.op == SCHED_SEND && command_head.chain;
 
   // Register the counts and their rooms
   always_ff @(posedge core_clk) begin

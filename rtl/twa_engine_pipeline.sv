@@ -548,6 +548,33 @@ module twa_engine_pipeline
   assign release_owned = live && entry.proxied && entry.gen == e1_event.ox_id[11:9] && !abort_pending;
   assign slot_complete = slot.slot.after == '0 && slot.slot.chunk_left == '0 && !slot.slot.waiting;
 
+  // Release again into a burst taken meanwhile
+  // A remote burst taken while a release is in flight waits for its report.
+  // The frames that the walk left go out then if the stored burst end is no
+  // longer the one that the walk used. Frames parked meanwhile follow them at
+  // the next report, and until then new frames are parked too.
+  logic [1:0] way_renewed;
+  logic renewed;
+  logic pending_burst;
+  logic resend_left;
+  logic resend_parked;
+  logic resend;
+  logic [6:0] resend_frames;
+
+  for (genvar w = 0; w < 2; w++) begin : gen_renewed
+    xchg_entry_t entry_of_way;
+
+    assign entry_of_way = way_entry[w];
+    assign way_renewed[w] = entry_of_way.burst_end_words != e1_event.param[15:0];
+  end
+
+  assign renewed = way_renewed[target_way];
+  assign pending_burst = releasing && slot.slot.burst_pending;
+  assign resend_left = frames_left != '0 && renewed && (entry.parked == '0 || releasing);
+  assign resend_parked = frames_left == '0 && pending_burst && entry.parked != '0;
+  assign resend = resend_left || resend_parked;
+  assign resend_frames = resend_left ? frames_left : entry.parked;
+
   // Host side of locally built frames
   logic host_port;
   logic [23:0] host_id;
@@ -730,7 +757,7 @@ module twa_engine_pipeline
             new_entry.rcvd_words = received;
 
             // Send or park the frame
-            if (entry.parked == '0 && entry.rcvd_words < entry.burst_end_words) begin
+            if (entry.parked == '0 && entry.rcvd_words < entry.burst_end_words && !pending_burst) begin
               command0.rewrite_ox = 1'b1;
               command0.rewrite_rx = 1'b1;
               command0.reseq = 1'b1;
@@ -821,7 +848,8 @@ module twa_engine_pipeline
             release_rxid = e1_event.rx_id;
 
             // Release the parked frames up to the burst end
-            if (entry.parked != '0) begin
+            // During a release in flight the burst waits for its report.
+            if (entry.parked != '0 && !releasing) begin
               command0_valid = 1'b1;
               command0.chain = 1'b1;
               command0.head_row = entry.head;
@@ -835,10 +863,15 @@ module twa_engine_pipeline
               slot_op.write = 1'b1;
               slot_op.index = slot.index;
               slot_next.burst_open = burst_end > entry.rcvd_words;
-              slot_next.releasing = entry.parked != '0;
-              slot_next.release_tail = entry.tail;
-              slot_next.release_frames = entry.parked;
               slot_op.arm = 1'b1;
+              if (releasing) begin
+                new_entry.seq_cnt = '0;
+                slot_next.burst_pending = 1'b1;
+              end else begin
+                slot_next.releasing = entry.parked != '0;
+                slot_next.release_tail = entry.tail;
+                slot_next.release_frames = entry.parked;
+              end
             end
           end else if (is_response && early_status) begin
             decision.action = WEST_DROP;
@@ -867,26 +900,50 @@ module twa_engine_pipeline
       KIND_DONE: begin
         if (release_owned) begin
           touch = 1'b1;
-          new_entry.parked = frames_left + entry.parked;
+
+          // Release the frames left behind, or else those parked meanwhile
+          // Frames parked meanwhile wait behind frames left behind for the
+          // next report.
+          if (resend) begin
+            command0_valid = 1'b1;
+            command0.chain = 1'b1;
+            command0.head_row = resend_left ? e1_event.row : entry.head;
+            command0.frames = resend_frames;
+            command0.rewrite_ox = 1'b1;
+            command0.rewrite_rx = 1'b1;
+            command0.reseq = 1'b1;
+            command0.seq_cnt = {8'h0, entry.seq_cnt};
+            new_entry.seq_cnt = entry.seq_cnt + {1'b0, resend_frames};
+            if (resend_parked) begin
+              new_entry.parked = '0;
+            end
 
           // Put the frames left behind in front of those parked meanwhile
-          if (frames_left != '0) begin
-            new_entry.head = e1_event.row;
-            new_entry.seq_cnt = {1'b0, frames_sent};
-            command0_valid = entry.parked != '0;
-            command0.op = SCHED_LINK;
-            command0.head_row = slot.slot.release_tail;
-            command0.link_row = entry.head;
+          end else begin
+            new_entry.parked = frames_left + entry.parked;
+            if (frames_left != '0) begin
+              new_entry.head = e1_event.row;
+              new_entry.seq_cnt = {1'b0, frames_sent};
+              command0_valid = entry.parked != '0;
+              command0.op = SCHED_LINK;
+              command0.head_row = slot.slot.release_tail;
+              command0.link_row = entry.head;
+            end
           end
           if (releasing) begin
             slot_op.write = 1'b1;
             slot_op.index = slot.index;
-            slot_next.releasing = 1'b0;
-            slot_next.release_frames = '0;
+            slot_next.releasing = resend;
+            slot_next.release_frames = resend ? resend_frames : 7'd0;
+            slot_next.burst_pending = resend_left && entry.parked != '0;
+            if (resend_parked) begin
+              slot_next.release_tail = entry.tail;
+            end
             if (slot_complete) begin
-              slot_op.free = 1'b1;
+              slot_op.free = !resend;
               slot_op.release_rows = slot.slot.promise_rows;
               slot_op.arm = 1'b1;
+              slot_next.promise_rows = '0;
             end
           end
         end else begin

@@ -24,7 +24,7 @@ package twa_engine_pkg;
   // Engine event
   // Scheduler reports, grant retries and window steps carry the exchange index
   // in ox_id, laid out as a proxy OX_ID. A scheduler report carries the frame
-  // count of its release in length.
+  // count of its release in length and the burst end that its walk used in param.
   typedef struct packed {
     event_kind_e kind;
     logic foreign;
@@ -92,6 +92,7 @@ package twa_engine_pkg;
     logic releasing;
     logic [ROW_W-1:0] release_tail;
     logic [6:0] release_frames;
+    logic burst_pending;
   } slot_t;
 
   typedef struct packed {

@@ -114,7 +114,8 @@ module twa_event_arbiter
   // Hold back events without queue room
   assign request[EAST] = east_valid && !east_hold && command_room[east_two_commands] && (proxy_room || !east_proxy);
   assign request[WEST] = west_valid && (command_room[0] || !west_command) && decision_room;
-  assign request[DONE] = done_valid && command_room[0];
+  // A report pushes into the entry that its release kept in the command queue
+  assign request[DONE] = done_valid;
   assign request[LOGIN] = login_valid;
   assign request[GRANT] = grant_request && proxy_room;
   assign request[STEP] = step_request && command_room[1] && proxy_room;
@@ -227,6 +228,7 @@ module twa_event_arbiter
     done_event.length = {25'b0, release_frames};
     done_event.row = done_data.next_head;
     done_event.words = {3'b0, done_data.frames_sent};
+    done_event.param = {16'b0, done_data.burst_end_words};
     done_event.crc_ok = 1'b1;
   end
 

@@ -100,6 +100,7 @@ package twa_pkg;
     logic [XCHG_IDX_W-1:0] xchg;
     logic [6:0] frames_sent;
     logic [ROW_W-1:0] next_head;
+    logic [15:0] burst_end_words;
   } sched_done_t;
 
   // Decision for one west frame, in frame order
