@@ -731,11 +731,15 @@ Responses and packets of other kinds pass unchanged, and so do empty slots
 while no response waits.
 
 A request for this node gets an error response in place (kind 12, hop 0, same
-tag and address, data 0) while the core domain is in reset, and when the
-four-entry request FIFO is full. Keep at most 4 requests outstanding to the
-node. The ring crossing is the Gray-pointer FIFO of the asynchronous FIFO
-section of the stream-processor interconnect thesis of the National University
-of Defense Technology graduate school.
+tag and address, data 0) while the core domain is in reset, when the
+four-entry request FIFO is full, and while another error response waits for a
+slot. An error response waits when a core reset begins after the request's slot
+has left empty and before the request has reached the core. It goes into the
+first empty slot that passes afterwards and that no waiting register response
+takes. Keep at most 4 requests outstanding to the node. The ring crossing is
+the Gray-pointer FIFO of the asynchronous FIFO section of the stream-processor
+interconnect thesis of the National University of Defense Technology graduate
+school.
 
 
 Registers

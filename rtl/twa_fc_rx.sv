@@ -34,6 +34,7 @@ module twa_fc_rx
   // Input register
   beat_t input_beat;
   logic input_valid;
+  logic sof_seen;
 
   // Skid buffer
   logic [1:0] skid_count;
@@ -103,12 +104,18 @@ module twa_fc_rx
     endcase
   endfunction
 
-  // Register the port
+  // Register the port from the first sof after reset
+  // Beats before it can be the rest of a frame that the reset cut, and the
+  // frame position below would take the first of them as a header.
   always_ff @(posedge clk) begin
     if (reset) begin
       input_valid <= 1'b0;
+      sof_seen <= 1'b0;
     end else begin
-      input_valid <= fc_rx_valid && fc_rx_ready;
+      input_valid <= fc_rx_valid && fc_rx_ready && (fc_rx_sof || sof_seen);
+      if (fc_rx_valid && fc_rx_ready && fc_rx_sof) begin
+        sof_seen <= 1'b1;
+      end
     end
   end
 

@@ -29,11 +29,12 @@ module twa_ring_node
   localparam logic [3:0] KIND_ERROR = 4'd12;
   localparam int MESSAGE_BITS = 57;
 
-  typedef enum logic [1:0] {
-    PASS = 2'd0,
-    CAPTURE = 2'd1,
-    ERROR = 2'd2,
-    FILL = 2'd3
+  typedef enum logic [2:0] {
+    PASS = 3'd0,
+    CAPTURE = 3'd1,
+    ERROR = 3'd2,
+    FILL = 3'd3,
+    FILL_ERROR = 3'd4
   } mode_e;
 
   logic ring_side_reset;
@@ -55,6 +56,9 @@ module twa_ring_node
   logic [MESSAGE_BITS-1:0] request_message;
   logic request_push;
   logic request_room;
+  logic request_refused;
+  logic request_pushed;
+  logic error_held;
   logic response_held;
   logic response_take;
   logic [MESSAGE_BITS-1:0] response_message;
@@ -89,18 +93,22 @@ module twa_ring_node
   // Choose what replaces the packet at its first flit
   // The request FIFO has no room while core_reset_ring holds its write side,
   // so a request for this node gets an error response during a core reset.
+  // A request is answered in place also while an error response waits,
+  // because that response is built from the capture registers.
   always_comb begin
     current_mode = mode;
     if (first_flit) begin
       current_mode = PASS;
       if (in_request && in_hop == 4'd0) begin
-        if (!request_room) begin
+        if (!request_room || error_held) begin
           current_mode = ERROR;
         end else begin
           current_mode = CAPTURE;
         end
       end else if (in_kind == KIND_EMPTY && response_held) begin
         current_mode = FILL;
+      end else if (in_kind == KIND_EMPTY && error_held) begin
+        current_mode = FILL_ERROR;
       end
     end
   end
@@ -147,6 +155,13 @@ module twa_ring_node
             default: out_flit = held_data[15:0];
           endcase
         end
+        FILL_ERROR: begin
+          case (current_index)
+            2'd0: out_flit = {KIND_ERROR, 4'd0, capture_tag};
+            2'd1: out_flit = capture_address;
+            default: out_flit = '0;
+          endcase
+        end
         default: begin
         end
       endcase
@@ -187,6 +202,31 @@ module twa_ring_node
 
   assign request_push = ring_in_valid && current_mode == CAPTURE && current_index == 2'd3;
   assign request_message = {capture_tag_write, capture_tag, capture_address, capture_data_high, ring_in_data};
+
+  // Answer a request whose push a core reset refused
+  // Its slot has already left empty, so the error response waits for the
+  // next empty slot, with the tag and address kept in the capture registers.
+  // A push at the edge where core_reset_ring rises is lost as well, since the
+  // core side is in reset before the write pointer reaches it.
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      request_pushed <= 1'b0;
+    end else begin
+      request_pushed <= request_push && request_room;
+    end
+  end
+
+  assign request_refused = (request_push && !request_room) || (request_pushed && core_reset_ring);
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      error_held <= 1'b0;
+    end else if (request_refused) begin
+      error_held <= 1'b1;
+    end else if (ring_in_valid && current_mode == FILL_ERROR && current_index == 2'd3) begin
+      error_held <= 1'b0;
+    end
+  end
 
   twa_async_fifo #(
     .WIDTH(MESSAGE_BITS),

@@ -186,10 +186,20 @@ module twa_wan_gearbox
   logic [3:0] rx_eof;
   logic [3:0] rx_port;
   logic [3:0][1:0] rx_count;
+  logic [3:0] rx_lane_sof;
+  logic [3:0] rx_lane_keep;
+  logic rx_sof_seen;
+
+  // Keep lanes from the first sof after reset
+  // The lanes that follow a reset can be the rest of a frame that the reset
+  // cut, and WAN receive delimits frames by eof alone.
+  assign rx_lane_sof = wan_rx_sof & wan_rx_lane_valid;
+  assign rx_lane_keep = {4{rx_sof_seen}} | {|rx_lane_sof[3:0], |rx_lane_sof[2:0], |rx_lane_sof[1:0], rx_lane_sof[0]};
 
   always_ff @(posedge div4_clk) begin
     if (core_reset) begin
       wan_rx_ready <= 1'b0;
+      rx_sof_seen <= 1'b0;
       rx_lane_valid <= 4'b0000;
       rx_sof <= 4'b0000;
       rx_eof <= 4'b0000;
@@ -197,7 +207,10 @@ module twa_wan_gearbox
       rx_count <= 8'd0;
     end else begin
       wan_rx_ready <= west_room && !port_hold;
-      rx_lane_valid <= (wan_rx_valid && wan_rx_ready) ? wan_rx_lane_valid : 4'b0000;
+      if (wan_rx_valid && wan_rx_ready && (|rx_lane_sof)) begin
+        rx_sof_seen <= 1'b1;
+      end
+      rx_lane_valid <= (wan_rx_valid && wan_rx_ready) ? (wan_rx_lane_valid & rx_lane_keep) : 4'b0000;
       rx_sof <= wan_rx_sof;
       rx_eof <= wan_rx_eof;
       rx_port <= wan_rx_port;

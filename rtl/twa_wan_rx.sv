@@ -84,6 +84,8 @@ module twa_wan_rx
   assign word3 = in_beat.data[31:0];
 
   // Frames are delimited by eof alone, so sof is rebuilt at the FIFO output
+  // The gearbox passes no lane before the first sof after reset, so the first
+  // beat here starts a frame.
   logic unused_sof;
 
   assign unused_sof = in_beat.sof;
