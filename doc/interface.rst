@@ -382,12 +382,15 @@ RX_ID. The first row that applies gives the outcome.
      - Outcome
    * - Frame that belongs to no table exchange (see Logins and exchanges)
      - Leaves on ``fc_tx`` unchanged.
-   * - FCP_RSP of a tape write that got early status
+   * - FCP_RSP of a tape write that got early status, or its FCP_XFER_RDY
+       with a bad CRC
      - Absorbed, also with a bad CRC, and the exchange closes. A good status
        (0x00) retires the write from its window and releases the next
        command. An error status or a bad CRC defers the stream.
    * - FCP_XFER_RDY or FCP_RSP with a bad CRC
-     - Dropped. It changes no state.
+     - Dropped. If it belongs to the released oldest command of a window,
+       a proxied tape write whose host side is open, that write gets no
+       early status. Otherwise it changes no state.
    * - FCP_XFER_RDY of a proxied write
      - Absorbed. The remote's RX_ID is stored, the remote burst ends at
        p0 + p1 bytes, and the held frames that start before that end leave
@@ -427,13 +430,14 @@ Only the window's oldest command is released to the remote. It retires at its
 remote status, or at the BA_ACC or BA_RJT of its forwarded ABTS, and the next
 command is then released. Held commands and their data wait in the buffer. A
 proxied tape write gets its early GOOD status when all its data has arrived,
-whatever its position in the window. Its remote status is then absorbed. The
+whatever its position in the window, unless it lost a west frame to a bad CRC
+(see West frames). Its remote status is then absorbed. The
 remote status of any other window command is forwarded to the host.
 
 A remote error defers the stream when it is the status of a write with early
 status, or of a proxied write with younger commands in the window. A bad CRC on
-the absorbed status of a write with early status counts as an error. On
-deferral, these steps follow:
+the absorbed status or the FCP_XFER_RDY of a write with early status counts
+as an error. On deferral, these steps follow:
 
 * The failed write's held data is dropped and its exchange closes.
 * Every younger command in the window is aborted. Aborted commands leave the
@@ -824,7 +828,8 @@ wrap at 2^32.
      - R
      - 0
      - East FCP_DATA frames dropped for their offset, for a missing host-open
-       exchange, or because their write was aborted
+       exchange, because their write was aborted, or beyond the frames that a
+       window command can hold
    * - 0x0038
      - DUPLICATE
      - R
@@ -903,22 +908,28 @@ These are the specification's limits on the block's function:
   that ``fc_rx`` has taken and not yet decided come on top. While an
   exchange holds 120 or more, every east frame waits, so ``fc_rx_ready`` falls
   for all hosts until the remote asks for that data or the exchange ends. A
-  younger tape write that reaches this point while an older write of its
-  stream still waits for host data stops east traffic until a host aborts one
-  of them. Only hosts that send frames far smaller than their login's frame
-  size can reach it.
+  window command that has not been released holds at most 119 frames, because
+  the remote cannot ask for its data. A further data frame of such a write is
+  dropped and counted in OUT_OF_ORDER, so its later frames fail the offset
+  check, it gets no early status, and its host must abort it. Only hosts that
+  send frames far smaller than their login's frame size can reach these
+  limits.
 * SEQ_ID folds the burst end to 8 bits, so two bursts of one write can carry
   the same SEQ_ID (burst ends of 258 and 513 words both give 0x03).
 * A host that reuses one OX_ID can have at most two writes in flight, because
   the exchange set has two ways.
 * A host that sends frames smaller than its login's frame size can fill the
   buffer. ``fc_rx_ready`` then stays low until the remote asks for the data.
+  On tape logins, data held for window commands that are not released counts
+  too, and the remote cannot ask for it, so such a full buffer stops east
+  traffic until a core reset.
 * Remote bursts should end on the host's frame boundaries, because frames are
   never split.
 * A west FCP_XFER_RDY or FCP_RSP that arrives with a bad CRC is lost, except
-  the status of a tape write with early status. A disk write then waits for the
-  host's ABTS, and a tape stream whose oldest command loses its status this way
-  waits until the host aborts that command.
+  for a tape write with early status, whose stream defers. A disk write then
+  waits for the host's ABTS. A tape stream whose oldest command loses one of
+  these frames this way waits until the host aborts that command, which
+  then gets no early status.
 * A west FCP_XFER_RDY, FCP_RSP, BA_ACC or BA_RJT longer than 24 beats (96
   words) is treated as a frame with a bad CRC.
 * The deferred-error sense carries the sense key only.

@@ -273,9 +273,9 @@ Because younger commands never reach the drive before the older ones have
 succeeded, a remote error cannot be followed by writes that the drive still
 performs. An error of a write with early status, or of a proxied write with
 younger commands in the window, defers the stream. A bad CRC on an absorbed
-status counts as an error, because the remote will not send it again. The
-failed write's held data is dropped, and every younger command is aborted. The
-aborted commands leave the window one at a time. Their held commands and data
+status, or on the transfer-ready of a write with early status, counts as an
+error, because the remote will not send it again. The failed write's held data
+is dropped, and every younger command is aborted. The aborted commands leave the window one at a time. Their held commands and data
 are dropped, and their rows and promised rows returned. An aborted command
 whose host side is still open is answered at its next data frame (a write) or
 when it leaves the window. The stream stays deferred, even with an empty
@@ -304,9 +304,10 @@ Frames with a bad CRC
 The CRC result of a frame arrives with its event. East commands, data frames
 and ABTS of an accelerated login with a bad CRC are dropped and counted, so
 they are never counted as received and never earn a good status. A west
-transfer-ready or status with a bad CRC is dropped with no state change,
-except the absorbed status of a tape write with early status. West frames that
-FC transmit rewrites get a new CRC, which is inverted when the incoming CRC
+transfer-ready or status with a bad CRC is dropped, except that of a tape
+write with early status, which defers its stream. A released tape write whose
+host side is still open then gets no early status, so its host aborts it. West
+frames that FC transmit rewrites get a new CRC, which is inverted when the incoming CRC
 failed. Regeneration therefore never turns a corrupted frame into a valid one.
 Other frames keep their own CRC. Every bad frame is counted once in its
 direction.

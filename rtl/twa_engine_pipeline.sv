@@ -386,6 +386,13 @@ module twa_engine_pipeline
     .streams_in_use(streams_in_use)
   );
 
+  // Find a released tape write whose remote frame is lost
+  // Such a write must get no early status while its host can still abort it,
+  // because the remote never sends the lost frame again.
+  logic lost_tape_frame;
+
+  assign lost_tape_frame = entry.proxied && entry.stream != NO_STREAM && entry.host_open && oldest_match;
+
   slot_view_t [1:0] way_slot;
   slot_view_t slot;
   logic slot_available;
@@ -482,6 +489,18 @@ module twa_engine_pipeline
   assign next_grant = chunk_end && slot.slot.after != '0;
   assign retry_path = e1_valid && e1_event.kind == KIND_GRANT && slot.hit && slot.index == SLOT_W'(e1_event.unit)
                       && slot.slot.waiting && (slot.slot.burst_open || !open_waiting);
+
+  // Find a data frame that a held window command cannot take
+  // The remote cannot ask for the data of a command that is not released, so
+  // such an exchange stays below the limit of the east hold. Its frames
+  // beyond that are dropped, because holding them would also stop the frames
+  // that release or abort the command.
+  localparam logic [6:0] WINDOW_HELD_LIMIT = 7'd119;
+
+  logic over_limit;
+
+  assign over_limit = data_path && in_order && entry.stream != NO_STREAM && !command_released
+                      && entry.parked >= WINDOW_HELD_LIMIT;
 
   // Ask for a chunk grant
   // A new command waits behind every waiting exchange, and an exchange with
@@ -836,8 +855,19 @@ module twa_engine_pipeline
         if (!e1_event.foreign && e1_event.ox_id[15:12] == 4'h0 && live && entry.gen == e1_event.ox_id[11:9]
             && entry.login == e1_login && login_hit) begin
           decision.action = WEST_RESTORE;
-          if (is_transfer && crc_bad) begin
+          if (is_transfer && crc_bad && early_status) begin
             decision.action = WEST_DROP;
+            close_exchange = 1'b1;
+            if (oldest_match) begin
+              stream_op.action = STREAM_RETIRE;
+            end
+            stream_op.defer = 1'b1;
+          end else if (is_transfer && crc_bad) begin
+            decision.action = WEST_DROP;
+            if (lost_tape_frame) begin
+              touch = 1'b1;
+              new_entry.stream = NO_STREAM;
+            end
           end else if (is_transfer && entry.proxied) begin
             decision.action = WEST_DROP;
             touch = 1'b1;
@@ -882,6 +912,10 @@ module twa_engine_pipeline
             stream_op.defer = crc_bad || e1_event.scsi_status != STATUS_GOOD;
           end else if (is_response && crc_bad) begin
             decision.action = WEST_DROP;
+            if (lost_tape_frame) begin
+              touch = 1'b1;
+              new_entry.stream = NO_STREAM;
+            end
           end else if (is_response) begin
             close_exchange = !abort_pending;
             if (oldest_match) begin
@@ -955,7 +989,7 @@ module twa_engine_pipeline
       end
 
       KIND_LOGIN: begin
-        login_next.active = 1'b1;
+        login_next.active = !e1_event.invalidate || login_hit;
         login_next.index = e1_login;
         login_next.entry.remote_did = e1_event.d_id;
         login_next.entry.local_sid = e1_event.s_id;
@@ -1056,6 +1090,25 @@ module twa_engine_pipeline
       slot_op.index = slot.index;
     end
     slot_op.slot = slot_next;
+
+    // Drop a frame beyond the window limit
+    // Nothing else changes, so the later frames of the write fail the offset
+    // check until its host aborts it.
+    if (over_limit) begin
+      touch = 1'b0;
+      command0 = '0;
+      command0.op = SCHED_DROP;
+      command0.head_row = e1_event.row;
+      command0.frames = 7'd1;
+      command0_valid = 1'b1;
+      proxy_valid = 1'b0;
+      event_counts.out_of_order = 1'b1;
+      slot_op.write = 1'b0;
+      slot_op.push = 1'b0;
+      slot_op.grant_rows = '0;
+      slot_op.release_rows = '0;
+      slot_op.arm = 1'b0;
+    end
 
     // Empty stage
     if (!e1_valid) begin
