@@ -1,20 +1,332 @@
 // Tape and login scenarios
 
+// Find the remote side of a held command
+function automatic twa_remote_exchange remote_held(int tag);
+  foreach (remote.held[index]) if (remote.held[index].tag == tag) return remote.held[index];
+  return null;
+endfunction
+
+// Tape write whose remote FCP_XFER_RDY arrives with a bad CRC after its early GOOD
+task automatic lost_ready_write(input bit [15:0] ox_id, input bit [15:0] lun, output twa_host_exchange write_exchange,
+                                output twa_remote_exchange remote_side);
+  write_exchange = host.command(0, HOST_B, TAPE_SMALL, ox_id, lun, 1, 0, 3072, 512, 8'h0A);
+  remote.plan_for(write_exchange.tag).hold = 1;
+  remote.plan_for(write_exchange.tag).latency = 20;
+  remote.plan_for(write_exchange.tag).bad_crc_transfer = 1;
+  remote.plan_for(write_exchange.tag).bad_crc_final = 1;
+  wait_exchange(write_exchange, 2000);
+  expect_status(write_exchange, STATUS_GOOD, "early status of a write whose remote holds its FCP_XFER_RDY");
+  remote_side = remote_held(write_exchange.tag);
+  if (remote_side == null) bench_fail($sformatf("command of write %04h never reached the remote", ox_id));
+endtask
+
+// Release the bad FCP_XFER_RDY and wait until wan_rx has taken it
+task automatic send_lost_ready(input twa_host_exchange write_exchange, input bit [15:0] lun);
+  int waited;
+  longint frames_before;
+  frames_before = west_frames;
+  remote.release_tag(write_exchange.tag);
+  waited = 0;
+  while (west_frames == frames_before && waited < 1000) begin
+    cycles(10);
+    waited += 10;
+  end
+  if (west_frames == frames_before) bench_fail("the FCP_XFER_RDY with a bad CRC never left the remote");
+  else note($sformatf("FCP_XFER_RDY with a bad CRC for write %04h taken on wan_rx", write_exchange.ox_id));
+  cycles(200);
+endtask
+
+// Check that the remote exchange of a lost write got nothing, then let the remote_side give up on it
+function automatic void remote_gives_up(twa_remote_exchange remote_side, string what);
+  string name;
+  if (remote_side == null) return;
+  name = remote.key(remote_side.host_id, remote_side.remote_id, remote_side.ox_id);
+  if (!remote.exchanges.exists(name)) bench_fail($sformatf("%s: the remote exchange got an ABTS", what));
+  else if (remote_side.received != 0) bench_fail($sformatf("%s: %0d bytes reached the remote", what, remote_side.received));
+  else note($sformatf("%s: the remote exchange got no frame after its FCP_XFER_RDY", what));
+  remote.exchanges.delete(name);
+endfunction
+
+// Wait for the local FCP_XFER_RDY of a write
+task automatic wait_local_ready(input twa_host_exchange write_exchange, input int limit);
+  int waited;
+  waited = 0;
+  while (write_exchange.granted == 0 && waited < limit) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (write_exchange.granted == 0) bench_fail($sformatf("no local FCP_XFER_RDY for write %04h in %0d cycles", write_exchange.ox_id, limit));
+endtask
+
 // Bad CRC on the FCP_XFER_RDY of a write with early status
 task automatic repair_tape_ready_crc();
+  twa_host_exchange first;
+  twa_host_exchange next;
+  twa_host_exchange later;
+  twa_remote_exchange remote_side;
+  bit [31:0] value;
   repair_restart("tape ready crc");
+  add_login(TAPE_SMALL, HOST_B, 0, 1, 1, 128);
+
+  // Lose the transfer-ready of the oldest write
+  note("tape write of 6 frames, early GOOD, then its remote FCP_XFER_RDY with a bad CRC");
+  lost_ready_write(16'h0140, 16'h0, first, remote_side);
+  send_lost_ready(first, 16'h0);
+  reg_read(REG_STREAMS, value);
+  note($sformatf("STREAMS reads %0d after the bad FCP_XFER_RDY", value));
+
+  // Start the next write and abort the first
+  note("next write on the stream, then an ABTS for the first write");
+  next = host.command(0, HOST_B, TAPE_SMALL, 16'h0141, 16'h0, 1, 0, 3072, 512, 8'h0A);
+  host.abort(first);
+  wait_exchange(next, 1000);
+  expect_status(next, STATUS_CHECK, "next write after the lost FCP_XFER_RDY");
+  if (next.done && next.status == STATUS_CHECK && next.sense_key != 4'h4) bench_fail($sformatf("deferred sense key %0h, expected 4", next.sense_key));
+  else if (next.done && next.status == STATUS_CHECK) note("next write got the deferred CHECK CONDITION, sense key 4");
+  wait_exchange(first, 1000);
+  if (first.done && first.basic_reply != RCTL_BA_RJT) bench_fail("ABTS of the write with early status did not get BA_RJT");
+
+  // Check that the stream is back to normal
+  later = host.command(0, HOST_B, TAPE_SMALL, 16'h0142, 16'h0, 1, 0, 3072, 512, 8'h0A);
+  wait_exchange(later, 3000);
+  expect_status(later, STATUS_GOOD, "third write on the stream");
+  drain(2000);
+  if (remote.commands_seen.exists(next.tag)) bench_fail("the write answered with the deferred error reached the remote");
+  if (!remote.commands_seen.exists(later.tag)) bench_fail("the third write never reached the remote");
+  remote_gives_up(remote_side, "first write");
+  reg_read(REG_STREAMS, value);
+  if (value != 0) bench_fail($sformatf("STREAMS reads %0d after the stream ended, expected 0", value));
+
+  // Abort a younger write that waits for its data
+  note("second write waiting for its data when the first write's FCP_XFER_RDY arrives with a bad CRC");
+  lost_ready_write(16'h0150, 16'h1, first, remote_side);
+  host.hold_data = 1;
+  next = host.command(0, HOST_B, TAPE_SMALL, 16'h0151, 16'h1, 1, 0, 3072, 512, 8'h0A);
+  wait_local_ready(next, 300);
+  host.held.delete();
+  host.hold_data = 0;
+  send_lost_ready(first, 16'h1);
+  wait_exchange(next, 1000);
+  expect_status(next, STATUS_CHECK, "write aborted behind the lost FCP_XFER_RDY");
+  if (next.done && next.status == STATUS_CHECK && next.sense_key != 4'h4) bench_fail($sformatf("deferred sense key %0h, expected 4", next.sense_key));
+  else if (next.done && next.status == STATUS_CHECK) note("aborted write got the deferred CHECK CONDITION, sense key 4");
+  later = host.command(0, HOST_B, TAPE_SMALL, 16'h0152, 16'h1, 1, 0, 3072, 512, 8'h0A);
+  wait_exchange(later, 3000);
+  expect_status(later, STATUS_GOOD, "write after the aborted one");
+  drain(2000);
+  if (remote.commands_seen.exists(next.tag)) bench_fail("the aborted write reached the remote");
+  remote_gives_up(remote_side, "first write of LUN 1");
+
+  // Counters
+  reg_read(REG_STREAMS, value);
+  if (value != 0) bench_fail($sformatf("STREAMS reads %0d at the end, expected 0", value));
+  else note("STREAMS reads 0");
+  check_counter(COUNT_DEFERRED, model.counts[COUNT_DEFERRED], "deferred errors");
+  check_counter(COUNT_BUSY, model.counts[COUNT_BUSY], "BUSY sent");
 endtask
 
 
 
+// Remote side of an open exchange
+function automatic twa_remote_exchange remote_open(int tag);
+  foreach (remote.exchanges[name]) if (remote.exchanges[name].tag == tag) return remote.exchanges[name];
+  return null;
+endfunction
+
+// Frames of a list that fc_rx has taken
+function automatic int frames_taken(twa_frame frames[$]);
+  int count;
+  count = 0;
+  foreach (frames[index]) if (frames[index].stamp != 0) count++;
+  return count;
+endfunction
+
 // Way out of a held-frame stop
 task automatic repair_hold_exit();
+  twa_host_exchange first;
+  twa_host_exchange second;
+  twa_host_exchange later;
+  twa_remote_exchange remote_side;
+  twa_frame first_data[$];
+  twa_frame second_data[$];
+  twa_frame abort;
+  bit [31:0] value;
+  int stalled;
+  int waited;
   repair_restart("hold exit");
+  add_login(TAPE_MID, HOST_B, 0, 1, 1, 64);
+
+  // Hold back the data of the oldest write A
+  note("tape write A of 4 frames, its host holding the data back");
+  host.hold_data = 1;
+  first = host.command(0, HOST_B, TAPE_MID, 16'h0160, 16'h0, 1, 0, 1024, 256, 8'h0A);
+  remote.plan_for(first.tag).latency = 20;
+  wait_local_ready(first, 300);
+  first_data = host.held;
+  host.held.delete();
+  host.hold_data = 0;
+  waited = 0;
+  while ((remote_open(first.tag) == null || remote.timed.size() > 0 || remote.urgent_queue.size() > 0 || wrx_frame != null)
+         && waited < 1000) begin
+    cycles(10);
+    waited += 10;
+  end
+  remote_side = remote_open(first.tag);
+  if (remote_side == null) begin
+    bench_fail("command of A never reached the remote");
+    return;
+  end
+  cycles(100);
+
+  // Send B's data in one-word frames
+  note("tape write B behind A, its host sending one-word frames");
+  second = host.command(0, HOST_B, TAPE_MID, 16'h0161, 16'h0, 1, 0, 2048, 4, 8'h0A);
+  wait_local_ready(second, 300);
+  foreach (host.send_queue[index]) if (host.send_queue[index].ox_id() == second.ox_id) second_data.push_back(host.send_queue[index]);
+  if (rx_frame != null && rx_frame.ox_id() == second.ox_id) second_data.push_front(rx_frame);
+  note($sformatf("B granted %0d bytes, %0d one-word frames offered", second.first_burst, second_data.size()));
+
+  // Watch for a stop of fc_rx
+  stalled = 0;
+  waited = 0;
+  while (frames_taken(second_data) < second_data.size() && stalled < 200 && waited < 4000) begin
+    @(posedge clk_core);
+    waited++;
+    if (fc_rx_valid && !fc_rx_ready) stalled++;
+    else stalled = 0;
+  end
+  if (stalled >= 200) bench_fail($sformatf("fc_rx_ready low for %0d cycles after %0d frames of B", stalled, frames_taken(second_data)));
+  else if (frames_taken(second_data) < second_data.size()) bench_fail($sformatf("fc_rx took %0d of B's %0d frames in %0d cycles",
+                                                                               frames_taken(second_data), second_data.size(), waited));
+  else note($sformatf("fc_rx took all %0d frames of B, east traffic never stopped", second_data.size()));
+
+  // Send A's data and an ABTS for B instead of B's remaining frames
+  for (int index = host.send_queue.size() - 1; index >= 0; index--) begin
+    if (host.send_queue[index].ox_id() == second.ox_id) host.send_queue.delete(index);
+  end
+  foreach (first_data[index]) host.send_queue.push_back(first_data[index]);
+  host.abort(second);
+  abort = host.send_queue[$];
+  note("host sends A's data and an ABTS for B");
+  waited = 0;
+  while (abort.stamp == 0 && waited < 2000) begin
+    cycles(10);
+    waited += 10;
+  end
+  if (abort.stamp == 0) begin
+    bench_fail($sformatf("fc_rx took %0d of A's %0d data frames and not the ABTS for B in %0d cycles", frames_taken(first_data),
+                         first_data.size(), waited));
+    return;
+  end
+  note($sformatf("fc_rx took A's data and the ABTS for B within %0d cycles", waited));
+
+  // Check the ends of A and B
+  wait_exchange(second, 1000);
+  if (second.done && second.basic_reply != RCTL_BA_ACC) bench_fail($sformatf("ABTS for B answered with R_CTL %02h, expected a local BA_ACC", second.basic_reply));
+  wait_exchange(first, 1000);
+  expect_status(first, STATUS_GOOD, "early status of A");
+  waited = 0;
+  while (remote_open(first.tag) != null && waited < 2000) begin
+    cycles(10);
+    waited += 10;
+  end
+  if (remote_side.received != first.data_length) bench_fail($sformatf("%0d of A's %0d bytes reached the remote", remote_side.received, first.data_length));
+  else if (remote_open(first.tag) != null) bench_fail("the remote never sent A's status");
+  else note("A's data reached the remote, which sent its status");
+
+  // Check that the stream goes on
+  later = host.command(0, HOST_B, TAPE_MID, 16'h0162, 16'h0, 1, 0, 1024, 256, 8'h0A);
+  wait_exchange(later, 2000);
+  expect_status(later, STATUS_GOOD, "write after the held-frame limit");
+  drain(2000);
+  if (remote.commands_seen.exists(second.tag)) bench_fail("B reached the remote after its ABTS");
+  reg_read(REG_STREAMS, value);
+  if (value != 0) bench_fail($sformatf("STREAMS reads %0d at the end, expected 0", value));
+  check_counter(COUNT_OUT_OF_ORDER, model.counts[COUNT_OUT_OF_ORDER], "out-of-order data");
+  check_counter(COUNT_BUSY, model.counts[COUNT_BUSY], "BUSY sent");
+  check_counter(COUNT_DEFERRED, model.counts[COUNT_DEFERRED], "deferred errors");
+  check_counter(COUNT_EAST_CRC, model.counts[COUNT_EAST_CRC], "east CRC errors");
+  check_counter(COUNT_DUPLICATE, model.counts[COUNT_DUPLICATE], "duplicate commands");
 endtask
 
 
 
 // Invalidation of a pair that is not in the table
 task automatic repair_login_invalidate();
+  bit [23:0] replacement;
+  twa_host_exchange write_exchange;
+  twa_remote_exchange remote_side;
+  bit [15:0] proxy;
+  int waited;
   repair_restart("login invalidate");
+
+  // Add P, then Q at the same index
+  replacement = DISK ^ 24'h000081;
+  add_login(DISK, HOST_A, 0, 1, 0, 256);
+  reg_write(REG_LOGIN_REMOTE, {8'h00, replacement});
+  reg_write(REG_LOGIN_LOCAL, {8'h00, HOST_A});
+  reg_write(REG_LOGIN_FLAGS, {6'h00, 10'd256, 16'h0001});
+  reg_write(REG_LOGIN_COMMAND, 32'h1);
+  model.login_add(replacement, HOST_A, 0, 1, 0, 256);
+  note($sformatf("login %06h-%06h replaces %06h-%06h at index %0d", replacement, HOST_A, DISK, HOST_A, login_index(replacement, HOST_A)));
+
+  // Invalidate P, which the table no longer holds
+  reg_write(REG_LOGIN_REMOTE, {8'h00, DISK});
+  reg_write(REG_LOGIN_LOCAL, {8'h00, HOST_A});
+  reg_write(REG_LOGIN_COMMAND, 32'h2);
+  model.login_remove(DISK, HOST_A);
+  note("LOGIN_COMMAND 2 for the replaced pair");
+
+  // Send a write of Q and hold it at the remote
+  write_exchange = host.command(0, HOST_A, replacement, 16'h5A21, 16'h0, 1, 0, 4096, 1024);
+  remote.plan_for(write_exchange.tag).hold = 1;
+  waited = 0;
+  while ((write_exchange.granted == 0 || remote_held(write_exchange.tag) == null) && waited < 300) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  remote_side = remote_held(write_exchange.tag);
+  if (remote_side == null) begin
+    bench_fail("FCP_CMND of the login in the table never reached the remote");
+    return;
+  end
+  proxy = {4'h0, 4'h0, 8'(exchange_set(0, HOST_A, 16'h5A21))};
+  if (remote_side.ox_id == write_exchange.ox_id || remote_side.ox_id[15:12] != 0 || remote_side.ox_id[7:0] != proxy[7:0]) begin
+    bench_fail($sformatf("FCP_CMND of the login in the table reached the remote with OX_ID %04h, expected a proxy OX_ID of set %02h",
+                         remote_side.ox_id, proxy[7:0]));
+  end else note($sformatf("FCP_CMND of the login in the table left with proxy OX_ID %04h", remote_side.ox_id));
+  if (write_exchange.granted == 0) begin
+    bench_fail("no local FCP_XFER_RDY for the write of the login in the table");
+    return;
+  end
+  if (write_exchange.rx_id != remote_side.ox_id) bench_fail($sformatf("local FCP_XFER_RDY with RX_ID %04h, expected the proxy OX_ID %04h", write_exchange.rx_id, remote_side.ox_id));
+  else note($sformatf("local FCP_XFER_RDY %0d cycles after the command, RX_ID %04h", write_exchange.granted - write_exchange.issued, write_exchange.rx_id));
+  remote.release_tag(write_exchange.tag);
+  wait_exchange(write_exchange, 3000);
+  expect_status(write_exchange, STATUS_GOOD, "proxied write of the login in the table");
+  drain(2000);
+
+  // Invalidate Q with its own registers
+  reg_write(REG_LOGIN_REMOTE, {8'h00, replacement});
+  reg_write(REG_LOGIN_LOCAL, {8'h00, HOST_A});
+  reg_write(REG_LOGIN_COMMAND, 32'h2);
+  model.login_remove(replacement, HOST_A);
+  note("LOGIN_COMMAND 2 for the pair in the table");
+  write_exchange = host.command(0, HOST_A, replacement, 16'h5A22, 16'h0, 1, 0, 2048, 1024);
+  remote.plan_for(write_exchange.tag).hold = 1;
+  waited = 0;
+  while (remote_held(write_exchange.tag) == null && waited < 300) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  remote_side = remote_held(write_exchange.tag);
+  if (remote_side == null) bench_fail("FCP_CMND after the invalidation never reached the remote");
+  else if (remote_side.ox_id != write_exchange.ox_id) bench_fail($sformatf("FCP_CMND after the invalidation left with OX_ID %04h, expected %04h", remote_side.ox_id, write_exchange.ox_id));
+  if (write_exchange.granted != 0) bench_fail("local FCP_XFER_RDY after the invalidation");
+  if (remote_side != null && remote_side.ox_id == write_exchange.ox_id && write_exchange.granted == 0) note("FCP_CMND after the invalidation left unchanged");
+  remote.release_tag(write_exchange.tag);
+  wait_exchange(write_exchange, 3000);
+  expect_status(write_exchange, STATUS_GOOD, "write passed through after the invalidation");
+  drain(2000);
+  check_counter(COUNT_PROXIED, model.counts[COUNT_PROXIED], "proxied writes");
 endtask
