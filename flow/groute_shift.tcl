@@ -71,7 +71,18 @@ for {set round 1} {$round <= 4} {incr round} {
   legalize_new_buffers
   estimate_parasitics -global_routing
 }
-global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_shift_congestion_$corner.rpt
+# Route the new buffers' nets, or else the whole block again
+# The incremental router has no rounds that remove overflow. On run 26's
+# fast corner it ended congested (GRT-0116) after 31 buffers, most at the exchange
+# SRAMs' write pins, where the full route of the same block had none, so a
+# congested end is routed again from scratch with the global route stage's
+# settings, whose overflow rounds then apply.
+if {[catch {global_route -end_incremental \
+              -congestion_report_file $flow_dir/reports/5_1_shift_congestion_$corner.rpt} message]} {
+  puts "incremental route failed ($message), routing the whole block again"
+  global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $flow_dir/reports/5_1_shift_congestion_$corner.rpt
+}
 estimate_parasitics -global_routing
 
 puts "after the shift hold buffers ($corner):"

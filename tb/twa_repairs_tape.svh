@@ -20,8 +20,8 @@ task automatic lost_ready_write(input bit [15:0] ox_id, input bit [15:0] lun, ou
   if (remote_side == null) bench_fail($sformatf("command of write %04h never reached the remote", ox_id));
 endtask
 
-// Release the bad FCP_XFER_RDY and wait until wan_rx has taken it
-task automatic send_lost_ready(input twa_host_exchange write_exchange, input bit [15:0] lun);
+// Release the bad remote frame and wait until wan_rx has taken it
+task automatic send_lost_ready(input twa_host_exchange write_exchange, input bit [15:0] lun, input string frame_name = "FCP_XFER_RDY");
   int waited;
   longint frames_before;
   frames_before = west_frames;
@@ -31,8 +31,8 @@ task automatic send_lost_ready(input twa_host_exchange write_exchange, input bit
     cycles(10);
     waited += 10;
   end
-  if (west_frames == frames_before) bench_fail("the FCP_XFER_RDY with a bad CRC never left the remote");
-  else note($sformatf("FCP_XFER_RDY with a bad CRC for write %04h taken on wan_rx", write_exchange.ox_id));
+  if (west_frames == frames_before) bench_fail($sformatf("the %s with a bad CRC never left the remote", frame_name));
+  else note($sformatf("%s with a bad CRC for write %04h taken on wan_rx", frame_name, write_exchange.ox_id));
   cycles(200);
 endtask
 
@@ -58,12 +58,105 @@ task automatic wait_local_ready(input twa_host_exchange write_exchange, input in
   if (write_exchange.granted == 0) bench_fail($sformatf("no local FCP_XFER_RDY for write %04h in %0d cycles", write_exchange.ox_id, limit));
 endtask
 
+// Start a tape write whose host holds its data back and whose command the remote holds
+task automatic open_lost_write(input bit [15:0] ox_id, input bit [15:0] lun, output twa_host_exchange write_exchange,
+                               output twa_frame held_data[$]);
+  int waited;
+  host.hold_data = 1;
+  write_exchange = host.command(0, HOST_B, TAPE_SMALL, ox_id, lun, 1, 0, 3072, 512, 8'h0A);
+  remote.plan_for(write_exchange.tag).hold = 1;
+  remote.plan_for(write_exchange.tag).latency = 20;
+  remote.plan_for(write_exchange.tag).status_latency = 40;
+  wait_local_ready(write_exchange, 300);
+  held_data = host.held;
+  host.held.delete();
+  host.hold_data = 0;
+  waited = 0;
+  while (remote_held(write_exchange.tag) == null && waited < 300) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (remote_held(write_exchange.tag) == null) bench_fail($sformatf("command of write %04h never reached the remote", ox_id));
+
+  // Send part of the first burst
+  repeat (2) if (held_data.size() > 0) host.send_queue.push_back(held_data.pop_front());
+  waited = 0;
+  while ((host.send_queue.size() > 0 || rx_frame != null) && waited < 300) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  note($sformatf("write %04h: 2 of 6 data frames sent, host side open", ox_id));
+endtask
+
+// Send the rest of a write's data and check that no status reaches its host
+task automatic finish_lost_write(input twa_host_exchange write_exchange, input twa_frame held_data[$]);
+  int waited;
+  foreach (held_data[index]) host.send_queue.push_back(held_data[index]);
+  waited = 0;
+  while ((write_exchange.sent < write_exchange.data_length || host.send_queue.size() > 0 || rx_frame != null) && waited < 1000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (write_exchange.sent < write_exchange.data_length) begin
+    bench_fail($sformatf("write %04h granted %0d of %0d bytes", write_exchange.ox_id, write_exchange.sent, write_exchange.data_length));
+  end else note($sformatf("write %04h: all %0d bytes taken on fc_rx", write_exchange.ox_id, write_exchange.data_length));
+  cycles(1000);
+  if (write_exchange.statuses != 0) begin
+    bench_fail($sformatf("write %04h got status %02h although its remote frame was lost", write_exchange.ox_id, write_exchange.status));
+  end else note($sformatf("write %04h: no status for 1000 cycles after its last data frame", write_exchange.ox_id));
+endtask
+
+// Abort the stuck write and check that the next write of its stream goes on
+task automatic abort_lost_write(input twa_host_exchange write_exchange, input twa_remote_exchange remote_side,
+                                input bit [15:0] next_ox_id, input bit [7:0] reply, input string what);
+  twa_host_exchange next;
+  int statuses_before;
+  int aborts_before;
+  bit reached;
+  bit [31:0] value;
+
+  // Start the next write, held in the window behind the stuck one
+  next = host.command(0, HOST_B, TAPE_SMALL, next_ox_id, write_exchange.lun, 1, 0, 3072, 512, 8'h0A);
+  remote.plan_for(next.tag).latency = 20;
+  remote.plan_for(next.tag).status_latency = 20;
+  wait_exchange(next, 2000);
+  expect_status(next, STATUS_GOOD, $sformatf("early status of the write behind %s", what));
+  if (remote.commands_seen.exists(next.tag)) bench_fail($sformatf("the write behind %s reached the remote before it", what));
+
+  // Abort the stuck write
+  statuses_before = remote.statuses;
+  aborts_before = remote.closed_aborts;
+  host.abort(write_exchange);
+  wait_exchange(write_exchange, 1000);
+  if (write_exchange.done && write_exchange.basic_reply != reply) begin
+    bench_fail($sformatf("ABTS of %s answered with R_CTL %02h, expected %02h", what, write_exchange.basic_reply, reply));
+  end
+  reached = reply == RCTL_BA_ACC ? remote_open(write_exchange.tag) == null : remote.closed_aborts != aborts_before;
+  if (!reached) bench_fail($sformatf("ABTS of %s never reached the remote", what));
+  if (remote_side != null && remote_side.ox_id == write_exchange.ox_id) bench_fail($sformatf("%s used the host OX_ID toward the remote", what));
+  if (remote_side != null && remote_side.received != 0) bench_fail($sformatf("%s: %0d bytes reached the remote", what, remote_side.received));
+  if (reached && write_exchange.done && write_exchange.basic_reply == reply) note($sformatf("ABTS of %s forwarded, remote answer %02h reached the host", what, reply));
+
+  // Check that the next write reaches the remote
+  drain(3000);
+  if (!remote.commands_seen.exists(next.tag)) bench_fail($sformatf("the write behind %s never reached the remote", what));
+  else if (remote.statuses != statuses_before + 1) bench_fail($sformatf("the remote never sent the status of the write behind %s", what));
+  else note($sformatf("the write behind %s reached the remote, which sent its status", what));
+  reg_read(REG_STREAMS, value);
+  if (value != 0) bench_fail($sformatf("STREAMS reads %0d after %s ended, expected 0", value, what));
+  if (model.outstanding() > 0) begin
+    bench_fail($sformatf("%0d expected frames missing after %s", model.outstanding(), what));
+    model.report_pending();
+  end
+endtask
+
 // Bad CRC on the FCP_XFER_RDY of a write with early status
 task automatic repair_tape_ready_crc();
   twa_host_exchange first;
   twa_host_exchange next;
   twa_host_exchange later;
   twa_remote_exchange remote_side;
+  twa_frame held_data[$];
   bit [31:0] value;
   repair_restart("tape ready crc");
   add_login(TAPE_SMALL, HOST_B, 0, 1, 1, 128);
@@ -116,6 +209,31 @@ task automatic repair_tape_ready_crc();
   drain(2000);
   if (remote.commands_seen.exists(next.tag)) bench_fail("the aborted write reached the remote");
   remote_gives_up(remote_side, "first write of LUN 1");
+
+  // Lose the transfer-ready of a write whose host side is open
+  note("tape write with its host side open when its remote FCP_XFER_RDY arrives with a bad CRC");
+  open_lost_write(16'h0170, 16'h2, first, held_data);
+  remote.plan_for(first.tag).bad_crc_transfer = 1;
+  remote.plan_for(first.tag).bad_crc_final = 1;
+  remote_side = remote_held(first.tag);
+  send_lost_ready(first, 16'h2);
+  finish_lost_write(first, held_data);
+  abort_lost_write(first, remote_side, 16'h0171, RCTL_BA_ACC, "the write that lost its FCP_XFER_RDY");
+
+  // Lose the status of a write whose host side is open
+  note("tape write with its host side open when its remote FCP_RSP arrives with a bad CRC");
+  open_lost_write(16'h0180, 16'h3, first, held_data);
+  remote.plan_for(first.tag).no_transfer = 1;
+  remote.plan_for(first.tag).status = STATUS_CHECK;
+  remote.plan_for(first.tag).sense_key = 4'h7;
+  remote.plan_for(first.tag).bad_crc_status = 1;
+  remote.plan_for(first.tag).bad_crc_final = 1;
+  remote.reject_closed_abts = 1;
+  remote_side = remote_held(first.tag);
+  send_lost_ready(first, 16'h3, "FCP_RSP");
+  finish_lost_write(first, held_data);
+  abort_lost_write(first, remote_side, 16'h0181, RCTL_BA_RJT, "the write that lost its FCP_RSP");
+  remote.reject_closed_abts = 0;
 
   // Counters
   reg_read(REG_STREAMS, value);
