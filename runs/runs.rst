@@ -322,3 +322,15 @@ the flow's own timing with both corners loaded.
      - 0
      - power 79.344 mW, IR drop 2.04%
      - ``r25-hold-buffer-release.rst``
+   * - 26
+     - commit e94cac1 (repaired RTL); flow of commit 433e19e, from an empty build folder; restarted at commit a89dd0e from the shift hold stage at global route
+     - shift hold stage at global route, fast corner: GRT-0116 on the incremental route after 31 buffers; restart not finished at this record
+     - 154,184 (synthesis report)
+     - not finished
+     - not read
+     - +1.35 at global route after repair (-29.38 before)
+     - not read
+     - +24.38 ps slow at global route (flow's report)
+     - none at global route (M2 53.02%, M3 55.33%); congested after the fast shift buffers
+     - not routed
+     - ``r26-functional-repairs.rst``

@@ -12,8 +12,9 @@ div2 and div4 clock, an asynchronous register ring and a scan shift mode.
 ![Routed twa_top](doc/figures/route.png) ![Global-route congestion of twa_top](doc/figures/groute_congestion.png)
 
 The left picture is the routed and filled design of run 25
-(`runs/r25-hold-buffer-release.rst`), built by `make signoff` at commit
-433e19e, as the finish stage draws it, scaled to 600 pixels by `make
+(`runs/r25-hold-buffer-release.rst`), release 1.5, built by `make signoff` at
+commit 433e19e from the RTL before the functional repairs of commits 4df3633,
+4fb9117 and e94cac1, as the finish stage draws it, scaled to 600 pixels by `make
 figure`. The SRAM row stands along the south edge in three face-to-face
 pairs, the login SRAM above the exchange pair, and the keep-out fills the
 south-east corner. The right picture is the same run's global-route
@@ -28,7 +29,23 @@ what limits them.
 
 ## Status
 
-**The current layout is signed off.** Run 25, `make signoff` at commit
+**The current RTL has no signed-off layout.** Commits 4df3633, 4fb9117 and
+e94cac1 mend seven functional faults of release 1.5's RTL (a burst taken
+during a release in flight, a stop of the whole block between the release
+report and the command queue, the rest of a frame cut by a core reset, a
+bad-CRC FCP_XFER_RDY of a tape write with early status, the held-frame stop of
+unreleased tape writes, login invalidation, and a ring request caught by a
+core reset). Each has a scenario in the bench's `repairs` run that fails on
+the RTL of ee8b554 and passes now; the sign-off's design, bench, coverage and
+mutants checks pass on the current tree (`runs/r26-functional-repairs.rst`).
+The new layout run, run 26 (`make signoff` from an empty folder), stopped at
+the shift-mode hold stage on a congested incremental global route; commit
+a89dd0e routes such a stage again whole, and run 26 was started again from
+that stage but not finished before this record. Until a `make signoff` of the
+current commit passes, every layout figure below is release 1.5's, of the RTL
+before the repairs.
+
+Release 1.5 is signed off. Run 25, `make signoff` at commit
 433e19e on a machine of 15 cores and 47 GB without swap (AMD EPYC), gave
 **SIGNOFF PASS for `twa_top`: 28 checks passed** (frozen, antenna, rebuilt,
 levels, faults and record not applicable), and every own check, failing
@@ -63,7 +80,10 @@ are a convenience that a clone may not carry.
 | 1.4 | bc92021 (tag v1.4) | 21 (rebuilt as run 22) | SIGNOFF PASS | the ECO repairs hold to 8 ps |
 | 1.5 | 433e19e | 25 (stages up to the ECO from run 24, commit ef240a7) | SIGNOFF PASS | scan chains ordered by clock leaf, shift-mode hold repaired per corner with the gated registers, hold margins from the measured drift, a shift-mode ECO session; 2,362 hold buffers in place of 15,443 |
 
-Run 23 (commit f7816f6) is not a release: SIGNOFF FAIL. Run 24 (commit
+Run 26 (commit e94cac1, the repaired RTL, from an empty folder) is not a
+release: it stopped at the fast corner's shift hold stage with GRT-0116, and
+its second part from that stage at commit a89dd0e had not ended when this
+record was written (`runs/r26-functional-repairs.rst`). Run 23 (commit f7816f6) is not a release: SIGNOFF FAIL. Run 24 (commit
 ef240a7) was stopped in its sign-off, since its shift-mode hold at FF read
 +5.36 ps in the flow's own report, below the 8 ps aim.
 
@@ -91,8 +111,8 @@ Setup keeps a thin margin of +10.7 ps (func, SS).
 | West throughput | at least 126 bits per core cycle | 127.07 | bench `+test=workload`, run 25's sign-off |
 | Engine rate | at least 1 event per div2 cycle | 1.0 | bench `+test=engine_rate`, run 25's sign-off |
 | Proxied transfer-ready latency | at most 20 core cycles | 16 | bench `+test=latency`, run 25's sign-off |
-| Coverage | 90% of lines and branches | 99.44% of lines, 99.16% of branches | run 25's sign-off |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | run 25's sign-off |
+| Coverage | 90% of lines and branches | 99.41% of lines, 98.99% of branches (release 1.5: 99.44% and 99.16%) | sign-off's coverage check on the tree of commit a89dd0e |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 (release 1.5: 29 of 30) | sign-off's mutants check on the tree of commit a89dd0e |
 | Dividers in fixed phase to core after `div_sync` | shown by a short simulation | div4 edges 5 + 4k and div2 edges 3 + 2k core edges after the sampling edge, for a sync in every phase (`make divider-phase`) | Icarus run, run 25's `make signoff` |
 | Control outputs known after reset, four-state | none unknown | none unknown (`make four-state`) | Icarus run, run 25's `make signoff` |
 | Detailed router memory | below 40 GB without swap (flow aim) | 26.2 GB peak at 8 threads (router's log), 26.8 GB maximum resident set of the routing stage (`/usr/bin/time -v`), no swap on the machine; 0 violations after 8 stepped passes, 49 minutes (release 1.4, runs 18 to 22: 26.8 GB peak, 27.4 GB for the whole `make signoff`, 4 passes; run 12, stock schedule: 47.8 GB with swap) | run 24 |
@@ -111,6 +131,23 @@ since.
 ## Open items
 
 `signoff/pending` is empty: no limit is waived. What stays open:
+
+- the repaired RTL (commits 4df3633, 4fb9117, e94cac1) has no layout: run 26
+  stopped at the shift hold stage (GRT-0116 after 31 hold buffers at the
+  fast corner, most at the exchange SRAMs' write pins, on a global route
+  that had no overflow), and its restart at commit a89dd0e was not finished.
+  The next step is one `make signoff` of the head from an empty folder;
+  its figures then replace release 1.5's in this README;
+- data held for window commands that are not released counts against the
+  256-row buffer, which hosts that send frames far smaller than their
+  login's frame size can fill on several tape streams at once; east traffic
+  then stops until a core reset (interface document, Limits). Only a single
+  window command's stop has a way out (119 frames, then OUT_OF_ORDER drops);
+- the bench reaches an FCP_XFER_RDY taken ahead of the report of the release
+  in flight only with a remote that asks for a burst before the last frame of
+  the burst before has arrived (`tb/plan.rst`, Limits of the bench), since
+  with the release report taken without a queue check the report comes first
+  for a remote that waits;
 
 - the hold buffer and power work is done in release 1.5
   (`runs/r22-release-baseline.rst`, `runs/r23-scan-order-attempt1.rst`,
@@ -170,10 +207,14 @@ since.
   stubborn tiles cannot be stepped, and were not needed in runs 13 and 15.
 
 Known weaknesses of the function are listed in `doc/interface.rst` (section
-Limits). Among them, a host that sends frames far smaller than its login's
-frame size can stop east traffic until a host aborts a write, and two bursts of
-one write can carry the same SEQ_ID. One mutant of the bench's 30 survives
-(`west_fifo_valid` stuck at 1 in the register counts of `rtl/twa_top.sv`). It
+Limits). Among them, hosts that send frames far smaller than their login's
+frame size can fill the buffer with data of unreleased tape writes and stop
+east traffic until a core reset, and two bursts of one write can carry the
+same SEQ_ID. Two mutants of the bench's 30 survive. Mutant 3 holds a bit of
+the stream index at 0 where a lost west frame is matched to a tape write, and
+only rewrites an entry that has no stream with the same content
+(`tb/plan.rst`, Mutants). Mutant 23 is
+`west_fifo_valid` stuck at 1 in the register counts of `rtl/twa_top.sv`. It
 could only count a beat while fc_tx is ready with no valid beat on an eof.
 `tb/twa_fc_tx_checks.sv` asserts that this never happens, in every bench run
 (`make fc-tx-checks`), and fires on a design copy that breaks it; the
