@@ -35,13 +35,17 @@ set port_margin 45.0
 puts "before the shift hold buffers ($corner):"
 report_worst_slack -min
 
-# One buffer at a time in front of each SI pin or SRAM input below the
-# margin, up to four rounds. The SRAM inputs share their paths with the func
-# mode, where every one of them had at least 103 ps of setup slack at the
-# slow corner on run 22's global routes, and their hold moved most from the
-# placement estimates to the global routes (up to 16 ps worse, at the
-# exchange SRAMs' pins). A pin of another kind below the margin is listed;
-# one below zero stops the stage.
+# One buffer at a time in front of each SI pin, SRAM input or ring FIFO
+# word's D pin below the margin, up to four rounds. The FIFO words cross
+# between the ring and core domains, so their func-mode paths have only the
+# 1 ns bound of the ring crossing (about 70 ps of data on run 26), while in
+# the shift mode the ring's scan clock, sized on the placement estimates,
+# reached them 59 ps ahead of a core register on run 26's routes. The SRAM
+# inputs share their paths with the func mode, where every one of them had at
+# least 103 ps of setup slack at the slow corner on run 22's global routes,
+# and their hold moved most from the placement estimates to the global routes
+# (up to 16 ps worse, at the exchange SRAMs' pins). A pin of another kind
+# below the margin is listed; one below zero stops the stage.
 set buffers [dict create]
 init_placer
 for {set round 1} {$round <= 4} {incr round} {
@@ -53,8 +57,12 @@ for {set round 1} {$round <= 4} {incr round} {
     set slack [get_property $path slack]
     set from_port [get_property [get_property $path startpoint] is_port]
     if {$slack >= ($from_port ? $port_margin : $margin)} continue
+    set start [get_full_name [get_property $path startpoint]]
     if {[regexp {^(.*)/SI$} $name -> flop]} {
       set pin SI
+    } elseif {[regexp {^(.*)/D$} $name -> flop]
+              && [regexp {^u_ring_node\.u_(request|response)_fifo\.storage} $start]} {
+      set pin D
     } elseif {[regexp {^(.*\.u_macro)/((addr|wd|we|ce)_in)(\[\d+\])?$} $name -> flop base - index]} {
       set pin $base$index
     } else {

@@ -4,9 +4,9 @@ Run 26: functional repairs of release 1.5, and the first layout run of the repai
 Release 1.5's RTL (commit ee8b554) had seven functional faults, each seen at
 the ports of ``twa_top``. Commits 4df3633, 4fb9117 and e94cac1 mend them, and
 the bench's new ``repairs`` run holds one scenario for each (commits 7de5897,
-4df3633, 4fb9117, 63d91a3, a89dd0e). Run 26 is the layout run of the repaired
-RTL. It had not ended when this record was written, so the repaired RTL is
-not signed off.
+4df3633, 4fb9117, 63d91a3, a89dd0e). Run 26, the layout run of the repaired RTL,
+stopped twice before detailed routing, so the repaired RTL is not signed
+off.
 
 Faults and mends
 ----------------
@@ -74,7 +74,8 @@ Tests on the RTL of ee8b554
 
 The bench of commit a89dd0e, built with the RTL of ee8b554 put back (every
 other file as committed), fails each scenario run alone
-(``+test=repair_...``, seed 1). The first failing lines:
+(then ``+test=repair_NAME``, now ``+test=repairs +scenario=NAME``, seed 1).
+The first failing lines:
 
 .. code-block:: text
 
@@ -116,6 +117,13 @@ commit a89dd0e (``signoff run --only lock,design,bench,mutants,coverage -j
    branch coverage              99.16%                 98.99% (983 of 993)
    mutants, all modules         29 of 30               28 of 30 (survivors 3 and 23)
    mutants, control logic       20 of 20               20 of 20
+
+A scenario ran first as a run of its own, selected by the run's name, and
+then again inside ``repairs``, so Verilator inlined each scenario's code
+twice into the bench's initial process. That single function grew from 5.9
+to 18.2 MB of C++, and the bench's build took 766 s in the checks above. A
+scenario is now chosen by ``+scenario=NAME`` inside ``repairs``, which gave
+11.2 MB and a build of 226 s with the twelve runs passing.
 
 Mutant 3 is new. It holds bit 0 of the stream index at 0 in
 ``lost_tape_frame``, which changes the design only for an entry with no
@@ -168,8 +176,38 @@ stage's settings (``flow/groute_shift.tcl``). Run 26 was started again in
 its folder at commit a89dd0e at 03:14; its stamps kept every stage up to the
 global route and ran the shift hold stages again.
 
-Result of the restart: not finished when this record was written (see the
-runs table).
+The restart ran the slow corner's stage again (1 buffer, at
+``u_wan_rx.fifo_storage[1][16]``) and the fast corner's (31 buffers at 30
+pins, 4 of them SI pins and the rest the exchange SRAMs' write pins). The
+incremental route again ended with GRT-0116, and the whole block was routed
+again in 1 min 20 s with no overflow (1,588,458 um). On those routes one
+pin that the stage does not buffer read below zero, and the stage stopped,
+as it is written to:
+
+.. code-block:: text
+
+   below the margin, not an SI pin: u_ring_node.u_register_file.request_data_q[23]$_DFFE_PP_/D at -0.6 ps
+   Error: groute_shift.tcl, 102 shift hold -0.2 ps at u_ring_node.u_register_file.request_data_q[23]$_DFFE_PP_/D after the buffers
+
+   Startpoint: u_ring_node.u_request_fifo.storage[3][23]$_DFFE_PP_
+   Endpoint: u_ring_node.u_register_file.request_data_q[23]$_DFFE_PP_
+    196.60  196.60   clock network delay (propagated)     launch, ring registers
+    255.33  255.33   clock network delay (propagated)     capture, core register
+             -0.23   slack (VIOLATED)
+
+This is the ring FIFO's word into the core's register file, a qualified
+crossing in the func mode and a path of the one scan clock in the shift
+mode. The ring registers' scan clock comes through the ring delay chain,
+which is sized on the placement estimates (an open item of the README),
+and here it arrived 59 ps ahead of this core register on the new global
+routes of the clock nets. The stage leaves D pins to the ECO, which repairs
+the shift mode's hold by threshold swaps, but stops on a negative one.
+Run 26 ends here: a third start would not have reached the sign-off in this
+session. The next steps are to let the fast shift stage buffer the D pins of
+the ring FIFO's words in the shift mode (their func-mode paths are
+asynchronous and untimed, so a buffer there costs no setup), or to size the
+ring delay chain on the routed clock nets, and then one ``make signoff`` of
+the head from an empty folder.
 
 What is not settled
 -------------------

@@ -39,11 +39,11 @@ core reset). Each has a scenario in the bench's `repairs` run that fails on
 the RTL of ee8b554 and passes now; the sign-off's design, bench, coverage and
 mutants checks pass on the current tree (`runs/r26-functional-repairs.rst`).
 The new layout run, run 26 (`make signoff` from an empty folder), stopped at
-the shift-mode hold stage on a congested incremental global route; commit
-a89dd0e routes such a stage again whole, and run 26 was started again from
-that stage but not finished before this record. Until a `make signoff` of the
-current commit passes, every layout figure below is release 1.5's, of the RTL
-before the repairs.
+the shift-mode hold stage at global route, first on a congested incremental
+route after 31 hold buffers, and, once commit a89dd0e routed such a stage
+again whole, on a shift-mode hold of -0.2 ps from the ring FIFO into the
+core's register file. Until a `make signoff` of the current commit passes,
+every layout figure below is release 1.5's, of the RTL before the repairs.
 
 Release 1.5 is signed off. Run 25, `make signoff` at commit
 433e19e on a machine of 15 cores and 47 GB without swap (AMD EPYC), gave
@@ -81,9 +81,10 @@ are a convenience that a clone may not carry.
 | 1.5 | 433e19e | 25 (stages up to the ECO from run 24, commit ef240a7) | SIGNOFF PASS | scan chains ordered by clock leaf, shift-mode hold repaired per corner with the gated registers, hold margins from the measured drift, a shift-mode ECO session; 2,362 hold buffers in place of 15,443 |
 
 Run 26 (commit e94cac1, the repaired RTL, from an empty folder) is not a
-release: it stopped at the fast corner's shift hold stage with GRT-0116, and
-its second part from that stage at commit a89dd0e had not ended when this
-record was written (`runs/r26-functional-repairs.rst`). Run 23 (commit f7816f6) is not a release: SIGNOFF FAIL. Run 24 (commit
+release: it stopped at the fast corner's shift hold stage at global route
+with GRT-0116, and again, restarted there at commit a89dd0e, on a shift hold
+of -0.2 ps at a D pin that the stage does not buffer
+(`runs/r26-functional-repairs.rst`). Run 23 (commit f7816f6) is not a release: SIGNOFF FAIL. Run 24 (commit
 ef240a7) was stopped in its sign-off, since its shift-mode hold at FF read
 +5.36 ps in the flow's own report, below the 8 ps aim.
 
@@ -133,11 +134,16 @@ since.
 `signoff/pending` is empty: no limit is waived. What stays open:
 
 - the repaired RTL (commits 4df3633, 4fb9117, e94cac1) has no layout: run 26
-  stopped at the shift hold stage (GRT-0116 after 31 hold buffers at the
-  fast corner, most at the exchange SRAMs' write pins, on a global route
-  that had no overflow), and its restart at commit a89dd0e was not finished.
-  The next step is one `make signoff` of the head from an empty folder;
-  its figures then replace release 1.5's in this README;
+  stopped at the fast corner's shift hold stage at global route, first with
+  GRT-0116 on the incremental route after 31 hold buffers, most at the
+  exchange SRAMs' write pins, and then, with the block routed again whole
+  (commit a89dd0e, no overflow), on a hold of -0.2 ps from
+  `u_ring_node.u_request_fifo.storage[3][23]` to
+  `u_ring_node.u_register_file.request_data_q[23]`, whose ring-side scan
+  clock came 59 ps ahead. The next steps are a buffer at such D pins in that
+  stage or a ring delay chain sized on the routed clock nets, and then one
+  `make signoff` of the head from an empty folder, whose figures replace
+  release 1.5's in this README;
 - data held for window commands that are not released counts against the
   256-row buffer, which hosts that send frames far smaller than their
   login's frame size can fill on several tape streams at once; east traffic
