@@ -4,9 +4,10 @@ Run 26: functional repairs of release 1.5, and the first layout run of the repai
 Release 1.5's RTL (commit ee8b554) had seven functional faults, each seen at
 the ports of ``twa_top``. Commits 4df3633, 4fb9117 and e94cac1 mend them, and
 the bench's new ``repairs`` run holds one scenario for each (commits 7de5897,
-4df3633, 4fb9117, 63d91a3, a89dd0e). Run 26, the layout run of the repaired RTL,
-stopped twice before detailed routing, so the repaired RTL is not signed
-off.
+4df3633, 4fb9117, 63d91a3, a89dd0e, 6bbc5e6). Run 26, the layout run of the repaired
+RTL, stopped twice before detailed routing and was in detailed routing at
+its third start when this record was written, so the repaired RTL is not
+signed off.
 
 Faults and mends
 ----------------
@@ -131,8 +132,10 @@ stream, and then rewrites that entry with its own content (``tb/plan.rst``,
 Mutants). It was argued equivalent by reading, not proved. The fc_tx
 handshake check script did not pass the bench's include folder to Verilator
 and stopped at the first include of the new scenarios; commit 6009f54 mends
-it, and it then passed the twelve runs (FC_TX CHECKS PASS) on the tree before
-the last scenarios were added.
+it. Its build at -O1 then had not ended after 30 minutes on the final bench,
+so commit 3c60a45 builds at -O0: the script passed the twelve runs in
+3 min 47 s (FC_TX CHECKS PASS), and its failing case still fired the
+assertion on the faulty fc_tx copy.
 
 What the bench leaves out: the release-in-flight order is reached only with a
 remote that asks for a burst before the last frame of the burst before has
@@ -202,12 +205,17 @@ which is sized on the placement estimates (an open item of the README),
 and here it arrived 59 ps ahead of this core register on the new global
 routes of the clock nets. The stage leaves D pins to the ECO, which repairs
 the shift mode's hold by threshold swaps, but stops on a negative one.
-Run 26 ends here: a third start would not have reached the sign-off in this
-session. The next steps are to let the fast shift stage buffer the D pins of
-the ring FIFO's words in the shift mode (their func-mode paths are
-asynchronous and untimed, so a buffer there costs no setup), or to size the
-ring delay chain on the routed clock nets, and then one ``make signoff`` of
-the head from an empty folder.
+Commit 6bbc5e6 lets that stage buffer the D pins of the ring FIFO's words,
+whose func-mode paths have only the ring crossing's 1 ns bound. Run 26 was
+started a third time in its folder at that commit (03:28). The slow stage
+put 1 buffer, the fast stage 33 (the FIFO word into ``request_data_q[23]``,
+-0.6 ps, among them), the incremental route again ended with GRT-0116, the
+block was routed again whole with no overflow (1,588,461 um), and the fast
+corner's shift hold read +6.60 ps after the buffers. Detailed routing
+started at 03:37 and was in its first pass at 04:12 (30% done, 5,570
+violations so far) when this record was written. Its result, and any later
+stage, is not known here: the run ends with the session. The next step is
+one ``make signoff`` of the head from an empty folder.
 
 What is not settled
 -------------------

@@ -324,7 +324,7 @@ the flow's own timing with both corners loaded.
      - ``r25-hold-buffer-release.rst``
    * - 26
      - commit e94cac1 (repaired RTL); flow of commit 433e19e, from an empty build folder; restarted at commit a89dd0e from the shift hold stage at global route
-     - shift hold stage at global route, fast corner: GRT-0116 on the incremental route after 31 buffers; restarted there at commit a89dd0e (block routed again whole, no overflow), stopped on shift hold -0.2 ps at ``u_ring_node.u_register_file.request_data_q[23]/D``
+     - shift hold stage at global route, fast corner: GRT-0116 on the incremental route after 31 buffers; restarted there at commit a89dd0e (block routed again whole, no overflow), stopped on shift hold -0.2 ps at ``u_ring_node.u_register_file.request_data_q[23]/D``; third start at commit 6bbc5e6 passed that stage (+6.60 ps) and was in the detailed route's first pass when recorded
      - 154,184 (synthesis report)
      - not finished
      - not read

@@ -42,8 +42,10 @@ The new layout run, run 26 (`make signoff` from an empty folder), stopped at
 the shift-mode hold stage at global route, first on a congested incremental
 route after 31 hold buffers, and, once commit a89dd0e routed such a stage
 again whole, on a shift-mode hold of -0.2 ps from the ring FIFO into the
-core's register file. Until a `make signoff` of the current commit passes,
-every layout figure below is release 1.5's, of the RTL before the repairs.
+core's register file. Commit 6bbc5e6 buffers such pins in that stage, and
+run 26's third start passed it and was in detailed routing when this README
+was written. Until a `make signoff` of the current commit passes, every
+layout figure below is release 1.5's, of the RTL before the repairs.
 
 Release 1.5 is signed off. Run 25, `make signoff` at commit
 433e19e on a machine of 15 cores and 47 GB without swap (AMD EPYC), gave
@@ -83,7 +85,8 @@ are a convenience that a clone may not carry.
 Run 26 (commit e94cac1, the repaired RTL, from an empty folder) is not a
 release: it stopped at the fast corner's shift hold stage at global route
 with GRT-0116, and again, restarted there at commit a89dd0e, on a shift hold
-of -0.2 ps at a D pin that the stage does not buffer
+of -0.2 ps at a D pin that the stage did not buffer. Its third start, at
+commit 6bbc5e6, was in detailed routing when this README was written
 (`runs/r26-functional-repairs.rst`). Run 23 (commit f7816f6) is not a release: SIGNOFF FAIL. Run 24 (commit
 ef240a7) was stopped in its sign-off, since its shift-mode hold at FF read
 +5.36 ps in the flow's own report, below the 8 ps aim.
@@ -140,10 +143,11 @@ since.
   (commit a89dd0e, no overflow), on a hold of -0.2 ps from
   `u_ring_node.u_request_fifo.storage[3][23]` to
   `u_ring_node.u_register_file.request_data_q[23]`, whose ring-side scan
-  clock came 59 ps ahead. The next steps are a buffer at such D pins in that
-  stage or a ring delay chain sized on the routed clock nets, and then one
-  `make signoff` of the head from an empty folder, whose figures replace
-  release 1.5's in this README;
+  clock came 59 ps ahead. Commit 6bbc5e6 buffers such D pins in that stage,
+  and the third start passed it (+6.60 ps, no overflow) but had not finished
+  detailed routing. The next step is one `make signoff` of the head from an
+  empty folder, whose figures replace release 1.5's in this README. The ring
+  delay chain is still sized on the placement estimates (item below);
 - data held for window commands that are not released counts against the
   256-row buffer, which hosts that send frames far smaller than their
   login's frame size can fill on several tape streams at once; east traffic
