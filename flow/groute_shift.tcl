@@ -46,14 +46,26 @@ report_worst_slack -min
 # and their hold moved most from the placement estimates to the global routes
 # (up to 16 ps worse, at the exchange SRAMs' pins). A pin of another kind
 # below the margin is listed; one below zero stops the stage.
+# The scan_in ports' paths are found by a query of their own. One query of
+# all endpoints below the port margin, capped at 1000 endpoints, met over
+# 53,000 of them on run 26's global routes, nearly all SI pins fed from
+# flops with more than their own margin, so it never reached the ports:
+# scan_in[2] read +16.8 ps there and -4.9 ps on the extracted wires after
+# the ECO, at the fast corner.
 set buffers [dict create]
 init_placer
 for {set round 1} {$round <= 4} {incr round} {
-  set paths [find_timing_paths -path_delay min -slack_max $port_margin -group_path_count 1000 -endpoint_path_count 1]
+  set paths [concat \
+    [find_timing_paths -path_delay min -from [get_ports scan_in*] -slack_max $port_margin \
+       -group_path_count 1000 -endpoint_path_count 1] \
+    [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]]
   set added 0
   set others {}
+  set seen [dict create]
   foreach path $paths {
     set name [get_full_name [get_property $path endpoint]]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
     set slack [get_property $path slack]
     set from_port [get_property [get_property $path startpoint] is_port]
     if {$slack >= ($from_port ? $port_margin : $margin)} continue
