@@ -51,25 +51,32 @@ report_worst_slack -min
 # 53,000 of them on run 26's global routes, nearly all SI pins fed from
 # flops with more than their own margin, so it never reached the ports:
 # scan_in[2] read +16.8 ps there and -4.9 ps on the extracted wires after
-# the ECO, at the fast corner.
+# the ECO, at the fast corner. OpenSTA frees a query's paths at the next
+# query, so each path is read into a list of endpoint, slack and startpoint
+# before the next query runs.
+proc shift_hold_endpoints {args} {
+  set found {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 {*}$args] {
+    set start [get_property $path startpoint]
+    lappend found [list [get_full_name [get_property $path endpoint]] [get_property $path slack] \
+                     [get_full_name $start] [get_property $start is_port]]
+  }
+  return $found
+}
 set buffers [dict create]
 init_placer
 for {set round 1} {$round <= 4} {incr round} {
-  set paths [concat \
-    [find_timing_paths -path_delay min -from [get_ports scan_in*] -slack_max $port_margin \
-       -group_path_count 1000 -endpoint_path_count 1] \
-    [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]]
+  set found [concat \
+    [shift_hold_endpoints -from [get_ports scan_in*] -slack_max $port_margin] \
+    [shift_hold_endpoints -slack_max $margin]]
   set added 0
   set others {}
   set seen [dict create]
-  foreach path $paths {
-    set name [get_full_name [get_property $path endpoint]]
+  foreach entry $found {
+    lassign $entry name slack start from_port
     if {[dict exists $seen $name]} continue
     dict set seen $name 1
-    set slack [get_property $path slack]
-    set from_port [get_property [get_property $path startpoint] is_port]
     if {$slack >= ($from_port ? $port_margin : $margin)} continue
-    set start [get_full_name [get_property $path startpoint]]
     if {[regexp {^(.*)/SI$} $name -> flop]} {
       set pin SI
     } elseif {[regexp {^(.*)/D$} $name -> flop]
@@ -81,8 +88,7 @@ for {set round 1} {$round <= 4} {incr round} {
       lappend others [list $name $slack]
       continue
     }
-    puts [format "round %d: %s at %.1f ps from %s" $round $name $slack \
-      [get_full_name [get_property $path startpoint]]]
+    puts [format "round %d: %s at %.1f ps from %s" $round $name $slack $start]
     add_shift_buffers $flop 1 $pin
     dict incr buffers [expr {$pin eq "SI" ? $flop : "$flop/$pin"}]
     incr added
