@@ -51,24 +51,37 @@ report_worst_slack -min
 # 53,000 of them on run 26's global routes, nearly all SI pins fed from
 # flops with more than their own margin, so it never reached the ports:
 # scan_in[2] read +16.8 ps there and -4.9 ps on the extracted wires after
-# the ECO, at the fast corner. OpenSTA frees a query's paths at the next
-# query, so each path is read into a list of endpoint, slack and startpoint
-# before the next query runs.
-proc shift_hold_endpoints {args} {
+# the ECO, at the fast corner. The ports' endpoints are found through
+# their fanout and timed one at a time with -to, since a query with -from
+# ports had not ended after 17 minutes in its second round. OpenSTA frees a
+# query's paths at the next query, so each path is read into a list of
+# endpoint, slack and startpoint before the next query runs.
+proc path_entry {path} {
+  set start [get_property $path startpoint]
+  return [list [get_full_name [get_property $path endpoint]] [get_property $path slack] \
+            [get_full_name $start] [get_property $start is_port]]
+}
+proc shift_hold_endpoints {margin} {
   set found {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 {*}$args] {
-    set start [get_property $path startpoint]
-    lappend found [list [get_full_name [get_property $path endpoint]] [get_property $path slack] \
-                     [get_full_name $start] [get_property $start is_port]]
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    lappend found [path_entry $path]
+  }
+  return $found
+}
+proc scan_input_endpoints {margin} {
+  set found {}
+  foreach pin [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] {
+    set path [lindex [find_timing_paths -path_delay min -to $pin -slack_max $margin -group_path_count 1] 0]
+    if {[llength $path]} {
+      lappend found [path_entry $path]
+    }
   }
   return $found
 }
 set buffers [dict create]
 init_placer
 for {set round 1} {$round <= 4} {incr round} {
-  set found [concat \
-    [shift_hold_endpoints -from [get_ports scan_in*] -slack_max $port_margin] \
-    [shift_hold_endpoints -slack_max $margin]]
+  set found [concat [scan_input_endpoints $port_margin] [shift_hold_endpoints $margin]]
   set added 0
   set others {}
   set seen [dict create]
