@@ -5,9 +5,10 @@ Release 1.5's RTL (commit ee8b554) had seven functional faults, each seen at
 the ports of ``twa_top``. Commits 4df3633, 4fb9117 and e94cac1 mend them, and
 the bench's new ``repairs`` run holds one scenario for each (commits 7de5897,
 4df3633, 4fb9117, 63d91a3, a89dd0e, 6bbc5e6). Run 26, the layout run of the repaired
-RTL, stopped twice before detailed routing and was in detailed routing at
-its third start when this record was written, so the repaired RTL is not
-signed off.
+RTL, stopped twice before detailed routing and reached its sign-off at its
+fourth start: SIGNOFF FAIL on one shift-mode hold path at FF, from a scan
+input that the shift hold stage at global route had not timed. Run 27 has
+the fix.
 
 Faults and mends
 ----------------
@@ -212,20 +213,45 @@ put 1 buffer, the fast stage 33 (the FIFO word into ``request_data_q[23]``,
 -0.6 ps, among them), the incremental route again ended with GRT-0116, the
 block was routed again whole with no overflow (1,588,461 um), and the fast
 corner's shift hold read +6.60 ps after the buffers. Detailed routing
-started at 03:37 and was in its first pass at 04:12 (30% done, 5,570
-violations so far) when this record was written. Its result, and any later
-stage, is not known here: the run ends with the session. The next step is
-one ``make signoff`` of the head from an empty folder.
+started at 03:37 and was in its first pass when that session ended.
+
+The fourth start, at commit a46c37a (whose stage inputs are those of
+6bbc5e6), began at 05:14 the same day in the same folder, where the stamps
+kept every stage up to the shift hold stage at global route. It ran to the
+sign-off, beside run 27's first stages:
+
+.. code-block:: text
+
+   detailed route (05:14 to 06:49)   0 violations after 7 passes (29,595 after the first),
+                                     router peak 26.6 GB, largest resident set 27.2 GB
+   ECO, slow corner                  setup -10.84 ps extracted, +9.60 after 12 swaps
+   ECO, fast corner                  hold 60 endpoints below 8 ps, worst -2.82; 39 swaps, +7.97
+   ECO, shift mode, fast corner      worst hold -4.94 ps before and after its one swap
+   shift report, fast corner         hold -4.9 ps, 1 endpoint below 0, at u_fc_rx.pending[122]/SI
+   sign-off                          SIGNOFF FAIL, 27 checks passed, failed: slack (38 of 39 items,
+                                     shift hold at FF -4.9 ps); setup +9.6 ps, power 79.463 mW
+
+The failing path is the scan input of chain 2: ``scan_in[2]``, its input
+buffer ``scan_in_buffer_23`` (``BUFx2_ASAP7_75t_R``, already the slowest
+threshold) and the first flop's SI pin, 30.6 ps later in the tree than the
+register from which the port budget counts. The ECO repairs hold by
+threshold swaps only, and this path has no cell left to swap. The shift
+hold stage at global route gives such paths a margin of 45 ps, but it read
+them from one query of every endpoint below 45 ps capped at 1000 endpoints,
+and over 53,000 lay below 45 ps there, so it never saw the scan inputs.
+Run 27 (``runs/r27-scan-input-hold.rst``) has the probes and the fix. The
+top ``make`` of this start was stopped during its sign-off; the sign-off,
+the own checks and the views ran on, but the views' second constraint check
+and the layout reports did not run.
 
 What is not settled
 -------------------
 
-- The repaired RTL has no signed-off layout. Release 1.5 stays the last
-  signed-off release, built from the RTL before the repairs.
+- Run 26 gives the repaired RTL no signed-off layout (run 27 follows).
 - The setup slack at global route fell from +4.20 to +1.35 ps after repair
   with the repaired RTL, and the hold buffer counts rose by 111 (slow shift),
-  152 (fast shift) and 8 (func), so the hold buffer and power figures of
-  release 1.5 may move.
+  152 (fast shift) and 8 (func). At the sign-off setup read +9.6 ps against
+  release 1.5's +10.7, and the workload's power 79.463 mW against 79.344.
 - Data held for unreleased window commands still counts against the buffer,
   which hosts that send frames far smaller than their login's frame size can
   fill on several tape streams at once. East traffic then stops until a core

@@ -323,14 +323,26 @@ the flow's own timing with both corners loaded.
      - power 79.344 mW, IR drop 2.04%
      - ``r25-hold-buffer-release.rst``
    * - 26
-     - commit e94cac1 (repaired RTL); flow of commit 433e19e, from an empty build folder; restarted at commit a89dd0e from the shift hold stage at global route
-     - shift hold stage at global route, fast corner: GRT-0116 on the incremental route after 31 buffers; restarted there at commit a89dd0e (block routed again whole, no overflow), stopped on shift hold -0.2 ps at ``u_ring_node.u_register_file.request_data_q[23]/D``; third start at commit 6bbc5e6 passed that stage (+6.60 ps) and was in the detailed route's first pass when recorded
+     - commit e94cac1 (repaired RTL); flow of commit 433e19e, from an empty build folder; restarted in its folder at commits a89dd0e, 6bbc5e6 and a46c37a
+     - sign-off: SIGNOFF FAIL, slack 38 of 39 items (shift hold at FF -4.9 ps, ``scan_in[2]`` to ``u_fc_rx.pending[122]/SI``); the first two starts stopped at the shift hold stage at global route (GRT-0116, then -0.2 ps at a ring FIFO word)
+     - 154,184 (synthesis report)
+     - 157,749 (sign-off's clock check)
+     - not read
+     - +9.6, worst of the three clocks (sign-off, func, slow corner)
+     - 0 (extracted, after the ECO)
+     - sign-off: func +26.8 ps slow, +8.1 ps fast; shift +7.2 ps slow, -4.9 ps fast
+     - none at global route (M2 53.02%, M3 55.33%); the fast shift stage's incremental route congested, the block routed again whole
+     - 0 after 7 passes, router 1 h 35 min, peak 26.6 GB (27.2 GB resident set); sign-off DRC passed; power 79.463 mW
+     - ``r26-functional-repairs.rst``
+   * - 27
+     - commit e94cac1 (repaired RTL); flow of commit ae8a745 (scan inputs timed on their own at global route), in a folder filled by ``make signoff`` at commit a46c37a from empty up to the global route
+     - detailed route, stopped in its third pass (29,941 violations after the first, 603 after the second)
      - 154,184 (synthesis report)
      - not finished
      - not read
      - +1.35 at global route after repair (-29.38 before)
      - not read
-     - +24.38 ps slow at global route (flow's report)
-     - none at global route (M2 53.02%, M3 55.33%); congested after the fast shift buffers
-     - not routed
-     - ``r26-functional-repairs.rst``
+     - shift +6.64 ps fast at global route after the buffers
+     - none at global route; the fast shift stage's incremental route congested, the block routed again whole (1,588,480 um)
+     - not finished
+     - ``r27-scan-input-hold.rst``

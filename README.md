@@ -38,14 +38,16 @@ unreleased tape writes, login invalidation, and a ring request caught by a
 core reset). Each has a scenario in the bench's `repairs` run that fails on
 the RTL of ee8b554 and passes now; the sign-off's design, bench, coverage and
 mutants checks pass on the current tree (`runs/r26-functional-repairs.rst`).
-The new layout run, run 26 (`make signoff` from an empty folder), stopped at
-the shift-mode hold stage at global route, first on a congested incremental
-route after 31 hold buffers, and, once commit a89dd0e routed such a stage
-again whole, on a shift-mode hold of -0.2 ps from the ring FIFO into the
-core's register file. Commit 6bbc5e6 buffers such pins in that stage, and
-run 26's third start passed it and was in detailed routing when this README
-was written. Until a `make signoff` of the current commit passes, every
-layout figure below is release 1.5's, of the RTL before the repairs.
+Run 26, the first layout of the repaired RTL, reached its sign-off and
+failed one item: shift-mode hold at FF, -4.9 ps from `scan_in[2]` to the
+first flop of chain 2, whose path the shift hold stage at global route never
+timed (its query stopped at 1000 endpoints of over 53,000). Every other
+check of that sign-off passed. Commit ae8a745 times the scan inputs on their
+own there. Run 27 (`runs/r27-scan-input-hold.rst`), `make signoff` at that
+commit, passed the fixed stage with every scan input above its margin and
+was stopped in its detailed route's third pass, so it has no verdict. Until
+a `make signoff` of the current commit passes, every layout figure below is
+release 1.5's, of the RTL before the repairs.
 
 Release 1.5 is signed off. Run 25, `make signoff` at commit
 433e19e on a machine of 15 cores and 47 GB without swap (AMD EPYC), gave
@@ -82,12 +84,12 @@ are a convenience that a clone may not carry.
 | 1.4 | bc92021 (tag v1.4) | 21 (rebuilt as run 22) | SIGNOFF PASS | the ECO repairs hold to 8 ps |
 | 1.5 | 433e19e | 25 (stages up to the ECO from run 24, commit ef240a7) | SIGNOFF PASS | scan chains ordered by clock leaf, shift-mode hold repaired per corner with the gated registers, hold margins from the measured drift, a shift-mode ECO session; 2,362 hold buffers in place of 15,443 |
 
-Run 26 (commit e94cac1, the repaired RTL, from an empty folder) is not a
-release: it stopped at the fast corner's shift hold stage at global route
-with GRT-0116, and again, restarted there at commit a89dd0e, on a shift hold
-of -0.2 ps at a D pin that the stage did not buffer. Its third start, at
-commit 6bbc5e6, was in detailed routing when this README was written
-(`runs/r26-functional-repairs.rst`). Run 23 (commit f7816f6) is not a release: SIGNOFF FAIL. Run 24 (commit
+Run 26 (commit e94cac1, the repaired RTL, from an empty folder, restarted
+three times in its folder up to commit a46c37a) is not a release: SIGNOFF
+FAIL on shift-mode hold at FF (-4.9 ps at a scan input), every other check
+passed (`runs/r26-functional-repairs.rst`). Run 27 (commit ae8a745) was
+stopped in its detailed route and has no verdict
+(`runs/r27-scan-input-hold.rst`). Run 23 (commit f7816f6) is not a release: SIGNOFF FAIL. Run 24 (commit
 ef240a7) was stopped in its sign-off, since its shift-mode hold at FF read
 +5.36 ps in the flow's own report, below the 8 ps aim.
 
@@ -136,18 +138,15 @@ since.
 
 `signoff/pending` is empty: no limit is waived. What stays open:
 
-- the repaired RTL (commits 4df3633, 4fb9117, e94cac1) has no layout: run 26
-  stopped at the fast corner's shift hold stage at global route, first with
-  GRT-0116 on the incremental route after 31 hold buffers, most at the
-  exchange SRAMs' write pins, and then, with the block routed again whole
-  (commit a89dd0e, no overflow), on a hold of -0.2 ps from
-  `u_ring_node.u_request_fifo.storage[3][23]` to
-  `u_ring_node.u_register_file.request_data_q[23]`, whose ring-side scan
-  clock came 59 ps ahead. Commit 6bbc5e6 buffers such D pins in that stage,
-  and the third start passed it (+6.60 ps, no overflow) but had not finished
-  detailed routing. The next step is one `make signoff` of the head from an
-  empty folder, whose figures replace release 1.5's in this README. The ring
-  delay chain is still sized on the placement estimates (item below);
+- the repaired RTL (commits 4df3633, 4fb9117, e94cac1) has no signed-off
+  layout. Run 26 failed its sign-off on one shift-mode hold path at FF
+  (-4.9 ps from `scan_in[2]`), which the shift hold stage at global route
+  had not timed; commit ae8a745 times the scan inputs there on their own,
+  and run 27 at that commit was stopped in its detailed route. The next
+  step is one `make signoff` at the head (about 4 h from the detailed route
+  on, longer from an empty folder), whose figures then replace release
+  1.5's here. The ring delay chain is still sized on the placement
+  estimates (item below);
 - data held for window commands that are not released counts against the
   256-row buffer, which hosts that send frames far smaller than their
   login's frame size can fill on several tape streams at once; east traffic
