@@ -213,7 +213,7 @@ put 1 buffer, the fast stage 33 (the FIFO word into ``request_data_q[23]``,
 -0.6 ps, among them), the incremental route again ended with GRT-0116, the
 block was routed again whole with no overflow (1,588,461 um), and the fast
 corner's shift hold read +6.60 ps after the buffers. Detailed routing
-started at 03:37 and was in its first pass when that session ended.
+started at 03:37 and was in its first pass when that start was stopped.
 
 The fourth start, at commit a46c37a (whose stage inputs are those of
 6bbc5e6), began at 05:14 the same day in the same folder, where the stamps

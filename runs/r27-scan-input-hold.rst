@@ -61,7 +61,7 @@ Run
 ---
 
 Run 27 is ``make signoff`` in a build folder that ``make signoff`` at
-commit a46c37a had filled from empty in the same session (started 05:13, 8
+commit a46c37a had filled from empty the same morning (started 05:13, 8
 threads, machine of 15 cores and 47 GB without swap) up to the start of its
 detailed route. Commit a46c37a has the same stage inputs as ae8a745 up to
 the global route. That first make's figures up to there equal run 26's,
@@ -81,8 +81,7 @@ stage from the shift hold stage at global route on, started at 08:47.
 
 Detailed routing started at 08:56. Its first pass left 29,941 violations
 (run 26: 29,595) and its second 603 (run 26: 520), and the third pass was
-running at 10:50, when this record was written and the run was stopped with
-the session. The ECO, the finish stage, the GDS and the sign-off did not
+running at 10:50, when this record was written and the run was stopped. The ECO, the finish stage, the GDS and the sign-off did not
 run, so run 27 has no verdict. The four scan inputs that were below the port
 margin carry one to three hold buffers each (run 26: one, on scan_in[1]).
 
