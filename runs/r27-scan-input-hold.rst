@@ -77,12 +77,13 @@ stage from the shift hold stage at global route on, started at 08:47.
    shift hold at global route, fast   37 pins buffered in two rounds, among them scan_in[0], [1],
                                       [2] and [6]; incremental route GRT-0116, whole block routed
                                       again, no overflow, 1,588,480 um; worst shift hold +6.64 ps
-   (run 26: 1 pin, scan_in[1]'s flop, and 33 pins, no scan input among them)
+   (run 26: 1 pin at the slow corner, scan_in[1]'s flop, and 33 at the fast one, no scan input)
 
 Detailed routing started at 08:56. Its first pass left 29,941 violations
 (run 26: 29,595) and its second 603 (run 26: 520), and the third pass was
-running at 10:50, when this record was written and the run was stopped. The ECO, the finish stage, the GDS and the sign-off did not
-run, so run 27 has no verdict. The four scan inputs that were below the port
+running at 10:50, when this record was written and the run was stopped. The
+ECO, the finish stage, the GDS and the sign-off did not run, so run 27 has
+no verdict. The four scan inputs that were below the port
 margin carry one to three hold buffers each (run 26: one, on scan_in[1]).
 
 Not settled
