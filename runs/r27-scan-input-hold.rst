@@ -79,21 +79,25 @@ stage from the shift hold stage at global route on, started at 08:47.
                                       again, no overflow, 1,588,480 um; worst shift hold +6.64 ps
    (run 26: 1 pin at the slow corner, scan_in[1]'s flop, and 33 at the fast one, no scan input)
 
-Detailed routing started at 08:56. Its first pass left 29,941 violations
-(run 26: 29,595) and its second 603 (run 26: 520), and the third pass was
-running at 10:50, when this record was written and the run was stopped. The
-ECO, the finish stage, the GDS and the sign-off did not run, so run 27 has
-no verdict. The four scan inputs that were below the port
-margin carry one to three hold buffers each (run 26: one, on scan_in[1]).
+Detailed routing started at 08:56 and ended at 10:55 with 0 violations
+after 8 passes (29,941 after the first, 603 after the second; run 26: 7
+passes), router peak 26.4 GB, largest resident set 27.0 GB, 1 h 59 min. The
+ECO's slow session read setup -4.22 ps on the extracted wires (run 26:
+-10.84) and +9.23 ps after 10 swaps, with hold at +18.85 ps. Its fast session
+was running at 11:05, when this record was written and the run was stopped.
+The ECO's shift session, the finish stage, the GDS and the sign-off did not
+run, so run 27 has no verdict and the scan inputs were not timed on
+extracted wires. The four scan inputs that were below
+the port margin carry one to three hold buffers each (run 26: one, on
+scan_in[1]).
 
 Not settled
 -----------
 
 - The repaired RTL still has no signed-off layout. The next step is one
   ``make signoff`` at the head; in this run's folder its stamps keep every
-  stage up to and with the shift hold stages at global route, so it starts
-  at the detailed route, which takes about 1 h 35 min here, and the sign-off
-  about 1 h 50 min.
+  stage up to and with the detailed route, so it starts at the ECO (about
+  45 minutes to the GDS here), and the sign-off takes about 1 h 50 min.
 - The port margin of 45 ps rests on the drift measured above, up to 25 ps at
   the fast corner, and on runs 10 and 23 (19 and 40 ps at the slow corner).
   The new buffers on scan_in[0], [1], [2] and [6] have not been timed on

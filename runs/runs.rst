@@ -336,7 +336,7 @@ the flow's own timing with both corners loaded.
      - ``r26-functional-repairs.rst``
    * - 27
      - commit e94cac1 (repaired RTL); flow of commit ae8a745 (scan inputs timed on their own at global route), in a folder filled by ``make signoff`` at commit a46c37a from empty up to the global route
-     - detailed route, stopped in its third pass (29,941 violations after the first, 603 after the second)
+     - ECO, slow session (setup -4.22 ps extracted, +9.23 ps after 10 swaps); stopped in the fast session
      - 154,184 (synthesis report)
      - not finished
      - not read
@@ -344,5 +344,5 @@ the flow's own timing with both corners loaded.
      - not read
      - shift +6.64 ps fast at global route after the buffers
      - none at global route; the fast shift stage's incremental route congested, the block routed again whole (1,588,480 um)
-     - not finished
+     - 0 after 8 passes, router 1 h 59 min, peak 26.4 GB (27.0 GB resident set)
      - ``r27-scan-input-hold.rst``

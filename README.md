@@ -44,8 +44,8 @@ first flop of chain 2, whose path the shift hold stage at global route never
 timed (its query stopped at 1000 endpoints of over 53,000). Every other
 check of that sign-off passed. Commit ae8a745 times the scan inputs on their
 own there. Run 27 (`runs/r27-scan-input-hold.rst`), `make signoff` at that
-commit, passed the fixed stage with every scan input above its margin and
-was stopped in its detailed route's third pass, so it has no verdict. Until
+commit, passed the fixed stage with every scan input above its margin,
+routed with 0 violations and was stopped in its ECO, so it has no verdict. Until
 a `make signoff` of the current commit passes, every layout figure below is
 release 1.5's, of the RTL before the repairs.
 
@@ -88,7 +88,7 @@ Run 26 (commit e94cac1, the repaired RTL, from an empty folder, restarted
 three times in its folder up to commit a46c37a) is not a release: SIGNOFF
 FAIL on shift-mode hold at FF (-4.9 ps at a scan input), every other check
 passed (`runs/r26-functional-repairs.rst`). Run 27 (commit ae8a745) was
-stopped in its detailed route and has no verdict
+stopped after its detailed route and has no verdict
 (`runs/r27-scan-input-hold.rst`). Run 23 (commit f7816f6) is not a release: SIGNOFF FAIL. Run 24 (commit
 ef240a7) was stopped in its sign-off, since its shift-mode hold at FF read
 +5.36 ps in the flow's own report, below the 8 ps aim.
@@ -142,10 +142,10 @@ since.
   layout. Run 26 failed its sign-off on one shift-mode hold path at FF
   (-4.9 ps from `scan_in[2]`), which the shift hold stage at global route
   had not timed; commit ae8a745 times the scan inputs there on their own,
-  and run 27 at that commit was stopped in its detailed route. The next
-  step is one `make signoff` at the head (about 4 h from the detailed route
-  on, longer from an empty folder), whose figures then replace release
-  1.5's here. The ring delay chain is still sized on the placement
+  and run 27 at that commit was stopped after its detailed route. The next
+  step is one `make signoff` at the head (about 2 h 40 min from the ECO on
+  in run 27's folder, about 6 h from an empty one), whose figures then
+  replace release 1.5's here. The ring delay chain is still sized on the placement
   estimates (item below);
 - data held for window commands that are not released counts against the
   256-row buffer, which hosts that send frames far smaller than their
