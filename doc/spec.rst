@@ -249,8 +249,11 @@ pass-through frames. The second is for writes whose remote burst is open, and
 such writes are served first. When the full chunk of such a write does not
 fit, it gets as many whole frames as fit, at least one, against the second
 reserve. Without this, two writes to one remote target could fill the buffer
-with the held data of the one that the target does not serve yet. The rows
-promised to an exchange that ends early are returned at once.
+with the held data of the one that the target does not serve yet. A tape
+write held in its stream's window, whose data the remote cannot ask for until
+it is released, keeps only the frames that fit in the rows still promised to
+it, so its held data never takes rows from other grants or the reserves. The
+rows promised to an exchange that ends early are returned at once.
 
 
 Tape streams

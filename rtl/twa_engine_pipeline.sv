@@ -490,18 +490,6 @@ module twa_engine_pipeline
   assign retry_path = e1_valid && e1_event.kind == KIND_GRANT && slot.hit && slot.index == SLOT_W'(e1_event.unit)
                       && slot.slot.waiting && (slot.slot.burst_open || !open_waiting);
 
-  // Find a data frame that a held window command cannot take
-  // The remote cannot ask for the data of a command that is not released, so
-  // such an exchange stays below the limit of the east hold. Its frames
-  // beyond that are dropped, because holding them would also stop the frames
-  // that release or abort the command.
-  localparam logic [6:0] WINDOW_HELD_LIMIT = 7'd119;
-
-  logic over_limit;
-
-  assign over_limit = data_path && in_order && entry.stream != NO_STREAM && !command_released
-                      && entry.parked >= WINDOW_HELD_LIMIT;
-
   // Ask for a chunk grant
   // A new command waits behind every waiting exchange, and an exchange with
   // an open remote burst only behind others with an open burst.
@@ -549,6 +537,21 @@ module twa_engine_pipeline
   assign proxy_ox = {4'b0, gen, target_way, e1_set};
   assign frame_rows = 9'(({1'b0, e1_event.words} + 11'd22) >> 4);
   assign promise_drop = (slot.slot.promise_rows < frame_rows) ? slot.slot.promise_rows : frame_rows;
+
+  // Find a data frame that a held window command cannot take
+  // The remote cannot ask for the data of a command that is not released, so
+  // such an exchange holds only the rows still promised to it, which the
+  // grants keep free beside the reserves, and stays below the limit of the
+  // east hold. Its frames beyond either are dropped, because holding them
+  // would also stop the frames that release or abort the command.
+  localparam logic [6:0] WINDOW_HELD_LIMIT = 7'd119;
+
+  logic over_promise;
+  logic over_limit;
+
+  assign over_promise = !slot.hit || slot.slot.promise_rows < frame_rows;
+  assign over_limit = data_path && in_order && entry.stream != NO_STREAM && !command_released
+                      && (entry.parked >= WINDOW_HELD_LIMIT || over_promise);
 
   // Split a release at its report
   // A chained release takes every parked frame. Frames parked meanwhile are

@@ -147,11 +147,12 @@ since.
   in run 27's folder, about 6 h from an empty one), whose figures then
   replace release 1.5's here. The ring delay chain is still sized on the placement
   estimates (item below);
-- data held for window commands that are not released counts against the
-  256-row buffer, which hosts that send frames far smaller than their
-  login's frame size can fill on several tape streams at once; east traffic
-  then stops until a core reset (interface document, Limits). Only a single
-  window command's stop has a way out (119 frames, then OUT_OF_ORDER drops);
+- hosts that send frames smaller than their login's frame size can fill the
+  256-row buffer with the data of released writes, and `fc_rx_ready` then
+  stays low until the remote asks for that data (interface document,
+  Limits). A window command that is not released keeps only the frames that
+  fit in the rows still promised to it, at most 119, and its further frames
+  are dropped and counted in OUT_OF_ORDER, so its host must abort it;
 - the bench reaches an FCP_XFER_RDY taken ahead of the report of the release
   in flight only with a remote that asks for a burst before the last frame of
   the burst before has arrived (`tb/plan.rst`, Limits of the bench), since
@@ -216,10 +217,10 @@ since.
   stubborn tiles cannot be stepped, and were not needed in runs 13 and 15.
 
 Known weaknesses of the function are listed in `doc/interface.rst` (section
-Limits). Among them, hosts that send frames far smaller than their login's
-frame size can fill the buffer with data of unreleased tape writes and stop
-east traffic until a core reset, and two bursts of one write can carry the
-same SEQ_ID. Two mutants of the bench's 30 survive. Mutant 3 holds a bit of
+Limits). Among them, hosts that send frames smaller than their login's
+frame size can fill the buffer with data of released writes until the remote
+asks for it, and lose the data of unreleased tape writes beyond the rows
+promised to them, and two bursts of one write can carry the same SEQ_ID. Two mutants of the bench's 30 survive. Mutant 3 holds a bit of
 the stream index at 0 where a lost west frame is matched to a tape write, and
 only rewrites an entry that has no stream with the same content
 (`tb/plan.rst`, Mutants). Mutant 23 is
