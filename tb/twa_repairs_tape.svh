@@ -367,6 +367,322 @@ task automatic repair_hold_exit();
   check_counter(COUNT_DUPLICATE, model.counts[COUNT_DUPLICATE], "duplicate commands");
 endtask
 
+// Wait until the remote has asked for a write's data
+task automatic wait_remote_burst(input twa_host_exchange write_exchange, output twa_remote_exchange remote_side);
+  int waited;
+  waited = 0;
+  while ((remote_open(write_exchange.tag) == null || remote.timed.size() > 0 || remote.urgent_queue.size() > 0 || wrx_frame != null)
+         && waited < 1000) begin
+    cycles(10);
+    waited += 10;
+  end
+  remote_side = remote_open(write_exchange.tag);
+  if (remote_side == null) bench_fail($sformatf("command of write %04h never reached the remote", write_exchange.ox_id));
+endtask
+
+// Wait until fc_rx has taken a list of frames, giving up when it stops
+task automatic take_frames(input twa_frame frames[$], input int limit, input string what, output bit taken);
+  int stalled;
+  int waited;
+  stalled = 0;
+  waited = 0;
+  while (frames_taken(frames) < frames.size() && stalled < 1000 && waited < limit) begin
+    @(posedge clk_core);
+    waited++;
+    if (fc_rx_valid && !fc_rx_ready) stalled++;
+    else stalled = 0;
+  end
+  taken = frames_taken(frames) == frames.size();
+  if (taken) note($sformatf("fc_rx took all %0d %s in %0d cycles", frames.size(), what, waited));
+  else if (stalled >= 1000) bench_fail($sformatf("fc_rx_ready low for %0d cycles after %0d of %0d %s", stalled, frames_taken(frames),
+                                                 frames.size(), what));
+  else bench_fail($sformatf("fc_rx took %0d of %0d %s in %0d cycles", frames_taken(frames), frames.size(), what, waited));
+endtask
+
+// Take a host's held frames of one exchange
+function automatic void claim_held(input twa_host_exchange write_exchange, inout twa_frame frames[$]);
+  for (int index = 0; index < host.held.size(); index++) begin
+    if (host.held[index].ox_id() == write_exchange.ox_id && host.held[index].port == write_exchange.port) begin
+      frames.push_back(host.held[index]);
+      host.held.delete(index);
+      index--;
+    end
+  end
+endfunction
+
+// Frames that a held write keeps of one full chunk
+function automatic int frames_kept(int frame_words, int payload_words, int count);
+  int kept;
+  kept = CHUNK_FRAMES * ((frame_words + 22) / 16) / ((payload_words + 22) / 16);
+  if (kept > WINDOW_HELD_FRAMES) kept = WINDOW_HELD_FRAMES;
+  return kept < count ? kept : count;
+endfunction
+
+// Held write behind a write that waits for its host
+task automatic held_round(input bit [15:0] ox_id, input int frame_bytes, input int frames_sent, output bit ended);
+  twa_host_exchange first;
+  twa_host_exchange second;
+  twa_host_exchange later;
+  twa_remote_exchange remote_side;
+  twa_frame first_data[$];
+  twa_frame second_data[$];
+  twa_frame abort;
+  bit taken;
+  int dropped_before;
+  int dropped;
+  int waited;
+  ended = 0;
+
+  // Hold back the data of A
+  note($sformatf("tape write A %04h of 2,112 bytes, its host holding the data back", ox_id));
+  host.hold_data = 1;
+  first = host.command(0, HOST_B, TAPE, ox_id, 16'h0, 1, 0, 2112, 2112, 8'h0A);
+  remote.plan_for(first.tag).latency = 20;
+  remote.plan_for(first.tag).status_latency = 400;
+  wait_local_ready(first, 300);
+  claim_held(first, first_data);
+  wait_remote_burst(first, remote_side);
+  if (remote_side == null) begin
+    host.hold_data = 0;
+    return;
+  end
+
+  // Grant B and keep its frames
+  note($sformatf("tape write B %04h of 8,448 bytes behind A, in frames of %0d payload word%s", ox_id + 16'h1, frame_bytes / 4,
+                 frame_bytes > 4 ? "s" : ""));
+  second = host.command(0, HOST_B, TAPE, ox_id + 16'h1, 16'h0, 1, 0, 8448, frame_bytes, 8'h0A);
+  wait_local_ready(second, 300);
+  claim_held(second, second_data);
+  host.hold_data = 0;
+  if (second.first_burst != 8448 || second_data.size() != 8448 / frame_bytes) begin
+    bench_fail($sformatf("B granted %0d bytes in %0d frames, expected 8448 bytes in %0d frames", second.first_burst, second_data.size(),
+                         8448 / frame_bytes));
+    return;
+  end
+  while (second_data.size() > frames_sent) void'(second_data.pop_back());
+  note($sformatf("B granted %0d bytes, host sends %0d frames of %0d words", second.first_burst, second_data.size(), second_data[0].w.size()));
+
+  // Send B's frames
+  dropped_before = model.counts[COUNT_OUT_OF_ORDER];
+  foreach (second_data[index]) host.send_queue.push_back(second_data[index]);
+  take_frames(second_data, 8000, "frames of B", taken);
+  if (!taken) return;
+  dropped = second_data.size() - frames_kept(528, frame_bytes / 4, second_data.size());
+  if (model.counts[COUNT_OUT_OF_ORDER] - dropped_before != dropped) begin
+    bench_fail($sformatf("model drops %0d frames of B, its promised rows and the frame limit leave %0d",
+                         model.counts[COUNT_OUT_OF_ORDER] - dropped_before, dropped));
+  end
+  check_counter(COUNT_OUT_OF_ORDER, model.counts[COUNT_OUT_OF_ORDER], "out-of-order data after B's frames");
+
+  // Send A's data and an ABTS for B
+  note("host sends A's data and an ABTS for B");
+  foreach (first_data[index]) host.send_queue.push_back(first_data[index]);
+  host.abort(second);
+  abort = host.send_queue[$];
+  waited = 0;
+  while (abort.stamp == 0 && waited < 2000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (abort.stamp == 0) begin
+    bench_fail($sformatf("fc_rx took %0d of the %0d beats of A's frame and not the ABTS for B in %0d cycles, fc_rx_ready %0d",
+                         first_data[0].stamp != 0 ? first_data[0].beats() : rx_frame == first_data[0] ? rx_beat : 0,
+                         first_data[0].beats(), waited, fc_rx_ready));
+    return;
+  end
+  note($sformatf("fc_rx took A's data and the ABTS for B %0d cycles after they were offered", waited));
+
+  // Check the ends of A and B
+  wait_exchange(second, 1000);
+  if (second.done && second.basic_reply != RCTL_BA_ACC) bench_fail($sformatf("ABTS for B answered with R_CTL %02h, expected a local BA_ACC", second.basic_reply));
+  else if (second.done) note("ABTS for B answered with the local BA_ACC");
+  wait_exchange(first, 1000);
+  expect_status(first, STATUS_GOOD, "early status of A");
+  waited = 0;
+  while (remote_open(first.tag) != null && waited < 3000) begin
+    cycles(10);
+    waited += 10;
+  end
+  if (remote_side.received != first.data_length) bench_fail($sformatf("%0d of A's %0d bytes reached the remote", remote_side.received, first.data_length));
+  else if (remote_open(first.tag) != null) bench_fail("the remote never sent A's status");
+  else note("A's data reached the remote, which sent its status");
+
+  // Check that the stream goes on
+  later = host.command(0, HOST_B, TAPE, ox_id + 16'h2, 16'h0, 1, 0, 2112, 2112, 8'h0A);
+  wait_exchange(later, 3000);
+  expect_status(later, STATUS_GOOD, "write after B's ABTS");
+  drain(2000);
+  if (remote.commands_seen.exists(second.tag)) bench_fail("B reached the remote after its ABTS");
+  ended = 1;
+endtask
+
+// Held write beyond its promised rows
+task automatic repair_hold_rows();
+  bit [31:0] value;
+  bit ended;
+  repair_restart("hold rows");
+  add_login(TAPE, HOST_B, 0, 1, 1, 528);
+
+  // Drop B's frames from the first one beyond 136 rows, then from the 120th one-row frame
+  held_round(16'h0190, 64, 132, ended);
+  if (ended) held_round(16'h0198, 4, 125, ended);
+  if (!ended) return;
+
+  // Counters
+  reg_read(REG_STREAMS, value);
+  if (value != 0) bench_fail($sformatf("STREAMS reads %0d at the end, expected 0", value));
+  else note("STREAMS reads 0");
+  check_counter(COUNT_OUT_OF_ORDER, model.counts[COUNT_OUT_OF_ORDER], "out-of-order data");
+  check_counter(COUNT_BUSY, model.counts[COUNT_BUSY], "BUSY sent");
+  check_counter(COUNT_DEFERRED, model.counts[COUNT_DEFERRED], "deferred errors");
+  if (model.outstanding() > 0) begin
+    bench_fail($sformatf("%0d expected frames missing after the hold rows scenario", model.outstanding()));
+    model.report_pending();
+  end
+endtask
+
+// Held writes on three streams at once
+task automatic repair_hold_streams();
+  bit older_port[3] = '{0, 0, 1};
+  bit [23:0] older_host[3] = '{HOST_B, HOST_B, HOST_D};
+  bit [15:0] older_lun[3] = '{16'h0, 16'h1, 16'h0};
+  int younger_stream[4] = '{0, 1, 1, 2};
+  twa_host_exchange older[3];
+  twa_host_exchange younger[4];
+  twa_host_exchange later;
+  twa_remote_exchange remote_side[3];
+  twa_frame older_data[$];
+  twa_frame younger_data[$];
+  twa_frame lists[4][$];
+  twa_frame aborts[$];
+  bit [31:0] value;
+  bit taken;
+  bit more;
+  int dropped;
+  int waited;
+  int errors_before;
+  repair_restart("hold streams");
+  add_login(TAPE_SMALL, HOST_B, 0, 1, 1, 128);
+  add_login(TAPE_SMALL, HOST_D, 1, 1, 1, 128);
+
+  // Open one older write on each stream, its host holding the data back
+  note("older tape writes of 256 bytes on LUNs 0 and 1 of one login and LUN 0 of another");
+  host.hold_data = 1;
+  for (int stream = 0; stream < 3; stream++) begin
+    older[stream] = host.command(older_port[stream], older_host[stream], TAPE_SMALL, 16'(16'h01A0 + stream * 16), older_lun[stream],
+                                 1, 0, 256, 256, 8'h0A);
+    remote.plan_for(older[stream].tag).latency = 20;
+    remote.plan_for(older[stream].tag).status_latency = 600;
+    wait_local_ready(older[stream], 300);
+    claim_held(older[stream], older_data);
+  end
+  for (int stream = 0; stream < 3; stream++) begin
+    wait_remote_burst(older[stream], remote_side[stream]);
+    if (remote_side[stream] == null) begin
+      host.hold_data = 0;
+      return;
+    end
+  end
+
+  // Grant four younger writes, two of them on LUN 1
+  note("four younger writes of 4,096 bytes behind them, in frames of 11 payload words");
+  foreach (younger[index]) begin
+    int stream;
+    stream = younger_stream[index];
+    younger[index] = host.command(older_port[stream], older_host[stream], TAPE_SMALL, 16'(16'h01A1 + stream * 16 + (index == 2)),
+                                  older_lun[stream], 1, 0, 4096, 44, 8'h0A);
+    wait_local_ready(younger[index], 300);
+    claim_held(younger[index], lists[index]);
+    if (younger[index].first_burst != 2048) bench_fail($sformatf("younger write %04h granted %0d bytes, expected 2048",
+                                                                 younger[index].ox_id, younger[index].first_burst));
+  end
+  host.hold_data = 0;
+
+  // Send their frames in turn
+  do begin
+    more = 0;
+    foreach (lists[index]) begin
+      if (lists[index].size() > 0) begin
+        younger_data.push_back(lists[index].pop_front());
+        more = 1;
+      end
+    end
+  end while (more);
+  foreach (younger_data[index]) host.send_queue.push_back(younger_data[index]);
+  take_frames(younger_data, 8000, "frames of the younger writes", taken);
+  if (!taken) return;
+  dropped = younger_data.size() - 4 * frames_kept(128, 11, younger_data.size() / 4);
+  if (model.counts[COUNT_OUT_OF_ORDER] != dropped) bench_fail($sformatf("model drops %0d frames, the rows promised to the younger writes leave %0d",
+                                                                        model.counts[COUNT_OUT_OF_ORDER], dropped));
+  check_counter(COUNT_OUT_OF_ORDER, model.counts[COUNT_OUT_OF_ORDER], "out-of-order data after the younger frames");
+
+  // Send the older data and an ABTS for each younger write
+  note("hosts send the older writes' data and an ABTS for each younger write");
+  foreach (older_data[index]) host.send_queue.push_back(older_data[index]);
+  foreach (younger[index]) begin
+    host.abort(younger[index]);
+    aborts.push_back(host.send_queue[$]);
+  end
+  waited = 0;
+  while (frames_taken(aborts) < aborts.size() && waited < 2000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (frames_taken(aborts) < aborts.size()) begin
+    bench_fail($sformatf("fc_rx took %0d of %0d older data frames and %0d of %0d ABTS frames in %0d cycles, fc_rx_ready %0d",
+                         frames_taken(older_data), older_data.size(), frames_taken(aborts), aborts.size(), waited, fc_rx_ready));
+    return;
+  end
+  note($sformatf("fc_rx took the older data and the ABTS frames %0d cycles after they were offered", waited));
+
+  // Check the ends of every write
+  errors_before = bench_errors;
+  foreach (younger[index]) begin
+    wait_exchange(younger[index], 1000);
+    if (younger[index].done && younger[index].basic_reply != RCTL_BA_ACC) begin
+      bench_fail($sformatf("ABTS for %04h answered with R_CTL %02h, expected a local BA_ACC", younger[index].ox_id, younger[index].basic_reply));
+    end
+  end
+  if (bench_errors == errors_before) note("every ABTS answered with the local BA_ACC");
+  errors_before = bench_errors;
+  foreach (older[index]) begin
+    wait_exchange(older[index], 1000);
+    expect_status(older[index], STATUS_GOOD, $sformatf("early status of older write %04h", older[index].ox_id));
+  end
+  waited = 0;
+  while ((remote_open(older[0].tag) != null || remote_open(older[1].tag) != null || remote_open(older[2].tag) != null) && waited < 3000) begin
+    cycles(10);
+    waited += 10;
+  end
+  foreach (older[index]) begin
+    if (remote_side[index].received != older[index].data_length) begin
+      bench_fail($sformatf("%0d of %0d bytes of older write %04h reached the remote", remote_side[index].received,
+                           older[index].data_length, older[index].ox_id));
+    end else if (remote_open(older[index].tag) != null) bench_fail($sformatf("the remote never sent the status of %04h", older[index].ox_id));
+  end
+  if (bench_errors == errors_before) note("older writes ended GOOD with their data at the remote");
+
+  // Check that each stream goes on
+  foreach (older[stream]) begin
+    later = host.command(older_port[stream], older_host[stream], TAPE_SMALL, 16'(16'h01A8 + stream * 16), older_lun[stream], 1, 0,
+                         2048, 512, 8'h0A);
+    wait_exchange(later, 3000);
+    expect_status(later, STATUS_GOOD, $sformatf("write after the aborts on stream %0d", stream));
+  end
+  drain(2000);
+  foreach (younger[index]) if (remote.commands_seen.exists(younger[index].tag)) bench_fail($sformatf("younger write %04h reached the remote", younger[index].ox_id));
+  reg_read(REG_STREAMS, value);
+  if (value != 0) bench_fail($sformatf("STREAMS reads %0d at the end, expected 0", value));
+  else note("STREAMS reads 0");
+  check_counter(COUNT_OUT_OF_ORDER, model.counts[COUNT_OUT_OF_ORDER], "out-of-order data");
+  check_counter(COUNT_BUSY, model.counts[COUNT_BUSY], "BUSY sent");
+  check_counter(COUNT_DEFERRED, model.counts[COUNT_DEFERRED], "deferred errors");
+  if (model.outstanding() > 0) begin
+    bench_fail($sformatf("%0d expected frames missing after the hold streams scenario", model.outstanding()));
+    model.report_pending();
+  end
+endtask
+
 
 
 // Invalidation of a pair that is not in the table
