@@ -83,24 +83,49 @@ Detailed routing started at 08:56 and ended at 10:55 with 0 violations
 after 8 passes (29,941 after the first, 603 after the second; run 26: 7
 passes), router peak 26.4 GB, largest resident set 27.0 GB, 1 h 59 min. The
 ECO's slow session read setup -4.22 ps on the extracted wires (run 26:
--10.84) and +9.23 ps after 10 swaps, with hold at +18.85 ps. Its fast session
-was running at 11:05, when this record was written and the run was stopped.
-The ECO's shift session, the finish stage, the GDS and the sign-off did not
-run, so run 27 has no verdict and the scan inputs were not timed on
-extracted wires. The four scan inputs that were below
-the port margin carry one to three hold buffers each (run 26: one, on
-scan_in[1]).
+-10.84) and +9.23 ps after 10 swaps, with hold at +18.85 ps. Its fast session was running at 11:05, when the
+make was stopped.
+
+The make was started again at 12:46 in the same folder, at commit 0a5909b,
+whose stage inputs are those of ae8a745, and went on from the ECO's fast
+session. That session made 39 swaps (worst hold +7.38 ps at the fast
+corner). The shift reports on the ECO database gave hold +7.4 ps at the
+fast corner with 0 endpoints below 0, and the GDS was written at 13:26. The
+sign-off started at 13:26 and passed 26 of its groups:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2      PASS  grid         7 of 7
+   PASS  size         2 of 2      PASS  electrical  13 of 13
+   PASS  design      14 of 14     PASS  parasitics   3 of 3
+   PASS  structure    6 of 6      PASS  corners     11 of 11
+   PASS  placement    4 of 4      PASS  slack       39 of 39
+   PASS  equiv        6 of 6      PASS  power        4 of 4
+   PASS  coverage     3 of 3      PASS  macros      11 of 11
+   PASS  crossings    8 of 8      PASS  rtl          7 of 7
+   PASS  bench       17 of 17     PASS  ir           2 of 2
+   PASS  lvs          7 of 7      PASS  mutants      2 of 2
+   PASS  gatesim     24 of 24     PASS  drc          3 of 3
+   PASS  exceptions   3 of 3      PASS  clocks      16 of 16
+   PASS  constrained 19 of 19     PASS  sdc         22 of 22
+
+The worst hold path in the sign-off's shift report at FF has +7.4 ps
+(``u_data_buffer`` to ``u_data_buffer``), and no scan input is among its
+five worst paths, so the item that failed run 26 passes. The worst func
+hold at FF is also +7.4 ps. The sign-off was in its routing check at
+15:10, when the machine's free memory fell to 567 MB beside run 28's
+detailed route and a bench build, and the run's process group was stopped
+to keep that route alive. The routing check, the record, the own checks
+and the views did not end, so run 27 has no verdict.
 
 Not settled
 -----------
 
-- The repaired RTL still has no signed-off layout. The next step is one
-  ``make signoff`` at the head; in this run's folder its stamps keep every
-  stage up to and with the detailed route, so it starts at the ECO (about
-  45 minutes to the GDS here), and the sign-off takes about 1 h 50 min.
+- The repaired RTL still has no signed-off layout. Run 28 lays out the
+  RTL with the window hold limit in rows as well, from an empty folder.
 - The port margin of 45 ps rests on the drift measured above, up to 25 ps at
   the fast corner, and on runs 10 and 23 (19 and 40 ps at the slow corner).
-  The new buffers on scan_in[0], [1], [2] and [6] have not been timed on
-  extracted wires.
+  The new buffers on scan_in[0], [1], [2] and [6] were timed on extracted
+  wires only as part of the sign-off's slack check above.
 - The stage's query of the flops' endpoints below 10 ps keeps its cap of
   1000 endpoints; 27 lay below 10 ps on run 26's global routes.

@@ -336,13 +336,13 @@ the flow's own timing with both corners loaded.
      - ``r26-functional-repairs.rst``
    * - 27
      - commit e94cac1 (repaired RTL); flow of commit ae8a745 (scan inputs timed on their own at global route), in a folder filled by ``make signoff`` at commit a46c37a from empty up to the global route
-     - ECO, slow session (setup -4.22 ps extracted, +9.23 ps after 10 swaps); stopped in the fast session
+     - sign-off, 26 groups passed (slack 39 of 39), stopped in its routing check when memory ran short; no verdict
      - 154,184 (synthesis report)
-     - not finished
+     - 157,756 (sign-off's SLVT count)
      - not read
-     - +1.35 at global route after repair (-29.38 before)
+     - +1.35 at global route after repair (-29.38 before); ECO slow +9.23 ps after 10 swaps (-4.22 extracted)
      - not read
-     - shift +6.64 ps fast at global route after the buffers
+     - +7.4 ps at FF in both modes (sign-off's hold reports)
      - none at global route; the fast shift stage's incremental route congested, the block routed again whole (1,588,480 um)
      - 0 after 8 passes, router 1 h 59 min, peak 26.4 GB (27.0 GB resident set)
      - ``r27-scan-input-hold.rst``
