@@ -346,3 +346,15 @@ the flow's own timing with both corners loaded.
      - none at global route; the fast shift stage's incremental route congested, the block routed again whole (1,588,480 um)
      - 0 after 8 passes, router 1 h 59 min, peak 26.4 GB (27.0 GB resident set)
      - ``r27-scan-input-hold.rst``
+   * - 28
+     - commit 077aca4 (window commands held to their promised rows); flow of commit ae8a745, from an empty folder
+     - detailed route, running
+     - 153,587 (synthesis report)
+     - not finished
+     - 56.6% after placement
+     - 0.00 at global route after repair (-56.95 before)
+     - not read
+     - +7.93 ps func at global route; shift +2.99 ps fast after the stage's buffers
+     - none at global route (M2 52.50%, M3 54.95%), 1,571,945 um
+     - 29,357 after the first pass
+     - ``r28-window-hold-rows.rst``

@@ -29,25 +29,27 @@ what limits them.
 
 ## Status
 
-**The current RTL has no signed-off layout.** Commits 4df3633, 4fb9117 and
-e94cac1 mend seven functional faults of release 1.5's RTL (a burst taken
-during a release in flight, a stop of the whole block between the release
-report and the command queue, the rest of a frame cut by a core reset, a
-bad-CRC FCP_XFER_RDY of a tape write with early status, the held-frame stop of
-unreleased tape writes, login invalidation, and a ring request caught by a
-core reset). Each has a scenario in the bench's `repairs` run that fails on
-the RTL of ee8b554 and passes now; the sign-off's design, bench, coverage and
-mutants checks pass on the current tree (`runs/r26-functional-repairs.rst`).
-Run 26, the first layout of the repaired RTL, reached its sign-off and
-failed one item: shift-mode hold at FF, -4.9 ps from `scan_in[2]` to the
-first flop of chain 2, whose path the shift hold stage at global route never
-timed (its query stopped at 1000 endpoints of over 53,000). Every other
-check of that sign-off passed. Commit ae8a745 times the scan inputs on their
-own there. Run 27 (`runs/r27-scan-input-hold.rst`), `make signoff` at that
-commit, passed the fixed stage with every scan input above its margin,
-routed with 0 violations and was stopped in its ECO, so it has no verdict. Until
-a `make signoff` of the current commit passes, every layout figure below is
-release 1.5's, of the RTL before the repairs.
+**The current RTL has no signed-off layout.** Commits 4df3633, 4fb9117,
+e94cac1 and 077aca4 mend eight functional faults of release 1.5's RTL (a
+burst taken during a release in flight, a stop of the whole block between
+the release report and the command queue, the rest of a frame cut by a core
+reset, a bad-CRC FCP_XFER_RDY of a tape write with early status, the
+held-frame stop of unreleased tape writes, login invalidation, a ring
+request caught by a core reset, and unreleased tape writes whose smaller
+frames filled the buffer beyond the rows promised to them). Each has a
+scenario in the bench's `repairs` run that fails on the RTL before its mend
+and passes now; the sign-off's lock, design, bench, coverage and mutants
+checks passed on the tree of commit cd2b83e (`-j 4`, figures in that
+commit's message). Run 26, the first layout of the first seven mends, failed its
+sign-off on shift-mode hold at FF (-4.9 ps from `scan_in[2]`), which the
+shift hold stage at global route had not timed; commit ae8a745 times the
+scan inputs there on their own. Run 27 at that commit passed 26 groups of
+its sign-off, slack among them (shift hold at FF +7.4 ps), and was stopped
+in the routing check when memory ran short, so it has no verdict
+(`runs/r27-scan-input-hold.rst`). Run 28 (`runs/r28-window-hold-rows.rst`)
+lays out the RTL of commit 077aca4 from an empty folder. Until a `make
+signoff` of the current commit passes, every layout figure below is release
+1.5's, of the RTL before the repairs.
 
 Release 1.5 is signed off. Run 25, `make signoff` at commit
 433e19e on a machine of 15 cores and 47 GB without swap (AMD EPYC), gave
@@ -88,7 +90,7 @@ Run 26 (commit e94cac1, the repaired RTL, from an empty folder, restarted
 three times in its folder up to commit a46c37a) is not a release: SIGNOFF
 FAIL on shift-mode hold at FF (-4.9 ps at a scan input), every other check
 passed (`runs/r26-functional-repairs.rst`). Run 27 (commit ae8a745) was
-stopped after its detailed route and has no verdict
+stopped in its sign-off after 26 groups had passed and has no verdict
 (`runs/r27-scan-input-hold.rst`). Run 23 (commit f7816f6) is not a release: SIGNOFF FAIL. Run 24 (commit
 ef240a7) was stopped in its sign-off, since its shift-mode hold at FF read
 +5.36 ps in the flow's own report, below the 8 ps aim.
@@ -138,15 +140,14 @@ since.
 
 `signoff/pending` is empty: no limit is waived. What stays open:
 
-- the repaired RTL (commits 4df3633, 4fb9117, e94cac1) has no signed-off
-  layout. Run 26 failed its sign-off on one shift-mode hold path at FF
-  (-4.9 ps from `scan_in[2]`), which the shift hold stage at global route
-  had not timed; commit ae8a745 times the scan inputs there on their own,
-  and run 27 at that commit was stopped after its detailed route. The next
-  step is one `make signoff` at the head (about 2 h 40 min from the ECO on
-  in run 27's folder, about 6 h from an empty one), whose figures then
-  replace release 1.5's here. The ring delay chain is still sized on the placement
-  estimates (item below);
+- the repaired RTL (commits 4df3633, 4fb9117, e94cac1 and 077aca4) has no
+  signed-off layout. Run 26 failed its sign-off on one shift-mode hold path
+  at FF (-4.9 ps from `scan_in[2]`), which commit ae8a745 mends in the shift
+  hold stage at global route; run 27 at that commit passed 26 groups of its
+  sign-off and was stopped in the routing check. Run 28 lays out commit
+  077aca4 from an empty folder (about 6 h 30 min here to the end of the
+  sign-off), and its figures then replace release 1.5's here. The ring
+  delay chain is still sized on the placement estimates (item below);
 - hosts that send frames smaller than their login's frame size can fill the
   256-row buffer with the data of released writes, and `fc_rx_ready` then
   stays low until the remote asks for that data (interface document,
