@@ -44,5 +44,8 @@ margin, after the last round. The worst shift hold left there is +2.99 ps
 at ``u_fc_rx.input_beat[0]``, a D pin that the stage does not buffer, and
 the ECO's shift session times it again on extracted wires.
 
-Detailed routing started at 14:46. Its first pass left 29,357 violations
-(run 27: 29,941).
+Detailed routing started at 14:46 and ended at 16:22 with 0 violations
+after 7 passes (29,357 after the first, 480 after the second; run 27:
+29,941, 603 and 8 passes), router peak 26.5 GB, largest resident set
+27.1 GB, 1 h 39 min. At 15:10 the router was held for 21 seconds while
+run 27's sign-off was stopped for memory.

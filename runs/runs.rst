@@ -348,7 +348,7 @@ the flow's own timing with both corners loaded.
      - ``r27-scan-input-hold.rst``
    * - 28
      - commit 077aca4 (window commands held to their promised rows); flow of commit ae8a745, from an empty folder
-     - detailed route, running
+     - ECO, running
      - 153,587 (synthesis report)
      - not finished
      - 56.6% after placement
@@ -356,5 +356,5 @@ the flow's own timing with both corners loaded.
      - not read
      - +7.93 ps func at global route; shift +2.99 ps fast after the stage's buffers
      - none at global route (M2 52.50%, M3 54.95%), 1,571,945 um
-     - 29,357 after the first pass
+     - 0 after 7 passes, router 1 h 39 min, peak 26.5 GB (27.1 GB resident set)
      - ``r28-window-hold-rows.rst``
