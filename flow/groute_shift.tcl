@@ -30,14 +30,22 @@ set block [ord::get_db_block]
 # wires made 68, and 11 ps from the clocks), and +6.6 ps at the fast corner
 # against the aim of 8. A buffer more on one of the eight scan inputs costs
 # nothing in the shift mode's 10 ns period.
+# A path from one of the functional data inputs shares its port, buffer,
+# wire and clock with the func mode, and has 18 ps: the aim of 8 ps plus its
+# worsening from the global routes to the extracted wires at the fast
+# corner, which over 675 such endpoints of run 28 was at most 8.9 ps (1 in
+# 100: 6.3 ps). Run 28 routed fc_rx_mask[2] to u_fc_rx.input_beat[2] at
+# +3.2 ps here and failed the ECO's hold check at -6.7 ps (func, fast)
+# with its clock 30 ps behind the input budget's reference register.
 set margin 10.0
 set port_margin 45.0
+set input_margin 18.0
 puts "before the shift hold buffers ($corner):"
 report_worst_slack -min
 
-# One buffer at a time in front of each SI pin, SRAM input or ring FIFO
-# word's D pin below the margin, up to four rounds. The FIFO words cross
-# between the ring and core domains, so their func-mode paths have only the
+# One buffer at a time in front of each SI pin, SRAM input, ring FIFO
+# word's D pin or D pin fed from a port below its margin, up to four rounds.
+# The FIFO words cross between the ring and core domains, so their func-mode paths have only the
 # 1 ns bound of the ring crossing (about 70 ps of data on run 26), while in
 # the shift mode the ring's scan clock, sized on the placement estimates,
 # reached them 59 ps ahead of a core register on run 26's routes. The SRAM
@@ -46,7 +54,7 @@ report_worst_slack -min
 # and their hold moved most from the placement estimates to the global routes
 # (up to 16 ps worse, at the exchange SRAMs' pins). A pin of another kind
 # below the margin is listed; one below zero stops the stage.
-# The scan_in ports' paths are found by a query of their own. One query of
+# The ports' paths are found by queries of their own. One query of
 # all endpoints below the port margin, capped at 1000 endpoints, met over
 # 53,000 of them on run 26's global routes, nearly all SI pins fed from
 # flops with more than their own margin, so it never reached the ports:
@@ -68,9 +76,9 @@ proc shift_hold_endpoints {margin} {
   }
   return $found
 }
-proc scan_input_endpoints {margin} {
+proc port_endpoints {ports margin} {
   set found {}
-  foreach pin [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] {
+  foreach pin [get_fanout -from $ports -endpoints_only -flat] {
     set path [lindex [find_timing_paths -path_delay min -to $pin -slack_max $margin -group_path_count 1] 0]
     if {[llength $path]} {
       lappend found [path_entry $path]
@@ -78,10 +86,17 @@ proc scan_input_endpoints {margin} {
   }
   return $found
 }
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_* [get_full_name $port]] && [get_full_name $port] ne "test_mode"} {
+    lappend data_inputs $port
+  }
+}
 set buffers [dict create]
 init_placer
 for {set round 1} {$round <= 4} {incr round} {
-  set found [concat [scan_input_endpoints $port_margin] [shift_hold_endpoints $margin]]
+  set found [concat [port_endpoints [get_ports scan_in*] $port_margin] \
+               [port_endpoints $data_inputs $input_margin] [shift_hold_endpoints $margin]]
   set added 0
   set others {}
   set seen [dict create]
@@ -89,11 +104,18 @@ for {set round 1} {$round <= 4} {incr round} {
     lassign $entry name slack start from_port
     if {[dict exists $seen $name]} continue
     dict set seen $name 1
-    if {$slack >= ($from_port ? $port_margin : $margin)} continue
+    if {!$from_port} {
+      set limit $margin
+    } elseif {[string match scan_in* $start]} {
+      set limit $port_margin
+    } else {
+      set limit $input_margin
+    }
+    if {$slack >= $limit} continue
     if {[regexp {^(.*)/SI$} $name -> flop]} {
       set pin SI
     } elseif {[regexp {^(.*)/D$} $name -> flop]
-              && [regexp {^u_ring_node\.u_(request|response)_fifo\.storage} $start]} {
+              && ($from_port || [regexp {^u_ring_node\.u_(request|response)_fifo\.storage} $start])} {
       set pin D
     } elseif {[regexp {^(.*\.u_macro)/((addr|wd|we|ce)_in)(\[\d+\])?$} $name -> flop base - index]} {
       set pin $base$index
