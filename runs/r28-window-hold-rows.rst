@@ -49,3 +49,62 @@ after 7 passes (29,357 after the first, 480 after the second; run 27:
 29,941, 603 and 8 passes), router peak 26.5 GB, largest resident set
 27.1 GB, 1 h 39 min. At 15:10 the router was held for 21 seconds while
 run 27's sign-off was stopped for memory.
+
+ECO stop
+--------
+
+The ECO's slow session read setup -5.58 ps and hold -6.26 ps at the slow
+corner on the extracted wires, and +9.56 and -0.91 ps after 7 swaps. Its
+hold miss was the path from ``fc_rx_mask[2]`` through its input buffer to
+``u_fc_rx.input_beat[2]``, whose buffer it took from LVT to RVT. The fast
+session found the same path at -6.70 ps and had no swap left for it, and
+the ECO's hold check stopped the make at 16:50:
+
+.. code-block:: text
+
+   Startpoint: fc_rx_mask[2] (input port clocked by clk_core)
+   Endpoint: u_fc_rx.input_beat[2]$_DFF_P_
+        176.78  176.78   clock network delay (propagated)
+          0.00  176.78 v input external delay
+         19.34  196.86 v input33915/Y (BUFx2_ASAP7_75t_R)
+         16.14  213.00 v u_fc_rx.input_beat[2]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+        206.87  206.87   clock network delay (propagated)
+         10.00  216.87   clock uncertainty
+          2.83  219.70   library hold time
+                 -6.70   slack (VIOLATED)
+   Error: eco_hold.tcl, 27 hold misses by -6.70 ps at u_fc_rx.input_beat[2]$_DFF_P_/D after the ECO's swaps
+
+``fc_rx_mask[0]`` to ``input_beat[0]`` read -2.80 ps and ``fc_rx_eof`` to
+``input_beat[5]`` +2.30 ps. The flops' clock arrives 30 ps after the
+reference register of the input budget. The shift hold stage at global
+route had listed the first two at +3.2 and +3.0 ps in the shift mode and
+left them, since it buffered only SI pins, SRAM inputs and ring FIFO
+words.
+
+A probe timed every endpoint in the fanout of the input ports, in the shift
+mode at the fast corner, on the global routes (``5_1_shift.odb``) and on
+the extracted wires (``5_3_eco_edit.odb``):
+
+.. code-block:: text
+
+   endpoints fed from            count   worsening, median   1 in 100   worst
+   fc_rx, wan_rx, div_sync,
+   resets                          675   -1.7 ps (better)     6.3 ps     8.9 ps
+   ring_in                         113   19.0 ps              27.4 ps    28.0 ps
+
+   below 8 ps on the extracted wires: input_beat[2] -5.59, input_beat[0]
+   -1.70, input_beat[5] +3.41, seven ring_in endpoints +4.9 to +7.6
+
+Commit 0da8097 makes the shift hold stage at global route time the data
+inputs' fanout endpoints one at a time, as it does the scan inputs', and
+buffer a D pin whose worst path comes from a port when it is below 18 ps,
+the aim of 8 ps plus the worst worsening of 8.9 ps, rounded up. The ring
+inputs' endpoints lay at +23 ps or more on the global routes and keep no
+buffer by this rule; on the extracted wires they pass the sign-off's 0 ps
+in both modes but seven fall short of the 8 ps aim.
+
+Second start
+------------
+
+``make signoff`` at commit 0da8097 started again in the same folder at
+16:52, from the shift hold stage at global route.

@@ -47,7 +47,12 @@ scan inputs there on their own. Run 27 at that commit passed 26 groups of
 its sign-off, slack among them (shift hold at FF +7.4 ps), and was stopped
 in the routing check when memory ran short, so it has no verdict
 (`runs/r27-scan-input-hold.rst`). Run 28 (`runs/r28-window-hold-rows.rst`)
-lays out the RTL of commit 077aca4 from an empty folder. Until a `make
+laid out the RTL of commit 077aca4 from an empty folder and routed it with
+0 violations; its ECO stopped on a func-mode hold miss at FF, -6.7 ps from
+`fc_rx_mask[2]` to the flop that samples it, which no stage before the
+detailed route buffered. Commit 0da8097 buffers such data-input paths at
+global route, and the second start of run 28 from that stage was under way
+at this commit. Until a `make
 signoff` of the current commit passes, every layout figure below is release
 1.5's, of the RTL before the repairs.
 
@@ -144,9 +149,11 @@ since.
   signed-off layout. Run 26 failed its sign-off on one shift-mode hold path
   at FF (-4.9 ps from `scan_in[2]`), which commit ae8a745 mends in the shift
   hold stage at global route; run 27 at that commit passed 26 groups of its
-  sign-off and was stopped in the routing check. Run 28 lays out commit
-  077aca4 from an empty folder (about 6 h 30 min here to the end of the
-  sign-off), and its figures then replace release 1.5's here. The ring
+  sign-off and was stopped in the routing check. Run 28 laid out commit
+  077aca4 and stopped in its ECO on a hold miss at a data input (-6.7 ps
+  at FF), which commit 0da8097 mends at global route; its second start
+  needs about 4 h 30 min here from that stage to the end of the sign-off,
+  and its figures then replace release 1.5's here. The ring
   delay chain is still sized on the placement estimates (item below);
 - hosts that send frames smaller than their login's frame size can fill the
   256-row buffer with the data of released writes, and `fc_rx_ready` then
