@@ -108,3 +108,11 @@ Second start
 
 ``make signoff`` at commit 0da8097 started again in the same folder at
 16:52, from the shift hold stage at global route.
+The slow session buffered the three fc_rx paths (``input_beat[0]`` at
++5.9 ps, ``[2]`` at +14.0, ``[5]`` at +13.7) and nothing else. The fast
+session put 188 buffers in its first round, 167 of them in front of D pins
+fed from the data inputs (163 from wan_rx, 4 from fc_rx), 21 on the scan
+inputs, SRAM inputs and links as in the first start, and 4 in two more
+rounds. The incremental route ended without congestion, and the worst
+shift hold at the fast corner rose from +2.99 to +8.32 ps. Detailed routing
+started at 17:03.
