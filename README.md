@@ -213,9 +213,14 @@ since.
   libraries whose gates pass the clock: the chain stayed at 12 buffers, but
   the fast corner's shift hold at global route then read -11.9 ps at a
   synchronizer's first stage, which that flow's shift stage did not buffer,
-  so the change was not taken;
+  so the change was not taken. The ring inputs' paths carry the same
+  error: on run 28 their hold in the shift mode at FF fell by up to 28 ps
+  from the global routes to the extracted wires (`runs/r28-window-hold-rows.rst`),
+  where seven lay between +4.9 and +7.6 ps, above the sign-off's 0 but
+  below the flow's aim of 8 ps. The shift hold stage at global route gives
+  them the data inputs' 18 ps, which they exceeded there;
 - the four-state run (`make four-state`) prints seven messages of the
-  immediate assertion at `rtl/twa_engine.sv` line 313 (no two div2 edges
+  immediate assertion at `rtl/twa_engine.sv` line 318 (no two div2 edges
   on consecutive core edges) in the first seven core cycles, while the
   divider, which has no reset, is not yet synchronized and the core reset
   is still unknown;
