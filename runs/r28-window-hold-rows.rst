@@ -116,3 +116,21 @@ inputs, SRAM inputs and links as in the first start, and 4 in two more
 rounds. The incremental route ended without congestion, and the worst
 shift hold at the fast corner rose from +2.99 to +8.32 ps. Detailed routing
 started at 17:03.
+It ended at 18:46 with 0 violations after 7 passes (29,072 after the first,
+476 after the second), router peak 26.5 GB, largest resident set 27.1 GB,
+1 h 47 min. The ECO had just started when this record was written and the
+run was stopped, so the second start has no ECO figures and no verdict. In
+this folder the stage stamps keep every stage up to and with the detailed
+route, so the next ``make signoff`` at a commit with the same stage inputs
+starts at the ECO (about 45 minutes to the GDS here), and the sign-off
+takes about 1 h 50 min.
+
+Not settled
+-----------
+
+- The RTL of commit 077aca4 has no signed-off layout.
+- The data-input margin of 18 ps rests on one run's drift figures, and 163
+  of the buffers that it added stand on wan_rx paths whose slack improved
+  on run 28's extracted wires.
+- The ring inputs' endpoints drift up to 28 ps in the shift mode and are
+  not buffered by this rule (see above).
