@@ -118,12 +118,26 @@ shift hold at the fast corner rose from +2.99 to +8.32 ps. Detailed routing
 started at 17:03.
 It ended at 18:46 with 0 violations after 7 passes (29,072 after the first,
 476 after the second), router peak 26.5 GB, largest resident set 27.1 GB,
-1 h 47 min. The ECO had just started when this record was written and the
-run was stopped, so the second start has no ECO figures and no verdict. In
-this folder the stage stamps keep every stage up to and with the detailed
-route, so the next ``make signoff`` at a commit with the same stage inputs
-starts at the ECO (about 45 minutes to the GDS here), and the sign-off
-takes about 1 h 50 min.
+1 h 47 min. The make went on through the ECO:
+
+.. code-block:: text
+
+                                 first start          second start
+   ECO slow, setup before/after  -5.58 / +9.56 ps     -5.93 / +9.51 ps (5 swaps)
+   ECO slow, hold                -6.26 / -0.91 ps     +23.68 ps
+   ECO fast, hold before/after   -6.70 / -6.70 ps     +2.30 / +8.48 ps (4 swaps)
+   ECO shift, hold before/after  -5.59 / -5.59 ps     +0.25 / +8.25 ps (13 swaps)
+   ECO hold check, fast          stopped at -6.70 ps  +8.48 ps, 0 endpoints below 8 ps
+   shift reports, hold slow/fast not run              +7.4 / +8.2 ps, 0 below 0
+
+The GDS was written at 19:33 and the sign-off started then. By 20:08 it
+had passed 18 groups (lock, size, design, placement, structure, equiv,
+bench 17 of 17, crossings, coverage, lvs, grid, gatesim, power, macros,
+electrical, parasitics, slack 39 of 39, corners) and failed none. The
+session ended before the rest ran, so the second start has no verdict.
+In this folder the stage stamps keep every stage up to the GDS, so the
+next ``make signoff`` at a commit with the same stage inputs runs only the
+sign-off and the own checks (about 1 h 50 min here).
 
 Not settled
 -----------

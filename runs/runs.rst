@@ -348,7 +348,7 @@ the flow's own timing with both corners loaded.
      - ``r27-scan-input-hold.rst``
    * - 28
      - commit 077aca4 (window commands held to their promised rows); flow of commit ae8a745, from an empty folder; second start at commit 0da8097 from the shift hold stage at global route
-     - first start: ECO, stopped by its hold check (-6.70 ps func at FF, ``fc_rx_mask[2]`` to ``u_fc_rx.input_beat[2]``); second start: detailed route, 0 violations after 7 passes (1 h 47 min), stopped as the ECO began
+     - first start: ECO, stopped by its hold check (-6.70 ps func at FF, ``fc_rx_mask[2]`` to ``u_fc_rx.input_beat[2]``); second start: GDS, ECO hold +8.48 ps at FF; sign-off passed 18 groups (slack 39 of 39) and did not finish; no verdict
      - 153,587 (synthesis report)
      - not finished
      - 56.6% after placement

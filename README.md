@@ -52,7 +52,9 @@ laid out the RTL of commit 077aca4 from an empty folder and routed it with
 `fc_rx_mask[2]` to the flop that samples it, which no stage before the
 detailed route buffered. Commit 0da8097 buffers such data-input paths at
 global route; the second start of run 28 from that stage routed with 0
-violations and was stopped as its ECO began, so it has no verdict. Until a `make
+violations, passed the ECO (hold +8.48 ps at FF) and wrote its GDS, and its
+sign-off had passed 18 groups, slack among them, when it was stopped, so it
+has no verdict. Until a `make
 signoff` of the current commit passes, every layout figure below is release
 1.5's, of the RTL before the repairs.
 
@@ -152,10 +154,10 @@ since.
   sign-off and was stopped in the routing check. Run 28 laid out commit
   077aca4 and stopped in its ECO on a hold miss at a data input (-6.7 ps
   at FF), which commit 0da8097 mends at global route; its second start
-  routed with 0 violations and was stopped as its ECO began. In run 28's
-  folder the next `make signoff` starts at the ECO (about 2 h 35 min here
-  to the end of the sign-off; about 6 h 30 min from an empty folder), and
-  its figures then replace release 1.5's here. The ring
+  wrote its GDS, and its sign-off was stopped after 18 passing groups. In
+  run 28's folder the next `make signoff` runs only the sign-off and the
+  own checks (about 1 h 50 min here; about 6 h 30 min from an empty
+  folder), and its figures then replace release 1.5's here. The ring
   delay chain is still sized on the placement estimates (item below);
 - hosts that send frames smaller than their login's frame size can fill the
   256-row buffer with the data of released writes, and `fc_rx_ready` then
