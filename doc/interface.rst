@@ -829,7 +829,7 @@ wrap at 2^32.
      - 0
      - East FCP_DATA frames dropped for their offset, for a missing host-open
        exchange, because their write was aborted, or beyond the frames or rows
-       that a window command that is not released can hold
+       that a window command that is not released may hold (see Limits)
    * - 0x0038
      - DUPLICATE
      - R
@@ -908,14 +908,19 @@ These are the specification's limits on the block's function:
   that ``fc_rx`` has taken and not yet decided come on top. While an
   exchange holds 120 or more, every east frame waits, so ``fc_rx_ready`` falls
   for all hosts until the remote asks for that data or the exchange ends. A
-  window command that has not been released holds at most 119 frames, and
-  only in the rows still promised to it (see Grants), because the remote
-  cannot ask for its data. A further data frame of such a write that would be
-  its 120th held frame, or whose ``ceil((p + 7) / 16)`` rows exceed the rows
-  still promised to it, is dropped and counted in OUT_OF_ORDER, so its later
-  frames fail the offset check, it gets no early status, and its host must
-  abort it. Only hosts that send frames smaller than their login's frame size
-  can reach these limits.
+  window command that has not been released holds at most 119 frames,
+  because the remote cannot ask for its data. A data frame of such a write
+  with ``ceil((p + 7) / 16)`` rows more than the rows still promised to it
+  (see Grants) is held only while the free rows, with its own rows taken,
+  still cover the rows promised to all other writes and both reserves. A
+  further data frame that would be its 120th held frame, or that fails this
+  test, is dropped and counted in OUT_OF_ORDER, so its later frames fail the
+  offset check, it gets no early status, and its host must abort it. The
+  free rows are sampled one div2 cycle before the decision. The rows of
+  frames that ``fc_rx`` has taken and the engine has not yet decided count
+  as used, so such a frame can be dropped while those rows would still have
+  covered it. Only hosts that send frames smaller than their login's frame
+  size can reach these limits.
 * SEQ_ID folds the burst end to 8 bits, so two bursts of one write can carry
   the same SEQ_ID (burst ends of 258 and 513 words both give 0x03).
 * A host that reuses one OX_ID can have at most two writes in flight, because
@@ -923,10 +928,9 @@ These are the specification's limits on the block's function:
 * A host that sends frames smaller than its login's frame size can fill the
   buffer with the data of released writes. ``fc_rx_ready`` then stays low
   until the remote asks for the data. Data held for window commands that are
-  not released stays within the rows that their grants charged, so on any
-  number of tape streams it leaves free the rows promised to other writes and
-  the pass-through reserve, and the data of the older writes and the hosts'
-  ABTS frames still enter.
+  not released goes beyond the rows that their grants charged only into rows
+  that no grant has promised and no reserve keeps, so on any number of tape
+  streams the older writes' data and the hosts' ABTS frames still enter.
 * Remote bursts should end on the host's frame boundaries, because frames are
   never split.
 * A west FCP_XFER_RDY or FCP_RSP that arrives with a bad CRC is lost, except

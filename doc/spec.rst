@@ -251,9 +251,12 @@ fit, it gets as many whole frames as fit, at least one, against the second
 reserve. Without this, two writes to one remote target could fill the buffer
 with the held data of the one that the target does not serve yet. A tape
 write held in its stream's window, whose data the remote cannot ask for until
-it is released, keeps only the frames that fit in the rows still promised to
-it, so its held data never takes rows from other grants or the reserves. The
-rows promised to an exchange that ends early are returned at once.
+it is released, keeps a frame beyond the rows still promised to it only when
+the free rows left after that frame still cover the rows promised to other
+writes and both reserves. Its held data therefore never takes rows from other
+grants or the reserves, and a host's frames that are a little smaller than
+the login's frame size are still held. The rows promised to an exchange that
+ends early are returned at once.
 
 
 Tape streams

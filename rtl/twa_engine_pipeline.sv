@@ -409,6 +409,7 @@ module twa_engine_pipeline
   logic open_waiting;
   slot_op_t slot_op;
   logic reserve_hit;
+  logic [9:0] short_rows;
 
   twa_grant_control u_grants (
     .clk(div2_clk),
@@ -436,7 +437,8 @@ module twa_engine_pipeline
     .retry_slot(grant_slot),
     .retry_xchg(grant_xchg),
     .retry_login(grant_login),
-    .reserve_hit(reserve_hit)
+    .reserve_hit(reserve_hit),
+    .short_rows(short_rows)
   );
 
   // Decide what a command does
@@ -540,16 +542,19 @@ module twa_engine_pipeline
 
   // Find a data frame that a held window command cannot take
   // The remote cannot ask for the data of a command that is not released, so
-  // such an exchange holds only the rows still promised to it, which the
-  // grants keep free beside the reserves, and stays below the limit of the
-  // east hold. Its frames beyond either are dropped, because holding them
-  // would also stop the frames that release or abort the command.
+  // such an exchange holds a frame beyond the rows still promised to it only
+  // while the free rows, with the frame's rows already taken, still cover the
+  // rows promised to every other write and both reserves. It also stays below
+  // the limit of the east hold. Its frames beyond either are dropped, because
+  // holding them would also stop the frames that release or abort the command.
   localparam logic [6:0] WINDOW_HELD_LIMIT = 7'd119;
 
+  logic [8:0] own_promise;
   logic over_promise;
   logic over_limit;
 
-  assign over_promise = !slot.hit || slot.slot.promise_rows < frame_rows;
+  assign own_promise = slot.hit ? slot.slot.promise_rows : '0;
+  assign over_promise = own_promise < frame_rows && {1'b0, own_promise} < short_rows;
   assign over_limit = data_path && in_order && entry.stream != NO_STREAM && !command_released
                       && (entry.parked >= WINDOW_HELD_LIMIT || over_promise);
 

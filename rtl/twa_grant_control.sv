@@ -34,7 +34,8 @@ module twa_grant_control
   output logic [XCHG_IDX_W-1:0] retry_xchg,
   output logic [LOGIN_W-1:0] retry_login,
 
-  output logic reserve_hit
+  output logic reserve_hit,
+  output logic [9:0] short_rows
 );
 
   localparam logic [ROW_W:0] RESERVE = (ROW_W + 1)'(RESERVE_ROWS);
@@ -215,6 +216,15 @@ module twa_grant_control
     assign way_after[w] = after;
     assign way_rows[w] = rows;
   end
+
+  // Rows by which the free rows fall short of every promise and both reserves
+  logic [11:0] kept_rows;
+  logic [11:0] short_diff;
+
+  assign kept_rows = {1'b0, base_rows} + {3'b0, RESERVE};
+  assign short_diff = kept_rows - {3'b0, free_rows_sample};
+  assign short_rows = (kept_rows <= {3'b0, free_rows_sample}) ? '0
+                      : (short_diff[11:10] != '0) ? '1 : short_diff[9:0];
 
   assign grant_fits = way_fits[lookup_way];
   assign grant_words = way_words[lookup_way];

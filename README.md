@@ -162,9 +162,13 @@ since.
 - hosts that send frames smaller than their login's frame size can fill the
   256-row buffer with the data of released writes, and `fc_rx_ready` then
   stays low until the remote asks for that data (interface document,
-  Limits). A window command that is not released keeps only the frames that
-  fit in the rows still promised to it, at most 119, and its further frames
-  are dropped and counted in OUT_OF_ORDER, so its host must abort it;
+  Limits). A window command that is not released holds at most 119 frames,
+  and a frame beyond the rows still promised to it only while the free rows
+  after it cover every other write's promised rows and both reserves. Its
+  further frames are dropped and counted in OUT_OF_ORDER, so its host must
+  abort it. The rows of frames that `fc_rx` has taken and the engine has
+  not yet decided count as used in that test, so near the bound a frame can
+  be dropped that the buffer could have held;
 - the bench reaches an FCP_XFER_RDY taken ahead of the report of the release
   in flight only with a remote that asks for a burst before the last frame of
   the burst before has arrived (`tb/plan.rst`, Limits of the bench), since
@@ -236,8 +240,8 @@ since.
 Known weaknesses of the function are listed in `doc/interface.rst` (section
 Limits). Among them, hosts that send frames smaller than their login's
 frame size can fill the buffer with data of released writes until the remote
-asks for it, and lose the data of unreleased tape writes beyond the rows
-promised to them, and two bursts of one write can carry the same SEQ_ID. Two mutants of the bench's 30 survive. Mutant 3 holds a bit of
+asks for it, and lose the data of unreleased tape writes that would take rows
+promised to other writes or the reserves, and two bursts of one write can carry the same SEQ_ID. Two mutants of the bench's 30 survive. Mutant 3 holds a bit of
 the stream index at 0 where a lost west frame is matched to a tape write, and
 only rewrites an entry that has no stream with the same content
 (`tb/plan.rst`, Mutants). Mutant 23 is
