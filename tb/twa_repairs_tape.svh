@@ -410,12 +410,65 @@ function automatic void claim_held(input twa_host_exchange write_exchange, inout
   end
 endfunction
 
-// Frames that a held write keeps of one full chunk
-function automatic int frames_kept(int frame_words, int payload_words, int count);
-  int kept;
-  kept = CHUNK_FRAMES * ((frame_words + 22) / 16) / ((payload_words + 22) / 16);
-  if (kept > WINDOW_HELD_FRAMES) kept = WINDOW_HELD_FRAMES;
-  return kept < count ? kept : count;
+// Offer frames one at a time, each decided before the next arrives
+// The drop rule of held window commands reads the free rows, which frames still
+// arriving would lower, so only one frame is in flight.
+task automatic offer_singly(input twa_frame frames[$], input string what, output bit taken);
+  int waited;
+  taken = 0;
+  foreach (frames[index]) begin
+    host.send_queue.push_back(frames[index]);
+    waited = 0;
+    while (frames[index].stamp == 0 && waited < 1000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (frames[index].stamp == 0) begin
+      bench_fail($sformatf("fc_rx took %0d of %0d %s and not the next in %0d cycles, fc_rx_ready %0d", index, frames.size(),
+                           what, waited, fc_rx_ready));
+      return;
+    end
+    cycles(40);
+  end
+  taken = 1;
+  note($sformatf("fc_rx took all %0d %s, one at a time", frames.size(), what));
+endtask
+
+// Frames that held window commands drop when offered one at a time
+// Each write starts with the same promised rows, others are promised to older
+// writes, and used are the buffer rows already taken.
+function automatic int frames_dropped(twa_frame frames[$], int promise, int others, int used);
+  int left[string];
+  int held[string];
+  bit stopped[string];
+  int dropped;
+  dropped = 0;
+  foreach (frames[index]) begin
+    string name;
+    int rows;
+    int promised;
+    name = $sformatf("%0d:%06h:%04h", frames[index].port, frames[index].s_id(), frames[index].ox_id());
+    if (!left.exists(name)) begin
+      left[name] = promise;
+      held[name] = 0;
+      stopped[name] = 0;
+    end
+    rows = (frames[index].beats() + 3) / 4;
+    promised = others;
+    foreach (left[write]) promised += left[write];
+
+    // Keep within the own promise, else while the free rows cover every other promise and both reserves
+    if (!stopped[name] && held[name] < WINDOW_HELD_FRAMES
+        && (rows <= left[name] || BUFFER_ROWS - used - rows >= promised - left[name] + 2 * RESERVE_ROWS)) begin
+      left[name] = left[name] > rows ? left[name] - rows : 0;
+      held[name]++;
+      used += rows;
+    end else begin
+      stopped[name] = 1;
+      dropped++;
+    end
+  end
+  return dropped;
 endfunction
 
 // Held write behind a write that waits for its host
@@ -463,15 +516,15 @@ task automatic held_round(input bit [15:0] ox_id, input int frame_bytes, input i
   note($sformatf("B granted %0d bytes, host sends %0d frames of %0d words", second.first_burst, second_data.size(), second_data[0].w.size()));
 
   // Send B's frames
+  // B's held command takes one row, and A keeps its 38 promised rows.
   dropped_before = model.counts[COUNT_OUT_OF_ORDER];
-  foreach (second_data[index]) host.send_queue.push_back(second_data[index]);
-  take_frames(second_data, 8000, "frames of B", taken);
+  offer_singly(second_data, "frames of B", taken);
   if (!taken) return;
-  dropped = second_data.size() - frames_kept(528, frame_bytes / 4, second_data.size());
+  dropped = frames_dropped(second_data, 136, 38, 1);
   if (model.counts[COUNT_OUT_OF_ORDER] - dropped_before != dropped) begin
-    bench_fail($sformatf("model drops %0d frames of B, its promised rows and the frame limit leave %0d",
+    bench_fail($sformatf("model drops %0d frames of B, the free rows and the frame limit leave %0d",
                          model.counts[COUNT_OUT_OF_ORDER] - dropped_before, dropped));
-  end
+  end else note($sformatf("B keeps %0d frames and drops %0d", second_data.size() - dropped, dropped));
   check_counter(COUNT_OUT_OF_ORDER, model.counts[COUNT_OUT_OF_ORDER], "out-of-order data after B's frames");
 
   // Send A's data and an ABTS for B
@@ -523,7 +576,7 @@ task automatic repair_hold_rows();
   repair_restart("hold rows");
   add_login(TAPE, HOST_B, 0, 1, 1, 528);
 
-  // Drop B's frames from the first one beyond 136 rows, then from the 120th one-row frame
+  // Drop B's two-row frames once the free rows would not cover A's 38 and both reserves, then one-row frames from the 120th
   held_round(16'h0190, 64, 132, ended);
   if (ended) held_round(16'h0198, 4, 125, ended);
   if (!ended) return;
@@ -537,6 +590,108 @@ task automatic repair_hold_rows();
   check_counter(COUNT_DEFERRED, model.counts[COUNT_DEFERRED], "deferred errors");
   if (model.outstanding() > 0) begin
     bench_fail($sformatf("%0d expected frames missing after the hold rows scenario", model.outstanding()));
+    model.report_pending();
+  end
+endtask
+
+// Held write whose host frames are smaller than the login's
+task automatic small_round(input bit [15:0] ox_id, input int frame_bytes, output bit ended);
+  twa_host_exchange first;
+  twa_host_exchange second;
+  twa_remote_exchange first_side;
+  twa_remote_exchange second_side;
+  twa_frame first_data[$];
+  twa_frame second_data[$];
+  bit taken;
+  int dropped_before;
+  int waited;
+  ended = 0;
+
+  // Hold back the data of A
+  note($sformatf("tape write A %04h of 2,112 bytes, its host holding the data back", ox_id));
+  host.hold_data = 1;
+  first = host.command(0, HOST_B, TAPE, ox_id, 16'h0, 1, 0, 2112, 2112, 8'h0A);
+  remote.plan_for(first.tag).latency = 20;
+  remote.plan_for(first.tag).status_latency = 400;
+  wait_local_ready(first, 300);
+  claim_held(first, first_data);
+  wait_remote_burst(first, first_side);
+  if (first_side == null) begin
+    host.hold_data = 0;
+    return;
+  end
+
+  // Grant B in the window behind A
+  note($sformatf("tape write B %04h of 8,448 bytes behind A, in frames of %0d bytes", ox_id + 16'h1, frame_bytes));
+  second = host.command(0, HOST_B, TAPE, ox_id + 16'h1, 16'h0, 1, 0, 8448, frame_bytes, 8'h0A);
+  remote.plan_for(second.tag).latency = 20;
+  wait_local_ready(second, 300);
+  claim_held(second, second_data);
+  host.hold_data = 0;
+  if (second.first_burst != 8448 || second_data.size() != 8448 / frame_bytes + 1) begin
+    bench_fail($sformatf("B granted %0d bytes in %0d frames, expected 8448 bytes in %0d frames", second.first_burst, second_data.size(),
+                         8448 / frame_bytes + 1));
+    return;
+  end
+
+  // Send B's frames back to back
+  // The last one, 5 rows beyond B's promise, leaves at least 8 rows of margin over A's 38 rows and both reserves.
+  dropped_before = model.counts[COUNT_OUT_OF_ORDER];
+  foreach (second_data[index]) host.send_queue.push_back(second_data[index]);
+  take_frames(second_data, 4000, "frames of B", taken);
+  if (!taken) return;
+  if (model.counts[COUNT_OUT_OF_ORDER] != dropped_before) begin
+    bench_fail($sformatf("model drops %0d frames of B, expected none", model.counts[COUNT_OUT_OF_ORDER] - dropped_before));
+  end
+  check_counter(COUNT_OUT_OF_ORDER, model.counts[COUNT_OUT_OF_ORDER], "out-of-order data after B's frames");
+  wait_exchange(second, 1000);
+  expect_status(second, STATUS_GOOD, "early status of B");
+  if (remote.commands_seen.exists(second.tag)) bench_fail("B reached the remote before A ended");
+
+  // Send A's data and follow B to the remote
+  note("host sends A's data");
+  foreach (first_data[index]) host.send_queue.push_back(first_data[index]);
+  take_frames(first_data, 1000, "frames of A", taken);
+  if (!taken) return;
+  wait_exchange(first, 1000);
+  expect_status(first, STATUS_GOOD, "early status of A");
+  waited = 0;
+  while ((second_side == null || remote_open(second.tag) != null) && waited < 4000) begin
+    @(posedge clk_core);
+    waited++;
+    if (second_side == null) second_side = remote_open(second.tag);
+  end
+  if (first_side.received != first.data_length) bench_fail($sformatf("%0d of A's %0d bytes reached the remote", first_side.received, first.data_length));
+  else if (second_side == null) bench_fail("B never reached the remote after A ended");
+  else if (second_side.received != second.data_length) bench_fail($sformatf("%0d of B's %0d bytes reached the remote", second_side.received,
+                                                                            second.data_length));
+  else if (remote_open(second.tag) != null) bench_fail("the remote never sent B's status");
+  else note("A and B ended GOOD with all their data at the remote");
+  drain(2000);
+  ended = 1;
+endtask
+
+// Held write in frames a little smaller than the login's
+task automatic repair_hold_small();
+  bit [31:0] value;
+  bit ended;
+  repair_restart("hold small");
+  add_login(TAPE, HOST_B, 0, 1, 1, 528);
+
+  // Keep B's last frame beyond its promise, first after four 2,048-byte frames, then after eight of 1,024 bytes
+  small_round(16'h01C0, 2048, ended);
+  if (ended) small_round(16'h01C8, 1024, ended);
+  if (!ended) return;
+
+  // Counters
+  reg_read(REG_STREAMS, value);
+  if (value != 0) bench_fail($sformatf("STREAMS reads %0d at the end, expected 0", value));
+  else note("STREAMS reads 0");
+  check_counter(COUNT_OUT_OF_ORDER, model.counts[COUNT_OUT_OF_ORDER], "out-of-order data");
+  check_counter(COUNT_BUSY, model.counts[COUNT_BUSY], "BUSY sent");
+  check_counter(COUNT_DEFERRED, model.counts[COUNT_DEFERRED], "deferred errors");
+  if (model.outstanding() > 0) begin
+    bench_fail($sformatf("%0d expected frames missing after the hold small scenario", model.outstanding()));
     model.report_pending();
   end
 endtask
@@ -608,12 +763,13 @@ task automatic repair_hold_streams();
       end
     end
   end while (more);
-  foreach (younger_data[index]) host.send_queue.push_back(younger_data[index]);
-  take_frames(younger_data, 8000, "frames of the younger writes", taken);
+  // Each older write keeps 9 promised rows and each younger command one row
+  offer_singly(younger_data, "frames of the younger writes", taken);
   if (!taken) return;
-  dropped = younger_data.size() - 4 * frames_kept(128, 11, younger_data.size() / 4);
-  if (model.counts[COUNT_OUT_OF_ORDER] != dropped) bench_fail($sformatf("model drops %0d frames, the rows promised to the younger writes leave %0d",
+  dropped = frames_dropped(younger_data, 36, 27, 4);
+  if (model.counts[COUNT_OUT_OF_ORDER] != dropped) bench_fail($sformatf("model drops %0d frames, the free rows leave %0d",
                                                                         model.counts[COUNT_OUT_OF_ORDER], dropped));
+  else note($sformatf("younger writes keep %0d frames and drop %0d", younger_data.size() - dropped, dropped));
   check_counter(COUNT_OUT_OF_ORDER, model.counts[COUNT_OUT_OF_ORDER], "out-of-order data after the younger frames");
 
   // Send the older data and an ABTS for each younger write
