@@ -30,33 +30,26 @@ what limits them.
 ## Status
 
 **The current RTL has no signed-off layout.** Commits 4df3633, 4fb9117,
-e94cac1 and 077aca4 mend eight functional faults of release 1.5's RTL (a
-burst taken during a release in flight, a stop of the whole block between
-the release report and the command queue, the rest of a frame cut by a core
-reset, a bad-CRC FCP_XFER_RDY of a tape write with early status, the
-held-frame stop of unreleased tape writes, login invalidation, a ring
+e94cac1, 077aca4 and 65f8b63 mend eight functional faults of release 1.5's
+RTL (a burst taken during a release in flight, a stop of the whole block
+between the release report and the command queue, the rest of a frame cut
+by a core reset, a bad-CRC FCP_XFER_RDY of a tape write with early status,
+the held-frame stop of unreleased tape writes, login invalidation, a ring
 request caught by a core reset, and unreleased tape writes whose smaller
-frames filled the buffer beyond the rows promised to them). Each has a
-scenario in the bench's `repairs` run that fails on the RTL before its mend
-and passes now; the sign-off's lock, design, bench, coverage and mutants
-checks passed on the tree of commit cd2b83e (`-j 4`, figures in that
-commit's message). Run 26, the first layout of the first seven mends, failed its
-sign-off on shift-mode hold at FF (-4.9 ps from `scan_in[2]`), which the
-shift hold stage at global route had not timed; commit ae8a745 times the
-scan inputs there on their own. Run 27 at that commit passed 26 groups of
-its sign-off, slack among them (shift hold at FF +7.4 ps), and was stopped
-in the routing check when memory ran short, so it has no verdict
-(`runs/r27-scan-input-hold.rst`). Run 28 (`runs/r28-window-hold-rows.rst`)
-laid out the RTL of commit 077aca4 from an empty folder and routed it with
-0 violations; its ECO stopped on a func-mode hold miss at FF, -6.7 ps from
-`fc_rx_mask[2]` to the flop that samples it, which no stage before the
-detailed route buffered. Commit 0da8097 buffers such data-input paths at
-global route; the second start of run 28 from that stage routed with 0
-violations, passed the ECO (hold +8.48 ps at FF) and wrote its GDS, and its
-sign-off had passed 18 groups, slack among them, when it was stopped, so it
-has no verdict. Until a `make
-signoff` of the current commit passes, every layout figure below is release
-1.5's, of the RTL before the repairs.
+frames filled the buffer). Commit 65f8b63 also lets such a write hold a
+frame beyond its own charge while the buffer has rows that no grant
+promised and no reserve keeps, so that frames a little smaller than the
+login's are no longer dropped. Each has a scenario in the bench's
+`repairs` run that fails on the RTL before its mend and passes now; the
+sign-off's lock, design, bench, coverage and mutants checks passed on the
+tree of commit b141f3d (`-j 4`, figures in that commit's message). Runs
+26 to 28 laid out earlier states of these mends and have no verdict of
+their own (`runs/r26-functional-repairs.rst` to
+`runs/r28-window-hold-rows.rst`); their failures were mended in the
+flow's shift hold stage at global route (commits ae8a745 and 0da8097).
+Run 29 lays out commit 65f8b63 from an empty folder with 12 threads.
+Until a `make signoff` of the current commit passes, every layout figure
+below is release 1.5's, of the RTL before the repairs.
 
 Release 1.5 is signed off. Run 25, `make signoff` at commit
 433e19e on a machine of 15 cores and 47 GB without swap (AMD EPYC), gave
@@ -147,17 +140,13 @@ since.
 
 `signoff/pending` is empty: no limit is waived. What stays open:
 
-- the repaired RTL (commits 4df3633, 4fb9117, e94cac1 and 077aca4) has no
-  signed-off layout. Run 26 failed its sign-off on one shift-mode hold path
-  at FF (-4.9 ps from `scan_in[2]`), which commit ae8a745 mends in the shift
-  hold stage at global route; run 27 at that commit passed 26 groups of its
-  sign-off and was stopped in the routing check. Run 28 laid out commit
-  077aca4 and stopped in its ECO on a hold miss at a data input (-6.7 ps
-  at FF), which commit 0da8097 mends at global route; its second start
-  wrote its GDS, and its sign-off was stopped after 18 passing groups. In
-  run 28's folder the next `make signoff` runs only the sign-off and the
-  own checks (about 1 h 50 min here; about 6 h 30 min from an empty
-  folder), and its figures then replace release 1.5's here. The ring
+- the repaired RTL (commits 4df3633, 4fb9117, e94cac1, 077aca4 and
+  65f8b63) has no signed-off layout. Runs 26 to 28 stopped or failed on
+  shift-mode and data-input hold at FF, which commits ae8a745 and 0da8097
+  mend at global route; run 28's second start, on the RTL before 65f8b63,
+  wrote its GDS. Run 29 (`make signoff` of commit 65f8b63 from an empty
+  folder, about 6 h with 12 threads) is the layout of the current RTL, and
+  its figures replace release 1.5's here once it passes. The ring
   delay chain is still sized on the placement estimates (item below);
 - hosts that send frames smaller than their login's frame size can fill the
   256-row buffer with the data of released writes, and `fc_rx_ready` then
@@ -168,7 +157,12 @@ since.
   further frames are dropped and counted in OUT_OF_ORDER, so its host must
   abort it. The rows of frames that `fc_rx` has taken and the engine has
   not yet decided count as used in that test, so near the bound a frame can
-  be dropped that the buffer could have held;
+  be dropped that the buffer could have held. The bench checks this rule
+  only in the directed `repairs` scenarios, whose frames are offered one at
+  a time, because the reference model does not see frames that `fc_rx` is
+  still receiving (`tb/plan.rst`, Limits of the bench), and the saturating
+  branch of the grant control's shortfall, which promised rows within the
+  buffer never reach, stays uncovered;
 - the bench reaches an FCP_XFER_RDY taken ahead of the report of the release
   in flight only with a remote that asks for a burst before the last frame of
   the burst before has arrived (`tb/plan.rst`, Limits of the bench), since
