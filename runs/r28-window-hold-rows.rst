@@ -139,6 +139,23 @@ In this folder the stage stamps keep every stage up to the GDS, so the
 next ``make signoff`` at a commit with the same stage inputs runs only the
 sign-off and the own checks (about 1 h 50 min here).
 
+Third start
+-----------
+
+``make signoff`` at commit 622dd31, whose stage inputs are those of commit
+0da8097, started again in the same folder at 21:30 and ran only the
+sign-off and the own checks, with 8 threads, beside run 29's placement and
+tree stages. By 23:02 the sign-off had passed 23 groups (lock, size,
+structure, placement, design, equiv, bench 17 of 17, crossings, coverage,
+lvs, grid, electrical, parasitics, slack 39 of 39, corners, power,
+gatesim, macros, drc 3 of 3, mutants, exceptions, clocks 16 of 16,
+constrained, sdc) and failed none; routing, antenna, ir and the rest were
+still running. The own checks' bad-input tests (clock check, scan shift,
+four-state, divider phase, fc_tx) had failed as they should, and the arcs
+check passed. The machine then stopped, with every run on it, so run 28
+has no verdict. Its RTL is not the current one (commit 65f8b63 changed the
+engine's drop rule again), and run 29 lays out the current RTL.
+
 Not settled
 -----------
 

@@ -348,7 +348,7 @@ the flow's own timing with both corners loaded.
      - ``r27-scan-input-hold.rst``
    * - 28
      - commit 077aca4 (window commands held to their promised rows); flow of commit ae8a745, from an empty folder; second start at commit 0da8097 from the shift hold stage at global route
-     - first start: ECO, stopped by its hold check (-6.70 ps func at FF, ``fc_rx_mask[2]`` to ``u_fc_rx.input_beat[2]``); second start: GDS, ECO hold +8.48 ps at FF; sign-off passed 18 groups (slack 39 of 39) and did not finish; no verdict
+     - first start: ECO, stopped by its hold check (-6.70 ps func at FF, ``fc_rx_mask[2]`` to ``u_fc_rx.input_beat[2]``); second start: GDS, ECO hold +8.48 ps at FF; sign-off passed 18 groups (slack 39 of 39) and did not finish; third start (sign-off only, commit 622dd31): 23 groups passed, drc 3 of 3 among them, none failed, cut off by a machine stop; no verdict
      - 153,587 (synthesis report)
      - not finished
      - 56.6% after placement
@@ -358,3 +358,15 @@ the flow's own timing with both corners loaded.
      - none at global route (M2 52.50%, M3 54.95%), 1,571,945 um
      - 0 after 7 passes, router 1 h 39 min, peak 26.5 GB (27.1 GB resident set)
      - ``r28-window-hold-rows.rst``
+   * - 29
+     - commit 65f8b63 (a window command holds a frame beyond its charge while the buffer has unpromised room); flow of commit 0da8097, from an empty folder, 12 threads
+     - running
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``r29-window-hold-room.rst``
