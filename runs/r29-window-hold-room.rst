@@ -23,4 +23,24 @@ same kind, from an empty folder, with nothing else running.
 Stages
 ------
 
-Figures follow as the stages end.
+Synthesis ended at 23:24, placement at 23:39, the trees at 23:43 and the
+global route at 23:58. Detailed routing started at 00:13.
+
+.. code-block:: text
+
+                                              run 28 (RTL of 077aca4)   run 29 (RTL of 65f8b63)
+   synthesized cells (synthesis report)       153,587                   154,733
+   setup after placement, slow                -311.38 ps                -315.00 ps
+   tree stage's hold buffers                  15                        3
+   shift hold buffers, slow / fast            821 / 1,374               757 / 1,398
+   global route wirelength                    1,571,945 um              1,574,032 um
+   global route overflow                      none (M2 52.50%,          none (M2 52.81%,
+                                              M3 54.95%)                M3 55.23%)
+   setup at global route, before / after      -56.95 / 0.00 ps          -18.97 / +0.48 ps
+   func hold at global route                  +7.93 ps                  +7.08 ps
+   shift hold stage at global route, slow     3 flops                   3 flops, worst +15.65 ps
+   shift hold stage at global route, fast     188 + 4 buffers,          203 flops in 3 rounds,
+                                              worst +8.32 ps            -7.55 -> +7.53 ps
+
+The run's stages up to the global route took 44 minutes, against about
+70 on run 28's first start, which shared the machine with another run.
