@@ -44,3 +44,21 @@ global route at 23:58. Detailed routing started at 00:13.
 
 The run's stages up to the global route took 44 minutes, against about
 70 on run 28's first start, which shared the machine with another run.
+
+Detailed routing ended at 00:57 with 0 violations after 7 passes (30,186
+after the first, 576 after the second, 24 after the third, then 1 until
+the last), router peak 26.4 GB, 44 minutes with 12 threads (run 28: 7
+passes, 1 h 47 min with 8 threads on a shared machine, peak 26.5 GB).
+
+.. code-block:: text
+
+                                 run 28, second start    run 29
+   ECO slow, setup before/after  -5.93 / +9.51 ps        -0.66 / +9.22 ps (2 swaps)
+   ECO slow, hold                +23.68 ps               +26.24 ps
+   ECO fast, hold before/after   +2.30 / +8.48 ps        +6.62 / +8.06 ps (13 swaps)
+   ECO shift, hold before/after  +0.25 / +8.25 ps        +8.06 / +8.06 ps (0 swaps)
+   shift reports, hold slow/fast +7.4 / +8.2 ps          +5.4 / +8.1 ps, 0 below 0
+
+The fast session's misses below the 8 ps aim were D pins of the proxy
+queue, the login table's write data and one scan input of the register
+ring, each mended by a swap of its launching flop to RVT.
