@@ -8,8 +8,8 @@ controls and register ring on the north edge. These notes give what you need
 to place, connect, time and check one instance. What the block does at its
 ports is specified in the interface document.
 
-Every measured figure below is from run 25, the layout that ``make signoff``
-built at commit 433e19e (release 1.5), and is marked so in its table. That
+Every measured figure below is from run 29, the layout that ``make signoff``
+built at commit f273782 (release 1.6), and is marked so in its table. That
 layout is signed off (SIGNOFF PASS), and ``make views`` builds its views.
 Limits are the specification's.
 
@@ -25,7 +25,7 @@ dictionary order of their names, from south to north on the east and west
 edges and from west to east on the north edge, so bit 0 of a bus is at the
 southern or western end.
 
-.. list-table:: Outline and pins (run 25)
+.. list-table:: Outline and pins (run 29)
    :header-rows: 1
    :widths: 18 10 8 8 20 36
 
@@ -100,7 +100,7 @@ Keep-out
 The south-east corner of every instance, x 202.74 to 232.74 um and y 0 to
 30 um, is kept free for the chip's process monitor. The block places no cell
 there and draws nothing below M5 there, neither wires nor vias to M5. Its
-supply straps on M5 to M9 cross it, and in run 25 no signal wire does. The
+supply straps on M5 to M9 cross it, and in run 29 no signal wire does. The
 LEF therefore obstructs M5 to M9 over the keep-out and leaves M1 to M4 and the
 implant layers free there. Reach the monitor on M1 to M4 from outside the
 block, across its south or east edge, because the block obstructs every layer
@@ -125,7 +125,7 @@ pin as a sink with this insertion behind it, so that the chip's registers
 that exchange data with the block are balanced against the block's port
 registers, not against the pin.
 
-.. list-table:: Insertion in the Liberty models, rising edge, in ps (run 25)
+.. list-table:: Insertion in the Liberty models, rising edge, in ps (run 29)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -136,26 +136,26 @@ registers, not against the pin.
      - Fast, min to max
    * - ``clk_core``
      - ``func``
-     - 257.6 to 322.7
-     - 205.9 to 253.8
-     - 174.8 to 222.4
+     - 251.7 to 315.5
+     - 200.8 to 252.2
+     - 167.5 to 219.3
    * - ``clk_ring``
      - ``func``
-     - 90.8 to 104.5
-     - 70.2 to 81.1
-     - 59.3 to 68.8
+     - 91.0 to 106.9
+     - 70.1 to 83.4
+     - 59.0 to 71.4
    * - ``scan_clk``
      - ``shift``
-     - 293.5 to 358.7
-     - 229.6 to 277.3
-     - 191.1 to 238.8
+     - 282.6 to 346.4
+     - 221.7 to 272.8
+     - 182.7 to 234.0
 
 In ``shift`` the ring's own tree is far shorter than the core's. The clock
 tree stage therefore builds a delay chain of 12 SLVT buffers
 (``BUFx2_ASAP7_75t_SL``) on the scan input of the ring clock multiplexer,
-which ``func`` does not use. In run 25 the mean arrival at the ring registers
-in ``shift`` is within about 1 ps (slow) and 15 ps (fast) of that at the
-other registers, against 197 ps and 139 ps without the chain. The range at
+which ``func`` does not use. In run 29 the mean arrival at the ring registers
+in ``shift`` is within about 6 ps (slow) and 14 ps (fast) of that at the
+other registers, against 198 ps and 140 ps without the chain. The range at
 ``scan_clk`` is therefore about as wide as at ``clk_core``.
 
 The block's own trees are balanced so that the mean arrivals of core, div2
@@ -165,7 +165,7 @@ late value, counted from the ``clk_core`` or ``clk_ring`` pin. The
 specification limits the insertion to 350 ps on core and 420 ps on div2 and
 div4, and the skew to 80 ps within each clock and across each crossing.
 
-.. list-table:: Arrival at the registers in ps, mean and latest (run 25)
+.. list-table:: Arrival at the registers in ps, mean and latest (run 29)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -174,21 +174,21 @@ div4, and the skew to 80 ps within each clock and across each crossing.
      - Typical
      - Fast
    * - ``clk_core``
-     - 290.8, 311.8
-     - 231.0, 251.2
-     - 199.5, 219.6
+     - 286.1, 312.9
+     - 226.9, 249.7
+     - 195.8, 216.7
    * - ``clk_div2``
-     - 301.1, 320.1
-     - 230.2, 245.8
-     - 192.1, 206.8
+     - 287.3, 308.4
+     - 220.4, 237.9
+     - 183.1, 199.3
    * - ``clk_div4``
-     - 291.2, 298.2
-     - 224.6, 231.3
-     - 188.9, 195.4
+     - 284.3, 300.3
+     - 220.3, 235.1
+     - 184.9, 198.9
    * - ``clk_ring``
-     - 113.7, 116.4
-     - 85.5, 88.1
-     - 70.4, 73.1
+     - 113.5, 119.1
+     - 85.2, 90.6
+     - 70.2, 75.8
 
 
 Divided clocks and ``div_sync``
@@ -263,7 +263,7 @@ Port budgets
 Each budget is the delay outside the block, against the mean clock arrival at
 the block's port registers. Every input goes straight to a register and every
 output comes from one. Minimum delays are 0 on every port, and hold at the
-port registers is timed against that. In run 25 every port meets it in both
+port registers is timed against that. In run 29 every port meets it in both
 modes at every corner. Drivers are BUFx2 and loads 4 fF, 8 fF on the east
 edge. ``clk_core``, ``clk_ring`` and ``scan_clk`` are clocks, ``rst_core_n``
 and ``rst_ring_n`` are asynchronous, and ``test_mode`` and ``scan_en`` are
@@ -310,15 +310,15 @@ In ``shift`` hold ``test_mode`` and ``scan_en`` at 1 and both resets at 1.
 ``scan_clk`` (100 MHz) then clocks every scan flop through the block's clock
 multiplexers and both divider gates. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]`` and holds flops of one clock domain only. Each ``scan_in``
-pin drives the input of one cell. In run 25 that is a buffer
-(``BUFx2_ASAP7_75t_R``) on ``scan_in[1]`` to ``[5]`` and a hold cell
-(``HB4xp67_ASAP7_75t_R``) on ``scan_in[0]``, ``[6]`` and ``[7]``. The scan
+pin drives the input of one cell. In run 29 that is a buffer
+(``BUFx2_ASAP7_75t_R``) on ``scan_in[3]`` to ``[5]`` and a hold cell
+(``HB4xp67_ASAP7_75t_R``) on ``scan_in[0]`` to ``[2]``, ``[6]`` and ``[7]``. The scan
 flops have only an inverted output, so each chain inverts from flop to flop,
 and a chain of odd length gives its pattern back inverted. ``make scan-shift``
 traces each chain's length and polarity from the final netlist and shifts a
 random pattern through all eight.
 
-.. list-table:: Scan chains (run 25)
+.. list-table:: Scan chains (run 29)
    :header-rows: 1
    :widths: 12 20 20 30
 
@@ -328,24 +328,24 @@ random pattern through all eight.
      - At ``scan_out``
    * - 0 to 3
      - core
-     - 4,765 each
-     - inverted
+     - 4,768 each
+     - not inverted
    * - 4
      - core
-     - 4,761
-     - inverted
+     - 4,766
+     - not inverted
    * - 5
      - ring
-     - 375
-     - inverted
+     - 378
+     - not inverted
    * - 6
      - div2
-     - 5,067
+     - 5,083
      - inverted
    * - 7
      - div4
-     - 1,075
-     - inverted
+     - 1,076
+     - not inverted
 
 The reset synchronizer flops are not on a chain.
 
@@ -374,7 +374,7 @@ block's analysis covers that whole path within the block, so the chip's share
 is what is left for the package and for any chip metal between the bumps and
 the block's M9.
 
-.. list-table:: Power and drop (run 25)
+.. list-table:: Power and drop (run 29)
    :header-rows: 1
    :widths: 50 50
 
@@ -382,13 +382,13 @@ the block's M9.
      - Value
    * - Power on the workload (``func``, typical corner, 1.0 GHz, 19 us of
        sustained traffic)
-     - 79.3 mW, of which SRAMs 21.3 mW and clock network 15.7 mW
+     - 79.5 mW, of which SRAMs 21.3 mW and clock network 15.7 mW
    * - Static drop on VDD
-     - 2.04% (14.3 mV of 0.7 V)
+     - 2.10% (14.7 mV of 0.7 V)
    * - Static drop on VSS
-     - 1.97% (13.8 mV)
+     - 2.02% (14.1 mV)
    * - Left for the chip within 3%
-     - 0.96% on VDD, 1.03% on VSS
+     - 0.90% on VDD, 0.98% on VSS
 
 The SRAM power is the kit's typical-only Liberty figure, raised where needed
 so that each SRAM carries at least the requirements' estimate (3 mW for each
@@ -432,7 +432,7 @@ output folder as ``VIEW_DIR``.
 
 The platform has one set of extraction rules, so the three SPEF files are one
 extraction under three names. Sign-off extracts with the same rules and via
-resistances, and its SPEF of run 25 differed from these only in the date line.
+resistances, and its SPEF of run 29 differed from these only in the date line.
 
 Each timing model is written by ``write_timing_model`` in an OpenROAD session
 that loads that corner's libraries alone, with the SPEF. The typical corner
@@ -455,14 +455,16 @@ changes:
 
 Each session then requires an arc on every port that its mode times (the FC,
 WAN and ring ports and ``div_sync`` in ``func``, the scan ports in ``shift``),
-``wan_rx_sof`` included, and delivers no model that lacks one. In run 25
+``wan_rx_sof`` included, and delivers no model that lacks one. In run 29
 ``wan_rx_sof`` has arcs like the other WAN inputs. ``make
 views-check-arcs-bad`` shows this check failing on a copy of a ``func`` model
 without its WAN arcs.
 
-The ``func`` models also carry a ``clk_core`` arc on each ``scan_out`` pin,
-although the ``func`` constraints set a false path to those pins. Ignore
-these arcs in ``func``, since ``scan_out`` is not read there.
+The ``func`` models also carry an arc on each ``scan_out`` pin, although the
+``func`` constraints set a false path to those pins. In run 29 it is a
+``clk_ring`` arc on ``scan_out[5]``, whose chain ends on a ring register, and
+a ``clk_core`` arc on the others. Ignore these arcs in ``func``, since
+``scan_out`` is not read there.
 
 Use the delivered SDC unchanged. In ``func`` it defines ``clk_core``,
 ``clk_div2``, ``clk_div4`` and ``clk_ring`` with the port budgets above and no
@@ -480,7 +482,7 @@ all four clocks.
   is none newer, the check says that this comparison was not made, so run
   ``make views`` again after the sign-off run to make it. ``make signoff``
   runs the check again itself once the sign-off has written its report. In
-  run 25 the check made this comparison after the sign-off had written its
+  run 29 the check made this comparison after the sign-off had written its
   report. Both delivered SDCs match their files in ``constraints/`` byte for
   byte and have the SHA-256 values that the report records.
   ``make views-check-sdc-bad`` shows it failing on a copy with one budget

@@ -47,8 +47,9 @@ The run's stages up to the global route took 44 minutes, against about
 
 Detailed routing ended at 00:57 with 0 violations after 7 passes (30,186
 after the first, 576 after the second, 24 after the third, then 1 until
-the last), router peak 26.4 GB, 44 minutes with 12 threads (run 28: 7
-passes, 1 h 47 min with 8 threads on a shared machine, peak 26.5 GB).
+the last), router peak 26.4 GB, largest resident set 27.0 GB, 44 minutes
+at the stage's fixed 8 threads (run 28: 7 passes, 1 h 47 min on a machine
+shared with another run, peak 26.5 GB).
 
 .. code-block:: text
 
@@ -62,3 +63,40 @@ passes, 1 h 47 min with 8 threads on a shared machine, peak 26.5 GB).
 The fast session's misses below the 8 ps aim were D pins of the proxy
 queue, the login table's write data and one scan input of the register
 ring, each mended by a swap of its launching flop to RVT.
+
+Sign-off
+--------
+
+The GDS was written at 01:22 and the sign-off ran from then to 02:23 with
+12 jobs, beside the own checks and the views:
+
+.. code-block:: text
+
+   SIGNOFF PASS twa_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   slack     setup/func/SS    +9.217 ps  u_data_buffer.list_second[1] to list_second[4]
+             hold/func/FF     +8.062 ps  u_east_sched.u_regen.tail_beat[80] to inserted[1]/SI
+             hold/shift/SS    +5.413 ps  ring_in_start to u_ring_node.ring_out_start
+             hold/shift/FF    +8.062 ps  as hold/func/FF
+   ir        VDD 2.10% (14.7 mV), VSS 2.02% (14.1 mV), at most 3%
+   power     79.46 mW on the workload at TT
+   clocks    register clock slew 48.7 ps at TT (at most 60), port skew 20.9 ps at SS (at most 50)
+   coverage  lines 99.41% (2,196 of 2,209), branches 98.90% (988 of 999)
+   mutants   28 of 30 caught, control 20 of 20
+
+The bench and the gate simulations of the synthesized and final netlists
+ran every bench test, the ``repairs`` run with the ``hold_small`` scenario
+among them. The own checks (clock check, scan shift, four-state, divider
+phase, fc_tx handshake, the ECO's slew and hold stops) passed and their
+failing cases failed. The census counts 157,816 standard cells, 2,366 of
+them hold buffers, and 29,349 of 30,367 chain links within one clock leaf.
+
+The worst shift hold, +5.4 ps at SS on a ring input, lies below the flow's
+8 ps aim. Its capture clock arrives at 344.8 ps against the input budget's
+reference of 291.0 ps, the error of the ring's scan clock delay that the
+README lists. The ECO's shift session times only the fast corner, where
+the path has more margin, so nothing repaired it. The sign-off's limit is
+0 ps.
+
+This is release 1.6 (commit f273782). The worktree was moved from commit
+ba14ce0 to f273782 during the ECO; the two differ only in ``runs/``.

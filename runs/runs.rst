@@ -359,14 +359,14 @@ the flow's own timing with both corners loaded.
      - 0 after 7 passes, router 1 h 39 min, peak 26.5 GB (27.1 GB resident set)
      - ``r28-window-hold-rows.rst``
    * - 29
-     - commit 65f8b63 (a window command holds a frame beyond its charge while the buffer has unpromised room); flow of commit 0da8097, from an empty folder, 12 threads
-     - running
-     - not read
-     - not read
-     - not read
-     - not read
-     - not read
-     - not read
-     - not read
-     - not read
+     - commit 65f8b63 (a window command holds a frame beyond its charge while the buffer has unpromised room); flow of commit 0da8097, from an empty folder, 12 threads, at commit f273782 (release 1.6)
+     - sign-off: SIGNOFF PASS, 28 checks (release 1.6)
+     - 154,733 (synthesis report)
+     - 157,816 (census)
+     - 56.6% after placement
+     - +0.48 at global route after repair (-18.97 before); ECO slow +9.22 ps after 2 swaps (-0.66 extracted); sign-off +9.217 ps
+     - 0
+     - func +8.06 ps at FF, shift +5.41 ps at SS (sign-off)
+     - none at global route (M2 52.81%, M3 55.23%), 1,574,032 um
+     - 0 after 7 passes, router 44 min, peak 26.4 GB (27.0 GB resident set); sign-off DRC passed; power 79.463 mW
      - ``r29-window-hold-room.rst``

@@ -11,66 +11,56 @@ div2 and div4 clock, an asynchronous register ring and a scan shift mode.
 
 ![Routed twa_top](doc/figures/route.png) ![Global-route congestion of twa_top](doc/figures/groute_congestion.png)
 
-The left picture is the routed and filled design of run 25
-(`runs/r25-hold-buffer-release.rst`), release 1.5, built by `make signoff` at
-commit 433e19e from the RTL before the functional repairs of commits 4df3633,
-4fb9117 and e94cac1, as the finish stage draws it, scaled to 600 pixels by `make
-figure`. The SRAM row stands along the south edge in three face-to-face
-pairs, the login SRAM above the exchange pair, and the keep-out fills the
-south-east corner. The right picture is the same run's global-route
-congestion (`flow/congestion_figure.tcl` on `5_1_groute.odb`), with the
-SRAMs outlined in white. The global route has no overflow (M2 52.4% and M3
-54.3% used); the SRAMs and the keep-out, whose lower layers are blocked,
-show as full. The worst paths of that run are in
-`runs/r25-paths-func-slow.rpt` (20 worst setup endpoints at SS and the
-worst path of each clock), `runs/r25-paths-func-fast.rpt` and
-`runs/r25-paths-shift-fast.rpt` (worst hold at FF), and its record says
+The left picture is the routed and filled design of run 29
+(`runs/r29-window-hold-room.rst`), release 1.6, built by `make signoff` from
+an empty folder at commit f273782, as the finish stage draws it, scaled to
+600 pixels by `make figure`. The SRAM row stands along the south edge in
+three face-to-face pairs, the login SRAM above the exchange pair, and the
+keep-out fills the south-east corner. The right picture is the same run's
+global-route congestion (`flow/congestion_figure.tcl` on
+`5_1_groute.odb`), with the SRAMs outlined in white. The global route has
+no overflow (M2 52.8% and M3 55.2% used); the SRAMs and the keep-out, whose
+lower layers are blocked, show as full. The worst paths of that run are in
+`runs/r29-paths-func-slow.rpt` (20 worst setup endpoints at SS and the
+worst path of each clock), `runs/r29-paths-func-fast.rpt` and
+`runs/r29-paths-shift-fast.rpt` (worst hold at FF), and its record says
 what limits them.
 
 ## Status
 
-**The current RTL has no signed-off layout.** Commits 4df3633, 4fb9117,
-e94cac1, 077aca4 and 65f8b63 mend eight functional faults of release 1.5's
-RTL (a burst taken during a release in flight, a stop of the whole block
-between the release report and the command queue, the rest of a frame cut
-by a core reset, a bad-CRC FCP_XFER_RDY of a tape write with early status,
-the held-frame stop of unreleased tape writes, login invalidation, a ring
-request caught by a core reset, and unreleased tape writes whose smaller
-frames filled the buffer). Commit 65f8b63 also lets such a write hold a
-frame beyond its own charge while the buffer has rows that no grant
-promised and no reserve keeps, so that frames a little smaller than the
-login's are no longer dropped. Each has a scenario in the bench's
-`repairs` run that fails on the RTL before its mend and passes now; the
-sign-off's lock, design, bench, coverage and mutants checks passed on the
-tree of commit b141f3d (`-j 4`, figures in that commit's message). Runs
-26 to 28 laid out earlier states of these mends and have no verdict of
-their own (`runs/r26-functional-repairs.rst` to
-`runs/r28-window-hold-rows.rst`); their failures were mended in the
-flow's shift hold stage at global route (commits ae8a745 and 0da8097).
-Run 29 lays out commit 65f8b63 from an empty folder with 12 threads.
-Until a `make signoff` of the current commit passes, every layout figure
-below is release 1.5's, of the RTL before the repairs.
+Release 1.6 is signed off. Run 29, `make signoff` from an empty build
+folder at commit f273782 on a machine of 15 cores and 47 GB without swap,
+gave **SIGNOFF PASS for `twa_top`: 28 checks passed** (frozen, antenna,
+rebuilt, levels, faults and record not applicable), and every own check,
+failing case, view and layout report passed in the same run
+(`runs/r29-window-hold-room.rst`). The run started at commit ba14ce0 and
+the worktree was moved to commit f273782 during the ECO; the two commits
+differ only in `runs/`, which no stage reads.
 
-Release 1.5 is signed off. Run 25, `make signoff` at commit
-433e19e on a machine of 15 cores and 47 GB without swap (AMD EPYC), gave
-**SIGNOFF PASS for `twa_top`: 28 checks passed** (frozen, antenna, rebuilt,
-levels, faults and record not applicable), and every own check, failing
-case, view and layout report passed in the same run
-(`runs/r25-hold-buffer-release.rst`). This is release 1.5. Run 25 ran in
-the build folder of run 24, which had built every stage from an empty
-folder at commit ef240a7; the stage inputs up to the ECO's fast-corner
-session are the same at both commits, so run 25 kept those databases and
-ran the ECO's later sessions, finish, GDS and the sign-off. Commit 433e19e
-itself has not been built from an empty folder.
+Release 1.6 lays out the RTL of commit 65f8b63, which mends eight
+functional faults of release 1.5 (a burst taken during a release in
+flight, a stop of the whole block between the release report and the
+command queue, the rest of a frame cut by a core reset, a bad-CRC
+FCP_XFER_RDY of a tape write with early status, the held-frame stop of
+unreleased tape writes, login invalidation, a ring request caught by a
+core reset, and unreleased tape writes whose smaller frames filled the
+buffer), in commits 4df3633, 4fb9117, e94cac1, 077aca4 and 65f8b63. A
+window command that is not released may hold a frame beyond its own
+charge while the buffer has rows that no grant promised and no reserve
+keeps, so frames a little smaller than the login's are no longer dropped.
+Each mend has a scenario in the bench's `repairs` run that fails on the
+RTL before it and passes now, and the sign-off ran the `repairs` run on
+the RTL and on the synthesized and final netlists. The flow's shift hold stage at global route also
+times the data inputs' fanout (commits ae8a745 and 0da8097), which runs 26
+to 28 missed. Runs 26 to 28 laid out earlier states of these mends and
+have no passing verdict.
 
-Against release 1.4 (run 22's measurement of it, `runs/r22-release-baseline.rst`),
-release 1.5 carries 2,362 hold buffers instead of 15,443, 156,273 standard
-cells instead of 169,335, and draws 79.344 mW instead of 79.729 mW on the
-workload, with setup at +10.7 ps (SS) and hold at +8.0 ps (FF) in both
-modes. The scan chains are ordered by clock leaf after the trees, the shift
-mode's hold is repaired one corner a session with the gated registers, the
-hold margins come from the measured drift, and the ECO times the shift mode
-too. Every figure below is release 1.5's unless marked otherwise.
+Against release 1.5, release 1.6 has 157,816 standard cells instead of
+156,273, 2,366 hold buffers instead of 2,362, and draws 79.463 mW instead
+of 79.344 mW on the workload, with setup at +9.2 ps (SS) and hold at
++8.1 ps (FF) in both modes. Its shift-mode hold at SS is +5.4 ps at a ring
+input (open items). Every figure below is release 1.6's unless marked
+otherwise.
 
 ## Releases
 
@@ -85,53 +75,56 @@ are a convenience that a clone may not carry.
 | 1.3 | 323d193 (tag v1.3) | 19 | SIGNOFF PASS | failing cases' logs kept apart, the views' SDCs held to the sign-off record |
 | 1.4 | bc92021 (tag v1.4) | 21 (rebuilt as run 22) | SIGNOFF PASS | the ECO repairs hold to 8 ps |
 | 1.5 | 433e19e | 25 (stages up to the ECO from run 24, commit ef240a7) | SIGNOFF PASS | scan chains ordered by clock leaf, shift-mode hold repaired per corner with the gated registers, hold margins from the measured drift, a shift-mode ECO session; 2,362 hold buffers in place of 15,443 |
+| 1.6 | f273782 (tag v1.6) | 29 (from an empty folder) | SIGNOFF PASS | eight functional repairs of the RTL (commits 4df3633 to 65f8b63), the data inputs' fanout timed in the shift hold stage at global route |
 
 Run 26 (commit e94cac1, the repaired RTL, from an empty folder, restarted
 three times in its folder up to commit a46c37a) is not a release: SIGNOFF
 FAIL on shift-mode hold at FF (-4.9 ps at a scan input), every other check
 passed (`runs/r26-functional-repairs.rst`). Run 27 (commit ae8a745) was
 stopped in its sign-off after 26 groups had passed and has no verdict
-(`runs/r27-scan-input-hold.rst`). Run 23 (commit f7816f6) is not a release: SIGNOFF FAIL. Run 24 (commit
+(`runs/r27-scan-input-hold.rst`). Run 28 (commits 077aca4 to 622dd31) passed
+23 groups of its sign-off and had no verdict when its machine stopped
+(`runs/r28-window-hold-rows.rst`). Run 23 (commit f7816f6) is not a release: SIGNOFF FAIL. Run 24 (commit
 ef240a7) was stopped in its sign-off, since its shift-mode hold at FF read
 +5.36 ps in the flow's own report, below the 8 ps aim.
 
-The ECO repairs hold to 8 ps in both modes, since the chip times its four
-instances flat and hold inside an ASAP7 block has read 4 to 6 ps worse
+The ECO repairs hold to 8 ps at FF in both modes, since the chip times its
+four instances flat and hold inside an ASAP7 block has read 4 to 6 ps worse
 there than in the block alone, and setup to 9 ps at SS by threshold swaps.
-Setup keeps a thin margin of +10.7 ps (func, SS).
+Setup keeps a thin margin of +9.2 ps (func, SS). The ECO does not time the
+shift mode at SS, where a ring input's path reads +5.4 ps (open items).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 GHz, setup at SS 0.63 V 100 C and hold at SS and FF, 5% OCV, both modes | Sign-off: func setup +10.7 / +207.9 / +293.5 ps and hold +24.0 / +18.5 / +8.0 ps (SS / TT / FF); shift setup over +6.5 ns and hold +13.3 / +11.3 / +8.0 ps (release 1.4: setup +8.5 ps, hold +8.1 ps at FF) | run 25, sign-off |
-| Insertion delay | at most 350 ps core, 420 ps div2 and div4, from `clk_core` | 311.8 / 320.1 / 298.2 ps at the slow corner, 219.6 / 206.8 / 195.4 at the fast one, 251.2 / 245.8 / 231.3 typical | run 25, `flow/check_clocks.tcl` |
-| Skew within each clock | at most 80 ps | 39.4 ps core, 31.7 div2, 14.7 div4, 5.6 ring (slow corner; at most 35.1 at the other corners); register clock slew at most 50.1 ps at TT (limit 60) | run 25, `flow/check_clocks.tcl`, sign-off |
-| Skew per crossing | at most 80 ps, per core-div2 and core-div4 crossing | worst register pair 27.5 / 30.4 / 23.7 ps core to div2, 34.7 / 32.9 / 25.7 div2 to core, 12.5 / 22.0 / 17.3 core to div4, 17.3 / 24.1 / 20.1 div4 to core (slow / fast / typical), every connected pair timed | run 25, `runs/r25-crossing-skew.rpt` |
-| Divided clocks balanced | mean arrivals within 20 ps (flow goal) | 310.4 / 314.6 / 304.7 ps core / div2 / div4 after the trees (slow) | run 24, tree stage |
+| Core clock | 1.0 GHz, setup at SS 0.63 V 100 C and hold at SS and FF, 5% OCV, both modes | Sign-off: func setup +9.2 / +207.1 / +294.2 ps and hold +26.2 / +17.4 / +8.1 ps (SS / TT / FF); shift setup over +6.5 ns and hold +5.4 / +7.1 / +8.1 ps (release 1.5: setup +10.7 ps, hold +8.0 ps at FF, shift hold +13.3 ps at SS) | run 29, sign-off |
+| Insertion delay | at most 350 ps core, 420 ps div2 and div4, from `clk_core` | 312.9 / 308.4 / 300.3 ps at the slow corner, 216.7 / 199.3 / 198.9 at the fast one, 249.7 / 237.9 / 235.1 typical | run 29, `flow/check_clocks.tcl` |
+| Skew within each clock | at most 80 ps | 46.5 ps core, 31.2 div2, 25.3 div4, 7.8 ring (slow corner; at most 38.8 at the other corners); register clock slew at most 48.7 ps at TT (limit 60) | run 29, `flow/check_clocks.tcl`, sign-off |
+| Skew per crossing | at most 80 ps, per core-div2 and core-div4 crossing | worst register pair 32.6 / 41.0 / 36.5 ps core to div2, 33.8 / 41.1 / 36.5 div2 to core, 18.8 / 21.4 / 17.6 core to div4, 16.2 / 21.6 / 17.8 div4 to core (slow / fast / typical), every connected pair timed | run 29, `runs/r29-crossing-skew.rpt` |
+| Divided clocks balanced | mean arrivals within 20 ps (flow goal) | 309.6 / 308.4 / 297.5 ps core / div2 / div4 after the trees (slow), 12.1 ps apart | run 29, tree stage |
 | False paths and clock groups among core, div2, div4 | none | none in `constraints/`; the clock check fails any connected pair left untimed | constraints, run 12 |
-| SLVT share | at most 32% of cells | 4.9% of 156,273 standard cells | run 25, `flow/check_clocks.tcl` |
-| Static IR drop | at most 3% per rail | 2.04% (14.3 mV) on the worse rail, fed at 90 bump points a rail (estimate: typical-only SRAM views) | run 25, sign-off |
-| Placed cells | about 155,000 (estimate), limit 310,000, `TAPE_STREAMS` 8 to 24 | 156,273 standard cells in the final layout (taps, fillers and decaps left out), 2,362 of them hold buffers; 153,142 synthesized as the sign-off counts them, `TAPE_STREAMS` = 8 | run 25, sign-off, `make census` |
+| SLVT share | at most 32% of cells | 4.9% of 157,816 standard cells | run 29, `flow/check_clocks.tcl` |
+| Static IR drop | at most 3% per rail | 2.10% (14.7 mV) on the worse rail (VDD), fed at 90 bump points a rail (estimate: typical-only SRAM views) | run 29, sign-off |
+| Placed cells | about 155,000 (estimate), limit 310,000, `TAPE_STREAMS` 8 to 24 | 157,816 standard cells in the final layout (taps, fillers and decaps left out), 2,366 of them hold buffers; 154,726 synthesized as the sign-off counts them, `TAPE_STREAMS` = 8 | run 29, sign-off, `make census` |
 | Outline | 232.74 x 255.96 um, fixed at the freeze (die area 59,500 to 59,650 um2) | 232.74 x 255.96 um, 59,572 um2, 53.2% starting utilization with scan flops | run 12 |
-| Routing | M1 to M7 signals, no DRC | global route: no overflow (M2 52.42%, M3 54.30%); detailed route: 0 violations after 8 passes; sign-off routing, DRC and LVS pass | runs 24 and 25 |
+| Routing | M1 to M7 signals, no DRC | global route: no overflow (M2 52.81%, M3 55.23%); detailed route: 0 violations after 7 passes; sign-off routing, DRC and LVS pass | run 29 |
 | Keep-out | 30 x 30 um in the south-east corner, no cells, no routing below M5 | clear of cells and macros, M1 to M4 blocked; the LEF leaves it free below M5, and the layout has nothing below M5 in it | run 12, `flow/check_floorplan.tcl`, `make views` |
-| Scan | eight chains, no chain across clock domains, shifted in simulation | 30,338 scan flops on 8 chains, one domain each, ordered by clock leaf (29,317 of 30,330 links within one leaf); every chain flushed on the final netlist | run 25, `tests/scan_shift/` |
-| East throughput | at least 126 bits per core cycle | 126.85 | bench `+test=workload`, run 25's sign-off |
-| West throughput | at least 126 bits per core cycle | 127.07 | bench `+test=workload`, run 25's sign-off |
-| Engine rate | at least 1 event per div2 cycle | 1.0 | bench `+test=engine_rate`, run 25's sign-off |
-| Proxied transfer-ready latency | at most 20 core cycles | 16 | bench `+test=latency`, run 25's sign-off |
-| Coverage | 90% of lines and branches | 99.41% of lines, 98.99% of branches (release 1.5: 99.44% and 99.16%) | sign-off's coverage check on the tree of commit a89dd0e |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 (release 1.5: 29 of 30) | sign-off's mutants check on the tree of commit a89dd0e |
-| Dividers in fixed phase to core after `div_sync` | shown by a short simulation | div4 edges 5 + 4k and div2 edges 3 + 2k core edges after the sampling edge, for a sync in every phase (`make divider-phase`) | Icarus run, run 25's `make signoff` |
-| Control outputs known after reset, four-state | none unknown | none unknown (`make four-state`) | Icarus run, run 25's `make signoff` |
-| Detailed router memory | below 40 GB without swap (flow aim) | 26.2 GB peak at 8 threads (router's log), 26.8 GB maximum resident set of the routing stage (`/usr/bin/time -v`), no swap on the machine; 0 violations after 8 stepped passes, 49 minutes (release 1.4, runs 18 to 22: 26.8 GB peak, 27.4 GB for the whole `make signoff`, 4 passes; run 12, stock schedule: 47.8 GB with swap) | run 24 |
+| Scan | eight chains, no chain across clock domains, shifted in simulation | 30,375 scan flops on 8 chains, one domain each, ordered by clock leaf (29,349 of 30,367 links within one leaf); every chain flushed on the final netlist | run 29, `tests/scan_shift/` |
+| East throughput | at least 126 bits per core cycle | 126.85 | bench `+test=workload`, run 29's sign-off |
+| West throughput | at least 126 bits per core cycle | 127.07 | bench `+test=workload`, run 29's sign-off |
+| Engine rate | at least 1 event per div2 cycle | 1.0 | bench `+test=engine_rate`, run 29's sign-off |
+| Proxied transfer-ready latency | at most 20 core cycles | 16 | bench `+test=latency`, run 29's sign-off |
+| Coverage | 90% of lines and branches | 99.41% of lines, 98.90% of branches (release 1.5: 99.44% and 99.16%) | run 29, sign-off |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 (release 1.5: 29 of 30) | run 29, sign-off |
+| Dividers in fixed phase to core after `div_sync` | shown by a short simulation | div4 edges 5 + 4k and div2 edges 3 + 2k core edges after the sampling edge, for a sync in every phase (`make divider-phase`) | Icarus run, run 29's `make signoff` |
+| Control outputs known after reset, four-state | none unknown | none unknown (`make four-state`) | Icarus run, run 29's `make signoff` |
+| Detailed router memory | below 40 GB without swap (flow aim) | 26.4 GB peak at 8 threads (router's log), 27.0 GB maximum resident set of the routing stage (`/usr/bin/time -v`), no swap on the machine; 0 violations after 7 stepped passes, 44 minutes (release 1.5, run 24: 26.2 GB peak, 8 passes; run 12, stock schedule: 47.8 GB with swap) | run 29 |
 | Landing checks | `make check`, aim 20 minutes | passed in 23 min 18 s by `.ci/run` on a clean clone of commit eb84a3e with an empty HOME, the machine otherwise idle (aim missed) | `.ci/run`, 2026-12-23 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in run 25 (release 1.5), and before it in runs 17 to 19 and 21 (releases 1.2 to 1.4); power 79.3 mW on the workload (run 15, from an empty folder: SIGNOFF FAIL on clock slew; run 23: SIGNOFF FAIL) | run 25, `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in run 29 (release 1.6), and before it in runs 17 to 19, 21 and 25 (releases 1.2 to 1.5); power 79.46 mW on the workload (run 15, from an empty folder: SIGNOFF FAIL on clock slew; runs 23 and 26: SIGNOFF FAIL) | run 29, `runs/signoff.csv` |
 
-The figures marked run 25 come from `make signoff` at commit 433e19e
-(frozen RTL of commit 31fb746), 8 threads, on a machine of 15 cores and
-47 GB without swap, in the build folder of run 24, which built every stage
-up to the ECO from an empty folder at commit ef240a7; those marked run 24
-come from that build. The figures marked run 12 come from the build of the
+The figures marked run 29 come from `make signoff THREADS=12` from an
+empty build folder at commit f273782 (RTL of commit 65f8b63, flow of commit
+0da8097), on a machine of 15 cores and 47 GB without swap; the detailed
+router runs at its fixed 8 threads. The figures marked run 12 come from the build of the
 RTL of commit 31fb746 by the flow of commits 1f4ab9e to c734532, with run
 10's stages up to global routing; the outline and keep-out have not changed
 since.
@@ -140,14 +133,6 @@ since.
 
 `signoff/pending` is empty: no limit is waived. What stays open:
 
-- the repaired RTL (commits 4df3633, 4fb9117, e94cac1, 077aca4 and
-  65f8b63) has no signed-off layout. Runs 26 to 28 stopped or failed on
-  shift-mode and data-input hold at FF, which commits ae8a745 and 0da8097
-  mend at global route; run 28's second start, on the RTL before 65f8b63,
-  wrote its GDS. Run 29 (`make signoff` of commit 65f8b63 from an empty
-  folder, about 6 h with 12 threads) is the layout of the current RTL, and
-  its figures replace release 1.5's here once it passes. The ring
-  delay chain is still sized on the placement estimates (item below);
 - hosts that send frames smaller than their login's frame size can fill the
   256-row buffer with the data of released writes, and `fc_rx_ready` then
   stays low until the remote asks for that data (interface document,
@@ -169,23 +154,16 @@ since.
   with the release report taken without a queue check the report comes first
   for a remote that waits;
 
-- the hold buffer and power work is done in release 1.5
+- the hold buffer and power work of release 1.5
   (`runs/r22-release-baseline.rst`, `runs/r23-scan-order-attempt1.rst`,
-  `runs/r25-hold-buffer-release.rst`), with every target met against
-  release 1.4: hold buffers 2,362 (at most 7,721), standard cells 156,273
-  (below 169,335 by 13,062, the 13,081 hold buffers removed less 19 other
-  repair cells added), power 79.344 mW (below 79.729), setup at SS +10.7 ps
-  (at least +8.5), hold at FF +8.0 ps in both modes (at least +8). What
-  is left: commit 433e19e has not been built from an empty folder to the
-  end (run 25 reused run 24's stages up to the ECO, whose inputs are the
-  same). A partial rebuild from an empty folder matched run 24's figures
-  up to global route, but its databases differ byte for byte from the tree
-  stage on (the tree stage's DEF is identical) and its detailed route took
-  another course (29,614 violations after the first pass against 29,499),
-  so this flow no longer repeats to the byte as release 1.4's did; and the
-  sign-off's count of excepted endpoints rose from 286 to 288 with the same
-  17 exceptions (as in run 23, so with the new chain order), which was not
-  traced;
+  `runs/r25-hold-buffer-release.rst`) holds in release 1.6, which was
+  built from an empty folder to the end: 2,366 hold buffers (at most
+  7,721), 157,816 standard cells, 79.463 mW, setup at SS +9.2 ps (at least
+  +8.5) and hold at FF +8.1 ps in both modes (at least +8). The flow does
+  not repeat to the byte from the tree stage on (a partial rebuild of
+  release 1.5 matched its figures up to global route but not its
+  databases), and the sign-off's count of excepted endpoints (288 with the
+  same 17 exceptions since run 23, 286 before) was not traced;
 - the ECO repairs slew only by threshold swaps: the driver, and since
   commit 66fb498 the cell ahead of an SLVT buffer or inverter. It cannot
   resize or split a driver, which needs a detailed route of the changed
@@ -208,10 +186,10 @@ since.
   the registers behind the div2 and div4 clock gates (the kit's ICG arcs
   are conditional on the test enable). Since release 1.5 the shift-mode
   hold repairs, the ECO and the sign-off time those registers, one corner a
-  session, so this is left to the sizing alone: on run 25's route the ring
-  registers' mean arrival in the shift mode is 329.2 ps against 327.8 ps
-  for all the others at the slow corner, and 198.8 against 214.0 ps at the
-  fast one. Run 16 (`runs/r16-shift-tree-probe.rst`) gave the stage the
+  session, so this is left to the sizing alone: on run 29's route the ring
+  registers' mean arrival in the shift mode is 322.1 ps against 316.3 ps
+  for all the others at the slow corner, and 194.3 against 207.8 ps at the
+  fast one (`flow/shift_report.tcl`'s reports). Run 16 (`runs/r16-shift-tree-probe.rst`) gave the stage the
   libraries whose gates pass the clock: the chain stayed at 12 buffers, but
   the fast corner's shift hold at global route then read -11.9 ps at a
   synchronizer's first stage, which that flow's shift stage did not buffer,
@@ -219,7 +197,11 @@ since.
   error: on run 28 their hold in the shift mode at FF fell by up to 28 ps
   from the global routes to the extracted wires (`runs/r28-window-hold-rows.rst`),
   where seven lay between +4.9 and +7.6 ps, above the sign-off's 0 but
-  below the flow's aim of 8 ps. The shift hold stage at global route gives
+  below the flow's aim of 8 ps. On run 29 the worst shift hold at SS is
+  +5.4 ps from `ring_in_start` to `u_ring_node.ring_out_start`, whose
+  scan clock arrives 54 ps after the input budget's reference at SS
+  (`runs/r29-window-hold-room.rst`); the ECO's shift session times the
+  fast corner only, so nothing repairs it to the 8 ps aim. The shift hold stage at global route gives
   them the data inputs' 18 ps, which they exceeded there;
 - the four-state run (`make four-state`) prints seven messages of the
   immediate assertion at `rtl/twa_engine.sv` line 318 (no two div2 edges
@@ -294,10 +276,11 @@ counts as signed off.
 and keeps the wires with their violations, for a first look at a full layout;
 the ECO stage is then left out, as it is with `ECO=0`. Both settings are part
 of their stages' inputs, so a later plain `make` runs those stages again. The
-detailed router runs at a fixed 8 threads and peaked at 26.2 GB in run 24 (26.8 GB in runs 15 to 22).
+detailed router runs at a fixed 8 threads and peaked at 26.4 GB in run 29 (26.2 GB in run 24, 26.8 GB in runs 15 to 22).
 Runs 13 and 15 were built with `make signoff` alone, in a build folder that
 started empty; run 12 with `make gds` and `make signoff` in a copy of run
 10's folder; run 17 with `make signoff` in a copy of run 15's folder, from the tree stage on;
 runs 18 and 19 with `make signoff` alone, in a build folder that started empty;
 run 25 with `make signoff` in run 24's folder, which `make signoff` had filled from empty up to the sign-off.
+run 29 with `make signoff THREADS=12` alone, in a build folder that started empty.
 The test command is `make check`.
