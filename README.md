@@ -118,7 +118,7 @@ shift mode at SS, where a ring input's path reads +5.4 ps (open items).
 | Dividers in fixed phase to core after `div_sync` | shown by a short simulation | div4 edges 5 + 4k and div2 edges 3 + 2k core edges after the sampling edge, for a sync in every phase (`make divider-phase`) | Icarus run, run 29's `make signoff` |
 | Control outputs known after reset, four-state | none unknown | none unknown (`make four-state`) | Icarus run, run 29's `make signoff` |
 | Detailed router memory | below 40 GB without swap (flow aim) | 26.4 GB peak at 8 threads (router's log), 27.0 GB maximum resident set of the routing stage (`/usr/bin/time -v`), no swap on the machine; 0 violations after 7 stepped passes, 44 minutes (release 1.5, run 24: 26.2 GB peak, 8 passes; run 12, stock schedule: 47.8 GB with swap) | run 29 |
-| Landing checks | `make check`, aim 20 minutes | passed in 23 min 18 s by `.ci/run` on a clean clone of commit eb84a3e with an empty HOME, the machine otherwise idle (aim missed) | `.ci/run`, 2026-12-23 |
+| Landing checks | `make check`, aim 20 minutes | passed in 29 min 22 s by `.ci/run` on a clean clone of commit d9c17e2 with an empty HOME, the machine otherwise idle (aim missed; 23 min 18 s for commit eb84a3e on the machine before) | `.ci/run`, 2026-12-26 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in run 29 (release 1.6), and before it in runs 17 to 19, 21 and 25 (releases 1.2 to 1.5); power 79.46 mW on the workload (run 15, from an empty folder: SIGNOFF FAIL on clock slew; runs 23 and 26: SIGNOFF FAIL) | run 29, `runs/signoff.csv` |
 
 The figures marked run 29 come from `make signoff THREADS=12` from an
@@ -175,9 +175,12 @@ since.
   c77ca57 the flow part stops after global placement and runs the early
   sign-off beside it, which saved little: a clean clone of commit eb84a3e
   passed `make check` in 23 min 18 s by `.ci/run` on an otherwise idle
-  machine (23 min 25 s for commit 1aece4d before the change). The flow
-  part is the longest: synthesis 7.0 min, floorplan to scan 5.1 min and
-  the stopped placement stage 10.9 min, since the timing-driven global
+  machine (23 min 25 s for commit 1aece4d before the change). On the
+  present machine of the same kind a clean clone of commit d9c17e2 took
+  29 min 22 s, of which the flow part took about 7.5 min of synthesis,
+  5.5 min from floorplan to scan and 13 min of the stopped placement stage
+  (times of its logs), against 7.0, 5.1 and 10.9 min on the machine
+  before. The flow part is the longest, since the timing-driven global
   placement, with its two repair rounds, is most of the placement stage
   (run 20's trace: the two single-threaded repair rounds took 9.9 of its
   14 minutes, the Nesterov iterations about 4);
