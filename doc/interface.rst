@@ -485,7 +485,13 @@ A remote burst is open while the remote's last FCP_XFER_RDY for the write ends
 beyond the bytes received from the host. Each accepted data frame of
 ``p`` payload words reduces the rows promised to its write by
 ``ceil((p + 7) / 16)``, never below 0. The rows still promised to a write are
-returned when its data is complete or its exchange ends.
+returned when its data is complete or its exchange ends. The free rows in
+these tests are those that the engine's decisions leave, sampled one div2
+cycle before the decision. The rows of the frame being decided count as
+used, while the rows of later frames that ``fc_rx`` has taken and the engine
+has not yet decided count as free, as they were before those frames came.
+Each of those frames is tested when it is decided, so no row counts both as
+used and as promised, however far the engine lags behind ``fc_rx``.
 
 A chunk that does not fit waits in a grant queue and is tried again whenever
 rows are freed. Chunks of writes whose remote burst is open are served first,
@@ -916,11 +922,8 @@ These are the specification's limits on the block's function:
   further data frame that would be its 120th held frame, or that fails this
   test, is dropped and counted in OUT_OF_ORDER, so its later frames fail the
   offset check, it gets no early status, and its host must abort it. The
-  free rows are sampled one div2 cycle before the decision. The rows of
-  frames that ``fc_rx`` has taken and the engine has not yet decided count
-  as used, so such a frame can be dropped while those rows would still have
-  covered it. Only hosts that send frames smaller than their login's frame
-  size can reach these limits.
+  free rows are counted as for grants (see Grants). Only hosts that send
+  frames smaller than their login's frame size can reach these limits.
 * SEQ_ID folds the burst end to 8 bits, so two bursts of one write can carry
   the same SEQ_ID (burst ends of 258 and 513 words both give 0x03).
 * A host that reuses one OX_ID can have at most two writes in flight, because

@@ -26,7 +26,8 @@ module twa_data_buffer
   input  logic link_valid,
   input  logic [ROW_W-1:0] link_from,
   input  logic [ROW_W-1:0] link_to,
-  output logic [ROW_W:0] free_rows
+  output logic [ROW_W:0] free_rows,
+  output logic [ROW_W:0] freed_rows
 );
 
   localparam int STAGE_W = ROW_W + 128;
@@ -261,6 +262,15 @@ module twa_data_buffer
   end
 
   assign free_rows = free_count;
+
+  // Count returned rows, modulo 512, for the engine's row accounting
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      freed_rows <= '0;
+    end else begin
+      freed_rows <= freed_rows + (ROW_W + 1)'(free_valid);
+    end
+  end
 
   // Frame links
   always_ff @(posedge clk) begin

@@ -35,6 +35,7 @@ module twa_engine
   output logic proxy_valid,
   input  logic proxy_ready,
   input  logic [ROW_W:0] free_rows,
+  input  logic [ROW_W:0] freed_rows,
   output engine_counts_t counts,
   output logic [7:0] streams_in_use
 );
@@ -199,6 +200,7 @@ module twa_engine
     .login_wdata(login_wdata),
     .login_rdata(login_rdata),
     .free_rows(free_rows),
+    .freed_rows(freed_rows),
     .command_data(command_push_data),
     .command_push(command_push),
     .decision_data(decision_push_data),

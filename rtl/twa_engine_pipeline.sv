@@ -31,6 +31,7 @@ module twa_engine_pipeline
   input  logic [63:0] login_rdata,
 
   input  logic [ROW_W:0] free_rows,
+  input  logic [ROW_W:0] freed_rows,
 
   output queued_command_t command_data,
   output logic command_push,
@@ -122,6 +123,11 @@ module twa_engine_pipeline
 
   assign e0_read_exchange = e0_valid && e0_event.kind != KIND_LOGIN;
   assign e0_read_login = e0_valid && e0_event.kind != KIND_DONE;
+
+  // Rows of the east frame entering E1
+  logic [ROW_W:0] e0_rows;
+
+  assign e0_rows = (e0_valid && e0_event.kind == KIND_EAST) ? e0_event.rows : '0;
 
   // Drive the SRAM ports
   // Each SRAM reads in the first half of a div2 cycle and writes on the div2
@@ -229,6 +235,11 @@ module twa_engine_pipeline
   assign is_abort_answer = e1_event.type_code == TYPE_BLS
                            && (e1_event.r_ctl == RCTL_BA_ACC || e1_event.r_ctl == RCTL_BA_RJT);
   assign crc_bad = !e1_event.crc_ok;
+
+  // Rows of the east frame decided in E1
+  logic [ROW_W:0] e1_rows;
+
+  assign e1_rows = (e1_valid && e1_event.kind == KIND_EAST) ? e1_event.rows : '0;
 
   // Check the login
   logic east_kind;
@@ -415,6 +426,9 @@ module twa_engine_pipeline
     .clk(div2_clk),
     .reset(core_reset),
     .free_rows(free_rows),
+    .freed_rows(freed_rows),
+    .entry_rows(e0_rows),
+    .decided_rows(e1_rows),
     .lookup_set(e0_set),
     .lookup_way(target_way),
     .way_slot(way_slot),
@@ -537,16 +551,18 @@ module twa_engine_pipeline
 
   assign gen = allocate ? entry.gen + 3'd1 : entry.gen;
   assign proxy_ox = {4'b0, gen, target_way, e1_set};
-  assign frame_rows = 9'(({1'b0, e1_event.words} + 11'd22) >> 4);
+  assign frame_rows = e1_event.rows;
   assign promise_drop = (slot.slot.promise_rows < frame_rows) ? slot.slot.promise_rows : frame_rows;
 
   // Find a data frame that a held window command cannot take
   // The remote cannot ask for the data of a command that is not released, so
   // such an exchange holds a frame beyond the rows still promised to it only
-  // while the free rows, with the frame's rows already taken, still cover the
-  // rows promised to every other write and both reserves. It also stays below
-  // the limit of the east hold. Its frames beyond either are dropped, because
-  // holding them would also stop the frames that release or abort the command.
+  // while the rows left free by the frames decided so far, less this frame's
+  // own, still cover the rows promised to every other write and both reserves.
+  // Rows of younger frames that fc_rx has taken count as free there, as their
+  // writes' promises still stand. It also stays below the limit of the east
+  // hold. Its frames beyond either are dropped, because holding them would
+  // also stop the frames that release or abort the command.
   localparam logic [6:0] WINDOW_HELD_LIMIT = 7'd119;
 
   logic [8:0] own_promise;

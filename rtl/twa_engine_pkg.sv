@@ -41,6 +41,7 @@ package twa_engine_pkg;
     logic wrdata;
     logic [ROW_W-1:0] row;
     logic [9:0] words;
+    logic [ROW_W:0] rows;
     logic crc_ok;
     logic [7:0] scsi_status;
     logic [3:0] sense_key;

@@ -200,6 +200,7 @@ module twa_event_arbiter
     east_event.wrdata = east_data.wrdata;
     east_event.row = east_data.head_row;
     east_event.words = east_data.payload_words;
+    east_event.rows = east_data.rows;
     east_event.crc_ok = east_data.crc_ok;
   end
 

@@ -49,6 +49,10 @@ module twa_fc_rx
   logic [9:0] words_before;
   logic [2:0] eof_words;
   logic [9:0] frame_words;
+  logic [1:0] row_beat;
+  logic [1:0] row_position;
+  logic [ROW_W:0] row_count;
+  logic [ROW_W:0] frame_rows;
   logic transfer;
   logic eof_blocked;
   east_event_t capture;
@@ -176,6 +180,20 @@ module twa_fc_rx
     end
   end
 
+  // Count the rows of the frame as the buffer takes them, four beats a row
+  assign row_position = wr_beat.sof ? 2'd0 : row_beat;
+  assign frame_rows = (wr_beat.sof ? '0 : row_count) + (ROW_W + 1)'(row_position == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_beat <= 2'd0;
+      row_count <= '0;
+    end else if (transfer) begin
+      row_beat <= wr_beat.eof ? 2'd0 : row_position + 2'd1;
+      row_count <= frame_rows;
+    end
+  end
+
   // Capture the header and the FCP_CMND fields
   always_comb begin
     capture_next = capture;
@@ -211,6 +229,7 @@ module twa_fc_rx
       end
     end
     capture_next.payload_words = frame_words - 10'd7;
+    capture_next.rows = frame_rows;
     capture_next.crc_ok = 1'b0;
   end
 

@@ -6,6 +6,9 @@ module twa_grant_control
   input  logic clk,
   input  logic reset,
   input  logic [ROW_W:0] free_rows,
+  input  logic [ROW_W:0] freed_rows,
+  input  logic [ROW_W:0] entry_rows,
+  input  logic [ROW_W:0] decided_rows,
 
   input  logic [7:0] lookup_set,
   input  logic lookup_way,
@@ -44,6 +47,9 @@ module twa_grant_control
   slot_t slots [SLOTS];
   logic [9:0] promised_rows;
   logic [ROW_W:0] free_rows_sample;
+  logic [ROW_W:0] decided_total;
+  logic [ROW_W:0] decided_next;
+  logic [ROW_W:0] room_rows;
 
   // Row ahead[i][j], for i < j only, is set when slot i started to wait before slot j
   logic [SLOTS-1:0] ahead [SLOTS];
@@ -127,6 +133,24 @@ module twa_grant_control
     end
   end
 
+  // Free rows as the decisions leave them
+  // A frame's rows leave the buffer's free count as fc_rx writes them, but its
+  // write gives up their promise only when the engine decides the frame. The
+  // tests below therefore count as used only the rows of decided frames not
+  // yet returned and those of the frame in E1, so each row counts once, as
+  // used or as promised.
+  assign decided_next = decided_total + decided_rows;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      decided_total <= '0;
+      room_rows <= (ROW_W + 1)'(ROWS);
+    end else begin
+      decided_total <= decided_next;
+      room_rows <= (ROW_W + 1)'(ROWS) - (decided_next - freed_rows) - entry_rows;
+    end
+  end
+
   // Size the next chunk for each way
   // The way is known only after the tag compare, so both ways are sized from
   // their own slot and entry and the result is selected last.
@@ -173,7 +197,7 @@ module twa_grant_control
     // Exchanges with an open remote burst may use the second reserve.
     assign open_need = {1'b0, base_rows} + {3'b0, chunk_rows};
     assign closed_need = open_need + {3'b0, RESERVE};
-    assign chunk_fits = burst_open ? open_need <= {3'b0, free_rows_sample} : closed_need <= {3'b0, free_rows_sample};
+    assign chunk_fits = burst_open ? open_need <= {3'b0, room_rows} : closed_need <= {3'b0, room_rows};
 
     // Fit whole frames when an open burst cannot take its chunk
     always_comb begin
@@ -191,7 +215,7 @@ module twa_grant_control
       end
       part_frames = 2'd0;
       for (int k = 0; k < 3; k++) begin
-        if (frame_need[k] <= {3'b0, free_rows_sample}) begin
+        if (frame_need[k] <= {3'b0, room_rows}) begin
           part_frames = 2'(k + 1);
         end
       end
@@ -222,8 +246,8 @@ module twa_grant_control
   logic [11:0] short_diff;
 
   assign kept_rows = {1'b0, base_rows} + {3'b0, RESERVE};
-  assign short_diff = kept_rows - {3'b0, free_rows_sample};
-  assign short_rows = (kept_rows <= {3'b0, free_rows_sample}) ? '0
+  assign short_diff = kept_rows - {3'b0, room_rows};
+  assign short_rows = (kept_rows <= {3'b0, room_rows}) ? '0
                       : (short_diff[11:10] != '0) ? '1 : short_diff[9:0];
 
   assign grant_fits = way_fits[lookup_way];

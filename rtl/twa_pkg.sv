@@ -49,6 +49,7 @@ package twa_pkg;
     logic [31:0] fcp_dl;
     logic [ROW_W-1:0] head_row;
     logic [9:0] payload_words;
+    logic [ROW_W:0] rows;
     logic crc_ok;
   } east_event_t;
 

@@ -91,6 +91,7 @@ module twa_top
   logic [ROW_W-1:0] link_from;
   logic [ROW_W-1:0] link_to;
   logic [ROW_W:0] free_rows;
+  logic [ROW_W:0] freed_rows;
 
   east_event_t east_event;
   logic east_event_fcp_command;
@@ -209,7 +210,8 @@ module twa_top
     .link_valid(link_valid),
     .link_from(link_from),
     .link_to(link_to),
-    .free_rows(free_rows)
+    .free_rows(free_rows),
+    .freed_rows(freed_rows)
   );
 
   twa_east_sched u_east_sched (
@@ -346,6 +348,7 @@ module twa_top
     .proxy_valid(proxy_valid),
     .proxy_ready(proxy_ready),
     .free_rows(free_rows),
+    .freed_rows(freed_rows),
     .counts(counts),
     .streams_in_use(streams_in_use)
   );
