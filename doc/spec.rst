@@ -253,7 +253,10 @@ with the held data of the one that the target does not serve yet. A tape
 write held in its stream's window, whose data the remote cannot ask for until
 it is released, keeps a frame beyond the rows still promised to it only when
 the free rows left after that frame still cover the rows promised to other
-writes and both reserves. Its held data therefore never takes rows from other
+writes and both reserves. These tests read the free rows that the engine's
+decisions leave, in which the rows of frames that fc_rx has taken but the
+engine has not yet decided count as free, so no row counts both as used and
+as promised. Its held data therefore never takes rows from other
 grants or the reserves, and a host's frames that are a little smaller than
 the login's frame size are still held. The rows promised to an exchange that
 ends early are returned at once.

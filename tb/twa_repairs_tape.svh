@@ -696,6 +696,151 @@ task automatic repair_hold_small();
   end
 endtask
 
+// Window frame beyond its promise with the data of the released write right behind it
+task automatic follow_round(input bit [15:0] ox_id, input int first_bytes, input int passing);
+  twa_host_exchange first;
+  twa_host_exchange second;
+  twa_remote_exchange first_side;
+  twa_remote_exchange second_side;
+  twa_frame first_data[$];
+  twa_frame second_data[$];
+  twa_frame frames[$];
+  twa_frame last;
+  bit [31:0] value;
+  bit taken;
+  int dropped_before;
+  int waited;
+  longint rising;
+  longint stalls;
+
+  // Hold back the data of A
+  note($sformatf("tape write A %04h of %0d bytes, its host holding the data back", ox_id, first_bytes));
+  host.hold_data = 1;
+  first = host.command(0, HOST_B, TAPE, ox_id, 16'h0, 1, 0, first_bytes, 2112, 8'h0A);
+  remote.plan_for(first.tag).latency = 20;
+  remote.plan_for(first.tag).status_latency = 400;
+  wait_local_ready(first, 300);
+  claim_held(first, first_data);
+  wait_remote_burst(first, first_side);
+  if (first_side == null) begin
+    host.hold_data = 0;
+    return;
+  end
+  if (first.first_burst != first_bytes || first_data.size() != (first_bytes + 2111) / 2112) begin
+    bench_fail($sformatf("A granted %0d bytes in %0d frames, expected %0d bytes in %0d frames", first.first_burst, first_data.size(),
+                         first_bytes, (first_bytes + 2111) / 2112));
+    host.hold_data = 0;
+    return;
+  end
+
+  // Grant B in the window behind A
+  note($sformatf("tape write B %04h of 8,448 bytes behind A, in frames of 2,048 bytes", ox_id + 16'h1));
+  second = host.command(0, HOST_B, TAPE, ox_id + 16'h1, 16'h0, 1, 0, 8448, 2048, 8'h0A);
+  remote.plan_for(second.tag).latency = 20;
+  wait_local_ready(second, 300);
+  claim_held(second, second_data);
+  host.hold_data = 0;
+  if (second.first_burst != 8448 || second_data.size() != 5) begin
+    bench_fail($sformatf("B granted %0d bytes in %0d frames, expected 8448 bytes in 5 frames", second.first_burst, second_data.size()));
+    return;
+  end
+
+  // Stop wan_tx so that the pass-through frames fill the engine's queues
+  if (passing > 0) begin
+    wan_tx_stop = 1;
+    cycles(8);
+    note($sformatf("wan_tx held, %0d one-word pass-through frames go between B's fourth and last frames", passing));
+  end
+
+  // Queue B's frames, the pass-through frames and A's data with no gap
+  last = second_data.pop_back();
+  frames = second_data;
+  for (int index = 0; index < passing; index++) begin
+    bit [31:0] payload[$];
+    payload.push_back(32'(index));
+    frames.push_back(build_frame(0, RCTL_DATA, FAR_E, HOST_E, TYPE_FCP, 24'h000008, 8'h1D, 16'h0, 16'(16'h1D00 + index), 16'hFFFF,
+                                 32'h0, payload));
+  end
+  frames.push_back(last);
+  foreach (first_data[index]) frames.push_back(first_data[index]);
+  dropped_before = model.counts[COUNT_OUT_OF_ORDER];
+  watch_frame = first_data[0];
+  watch_offered = 0;
+  stalls = fc_rx_low_cycles;
+  foreach (frames[index]) host.send_queue.push_back(frames[index]);
+
+  // B's last frame takes 5 rows against the 4 left of its promise. The free rows
+  // after it equal A's promised rows plus both reserves, so it must be held with
+  // no margin although A's rows enter the buffer before it is decided.
+  take_frames(frames, 4000, "frames of B and A", taken);
+  stalls = fc_rx_low_cycles - stalls;
+  watch_frame = null;
+  if (passing > 0) begin
+    wan_tx_stop = 0;
+    rising = cycle;
+  end
+  if (!taken) return;
+  if (watch_offered != last.stamp) bench_fail($sformatf("A's first frame offered %0d cycles after B's last frame ended", watch_offered - last.stamp));
+  else note($sformatf("A's first frame followed B's last frame at cycle %0d with no gap, fc_rx_ready low for %0d cycles", last.stamp,
+                      stalls));
+  if (passing > 0) note($sformatf("fc_rx took every frame with wan_tx held, wan_tx released at cycle %0d", rising));
+  if (model.counts[COUNT_OUT_OF_ORDER] != dropped_before) begin
+    bench_fail($sformatf("model drops %0d frames of B, expected none", model.counts[COUNT_OUT_OF_ORDER] - dropped_before));
+  end
+  cycles(200);
+  check_counter(COUNT_OUT_OF_ORDER, model.counts[COUNT_OUT_OF_ORDER], "out-of-order data after B's last frame");
+
+  // Check the early status of both writes
+  wait_exchange(first, 1000);
+  expect_status(first, STATUS_GOOD, "early status of A");
+  wait_exchange(second, 1000);
+  expect_status(second, STATUS_GOOD, "early status of B");
+
+  // Follow both writes to the remote
+  waited = 0;
+  while ((second_side == null || remote_open(second.tag) != null) && waited < 4000) begin
+    @(posedge clk_core);
+    waited++;
+    if (second_side == null) begin
+      second_side = remote_open(second.tag);
+      if (second_side != null && remote_open(first.tag) != null) bench_fail("B reached the remote before A's remote status");
+    end
+  end
+  if (first_side.received != first.data_length) bench_fail($sformatf("%0d of A's %0d bytes reached the remote", first_side.received, first.data_length));
+  else if (second_side == null) bench_fail("B never reached the remote after A ended");
+  else if (second_side.received != second.data_length) bench_fail($sformatf("%0d of B's %0d bytes reached the remote", second_side.received,
+                                                                            second.data_length));
+  else if (remote_open(second.tag) != null) bench_fail("the remote never sent B's status");
+  else note("A and B ended GOOD with all their data at the remote");
+  drain(2000);
+
+  // Counters
+  reg_read(REG_STREAMS, value);
+  if (value != 0) bench_fail($sformatf("STREAMS reads %0d at the end, expected 0", value));
+  else note("STREAMS reads 0");
+  check_counter(COUNT_OUT_OF_ORDER, model.counts[COUNT_OUT_OF_ORDER], "out-of-order data");
+  check_counter(COUNT_BUSY, model.counts[COUNT_BUSY], "BUSY sent");
+  check_counter(COUNT_DEFERRED, model.counts[COUNT_DEFERRED], "deferred errors");
+  if (model.outstanding() > 0) begin
+    bench_fail($sformatf("%0d expected frames missing after the hold follow round of %04h", model.outstanding(), ox_id));
+    model.report_pending();
+  end
+endtask
+
+// Held frame decided while the next write's frames arrive
+task automatic repair_hold_follow();
+  // Send A's 2,848 bytes right behind B's last frame
+  repair_restart("hold follow");
+  add_login(TAPE, HOST_B, 0, 1, 1, 528);
+  follow_round(16'h01D0, 2848, 0);
+
+  // Send A's 1,856 bytes behind 16 pass-through frames and B's last frame, with wan_tx held
+  // The round starts from its own reset, so a write left open by the first round cannot block it.
+  repair_restart("hold follow, second round");
+  add_login(TAPE, HOST_B, 0, 1, 1, 528);
+  follow_round(16'h01D8, 1856, 16);
+endtask
+
 // Held writes on three streams at once
 task automatic repair_hold_streams();
   bit older_port[3] = '{0, 0, 1};

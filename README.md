@@ -140,14 +140,10 @@ since.
   and a frame beyond the rows still promised to it only while the free rows
   after it cover every other write's promised rows and both reserves. Its
   further frames are dropped and counted in OUT_OF_ORDER, so its host must
-  abort it. The rows of frames that `fc_rx` has taken and the engine has
-  not yet decided count as used in that test, so near the bound a frame can
-  be dropped that the buffer could have held. The bench checks this rule
-  only in the directed `repairs` scenarios, whose frames are offered one at
-  a time, because the reference model does not see frames that `fc_rx` is
-  still receiving (`tb/plan.rst`, Limits of the bench), and the saturating
-  branch of the grant control's shortfall, which promised rows within the
-  buffer never reach, stays uncovered;
+  abort it. The bench checks this rule only in the directed `repairs`
+  scenarios (`tb/plan.rst`, Limits of the bench), and the saturating branch
+  of the grant control's shortfall, which promised rows within the buffer
+  never reach, stays uncovered;
 - the bench reaches an FCP_XFER_RDY taken ahead of the report of the release
   in flight only with a remote that asks for a burst before the last frame of
   the burst before has arrived (`tb/plan.rst`, Limits of the bench), since
