@@ -370,3 +370,15 @@ the flow's own timing with both corners loaded.
      - none at global route (M2 52.81%, M3 55.23%), 1,574,032 um
      - 0 after 7 passes, router 44 min, peak 26.4 GB (27.0 GB resident set); sign-off DRC passed; power 79.463 mW
      - ``r29-window-hold-room.rst``
+   * - 30
+     - commit 9d6e9e1 (grant control counts each buffer row once, as used or as promised); flow of commit 0da8097, from an empty folder, 12 threads; second start at commit 9846f64 from the shift hold stage at global route
+     - first start: stopped by the fast shift hold stage's check at global route (-6.1 ps at ``u_xtab_way1`` ``addr_in[1]`` after a whole-block reroute); second start: GDS, ECO setup +9.06 ps at SS, hold +7.06 ps at FF; sign-off passed 26 groups (slack 39 of 39, drc 3 of 3) and did not finish; cut off by a machine stop; no verdict
+     - 154,918 (synthesis report)
+     - 158,596 (clock check)
+     - not read
+     - +0.24 at global route after repair (-36.45 before); ECO slow +9.06 ps after 28 swaps (-30.41 extracted)
+     - not read
+     - func +19.67 ps at global route; shift +9.63 ps fast after the stage's two passes; ECO fast +7.06 ps
+     - none at global route (M2 52.96%, M3 55.43%), 1,585,284 um
+     - 0 after 8 passes, router 1 h 2 min, peak 26.4 GB (27.1 GB resident set)
+     - ``r30-row-count-once.rst``
