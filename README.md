@@ -28,6 +28,20 @@ what limits them.
 
 ## Status
 
+The RTL on `main` since commit 9d6e9e1, in which the grant control counts
+each buffer row once, as used or as promised, is not yet laid out to a
+verdict. Release 1.6, of commit f273782, is the last finished layout. Its
+RTL (commit 65f8b63) counts the rows of a granted write's frames that
+`fc_rx` has taken and the engine has not yet decided both as used and as
+still promised, so a window command's frame beyond its own charge can be
+dropped when another granted write's data follows it closely (the bench's
+`hold_follow` scenario fails on that RTL and passes on the present one).
+Run 30 laid the present RTL out to GDS and passed 26 groups of its
+sign-off, none failed, before its machine stopped
+(`runs/r30-row-count-once.rst`); run 31 builds it again from an empty
+folder (`runs/r31-row-count-once-rebuild.rst`). Every figure below is
+release 1.6's unless marked otherwise.
+
 Release 1.6 is signed off. Run 29, `make signoff` from an empty build
 folder at commit f273782 on a machine of 15 cores and 47 GB without swap,
 gave **SIGNOFF PASS for `twa_top`: 28 checks passed** (frozen, antenna,
