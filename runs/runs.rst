@@ -382,3 +382,15 @@ the flow's own timing with both corners loaded.
      - none at global route (M2 52.96%, M3 55.43%), 1,585,284 um
      - 0 after 8 passes, router 1 h 2 min, peak 26.4 GB (27.1 GB resident set)
      - ``r30-row-count-once.rst``
+   * - 31
+     - commit 9d6e9e1 (grant control counts each buffer row once); flow of commit 9846f64, from an empty folder, 12 threads, at commit 38bdfc8 (release 1.7)
+     - sign-off: SIGNOFF PASS, 28 checks (release 1.7)
+     - 154,918 (synthesis report)
+     - 158,596 (census)
+     - 56.7% after placement
+     - +0.24 at global route after repair (-36.45 before); ECO slow +9.22 ps after 15 swaps (-32.48 extracted); sign-off +9.225 ps
+     - 0
+     - func +7.998 ps at FF, shift +7.998 ps at FF and +10.3 ps at SS (sign-off)
+     - none at global route (M2 52.96%, M3 55.43%), 1,585,284 um
+     - 0 after 7 passes, router 52 min, peak 26.4 GB (27.08 GB resident set); sign-off DRC passed; power 79.695 mW
+     - ``r31-row-count-once-rebuild.rst``
