@@ -8,8 +8,8 @@ controls and register ring on the north edge. These notes give what you need
 to place, connect, time and check one instance. What the block does at its
 ports is specified in the interface document.
 
-Every measured figure below is from run 29, the layout that ``make signoff``
-built at commit f273782 (release 1.6), and is marked so in its table. That
+Every measured figure below is from run 31, the layout that ``make signoff``
+built at commit 38bdfc8 (release 1.7), and is marked so in its table. That
 layout is signed off (SIGNOFF PASS), and ``make views`` builds its views.
 Limits are the specification's.
 
@@ -25,7 +25,7 @@ dictionary order of their names, from south to north on the east and west
 edges and from west to east on the north edge, so bit 0 of a bus is at the
 southern or western end.
 
-.. list-table:: Outline and pins (run 29)
+.. list-table:: Outline and pins (run 31)
    :header-rows: 1
    :widths: 18 10 8 8 20 36
 
@@ -100,7 +100,7 @@ Keep-out
 The south-east corner of every instance, x 202.74 to 232.74 um and y 0 to
 30 um, is kept free for the chip's process monitor. The block places no cell
 there and draws nothing below M5 there, neither wires nor vias to M5. Its
-supply straps on M5 to M9 cross it, and in run 29 no signal wire does. The
+supply straps on M5 to M9 cross it, and in run 31 no signal wire does. The
 LEF therefore obstructs M5 to M9 over the keep-out and leaves M1 to M4 and the
 implant layers free there. Reach the monitor on M1 to M4 from outside the
 block, across its south or east edge, because the block obstructs every layer
@@ -125,7 +125,7 @@ pin as a sink with this insertion behind it, so that the chip's registers
 that exchange data with the block are balanced against the block's port
 registers, not against the pin.
 
-.. list-table:: Insertion in the Liberty models, rising edge, in ps (run 29)
+.. list-table:: Insertion in the Liberty models, rising edge, in ps (run 31)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -136,25 +136,25 @@ registers, not against the pin.
      - Fast, min to max
    * - ``clk_core``
      - ``func``
-     - 251.7 to 315.5
-     - 200.8 to 252.2
-     - 167.5 to 219.3
+     - 260.1 to 315.6
+     - 203.3 to 254.0
+     - 169.7 to 221.7
    * - ``clk_ring``
      - ``func``
-     - 91.0 to 106.9
-     - 70.1 to 83.4
-     - 59.0 to 71.4
+     - 92.3 to 106.2
+     - 70.9 to 82.3
+     - 59.5 to 69.7
    * - ``scan_clk``
      - ``shift``
-     - 282.6 to 346.4
-     - 221.7 to 272.8
-     - 182.7 to 234.0
+     - 288.0 to 343.4
+     - 222.4 to 272.9
+     - 183.7 to 235.3
 
 In ``shift`` the ring's own tree is far shorter than the core's. The clock
-tree stage therefore builds a delay chain of 12 SLVT buffers
+tree stage therefore builds a delay chain of 13 SLVT buffers
 (``BUFx2_ASAP7_75t_SL``) on the scan input of the ring clock multiplexer,
-which ``func`` does not use. In run 29 the mean arrival at the ring registers
-in ``shift`` is within about 6 ps (slow) and 14 ps (fast) of that at the
+which ``func`` does not use. In run 31 the mean arrival at the ring registers
+in ``shift`` is within about 9 ps (slow) and 13 ps (fast) of that at the
 other registers, against 198 ps and 140 ps without the chain. The range at
 ``scan_clk`` is therefore about as wide as at ``clk_core``.
 
@@ -165,7 +165,7 @@ late value, counted from the ``clk_core`` or ``clk_ring`` pin. The
 specification limits the insertion to 350 ps on core and 420 ps on div2 and
 div4, and the skew to 80 ps within each clock and across each crossing.
 
-.. list-table:: Arrival at the registers in ps, mean and latest (run 29)
+.. list-table:: Arrival at the registers in ps, mean and latest (run 31)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -174,21 +174,21 @@ div4, and the skew to 80 ps within each clock and across each crossing.
      - Typical
      - Fast
    * - ``clk_core``
-     - 286.1, 312.9
-     - 226.9, 249.7
-     - 195.8, 216.7
+     - 294.6, 313.6
+     - 234.5, 251.9
+     - 202.9, 219.3
    * - ``clk_div2``
-     - 287.3, 308.4
-     - 220.4, 237.9
-     - 183.1, 199.3
+     - 289.0, 304.0
+     - 221.8, 235.9
+     - 184.9, 198.3
    * - ``clk_div4``
-     - 284.3, 300.3
-     - 220.3, 235.1
-     - 184.9, 198.9
+     - 294.5, 305.8
+     - 228.3, 238.9
+     - 192.6, 202.8
    * - ``clk_ring``
-     - 113.5, 119.1
-     - 85.2, 90.6
-     - 70.2, 75.8
+     - 111.0, 114.8
+     - 83.7, 87.3
+     - 69.2, 72.7
 
 
 Divided clocks and ``div_sync``
@@ -263,7 +263,7 @@ Port budgets
 Each budget is the delay outside the block, against the mean clock arrival at
 the block's port registers. Every input goes straight to a register and every
 output comes from one. Minimum delays are 0 on every port, and hold at the
-port registers is timed against that. In run 29 every port meets it in both
+port registers is timed against that. In run 31 every port meets it in both
 modes at every corner. Drivers are BUFx2 and loads 4 fF, 8 fF on the east
 edge. ``clk_core``, ``clk_ring`` and ``scan_clk`` are clocks, ``rst_core_n``
 and ``rst_ring_n`` are asynchronous, and ``test_mode`` and ``scan_en`` are
@@ -310,15 +310,15 @@ In ``shift`` hold ``test_mode`` and ``scan_en`` at 1 and both resets at 1.
 ``scan_clk`` (100 MHz) then clocks every scan flop through the block's clock
 multiplexers and both divider gates. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]`` and holds flops of one clock domain only. Each ``scan_in``
-pin drives the input of one cell. In run 29 that is a buffer
-(``BUFx2_ASAP7_75t_R``) on ``scan_in[3]`` to ``[5]`` and a hold cell
-(``HB4xp67_ASAP7_75t_R``) on ``scan_in[0]`` to ``[2]``, ``[6]`` and ``[7]``. The scan
+pin drives the input of one cell. In run 31 that is a buffer
+(``BUFx2_ASAP7_75t_R``) on ``scan_in[1]`` to ``[4]`` and a hold cell
+(``HB4xp67_ASAP7_75t_R``) on ``scan_in[0]`` and ``scan_in[5]`` to ``[7]``. The scan
 flops have only an inverted output, so each chain inverts from flop to flop,
 and a chain of odd length gives its pattern back inverted. ``make scan-shift``
 traces each chain's length and polarity from the final netlist and shifts a
 random pattern through all eight.
 
-.. list-table:: Scan chains (run 29)
+.. list-table:: Scan chains (run 31)
    :header-rows: 1
    :widths: 12 20 20 30
 
@@ -328,11 +328,11 @@ random pattern through all eight.
      - At ``scan_out``
    * - 0 to 3
      - core
-     - 4,768 each
-     - not inverted
+     - 4,779 each
+     - inverted
    * - 4
      - core
-     - 4,766
+     - 4,778
      - not inverted
    * - 5
      - ring
@@ -340,7 +340,7 @@ random pattern through all eight.
      - not inverted
    * - 6
      - div2
-     - 5,083
+     - 5,119
      - inverted
    * - 7
      - div4
@@ -374,7 +374,7 @@ block's analysis covers that whole path within the block, so the chip's share
 is what is left for the package and for any chip metal between the bumps and
 the block's M9.
 
-.. list-table:: Power and drop (run 29)
+.. list-table:: Power and drop (run 31)
    :header-rows: 1
    :widths: 50 50
 
@@ -382,13 +382,13 @@ the block's M9.
      - Value
    * - Power on the workload (``func``, typical corner, 1.0 GHz, 19 us of
        sustained traffic)
-     - 79.5 mW, of which SRAMs 21.3 mW and clock network 15.7 mW
+     - 79.7 mW, of which SRAMs 21.3 mW and clock network 15.8 mW
    * - Static drop on VDD
-     - 2.10% (14.7 mV of 0.7 V)
+     - 1.99% (13.9 mV of 0.7 V)
    * - Static drop on VSS
-     - 2.02% (14.1 mV)
+     - 1.98% (13.8 mV)
    * - Left for the chip within 3%
-     - 0.90% on VDD, 0.98% on VSS
+     - 1.01% on VDD, 1.02% on VSS
 
 The SRAM power is the kit's typical-only Liberty figure, raised where needed
 so that each SRAM carries at least the requirements' estimate (3 mW for each
@@ -432,7 +432,7 @@ output folder as ``VIEW_DIR``.
 
 The platform has one set of extraction rules, so the three SPEF files are one
 extraction under three names. Sign-off extracts with the same rules and via
-resistances, and its SPEF of run 29 differed from these only in the date line.
+resistances, and its SPEF of run 31 differed from these only in the date line.
 
 Each timing model is written by ``write_timing_model`` in an OpenROAD session
 that loads that corner's libraries alone, with the SPEF. The typical corner
@@ -455,13 +455,13 @@ changes:
 
 Each session then requires an arc on every port that its mode times (the FC,
 WAN and ring ports and ``div_sync`` in ``func``, the scan ports in ``shift``),
-``wan_rx_sof`` included, and delivers no model that lacks one. In run 29
+``wan_rx_sof`` included, and delivers no model that lacks one. In run 31
 ``wan_rx_sof`` has arcs like the other WAN inputs. ``make
 views-check-arcs-bad`` shows this check failing on a copy of a ``func`` model
 without its WAN arcs.
 
 The ``func`` models also carry an arc on each ``scan_out`` pin, although the
-``func`` constraints set a false path to those pins. In run 29 it is a
+``func`` constraints set a false path to those pins. In run 31 it is a
 ``clk_ring`` arc on ``scan_out[5]``, whose chain ends on a ring register, and
 a ``clk_core`` arc on the others. Ignore these arcs in ``func``, since
 ``scan_out`` is not read there.
@@ -482,7 +482,7 @@ all four clocks.
   is none newer, the check says that this comparison was not made, so run
   ``make views`` again after the sign-off run to make it. ``make signoff``
   runs the check again itself once the sign-off has written its report. In
-  run 29 the check made this comparison after the sign-off had written its
+  run 31 the check made this comparison after the sign-off had written its
   report. Both delivered SDCs match their files in ``constraints/`` byte for
   byte and have the SHA-256 values that the report records.
   ``make views-check-sdc-bad`` shows it failing on a copy with one budget
