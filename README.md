@@ -52,6 +52,11 @@ endpoints again after a whole-block global route and buffers the new misses
 of its sign-off before its machine stopped, with no verdict
 (`runs/r30-row-count-once.rst`).
 
+The bench's `disk` run has five rounds of partial grants in an open
+remote burst, with rows for 0 to 3 whole frames behind a held `wan_tx`
+(`tb/plan.rst`, Runs), which run 31's sign-off did not run. The RTL and
+the flow are those of release 1.7.
+
 Against release 1.6, release 1.7 has 158,596 standard cells instead of
 157,816, 2,751 hold buffers instead of 2,366, and draws 79.695 mW instead
 of 79.463 mW on the workload, with setup at +9.2 ps (SS) and hold at
@@ -149,6 +154,22 @@ since.
   scenarios (`tb/plan.rst`, Limits of the bench), and the saturating branch
   of the grant control's shortfall, which promised rows within the buffer
   never reach, stays uncovered;
+- in an open remote burst, the next chunk that does not fit is granted
+  fewer whole frames than fit when the frame that ends the chunk before
+  asks for it. The grant test counts that frame's rows as used and, through
+  its write's promise, which the same decision returns, also as promised
+  (interface document, Grants, allows neither). `make grant-exact` runs the
+  bench's `disk` run with `+grant_exact` and fails on the present RTL: with
+  rows for two frames (90 grantable rows) one frame is granted, and with
+  rows for three (52 rows) two. The runs of `design.json`, and so the
+  landing checks and the sign-off, check only that each such grant is one
+  FCP_XFER_RDY of whole frames within the rows, and print the shortfall.
+  The two rounds with rows for one frame get it from the retry that
+  follows the refused first test. Read from the RTL, the test of a whole
+  next chunk at the same decision counts the same rows twice, so such a
+  chunk can wait although it fits, and no run sets that case up. The RTL is
+  unchanged, so no row is promised twice, but the write waits longer for
+  its data (`tb/plan.rst`, Limits of the bench);
 - a frame cut by a sof before its eof is a framing error that the block
   does not repair (interface document, Beats on the FC side). Reading the RTL, its rows
   are taken from the data buffer's free list and never return, as in every
@@ -258,6 +279,7 @@ listed as equivalent with this evidence, not a proof.
 | `doc/` | Specification, interface, integration notes and design review table |
 | `runs/` | Table of flow runs and a record of each run that decided something |
 | `tests/four_state/`, `tests/divider_phase/`, `tests/scan_shift/` | The project's own four-state run, divider phase simulation and scan shift simulation |
+| `tests/grant_exact/` | The exact partial-grant run of the bench (`make grant-exact`) |
 | `tests/cases/` | Inputs that the project's own checks are shown to fail on |
 
 ## Tools
@@ -285,6 +307,7 @@ counts as signed off.
 | `make eco-hold-bad` | Shows the ECO's stop on a fast-corner hold miss failing, on the ECO's database with every swap and a hold uncertainty of 40 ps (part of the own checks of `make signoff`) |
 | `make census` | Counts the final layout's standard cells by kind and by the stage that inserted them, the SLVT share, the chain links within and across clock leaves, and, after a sign-off, the power by group from the sign-off's instance table (`flow/census.tcl`); `make census-bad` shows it stopping on a hold buffer it cannot place |
 | `make paths`, `make congestion-figure` | The 20 worst endpoints and the worst paths of each mode at both corners from the final SPEF (`flow/path_report.tcl`), and a picture of the global route's congestion (`flow/congestion_figure.tcl`); `make signoff` runs both and the census after the sign-off (`make layout-reports`), and `make figure` copies the layout picture and the congestion picture into `doc/figures/` |
+| `make grant-exact` | The bench's `disk` run with `+grant_exact`, which requires every partial grant in an open remote burst to offer the largest number of whole frames that fit; it fails on the present RTL (open items) and is not in `make check` |
 | `make model` | Both Murphi models (not in CI) |
 | `make unit-size` | Five synthesis runs that give the size per unit in `doc/unit_size.rst` |
 | `make signoff` | Everything from the checkout to GDS, then the full sign-off run (with `--record`) beside the own checks and the views; it takes hours |
