@@ -394,3 +394,15 @@ the flow's own timing with both corners loaded.
      - none at global route (M2 52.96%, M3 55.43%), 1,585,284 um
      - 0 after 7 passes, router 52 min, peak 26.4 GB (27.08 GB resident set); sign-off DRC passed; power 79.695 mW
      - ``r31-row-count-once-rebuild.rst``
+   * - 32
+     - RTL and flow of release 1.7; ``make gds`` from an empty folder, 12 threads, at commit 4f35712, then ``make signoff`` at commit 34c390f (partial-grant rounds of the bench)
+     - sign-off: SIGNOFF PASS, 28 checks
+     - 154,918 (synthesis report)
+     - 158,596 (census)
+     - 56.7% after placement
+     - +0.24 at global route after repair (-36.45 before); ECO slow +9.06 ps (-30.41 extracted); sign-off +9.055 ps
+     - 0
+     - func +7.063 ps at FF, shift +7.076 ps at FF and +10.0 ps at SS (sign-off)
+     - none at global route (M2 52.96%, M3 55.43%), 1,585,284 um
+     - 0 after 8 passes, router 72 min 46 s with bench builds beside it, peak 26.4 GB (27.02 GB resident set); sign-off DRC passed; power 79.699 mW
+     - ``r32-partial-grant-bench.rst``

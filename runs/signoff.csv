@@ -8,11 +8,11 @@ twa_top,core_area_um2,59045.5
 twa_top,die_area_um2,59572.1
 twa_top,excepted_endpoints,288
 twa_top,exceptions,17
-twa_top,hold_slack_ns,0.007998
+twa_top,hold_slack_ns,0.007063
 twa_top,max_delays_ns,1
 twa_top,period_ns,1
-twa_top,power_mw,79.6954
-twa_top,setup_slack_ns,0.009225
+twa_top,power_mw,79.6991
+twa_top,setup_slack_ns,0.009055
 twa_top,synth_cells,154911
 twa_top,timed_endpoints,125072
-twa_top,wire_length_um,1.25904e+06
+twa_top,wire_length_um,1.259e+06

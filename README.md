@@ -55,7 +55,15 @@ of its sign-off before its machine stopped, with no verdict
 The bench's `disk` run has five rounds of partial grants in an open
 remote burst, with rows for 0 to 3 whole frames behind a held `wan_tx`
 (`tb/plan.rst`, Runs), which run 31's sign-off did not run. The RTL and
-the flow are those of release 1.7.
+the flow are those of release 1.7. Run 32 laid them out again from an
+empty build folder and ran the whole sign-off at commit 34c390f, with
+these rounds on the RTL and on the synthesized and final netlists:
+**SIGNOFF PASS for `twa_top`, 28 checks**
+(`runs/r32-partial-grant-bench.rst`). Its route differs from run 31's
+from the detailed route on, and its hold at FF is 7.06 ps in both modes,
+0.94 ps under the flow's aim of 8 ps, with setup at +9.1 ps (SS) and
+79.699 mW. The figures of this README are release 1.7's (run 31) unless
+marked otherwise.
 
 Against release 1.6, release 1.7 has 158,596 standard cells instead of
 157,816, 2,751 hold buffers instead of 2,366, and draws 79.695 mW instead
@@ -129,7 +137,7 @@ ECO does not time the shift mode at SS, where a ring input's path reads
 | Control outputs known after reset, four-state | none unknown | none unknown (`make four-state`) | Icarus run, run 31's `make signoff` |
 | Detailed router memory | below 40 GB without swap (flow aim) | 26.4 GB peak at 8 threads (router's log), 27.08 GB maximum resident set of the routing stage (`/usr/bin/time -v`), no swap on the machine; 0 violations after 7 stepped passes, 52 minutes (release 1.6, run 29: 26.4 GB peak, 7 passes, 44 minutes; run 12, stock schedule: 47.8 GB with swap) | run 31 |
 | Landing checks | `make check`, aim 20 minutes | passed in 24 min 53 s by `.ci/run` on a clean clone of commit 826ee9d with an empty HOME, the machine otherwise idle (aim missed; 29 min 22 s for commit d9c17e2 on the machine before, 23 min 18 s for commit eb84a3e before that) | `.ci/run`, 2026-12-26 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in run 31 (release 1.7), and before it in runs 17 to 19, 21, 25 and 29 (releases 1.2 to 1.6); power 79.70 mW on the workload (run 15, from an empty folder: SIGNOFF FAIL on clock slew; runs 23 and 26: SIGNOFF FAIL; run 30: no verdict) | run 31, `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in run 31 (release 1.7), and before it in runs 17 to 19, 21, 25 and 29 (releases 1.2 to 1.6); power 79.70 mW on the workload (run 15, from an empty folder: SIGNOFF FAIL on clock slew; runs 23 and 26: SIGNOFF FAIL; run 30: no verdict) | run 31; run 32 (commit 34c390f): SIGNOFF PASS, 28 checks, whose record `runs/signoff.csv` holds |
 
 The figures marked run 31 come from `make signoff THREADS=12` from an
 empty build folder at commit 38bdfc8 (RTL of commit 9d6e9e1, flow of commit
@@ -157,8 +165,8 @@ since.
 - in an open remote burst, the next chunk that does not fit is granted
   fewer whole frames than fit when the frame that ends the chunk before
   asks for it. The grant test counts that frame's rows as used and, through
-  its write's promise, which the same decision returns, also as promised
-  (interface document, Grants, allows neither). `make grant-exact` runs the
+  its write's promise, which the same decision returns, also as promised,
+  which the interface document (Grants) does not allow. `make grant-exact` runs the
   bench's `disk` run with `+grant_exact` and fails on the present RTL: with
   rows for two frames (90 grantable rows) one frame is granted, and with
   rows for three (52 rows) two. The runs of `design.json`, and so the
@@ -167,9 +175,9 @@ since.
   The two rounds with rows for one frame get it from the retry that
   follows the refused first test. Read from the RTL, the test of a whole
   next chunk at the same decision counts the same rows twice, so such a
-  chunk can wait although it fits, and no run sets that case up. The RTL is
-  unchanged, so no row is promised twice, but the write waits longer for
-  its data (`tb/plan.rst`, Limits of the bench);
+  chunk can wait although it fits, and no run sets that case up. The fault
+  errs on the safe side: no row is promised twice, but the write waits
+  longer for its data (`tb/plan.rst`, Limits of the bench);
 - a frame cut by a sof before its eof is a framing error that the block
   does not repair (interface document, Beats on the FC side). Reading the RTL, its rows
   are taken from the data buffer's free list and never return, as in every
@@ -189,12 +197,14 @@ since.
   built from an empty folder to the end: 2,751 hold buffers (at most
   7,721), 158,596 standard cells, 79.695 mW and setup at SS +9.2 ps (at
   least +8.5). Hold at FF is 7.998 ps in both modes, 0.002 ps under the
-  flow's aim of 8 ps: the ECO's fast session walks its list of endpoints
-  below 8 ps once, and a path that later swaps push under the aim is not
+  flow's aim of 8 ps, and 7.06 ps in run 32 (commit 34c390f, the same RTL
+  and flow): the ECO's fast session walks its list of endpoints below
+  8 ps once, and a path that later swaps push under the aim is not
   visited again. The flow does not repeat to the byte from the tree stage
-  on: run 31 repeated every figure of run 30 up to the shift hold stage at
-  global route, and its detailed route then took 7 passes where run 30's,
-  from databases of an earlier start, took 8. The sign-off's count of
+  on: runs 31 and 32, both from an empty folder, repeated every figure of
+  run 30 up to the shift hold stage at global route. Run 31's detailed
+  route then took 7 passes, and run 32's took 8, as run 30's did, with
+  the ECO printing run 30's figures. The sign-off's count of
   excepted endpoints (288 with the same 17 exceptions since run 23, 286
   before) was not traced;
 - the ECO repairs slew only by threshold swaps: the driver, and since
