@@ -136,7 +136,7 @@ ECO does not time the shift mode at SS, where a ring input's path reads
 | Dividers in fixed phase to core after `div_sync` | shown by a short simulation | div4 edges 5 + 4k and div2 edges 3 + 2k core edges after the sampling edge, for a sync in every phase (`make divider-phase`) | Icarus run, run 31's `make signoff` |
 | Control outputs known after reset, four-state | none unknown | none unknown (`make four-state`) | Icarus run, run 31's `make signoff` |
 | Detailed router memory | below 40 GB without swap (flow aim) | 26.4 GB peak at 8 threads (router's log), 27.08 GB maximum resident set of the routing stage (`/usr/bin/time -v`), no swap on the machine; 0 violations after 7 stepped passes, 52 minutes (release 1.6, run 29: 26.4 GB peak, 7 passes, 44 minutes; run 12, stock schedule: 47.8 GB with swap) | run 31 |
-| Landing checks | `make check`, aim 20 minutes | passed in 24 min 53 s by `.ci/run` on a clean clone of commit 826ee9d with an empty HOME, the machine otherwise idle (aim missed; 29 min 22 s for commit d9c17e2 on the machine before, 23 min 18 s for commit eb84a3e before that) | `.ci/run`, 2026-12-26 |
+| Landing checks | `make check`, aim 20 minutes | passed in 23 min 2 s by `.ci/run` on a clean clone of commit 34c390f with an empty HOME, the machine otherwise idle (aim missed; 24 min 53 s for commit 826ee9d, 29 min 22 s for commit d9c17e2 and 23 min 18 s for commit eb84a3e on earlier machines of the same kind) | `.ci/run`, 2026-12-27 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in run 31 (release 1.7), and before it in runs 17 to 19, 21, 25 and 29 (releases 1.2 to 1.6); power 79.70 mW on the workload (run 15, from an empty folder: SIGNOFF FAIL on clock slew; runs 23 and 26: SIGNOFF FAIL; run 30: no verdict) | run 31; run 32 (commit 34c390f): SIGNOFF PASS, 28 checks, whose record `runs/signoff.csv` holds |
 
 The figures marked run 31 come from `make signoff THREADS=12` from an
@@ -219,8 +219,9 @@ since.
   sign-off beside it, which saved little: a clean clone of commit eb84a3e
   passed `make check` in 23 min 18 s by `.ci/run` on an otherwise idle
   machine (23 min 25 s for commit 1aece4d before the change). A clean
-  clone of commit 826ee9d took 24 min 53 s on the present machine, the
-  flow part ending last. On the machine before, of the same kind, a clean
+  clone of commit 34c390f took 23 min 2 s on the present machine, the
+  flow part ending last, and one of commit 826ee9d 24 min 53 s on the
+  machine before. On an earlier machine of the same kind, a clean
   clone of commit d9c17e2 took 29 min 22 s, of which the flow part took about 7.5 min of synthesis,
   5.5 min from floorplan to scan and 13 min of the stopped placement stage
   (times of its logs), against 7.0, 5.1 and 10.9 min on the machine
