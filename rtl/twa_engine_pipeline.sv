@@ -429,6 +429,7 @@ module twa_engine_pipeline
     .freed_rows(freed_rows),
     .entry_rows(e0_rows),
     .decided_rows(e1_rows),
+    .deciding_rows((east_kind && is_data) ? e1_event.rows : '0),
     .lookup_set(e0_set),
     .lookup_way(target_way),
     .way_slot(way_slot),

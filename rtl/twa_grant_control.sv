@@ -9,6 +9,7 @@ module twa_grant_control
   input  logic [ROW_W:0] freed_rows,
   input  logic [ROW_W:0] entry_rows,
   input  logic [ROW_W:0] decided_rows,
+  input  logic [ROW_W:0] deciding_rows,
 
   input  logic [7:0] lookup_set,
   input  logic lookup_way,
@@ -193,11 +194,26 @@ module twa_grant_control
     assign short_rows = 9'(({1'b0, remaining} + 17'(22 * CHUNK_FRAMES)) >> 4);
     assign chunk_rows = full_chunk ? 9'(rows_per_frame * CHUNK_FRAMES) : short_rows;
 
+    // Return the promise that the frame being decided gives up
+    // A data frame that ends its chunk asks for the next one in the same
+    // decision that takes ceil((p + 7) / 16) rows, never more than are left,
+    // off its write's promise. Its rows already count as used in room_rows,
+    // so that promise is added back to the room the grant tests see, and no
+    // row counts both as used and as promised. promised_rows holds the sum of
+    // every slot's promise, so it never holds less than is returned here.
+    logic [8:0] way_promise;
+    logic [8:0] returned_rows;
+    logic [11:0] grant_room;
+
+    assign way_promise = way_view[w].slot.promise_rows;
+    assign returned_rows = (way_promise < deciding_rows) ? way_promise : deciding_rows;
+    assign grant_room = {3'b0, room_rows} + {3'b0, returned_rows};
+
     // Check the rows against the promises and the reserves
     // Exchanges with an open remote burst may use the second reserve.
     assign open_need = {1'b0, base_rows} + {3'b0, chunk_rows};
     assign closed_need = open_need + {3'b0, RESERVE};
-    assign chunk_fits = burst_open ? open_need <= {3'b0, room_rows} : closed_need <= {3'b0, room_rows};
+    assign chunk_fits = burst_open ? open_need <= grant_room : closed_need <= grant_room;
 
     // Fit whole frames when an open burst cannot take its chunk
     always_comb begin
@@ -215,7 +231,7 @@ module twa_grant_control
       end
       part_frames = 2'd0;
       for (int k = 0; k < 3; k++) begin
-        if (frame_need[k] <= {3'b0, room_rows}) begin
+        if (frame_need[k] <= grant_room) begin
           part_frames = 2'(k + 1);
         end
       end
