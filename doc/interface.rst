@@ -897,7 +897,11 @@ compares it with the specification's goal.
 In the workload run, both inputs stay valid and both outputs stay ready. The
 traffic mixes proxied disk writes, tape writes and reads of table exchanges,
 each of 31 full-size frames, with full-size pass-through frames in both
-directions. The remote answers each command after a fixed delay.
+directions. The hosts keep four disk writes, one tape write and four reads
+open. The remote answers 400 core cycles after the ``wan_tx`` frame that
+calls for an answer: a write's FCP_CMND with one FCP_XFER_RDY for all of its
+data, a write's last data frame with its FCP_RSP, and a read's FCP_CMND with
+its data and FCP_RSP.
 
 
 Limits
