@@ -14,7 +14,7 @@ include flow/census.mk
 .PHONY: all ci check ci-function ci-flow ci-four-state ci-divider-phase bench model signoff early \
   four-state four-state-bad divider-phase divider-phase-bad check-clocks check-clocks-bad check-clocks-bad-late \
   check-clocks-bad-exceptions scan-shift scan-shift-bad views own-checks ci-fc-tx fc-tx-checks fc-tx-checks-bad \
-  signoff-run own-checks-views figure layout-reports paths congestion-figure grant-exact
+  signoff-run own-checks-views figure layout-reports paths congestion-figure
 
 all: gds views
 
@@ -120,12 +120,6 @@ bench:
 
 model:
 	$(MAKE) -C model
-
-# Run disk with exact partial grants in an open remote burst
-# The RTL grants one frame fewer than fit in two of its five rounds, so this
-# run fails and is kept out of the landing checks as a listed miss.
-grant-exact:
-	bash tests/grant_exact/run.sh
 
 # Run the top in Icarus and require every control output known after reset
 four-state:

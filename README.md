@@ -52,18 +52,20 @@ endpoints again after a whole-block global route and buffers the new misses
 of its sign-off before its machine stopped, with no verdict
 (`runs/r30-row-count-once.rst`).
 
-The bench's `disk` run has five rounds of partial grants in an open
-remote burst, with rows for 0 to 3 whole frames behind a held `wan_tx`
-(`tb/plan.rst`, Runs), which run 31's sign-off did not run. The RTL and
-the flow are those of release 1.7. Run 32 laid them out again from an
-empty build folder and ran the whole sign-off at commit 34c390f, with
-these rounds on the RTL and on the synthesized and final netlists:
-**SIGNOFF PASS for `twa_top`, 28 checks**
-(`runs/r32-partial-grant-bench.rst`). Its route differs from run 31's
-from the detailed route on, and its hold at FF is 7.06 ps in both modes,
-0.94 ps under the flow's aim of 8 ps, with setup at +9.1 ps (SS) and
-79.699 mW. The figures of this README are release 1.7's (run 31) unless
-marked otherwise.
+Commit 1f12f5d changes the grant control: at the decision of a data frame
+that ends its chunk and asks for the next one, the whole-chunk test and the
+whole-frame test now add back the promise that this frame gives up, so its
+rows count once, as used, as the interface document (Grants) requires.
+Before, an open remote burst with rows for two or three whole frames was
+granted one and two. The bench's `disk` run requires the exact grant in six
+rounds, with rows for 0, 1, 1, 2 and 3 frames and for a whole chunk behind a
+held `wan_tx` (`tb/plan.rst`, Runs), and fails on the RTL before the change.
+Release 1.7's layout holds the RTL before the change, so no signed-off
+layout holds it yet. Run 32 laid release 1.7 out again at commit 34c390f
+with the earlier bound check of these rounds: **SIGNOFF PASS for
+`twa_top`, 28 checks** (`runs/r32-partial-grant-bench.rst`), hold at FF
+7.06 ps in both modes, setup +9.1 ps (SS), 79.699 mW. The figures of this
+README are release 1.7's (run 31) unless marked otherwise.
 
 Against release 1.6, release 1.7 has 158,596 standard cells instead of
 157,816, 2,751 hold buffers instead of 2,366, and draws 79.695 mW instead
@@ -162,22 +164,6 @@ since.
   scenarios (`tb/plan.rst`, Limits of the bench), and the saturating branch
   of the grant control's shortfall, which promised rows within the buffer
   never reach, stays uncovered;
-- in an open remote burst, the next chunk that does not fit is granted
-  fewer whole frames than fit when the frame that ends the chunk before
-  asks for it. The grant test counts that frame's rows as used and, through
-  its write's promise, which the same decision returns, also as promised,
-  which the interface document (Grants) does not allow. `make grant-exact` runs the
-  bench's `disk` run with `+grant_exact` and fails on the present RTL: with
-  rows for two frames (90 grantable rows) one frame is granted, and with
-  rows for three (52 rows) two. The runs of `design.json`, and so the
-  landing checks and the sign-off, check only that each such grant is one
-  FCP_XFER_RDY of whole frames within the rows, and print the shortfall.
-  The two rounds with rows for one frame get it from the retry that
-  follows the refused first test. Read from the RTL, the test of a whole
-  next chunk at the same decision counts the same rows twice, so such a
-  chunk can wait although it fits, and no run sets that case up. The fault
-  errs on the safe side: no row is promised twice, but the write waits
-  longer for its data (`tb/plan.rst`, Limits of the bench);
 - a frame cut by a sof before its eof is a framing error that the block
   does not repair (interface document, Beats on the FC side). Reading the RTL, its rows
   are taken from the data buffer's free list and never return, as in every
@@ -266,16 +252,17 @@ Known weaknesses of the function are listed in `doc/interface.rst` (section
 Limits). Among them, hosts that send frames smaller than their login's
 frame size can fill the buffer with data of released writes until the remote
 asks for it, and lose the data of unreleased tape writes that would take rows
-promised to other writes or the reserves, and two bursts of one write can carry the same SEQ_ID. Two mutants of the bench's 30 survive. Mutant 3 holds a bit of
+promised to other writes or the reserves, and two bursts of one write can carry the same SEQ_ID. One mutant of the bench's 30 survives. Mutant 3 holds a bit of
 the stream index at 0 where a lost west frame is matched to a tape write, and
 only rewrites an entry that has no stream with the same content
 (`tb/plan.rst`, Mutants). Mutant 23 is
-`west_fifo_valid` stuck at 1 in the register counts of `rtl/twa_top.sv`. It
-could only count a beat while fc_tx is ready with no valid beat on an eof.
-`tb/twa_fc_tx_checks.sv` asserts that this never happens, in every bench run
-(`make fc-tx-checks`), and fires on a design copy that breaks it; the
-sign-off's own mutant runs cannot carry that assertion, so the mutant is
-listed as equivalent with this evidence, not a proof.
+`west_fifo_valid` stuck at 1 in the register counts of `rtl/twa_top.sv`,
+which the sign-off now sets aside by its own rule, without proof, and
+redraws. It could only count a beat while fc_tx is ready with no valid beat
+on an eof. `tb/twa_fc_tx_checks.sv` asserts that this never happens, in
+every bench run (`make fc-tx-checks`), and fires on a design copy that
+breaks it; the sign-off's own mutant runs cannot carry that assertion, so
+this evidence is not a proof.
 
 ## Layout of the repository
 
@@ -290,7 +277,6 @@ listed as equivalent with this evidence, not a proof.
 | `doc/` | Specification, interface, integration notes and design review table |
 | `runs/` | Table of flow runs and a record of each run that decided something |
 | `tests/four_state/`, `tests/divider_phase/`, `tests/scan_shift/` | The project's own four-state run, divider phase simulation and scan shift simulation |
-| `tests/grant_exact/` | The exact partial-grant run of the bench (`make grant-exact`) |
 | `tests/cases/` | Inputs that the project's own checks are shown to fail on |
 
 ## Tools
@@ -318,7 +304,6 @@ counts as signed off.
 | `make eco-hold-bad` | Shows the ECO's stop on a fast-corner hold miss failing, on the ECO's database with every swap and a hold uncertainty of 40 ps (part of the own checks of `make signoff`) |
 | `make census` | Counts the final layout's standard cells by kind and by the stage that inserted them, the SLVT share, the chain links within and across clock leaves, and, after a sign-off, the power by group from the sign-off's instance table (`flow/census.tcl`); `make census-bad` shows it stopping on a hold buffer it cannot place |
 | `make paths`, `make congestion-figure` | The 20 worst endpoints and the worst paths of each mode at both corners from the final SPEF (`flow/path_report.tcl`), and a picture of the global route's congestion (`flow/congestion_figure.tcl`); `make signoff` runs both and the census after the sign-off (`make layout-reports`), and `make figure` copies the layout picture and the congestion picture into `doc/figures/` |
-| `make grant-exact` | The bench's `disk` run with `+grant_exact`, which requires every partial grant in an open remote burst to offer the largest number of whole frames that fit; it fails on the present RTL (open items) and is not in `make check` |
 | `make model` | Both Murphi models (not in CI) |
 | `make unit-size` | Five synthesis runs that give the size per unit in `doc/unit_size.rst` |
 | `make signoff` | Everything from the checkout to GDS, then the full sign-off run (with `--record`) beside the own checks and the views; it takes hours |
