@@ -15,7 +15,16 @@ report_worst_slack -max
 # run 13 left 88 nets of 65 to 119 loads behind one buffer, one of whose
 # loads failed the sign-off's slew limit by 1.7 ps on the extracted wires.
 set_max_fanout 32 [current_design]
+# Lift the func constraints' hold of scan_in for the slew repair
+# With scan_in at 0 repair_design takes the nets from the scan inputs to the
+# chain heads for constants and leaves their slew, which the shift mode and
+# the sign-off's slew check still see. The tree stage orders the chains by
+# clock leaf, so a head can lie across the block from its input: in run 33 a
+# BUFx2 at scan_in[3] drove a head 250 um away, 569 ps here and 377 ps at SS
+# on the routed wires, against the limit of 320 ps.
+unset_case_analysis [get_ports scan_in*]
 repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports scan_in*]
 repair_timing -setup -setup_margin 40 -repair_tns 100
 
 # Repair hold at the slow corner

@@ -32,7 +32,12 @@ report_worst_slack -min
 # run 13 left 88 nets of 65 to 119 loads behind one buffer, one of whose
 # loads failed the sign-off's slew limit by 1.7 ps on the extracted wires.
 set_max_fanout 32 [current_design]
+# The func constraints hold scan_in at 0, so the case is lifted for the slew
+# repair of the nets from the scan inputs to the chain heads, as in the tree
+# stage's repair (flow/cts_repair.tcl).
+unset_case_analysis [get_ports scan_in*]
 repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports scan_in*]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_repair.rpt
