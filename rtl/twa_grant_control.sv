@@ -97,6 +97,7 @@ module twa_grant_control
   // Slot contents are current in E1. Only the hit vectors come from E0, so the
   // one slot that the previous event wrote is matched again here.
   slot_view_t way_view [2];
+  logic [1:0][8:0] way_promise;
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
@@ -115,6 +116,7 @@ module twa_grant_control
         end
       end
       way_view[w] = view;
+      way_promise[w] = view.slot.promise_rows;
     end
   end
 
@@ -201,12 +203,10 @@ module twa_grant_control
     // so that promise is added back to the room the grant tests see, and no
     // row counts both as used and as promised. promised_rows holds the sum of
     // every slot's promise, so it never holds less than is returned here.
-    logic [8:0] way_promise;
     logic [8:0] returned_rows;
     logic [11:0] grant_room;
 
-    assign way_promise = way_view[w].slot.promise_rows;
-    assign returned_rows = (way_promise < deciding_rows) ? way_promise : deciding_rows;
+    assign returned_rows = (way_promise[w] < deciding_rows) ? way_promise[w] : deciding_rows;
     assign grant_room = {3'b0, room_rows} + {3'b0, returned_rows};
 
     // Check the rows against the promises and the reserves
