@@ -406,3 +406,15 @@ the flow's own timing with both corners loaded.
      - none at global route (M2 52.96%, M3 55.43%), 1,585,284 um
      - 0 after 8 passes, router 72 min 46 s with bench builds beside it, peak 26.4 GB (27.02 GB resident set); sign-off DRC passed; power 79.699 mW
      - ``r32-partial-grant-bench.rst``
+   * - 33
+     - grant tests with the deciding frame's promise returned (commit 1f12f5d); ``make gds`` from an empty folder, 12 threads, at commit 1f12f5d, again at commit 799370e (slew repair of the scan-input nets), then ``make signoff`` at commit 799370e
+     - sign-off: SIGNOFF PASS, 28 checks; own checks stopped in the four-state run (Icarus 13 could not elaborate the RTL), so not a release
+     - 155,748 (synthesis report)
+     - 159,281 (census)
+     - 56.9% after placement
+     - +1.57 at global route after repair (-23.71 before); ECO slow +9.42 ps (-10.14 extracted); sign-off +9.42 ps
+     - 0
+     - func +7.056 ps at FF, shift +7.056 ps at FF and +3.1 ps at SS (sign-off)
+     - none at global route (M2 53.14%, M3 55.58%), 1,591,930 um
+     - first start: 0 after 5 passes, then the ECO's check stopped on a scan-input net's slew (377 ps); second start: 0 after 8 passes, router 41 min 46 s, peak 26.48 GB (27.12 GB resident set); sign-off DRC passed; power 79.722 mW
+     - ``r33-grant-promise-return.rst``

@@ -60,12 +60,25 @@ Before, an open remote burst with rows for two or three whole frames was
 granted one and two. The bench's `disk` run requires the exact grant in six
 rounds, with rows for 0, 1, 1, 2 and 3 frames and for a whole chunk behind a
 held `wan_tx` (`tb/plan.rst`, Runs), and fails on the RTL before the change.
-Release 1.7's layout holds the RTL before the change, so no signed-off
-layout holds it yet. Run 32 laid release 1.7 out again at commit 34c390f
-with the earlier bound check of these rounds: **SIGNOFF PASS for
-`twa_top`, 28 checks** (`runs/r32-partial-grant-bench.rst`), hold at FF
-7.06 ps in both modes, setup +9.1 ps (SS), 79.699 mW. The figures of this
-README are release 1.7's (run 31) unless marked otherwise.
+
+Run 33 laid out that RTL from an empty build folder (commits 1f12f5d and
+799370e) and
+its sign-off gave **SIGNOFF PASS for `twa_top`, 28 checks**
+(`runs/r33-grant-promise-return.rst`): setup +9.4 ps at SS, hold 7.06 ps
+at FF in both modes and +3.1 ps in the shift mode at SS, IR drop 2.33%,
+79.72 mW, with the exact grants on the RTL and on the synthesized and final
+netlists. Its own checks stopped in the four-state run, since Icarus 13
+aborts while elaborating one line of that RTL; commit 8ef005b writes the
+same logic in a form that Icarus reads (`make four-state` passes). Run 34
+lays out commit 8ef005b. Until a layout of the present RTL passes both the
+sign-off and the own checks, release 1.7 stays the last release, and the
+figures of this README are release 1.7's (run 31) unless marked otherwise.
+Run 33's first start also showed that no stage repaired the slew of the
+nets from the scan inputs to the chain heads, which the func constraints
+hold at 0: one read 377 ps against the limit of 320 ps. Since commit
+799370e the tree stage's and the global route's slew repairs lift that
+case. Run 32 laid release 1.7 out again at commit 34c390f: SIGNOFF PASS,
+28 checks (`runs/r32-partial-grant-bench.rst`).
 
 Against release 1.6, release 1.7 has 158,596 standard cells instead of
 157,816, 2,751 hold buffers instead of 2,366, and draws 79.695 mW instead
@@ -139,7 +152,7 @@ ECO does not time the shift mode at SS, where a ring input's path reads
 | Control outputs known after reset, four-state | none unknown | none unknown (`make four-state`) | Icarus run, run 31's `make signoff` |
 | Detailed router memory | below 40 GB without swap (flow aim) | 26.4 GB peak at 8 threads (router's log), 27.08 GB maximum resident set of the routing stage (`/usr/bin/time -v`), no swap on the machine; 0 violations after 7 stepped passes, 52 minutes (release 1.6, run 29: 26.4 GB peak, 7 passes, 44 minutes; run 12, stock schedule: 47.8 GB with swap) | run 31 |
 | Landing checks | `make check`, aim 20 minutes | passed in 23 min 2 s by `.ci/run` on a clean clone of commit 34c390f with an empty HOME, the machine otherwise idle (aim missed; 24 min 53 s for commit 826ee9d, 29 min 22 s for commit d9c17e2 and 23 min 18 s for commit eb84a3e on earlier machines of the same kind) | `.ci/run`, 2026-12-27 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in run 31 (release 1.7), and before it in runs 17 to 19, 21, 25 and 29 (releases 1.2 to 1.6); power 79.70 mW on the workload (run 15, from an empty folder: SIGNOFF FAIL on clock slew; runs 23 and 26: SIGNOFF FAIL; run 30: no verdict) | run 31; run 32 (commit 34c390f): SIGNOFF PASS, 28 checks, whose record `runs/signoff.csv` holds |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in run 31 (release 1.7), and before it in runs 17 to 19, 21, 25 and 29 (releases 1.2 to 1.6); power 79.70 mW on the workload (run 15, from an empty folder: SIGNOFF FAIL on clock slew; runs 23 and 26: SIGNOFF FAIL; run 30: no verdict) | run 31; run 32 (commit 34c390f): SIGNOFF PASS, 28 checks; run 33 (commit 799370e, the changed grant tests): SIGNOFF PASS, 28 checks, own four-state run stopped (not a release) |
 
 The figures marked run 31 come from `make signoff THREADS=12` from an
 empty build folder at commit 38bdfc8 (RTL of commit 9d6e9e1, flow of commit
@@ -184,7 +197,7 @@ since.
   7,721), 158,596 standard cells, 79.695 mW and setup at SS +9.2 ps (at
   least +8.5). Hold at FF is 7.998 ps in both modes, 0.002 ps under the
   flow's aim of 8 ps, and 7.06 ps in run 32 (commit 34c390f, the same RTL
-  and flow): the ECO's fast session walks its list of endpoints below
+  and flow) and in run 33 (commit 799370e): the ECO's fast session walks its list of endpoints below
   8 ps once, and a path that later swaps push under the aim is not
   visited again. The flow does not repeat to the byte from the tree stage
   on: runs 31 and 32, both from an empty folder, repeated every figure of
@@ -236,7 +249,9 @@ since.
   (`runs/r29-window-hold-room.rst`). On run 31 it is +10.3 ps from
   `ring_in_data[15]` to `u_ring_node.capture_data_high[15]` (sign-off),
   but the ECO's shift session times the fast corner only, so nothing
-  repairs these paths to the 8 ps aim at SS. The shift hold stage at
+  repairs these paths to the 8 ps aim at SS. On run 33 it is +3.1 ps,
+  from the ring's `u_response_fifo.write_gray[1]` to the first stage of
+  its pointer synchronizer. The shift hold stage at
   global route gives them the data inputs' 18 ps;
 - the four-state run (`make four-state`) prints seven messages of the
   immediate assertion at `rtl/twa_engine.sv` line 320 (no two div2 edges
