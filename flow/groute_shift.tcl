@@ -106,7 +106,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     global_route -start_incremental
   }
   set pass_added 0
-  set update_failed 0
+  set rerouted 0
   for {set round 1} {$round <= 4} {incr round} {
     set found [concat [port_endpoints [get_ports scan_in*] $port_margin] \
                  [port_endpoints $data_inputs $input_margin] [shift_hold_endpoints $margin]]
@@ -144,18 +144,23 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     if {!$added} break
     incr pass_added $added
     legalize_new_buffers
-    # The incremental route of the new buffers' nets can fail inside the
-    # parasitics update: on run 34's fast corner, GRT-0183 (heap underflow in
-    # the 3D maze route) on a shift hold buffer's net, which the update gave
-    # only as a warning (EST-0165), and the update after the end of the
-    # incremental route then stopped on EST-0104. A failed update routes the
-    # whole block again below, and the next pass queries the endpoints on the
-    # new routes.
-    if {[catch {estimate_parasitics -global_routing} message]} {
-      puts "incremental route of the new buffers failed ($message)"
-      set update_failed 1
-      break
+
+    # Route the new buffers' nets before the next round's query
+    # Inside the parasitics update an incremental route that fails is only a
+    # warning: on run 34's fast corner GRT-0183 (heap underflow in the 3D maze
+    # route) on a shift hold buffer's net came as EST-0165 in the next round's
+    # query, and the query after it stopped the stage on EST-0104
+    # (inconsistent parasitics state). Ended here, the incremental route
+    # fails as an error, and the whole block is then routed again with the
+    # global route stage's settings.
+    if {[catch {global_route -end_incremental} message]} {
+      puts "incremental route of round $round failed ($message), routing the whole block again"
+      global_route -congestion_iterations 50 -verbose \
+        -congestion_report_file $flow_dir/reports/5_1_shift_congestion_$corner.rpt
+      set rerouted 1
     }
+    estimate_parasitics -global_routing
+    global_route -start_incremental
   }
 
   # Route the new buffers' nets, or else the whole block again
@@ -164,25 +169,14 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   # SRAMs' write pins, where the full route of the same block had none, so a
   # congested end is routed again from scratch with the global route stage's
   # settings, whose overflow rounds then apply.
-  set rerouted 0
-  if {$update_failed || [catch {global_route -end_incremental \
+  if {[catch {global_route -end_incremental \
                 -congestion_report_file $flow_dir/reports/5_1_shift_congestion_$corner.rpt} message]} {
-    if {!$update_failed} {
-      puts "incremental route failed ($message), routing the whole block again"
-    } else {
-      puts "routing the whole block again"
-    }
+    puts "incremental route failed ($message), routing the whole block again"
     global_route -congestion_iterations 50 -verbose \
       -congestion_report_file $flow_dir/reports/5_1_shift_congestion_$corner.rpt
     set rerouted 1
   }
-  if {[catch {estimate_parasitics -global_routing} message]} {
-    puts "parasitics of the routed buffers failed ($message), routing the whole block again"
-    global_route -congestion_iterations 50 -verbose \
-      -congestion_report_file $flow_dir/reports/5_1_shift_congestion_$corner.rpt
-    estimate_parasitics -global_routing
-    set rerouted 1
-  }
+  estimate_parasitics -global_routing
   if {!$rerouted || !$pass_added} break
 }
 
