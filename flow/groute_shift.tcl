@@ -106,7 +106,6 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     global_route -start_incremental
   }
   set pass_added 0
-  set rerouted 0
   for {set round 1} {$round <= 4} {incr round} {
     set found [concat [port_endpoints [get_ports scan_in*] $port_margin] \
                  [port_endpoints $data_inputs $input_margin] [shift_hold_endpoints $margin]]
@@ -144,23 +143,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     if {!$added} break
     incr pass_added $added
     legalize_new_buffers
-
-    # Route the new buffers' nets before the next round's query
-    # Inside the parasitics update an incremental route that fails is only a
-    # warning: on run 34's fast corner GRT-0183 (heap underflow in the 3D maze
-    # route) on a shift hold buffer's net came as EST-0165 in the next round's
-    # query, and the query after it stopped the stage on EST-0104
-    # (inconsistent parasitics state). Ended here, the incremental route
-    # fails as an error, and the whole block is then routed again with the
-    # global route stage's settings.
-    if {[catch {global_route -end_incremental} message]} {
-      puts "incremental route of round $round failed ($message), routing the whole block again"
-      global_route -congestion_iterations 50 -verbose \
-        -congestion_report_file $flow_dir/reports/5_1_shift_congestion_$corner.rpt
-      set rerouted 1
-    }
     estimate_parasitics -global_routing
-    global_route -start_incremental
   }
 
   # Route the new buffers' nets, or else the whole block again
@@ -169,6 +152,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   # SRAMs' write pins, where the full route of the same block had none, so a
   # congested end is routed again from scratch with the global route stage's
   # settings, whose overflow rounds then apply.
+  set rerouted 0
   if {[catch {global_route -end_incremental \
                 -congestion_report_file $flow_dir/reports/5_1_shift_congestion_$corner.rpt} message]} {
     puts "incremental route failed ($message), routing the whole block again"
