@@ -418,3 +418,15 @@ the flow's own timing with both corners loaded.
      - none at global route (M2 53.14%, M3 55.58%), 1,591,930 um
      - first start: 0 after 5 passes, then the ECO's check stopped on a scan-input net's slew (377 ps); second start: 0 after 8 passes, router 41 min 46 s, peak 26.48 GB (27.12 GB resident set); sign-off DRC passed; power 79.722 mW
      - ``r33-grant-promise-return.rst``
+   * - 34
+     - RTL of 8ef005b (the grant tests of run 33 in a form that Icarus 13 elaborates); ``make gds`` from an empty folder, 12 threads, at commit 8ef005b, restarted at 0036e21 and 376562c
+     - shift hold stage at global route, fast corner: stopped on GRT-0183, then GRT-0171 (no layout)
+     - 156,194 (synthesis report)
+     - not counted
+     - not read
+     - +1.04 at global route after repair (-43.87 before)
+     - 0
+     - func +10.50 ps at global route
+     - none at global route (M2 52.94%, M3 55.65%), 1,595,326 um
+     - not routed
+     - ``r34-grant-rtl-icarus.rst``

@@ -69,10 +69,14 @@ at FF in both modes and +3.1 ps in the shift mode at SS, IR drop 2.33%,
 79.72 mW, with the exact grants on the RTL and on the synthesized and final
 netlists. Its own checks stopped in the four-state run, since Icarus 13
 aborts while elaborating one line of that RTL; commit 8ef005b writes the
-same logic in a form that Icarus reads (`make four-state` passes). Run 34
-lays out commit 8ef005b. Until a layout of the present RTL passes both the
-sign-off and the own checks, release 1.7 stays the last release, and the
-figures of this README are release 1.7's (run 31) unless marked otherwise.
+same logic in a form that Icarus reads (`make four-state` passes). Run 34,
+`make gds` of commit 8ef005b from an empty folder, stopped in the shift
+hold stage at global route, where the global router failed on the
+buffers of its placement (GRT-0183, then GRT-0171;
+`runs/r34-grant-rtl-icarus.rst`), so the present RTL has no layout. Until
+a layout of the present RTL passes both the sign-off and the own checks,
+release 1.7 stays the last release, and the figures of this README are
+release 1.7's (run 31) unless marked otherwise.
 Run 33's first start also showed that no stage repaired the slew of the
 nets from the scan inputs to the chain heads, which the func constraints
 hold at 0: one read 377 ps against the limit of 320 ps. Since commit
@@ -151,7 +155,7 @@ ECO does not time the shift mode at SS, where a ring input's path reads
 | Dividers in fixed phase to core after `div_sync` | shown by a short simulation | div4 edges 5 + 4k and div2 edges 3 + 2k core edges after the sampling edge, for a sync in every phase (`make divider-phase`) | Icarus run, run 31's `make signoff` |
 | Control outputs known after reset, four-state | none unknown | none unknown (`make four-state`) | Icarus run, run 31's `make signoff` |
 | Detailed router memory | below 40 GB without swap (flow aim) | 26.4 GB peak at 8 threads (router's log), 27.08 GB maximum resident set of the routing stage (`/usr/bin/time -v`), no swap on the machine; 0 violations after 7 stepped passes, 52 minutes (release 1.6, run 29: 26.4 GB peak, 7 passes, 44 minutes; run 12, stock schedule: 47.8 GB with swap) | run 31 |
-| Landing checks | `make check`, aim 20 minutes | passed in 23 min 2 s by `.ci/run` on a clean clone of commit 34c390f with an empty HOME, the machine otherwise idle (aim missed; 24 min 53 s for commit 826ee9d, 29 min 22 s for commit d9c17e2 and 23 min 18 s for commit eb84a3e on earlier machines of the same kind) | `.ci/run`, 2026-12-27 |
+| Landing checks | `make check`, aim 20 minutes | passed in 18 min 20 s by `.ci/run` on a clean clone of commit 6b79eb1 with an empty HOME, at the lowest priority beside run 34's flow; 23 min 2 s for commit 34c390f, the machine otherwise idle (aim missed there; 24 min 53 s for commit 826ee9d, 29 min 22 s for commit d9c17e2 and 23 min 18 s for commit eb84a3e on earlier machines of the same kind) | `.ci/run`, 2026-12-27 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in run 31 (release 1.7), and before it in runs 17 to 19, 21, 25 and 29 (releases 1.2 to 1.6); power 79.70 mW on the workload (run 15, from an empty folder: SIGNOFF FAIL on clock slew; runs 23 and 26: SIGNOFF FAIL; run 30: no verdict) | run 31; run 32 (commit 34c390f): SIGNOFF PASS, 28 checks; run 33 (commit 799370e, the changed grant tests): SIGNOFF PASS, 28 checks, own four-state run stopped (not a release) |
 
 The figures marked run 31 come from `make signoff THREADS=12` from an
@@ -177,6 +181,16 @@ since.
   scenarios (`tb/plan.rst`, Limits of the bench), and the saturating branch
   of the grant control's shortfall, which promised rows within the buffer
   never reach, stays uncovered;
+- the present RTL (commit 8ef005b) has no layout: run 34 stopped in the
+  shift hold stage at global route, fast corner, where the first round
+  buffered 307 endpoints (270 on paths from `wan_rx_data`, many of the
+  buffers in a strip at the east edge) and the global router then failed
+  with GRT-0183 (heap underflow during 3D maze routing) on one buffer's
+  net. Two mends of the stage (commits 0036e21 and 376562c) did not get it
+  through, the second stopping on GRT-0171 in a whole-block route, and
+  were reverted (commit 8341b73); the cause is not found. Run 33 signed
+  off the same logic at commit 799370e, whose one line Icarus 13 cannot
+  elaborate, so its own four-state run stopped;
 - a frame cut by a sof before its eof is a framing error that the block
   does not repair (interface document, Beats on the FC side). Reading the RTL, its rows
   are taken from the data buffer's free list and never return, as in every
@@ -219,7 +233,8 @@ since.
   passed `make check` in 23 min 18 s by `.ci/run` on an otherwise idle
   machine (23 min 25 s for commit 1aece4d before the change). A clean
   clone of commit 34c390f took 23 min 2 s on the present machine, the
-  flow part ending last, and one of commit 826ee9d 24 min 53 s on the
+  flow part ending last, and one of commit 6b79eb1 18 min 20 s at the
+  lowest priority beside run 34's flow, and one of commit 826ee9d 24 min 53 s on the
   machine before. On an earlier machine of the same kind, a clean
   clone of commit d9c17e2 took 29 min 22 s, of which the flow part took about 7.5 min of synthesis,
   5.5 min from floorplan to scan and 13 min of the stopped placement stage
@@ -333,5 +348,7 @@ started empty; run 12 with `make gds` and `make signoff` in a copy of run
 10's folder; run 17 with `make signoff` in a copy of run 15's folder, from the tree stage on;
 runs 18 and 19 with `make signoff` alone, in a build folder that started empty;
 run 25 with `make signoff` in run 24's folder, which `make signoff` had filled from empty up to the sign-off.
-runs 29 and 31 with `make signoff THREADS=12` alone, in a build folder that started empty.
+runs 29 and 31 with `make signoff THREADS=12` alone, in a build folder that started empty;
+run 33 with `make gds THREADS=12` in a build folder that started empty (two starts) and then `make signoff THREADS=12` in it;
+run 34 with `make gds THREADS=12` in a build folder that started empty, which stopped at global route.
 The test command is `make check`.
