@@ -41,6 +41,16 @@ at the east edge. The stage then stopped, in three starts:
              an error routes the whole block again      that followed stopped in its first overflow round on
                                                         GRT-0171 (invalid index for position (401, 204))
 
+A probe ran the stage's code of 8ef005b on the same input
+(``5_1_shift_slow.odb``) up to the legalization of the first round's
+buffers and printed the failing net: ``shift_hold_fast_net43141`` joins
+the new buffer ``shift_hold_fast43214`` (x 228.64 to 228.91 um, y 116.91
+to 117.18 um) to ``u_wan_gearbox.rx_data[403]/D``, whose flop lies in the
+row just below it (x 228.64 to 229.99 um, 2.75 um from the east edge and
+its M4 pins). Position (401, 204) of GRT-0171 lies at that height of the
+east edge if the grid's cells are about 0.58 um. Neither reading was
+followed further.
+
 Run 33 passed the same stage code on its own placement, where the fast
 corner's first round buffered 266 flops. Neither mend got the stage
 through, so commit 8341b73 puts the stage's code back to that of 799370e.
