@@ -95,73 +95,65 @@ foreach port [all_inputs -no_clocks] {
 set buffers [dict create]
 init_placer
 
-# Buffer, legalize and route, in up to two passes
-# When the incremental route ends congested, the whole block is routed again
-# and every wire moves. On run 30's fast corner that took an exchange SRAM's
-# addr_in[1], which no round had listed, to -6.1 ps, so the endpoints are
-# queried again on the new routes and a second pass buffers those below
-# their margins.
-for {set pass 1} {$pass <= 2} {incr pass} {
-  if {$pass > 1} {
-    global_route -start_incremental
-  }
-  set pass_added 0
-  for {set round 1} {$round <= 4} {incr round} {
-    set found [concat [port_endpoints [get_ports scan_in*] $port_margin] \
-                 [port_endpoints $data_inputs $input_margin] [shift_hold_endpoints $margin]]
-    set added 0
-    set others {}
-    set seen [dict create]
-    foreach entry $found {
-      lassign $entry name slack start from_port
-      if {[dict exists $seen $name]} continue
-      dict set seen $name 1
-      if {!$from_port} {
-        set limit $margin
-      } elseif {[string match scan_in* $start]} {
-        set limit $port_margin
-      } else {
-        set limit $input_margin
-      }
-      if {$slack >= $limit} continue
-      if {[regexp {^(.*)/SI$} $name -> flop]} {
-        set pin SI
-      } elseif {[regexp {^(.*)/D$} $name -> flop]
-                && ($from_port || [regexp {^u_ring_node\.u_(request|response)_fifo\.storage} $start])} {
-        set pin D
-      } elseif {[regexp {^(.*\.u_macro)/((addr|wd|we|ce)_in)(\[\d+\])?$} $name -> flop base - index]} {
-        set pin $base$index
-      } else {
-        lappend others [list $name $slack]
-        continue
-      }
-      puts [format "pass %d round %d: %s at %.1f ps from %s" $pass $round $name $slack $start]
-      add_shift_buffers $flop 1 $pin
-      dict incr buffers [expr {$pin eq "SI" ? $flop : "$flop/$pin"}]
-      incr added
+# Buffer, legalize and route the whole block, in up to four rounds
+# Each round's buffers are legalized and then the whole block is routed
+# again with the global route stage's settings, so that the next round
+# queries its endpoints on routes that the router's overflow rounds made.
+# The incremental router is not used here. It has no overflow rounds (on
+# run 26's fast corner it ended congested after 31 buffers at the exchange
+# SRAMs' write pins), and on run 34's placement it stopped with GRT-0183
+# (heap underflow in the 3D maze route) on the net from the first round's
+# buffer shift_hold_fast43214 to u_wan_gearbox.rx_data[403]/D, which it
+# reported only as a warning (EST-0165) inside the next round's query;
+# the next query then stopped on EST-0104, and a whole-block route in the
+# same session after the failure stopped on GRT-0171. A whole-block route
+# of the same placement with the same buffers, in a session of its own,
+# ended with no overflow. A whole-block route moves every wire: on run 30's
+# fast corner that took an exchange SRAM's addr_in[1], which no round had
+# listed, to -6.1 ps, so every round queries all endpoints again. The
+# session's incremental route, opened to load the global routes, is ended
+# before the first buffer, with no net to route.
+global_route -end_incremental
+set rounds 4
+for {set round 1} {$round <= $rounds} {incr round} {
+  set found [concat [port_endpoints [get_ports scan_in*] $port_margin] \
+               [port_endpoints $data_inputs $input_margin] [shift_hold_endpoints $margin]]
+  set added 0
+  set others {}
+  set seen [dict create]
+  foreach entry $found {
+    lassign $entry name slack start from_port
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    if {!$from_port} {
+      set limit $margin
+    } elseif {[string match scan_in* $start]} {
+      set limit $port_margin
+    } else {
+      set limit $input_margin
     }
-    if {!$added} break
-    incr pass_added $added
-    legalize_new_buffers
-    estimate_parasitics -global_routing
+    if {$slack >= $limit} continue
+    if {[regexp {^(.*)/SI$} $name -> flop]} {
+      set pin SI
+    } elseif {[regexp {^(.*)/D$} $name -> flop]
+              && ($from_port || [regexp {^u_ring_node\.u_(request|response)_fifo\.storage} $start])} {
+      set pin D
+    } elseif {[regexp {^(.*\.u_macro)/((addr|wd|we|ce)_in)(\[\d+\])?$} $name -> flop base - index]} {
+      set pin $base$index
+    } else {
+      lappend others [list $name $slack]
+      continue
+    }
+    puts [format "round %d: %s at %.1f ps from %s" $round $name $slack $start]
+    add_shift_buffers $flop 1 $pin
+    dict incr buffers [expr {$pin eq "SI" ? $flop : "$flop/$pin"}]
+    incr added
   }
-
-  # Route the new buffers' nets, or else the whole block again
-  # The incremental router has no rounds that remove overflow. On run 26's
-  # fast corner it ended congested (GRT-0116) after 31 buffers, most at the exchange
-  # SRAMs' write pins, where the full route of the same block had none, so a
-  # congested end is routed again from scratch with the global route stage's
-  # settings, whose overflow rounds then apply.
-  set rerouted 0
-  if {[catch {global_route -end_incremental \
-                -congestion_report_file $flow_dir/reports/5_1_shift_congestion_$corner.rpt} message]} {
-    puts "incremental route failed ($message), routing the whole block again"
-    global_route -congestion_iterations 50 -verbose \
-      -congestion_report_file $flow_dir/reports/5_1_shift_congestion_$corner.rpt
-    set rerouted 1
-  }
+  if {!$added} break
+  legalize_new_buffers
+  global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $flow_dir/reports/5_1_shift_congestion_$corner.rpt
   estimate_parasitics -global_routing
-  if {!$rerouted || !$pass_added} break
 }
 
 puts "after the shift hold buffers ($corner):"
