@@ -8,8 +8,9 @@ controls and register ring on the north edge. These notes give what you need
 to place, connect, time and check one instance. What the block does at its
 ports is specified in the interface document.
 
-Every measured figure below is from run 31, the layout that ``make signoff``
-built at commit 38bdfc8 (release 1.7), and is marked so in its table. That
+Every measured figure below is from run 35, the layout that ``make gds`` and
+``make signoff`` built at commit 0318152 (release 1.8), and is marked so in
+its table. That
 layout is signed off (SIGNOFF PASS), and ``make views`` builds its views.
 Limits are the specification's.
 
@@ -25,7 +26,7 @@ dictionary order of their names, from south to north on the east and west
 edges and from west to east on the north edge, so bit 0 of a bus is at the
 southern or western end.
 
-.. list-table:: Outline and pins (run 31)
+.. list-table:: Outline and pins (run 35)
    :header-rows: 1
    :widths: 18 10 8 8 20 36
 
@@ -100,7 +101,8 @@ Keep-out
 The south-east corner of every instance, x 202.74 to 232.74 um and y 0 to
 30 um, is kept free for the chip's process monitor. The block places no cell
 there and draws nothing below M5 there, neither wires nor vias to M5. Its
-supply straps on M5 to M9 cross it, and in run 31 no signal wire does. The
+supply straps on M5 to M9 cross it, and in run 35 eight signal nets cross it
+on M5 and M6 (read from the final DEF), none below M5. The
 LEF therefore obstructs M5 to M9 over the keep-out and leaves M1 to M4 and the
 implant layers free there. Reach the monitor on M1 to M4 from outside the
 block, across its south or east edge, because the block obstructs every layer
@@ -125,7 +127,7 @@ pin as a sink with this insertion behind it, so that the chip's registers
 that exchange data with the block are balanced against the block's port
 registers, not against the pin.
 
-.. list-table:: Insertion in the Liberty models, rising edge, in ps (run 31)
+.. list-table:: Insertion in the Liberty models, rising edge, in ps (run 35)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -136,26 +138,26 @@ registers, not against the pin.
      - Fast, min to max
    * - ``clk_core``
      - ``func``
-     - 260.1 to 315.6
-     - 203.3 to 254.0
-     - 169.7 to 221.7
+     - 260.0 to 331.7
+     - 204.9 to 262.2
+     - 172.8 to 224.0
    * - ``clk_ring``
      - ``func``
-     - 92.3 to 106.2
-     - 70.9 to 82.3
-     - 59.5 to 69.7
+     - 87.6 to 104.0
+     - 67.4 to 81.0
+     - 56.8 to 69.0
    * - ``scan_clk``
      - ``shift``
-     - 288.0 to 343.4
-     - 222.4 to 272.9
-     - 183.7 to 235.3
+     - 292.9 to 364.6
+     - 227.1 to 284.1
+     - 188.9 to 239.7
 
 In ``shift`` the ring's own tree is far shorter than the core's. The clock
 tree stage therefore builds a delay chain of 13 SLVT buffers
 (``BUFx2_ASAP7_75t_SL``) on the scan input of the ring clock multiplexer,
-which ``func`` does not use. In run 31 the mean arrival at the ring registers
-in ``shift`` is within about 9 ps (slow) and 13 ps (fast) of that at the
-other registers, against 198 ps and 140 ps without the chain. The range at
+which ``func`` does not use. In run 35 the mean arrival at the ring registers
+in ``shift`` is within about 11 ps (slow) and 10 ps (fast) of that at the
+other registers, against 202 ps and 142 ps without the chain. The range at
 ``scan_clk`` is therefore about as wide as at ``clk_core``.
 
 The block's own trees are balanced so that the mean arrivals of core, div2
@@ -165,7 +167,7 @@ late value, counted from the ``clk_core`` or ``clk_ring`` pin. The
 specification limits the insertion to 350 ps on core and 420 ps on div2 and
 div4, and the skew to 80 ps within each clock and across each crossing.
 
-.. list-table:: Arrival at the registers in ps, mean and latest (run 31)
+.. list-table:: Arrival at the registers in ps, mean and latest (run 35)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -174,21 +176,21 @@ div4, and the skew to 80 ps within each clock and across each crossing.
      - Typical
      - Fast
    * - ``clk_core``
-     - 294.6, 313.6
-     - 234.5, 251.9
-     - 202.9, 219.3
+     - 290.8, 313.6
+     - 230.5, 252.2
+     - 198.9, 220.1
    * - ``clk_div2``
-     - 289.0, 304.0
-     - 221.8, 235.9
-     - 184.9, 198.3
+     - 296.2, 329.5
+     - 228.1, 260.2
+     - 190.6, 221.9
    * - ``clk_div4``
-     - 294.5, 305.8
-     - 228.3, 238.9
-     - 192.6, 202.8
+     - 296.8, 315.5
+     - 230.0, 247.8
+     - 194.1, 211.4
    * - ``clk_ring``
-     - 111.0, 114.8
-     - 83.7, 87.3
-     - 69.2, 72.7
+     - 109.0, 112.7
+     - 82.4, 86.2
+     - 68.4, 72.2
 
 
 Divided clocks and ``div_sync``
@@ -263,7 +265,7 @@ Port budgets
 Each budget is the delay outside the block, against the mean clock arrival at
 the block's port registers. Every input goes straight to a register and every
 output comes from one. Minimum delays are 0 on every port, and hold at the
-port registers is timed against that. In run 31 every port meets it in both
+port registers is timed against that. In run 35 every port meets it in both
 modes at every corner. Drivers are BUFx2 and loads 4 fF, 8 fF on the east
 edge. ``clk_core``, ``clk_ring`` and ``scan_clk`` are clocks, ``rst_core_n``
 and ``rst_ring_n`` are asynchronous, and ``test_mode`` and ``scan_en`` are
@@ -310,15 +312,16 @@ In ``shift`` hold ``test_mode`` and ``scan_en`` at 1 and both resets at 1.
 ``scan_clk`` (100 MHz) then clocks every scan flop through the block's clock
 multiplexers and both divider gates. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]`` and holds flops of one clock domain only. Each ``scan_in``
-pin drives the input of one cell. In run 31 that is a buffer
-(``BUFx2_ASAP7_75t_R``) on ``scan_in[1]`` to ``[4]`` and a hold cell
-(``HB4xp67_ASAP7_75t_R``) on ``scan_in[0]`` and ``scan_in[5]`` to ``[7]``. The scan
+pin drives the input of one cell. In run 35 that is a buffer
+(``BUFx2_ASAP7_75t_R``) on ``scan_in[1]`` to ``[3]`` and ``scan_in[5]``, a
+``BUFx3_ASAP7_75t_R`` on ``scan_in[4]`` and a hold cell
+(``HB4xp67_ASAP7_75t_R``) on ``scan_in[0]``, ``[6]`` and ``[7]``. The scan
 flops have only an inverted output, so each chain inverts from flop to flop,
 and a chain of odd length gives its pattern back inverted. ``make scan-shift``
 traces each chain's length and polarity from the final netlist and shifts a
 random pattern through all eight.
 
-.. list-table:: Scan chains (run 31)
+.. list-table:: Scan chains (run 35)
    :header-rows: 1
    :widths: 12 20 20 30
 
@@ -374,7 +377,7 @@ block's analysis covers that whole path within the block, so the chip's share
 is what is left for the package and for any chip metal between the bumps and
 the block's M9.
 
-.. list-table:: Power and drop (run 31)
+.. list-table:: Power and drop (run 35)
    :header-rows: 1
    :widths: 50 50
 
@@ -382,13 +385,13 @@ the block's M9.
      - Value
    * - Power on the workload (``func``, typical corner, 1.0 GHz, 19 us of
        sustained traffic)
-     - 79.7 mW, of which SRAMs 21.3 mW and clock network 15.8 mW
+     - 79.8 mW, of which SRAMs 21.3 mW and clock network 15.8 mW
    * - Static drop on VDD
-     - 1.99% (13.9 mV of 0.7 V)
+     - 2.03% (14.2 mV of 0.7 V)
    * - Static drop on VSS
-     - 1.98% (13.8 mV)
+     - 1.87% (13.1 mV)
    * - Left for the chip within 3%
-     - 1.01% on VDD, 1.02% on VSS
+     - 0.97% on VDD, 1.13% on VSS
 
 The SRAM power is the kit's typical-only Liberty figure, raised where needed
 so that each SRAM carries at least the requirements' estimate (3 mW for each
@@ -432,7 +435,7 @@ output folder as ``VIEW_DIR``.
 
 The platform has one set of extraction rules, so the three SPEF files are one
 extraction under three names. Sign-off extracts with the same rules and via
-resistances, and its SPEF of run 31 differed from these only in the date line.
+resistances, and its SPEF of run 35 differed from these only in the date line.
 
 Each timing model is written by ``write_timing_model`` in an OpenROAD session
 that loads that corner's libraries alone, with the SPEF. The typical corner
@@ -455,13 +458,13 @@ changes:
 
 Each session then requires an arc on every port that its mode times (the FC,
 WAN and ring ports and ``div_sync`` in ``func``, the scan ports in ``shift``),
-``wan_rx_sof`` included, and delivers no model that lacks one. In run 31
+``wan_rx_sof`` included, and delivers no model that lacks one. In run 35
 ``wan_rx_sof`` has arcs like the other WAN inputs. ``make
 views-check-arcs-bad`` shows this check failing on a copy of a ``func`` model
 without its WAN arcs.
 
 The ``func`` models also carry an arc on each ``scan_out`` pin, although the
-``func`` constraints set a false path to those pins. In run 31 it is a
+``func`` constraints set a false path to those pins. In run 35 it is a
 ``clk_ring`` arc on ``scan_out[5]``, whose chain ends on a ring register, and
 a ``clk_core`` arc on the others. Ignore these arcs in ``func``, since
 ``scan_out`` is not read there.
@@ -482,7 +485,7 @@ all four clocks.
   is none newer, the check says that this comparison was not made, so run
   ``make views`` again after the sign-off run to make it. ``make signoff``
   runs the check again itself once the sign-off has written its report. In
-  run 31 the check made this comparison after the sign-off had written its
+  run 35 the check made this comparison after the sign-off had written its
   report. Both delivered SDCs match their files in ``constraints/`` byte for
   byte and have the SHA-256 values that the report records.
   ``make views-check-sdc-bad`` shows it failing on a copy with one budget

@@ -430,3 +430,15 @@ the flow's own timing with both corners loaded.
      - none at global route (M2 52.94%, M3 55.65%), 1,595,326 um
      - not routed
      - ``r34-grant-rtl-icarus.rst``
+   * - 35
+     - RTL of 8ef005b; ``make gds`` from an empty folder, 12 threads, at commit 0318152 (whole-block routes in the shift hold stage at global route), then ``make signoff`` in the same folder (release 1.8)
+     - sign-off: SIGNOFF PASS, 28 checks; every own check, failing case, view and layout report passed
+     - 156,194 (synthesis report); 156,187 (sign-off)
+     - 159,154 (sign-off, census)
+     - 56.0% after placement
+     - +1.04 at global route after repair (-43.87 before); ECO slow +10.55 ps (-24.31 extracted); sign-off +10.55 ps
+     - 0
+     - func +8.331 ps at FF, shift +8.331 ps at FF and +2.0 ps at SS (sign-off)
+     - none at global route (M2 52.94%, M3 55.65%), 1,595,326 um; none after each of the shift hold stage's whole-block routes
+     - 0 after 5 passes, router 43 min 38 s, peak 26.56 GB (27.20 GB resident set); sign-off DRC passed; power 79.797 mW
+     - ``r35-shift-stage-whole-route.rst``
