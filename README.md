@@ -137,7 +137,7 @@ its pointer synchronizer (open items).
 | Dividers in fixed phase to core after `div_sync` | shown by a short simulation | div4 edges 5 + 4k and div2 edges 3 + 2k core edges after the sampling edge, for a sync in every phase (`make divider-phase`) | Icarus run, run 35's `make signoff` |
 | Control outputs known after reset, four-state | none unknown | none unknown (`make four-state`) | Icarus run, run 35's `make signoff` |
 | Detailed router memory | below 40 GB without swap (flow aim) | 26.56 GB peak at 8 threads (router's log), 27.20 GB maximum resident set of the routing stage (`/usr/bin/time -v`), no swap on the machine; 0 violations after 5 stepped passes, 43 min 38 s (release 1.7, run 31: 26.4 GB peak, 7 passes, 52 minutes; run 12, stock schedule: 47.8 GB with swap) | run 35 |
-| Landing checks | `make check`, aim 20 minutes | passed in 17 min 47 s by `.ci/run` on a clean clone of commit 86edefd with an empty HOME, the machine otherwise idle (aim met); 18 min 20 s for commit 6b79eb1 at the lowest priority beside run 34's flow, 23 min 2 s for commit 34c390f on an idle machine (aim missed there; 24 min 53 s for commit 826ee9d, 29 min 22 s for commit d9c17e2 and 23 min 18 s for commit eb84a3e on earlier machines of the same kind) | `.ci/run`, 2026-12-27 |
+| Landing checks | `make check`, aim 20 minutes | passed in 18 min 45 s by `.ci/run` on a clean clone of commit 24519b8 with an empty HOME, the machine otherwise idle (aim met); 17 min 47 s for commit 86edefd on the same machine, 18 min 20 s for commit 6b79eb1 at the lowest priority beside run 34's flow, 23 min 2 s for commit 34c390f on an idle machine (aim missed there; 24 min 53 s for commit 826ee9d, 29 min 22 s for commit d9c17e2 and 23 min 18 s for commit eb84a3e on earlier machines of the same kind) | `.ci/run`, 2026-12-28 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in run 35 (release 1.8), and before it in runs 17 to 19, 21, 25, 29 and 31 (releases 1.2 to 1.7); power 79.80 mW on the workload (run 15, from an empty folder: SIGNOFF FAIL on clock slew; runs 23 and 26: SIGNOFF FAIL; run 30: no verdict) | run 35; run 32 (commit 34c390f): SIGNOFF PASS, 28 checks; run 33 (commit 799370e): SIGNOFF PASS, 28 checks, own four-state run stopped (not a release); run 34: stopped at global route |
 
 The figures marked run 35 come from `make gds THREADS=12` from an empty
@@ -221,7 +221,8 @@ since.
   commit c77ca57 a last session times hold at the fast corner with every
   swap in place and stops on a miss (`make eco-hold-bad`);
 - the landing checks' time against the aim of 20 minutes, met by a clean
-  clone of commit 86edefd in 17 min 47 s on an idle machine, and missed
+  clone of commit 24519b8 in 18 min 45 s and of commit 86edefd in
+  17 min 47 s on an idle machine, and missed
   before. Since commit
   c77ca57 the flow part stops after global placement and runs the early
   sign-off beside it, which saved little: a clean clone of commit eb84a3e
